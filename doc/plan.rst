@@ -1,0 +1,515 @@
+Gamboge-IDX specification
+=========================
+
+Gamboge-IDX moves polynomial coefficients between the 16 chiplets of an FHE
+accelerator. Each chiplet holds one sixteenth of every polynomial as 32-bit
+RNS residues, and the chiplets form a four-dimensional hypercube with one
+die-to-die port per dimension. The unit runs the global transpose of four-step
+NTTs and the Galois index scatter as all-to-all transfers.
+
+Each port sends and receives one 128-bit flit (four coefficients) per core
+cycle, so the unit moves 16 coefficients per cycle and a tile of 2,048
+coefficients takes 128 cycles. The receive side places each coefficient by the
+index law into a two-tile reorder buffer, which the scratchpad drains in
+coefficient order. The transmit side splits scratchpad beats into flits and
+sends them over the four links with go-back-N retry.
+
+The design has two levels. The port partition ``idx_port`` is hardened once and
+placed four times (``u_port0`` to ``u_port3``). The top ``gamboge_idx`` holds
+the write crossbar, the reorder buffer, the read rotator, the link scheduler
+and the register port. Ports and registers are listed in the interface note.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source and relation
+   * - core_clk
+     - 1.0 ns
+     - chiplet PLL, main clock of both levels
+   * - rx_clk0 to rx_clk3
+     - 1.0 ns
+     - forwarded by each far die, asynchronous to core_clk and to each other
+   * - tx_clk0 to tx_clk3
+     - 1.0 ns
+     - core_clk through a clock gate on the launch row, forwarded with the data
+   * - reg_clk
+     - 4.0 ns
+     - chiplet management, asynchronous, top only
+
+The chiplets share the package reference clock, so each rx_clk has core_clk's
+frequency and an unknown, slowly moving phase, which the crossing FIFO absorbs.
+There are two modes: ``func`` and ``shift`` (scan shift, every clock at 10 ns).
+Uncertainty is 30 ps for setup and 10 ps for hold in both. Timing is signed off
+at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+Tiles and the index law
+-----------------------
+
+A polynomial of degree N (2,048 to 65,536, a power of two) is split into
+M = N / 2,048 tiles. Tile c (0 to M-1) is the residue class of source indices
+s with s mod M = c, in the order s = c + M j for element j = 0 to 2,047.
+
+A tile is described by its descriptor (c, g, N, q), where g is an odd Galois
+element below 2N and q the modulus. Element j has destination d = s g mod 2N.
+Writing c g = q0 M + r with 0 <= r < M, the destination lies in tile r at
+position
+
+    x = (q0 + g j) mod 4,096
+
+where x >= 2,048 means d >= N. The coefficient then goes to position x - 2,048
+and is negated modulo q (q - v for v > 0, and 0 stays 0). Inputs are taken to be
+below q. Only g mod 4,096 and q0 mod 4,096 affect the placement.
+
+The receive side stores element j at position y = (g j) mod 2,048, which leaves
+out the tile constant q0, and negates it where x >= 2,048. The drain adds q0
+back: egress position x of the tile is read from stored position
+y = (x - q0) mod 2,048. The destination tile number r is software's concern;
+the unit does not use it.
+
+Element j of a tile travels as coefficient k of flit t of port p, with
+j = 16 t + 4 p + k. Every port sends its 128 flits of a tile in order.
+
+Descriptors
+~~~~~~~~~~~
+
+Software writes ``DESC_G``, ``DESC_Q`` and ``DESC_TILE`` and pushes the
+descriptor with ``DESC_PUSH`` into a queue of four entries. Receive tiles take
+descriptors from the queue in order, one per tile. The top computes
+q0 = floor(c g / M) mod 4,096 when the descriptor is pushed.
+
+A tile's descriptor is frozen once, when the first port starts or skips that
+tile, into an entry that belongs to the tile's slot. Every port and the drain
+take g, q and q0 from that entry, so ports that start the tile at different
+times, or after software has pushed further descriptors, still agree.
+
+Two lanes never meet on one bank in a cycle as long as every port writes with
+the same g (see the write crossbar). A tile whose g differs from the previous
+tile's is therefore started by a port only after every port has finished the
+previous tile. Until then its tile start is refused.
+
+Receive path (idx_port)
+-----------------------
+
+Lane capture and deskew
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 160 capture flops take ``rx_data`` on the rising edge of rx_clk. Each lane
+keeps the current word and the three before it, and its deskewed word is a
+16-bit window of that history at a delay of 0 to 47 bit times. A lane may
+arrive up to 31 bit times later than the earliest lane of its port. The delay
+range is wider than the skew because the latest lane's own bit phase (0 to 15)
+adds to the largest spread, 31 + 15 = 46.
+
+After ``rx_rst_n`` is released, and after each retrain request from the core
+side, the receiver searches for the marker word of the training pattern. It
+finds each lane's bit phase from the 16 ones of the marker, then aligns the
+lanes by word so that all ten show the marker in the same cycle. The lanes are
+locked once the aligned marker has been seen on all ten lanes in two
+consecutive pattern periods. With a clean pattern, lock follows within 64
+rx_clk cycles of the start of the search. Delays stay constant while locked.
+Lock is lost only by rx_rst_n or a retrain request.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+Once the lanes are locked, every deskewed 160-bit word is written into the
+crossing FIFO, one per rx_clk cycle. The FIFO has 8 entries in flops, with Gray
+pointers and two-flop synchronizers each way. The core side reads whenever the
+FIFO is not empty and never stalls it. Since both clocks have the same
+frequency the fill level stays constant, and an overflow, should one happen, is
+recovered by retry. Depth 8 is the only power of two in the accepted range of
+6 to 12, and Gray pointers need one.
+
+A reset of either side empties the FIFO on both sides. The other side's
+pointers are reset through a reset synchronizer in its own domain. Deskew
+settings are never reset from the core side.
+
+Word classification
+~~~~~~~~~~~~~~~~~~~
+
+Each word read from the FIFO is checked in one core cycle. A word whose CRC
+matches is a flit. A word whose ten lanes all carry the same valid pattern word
+is a pattern word. Any other word is a CRC error.
+
+Link bring-up
+~~~~~~~~~~~~~
+
+Each port's link is down after a core reset, after a far core reset, after its
+lanes lose lock and after 16 consecutive CRC errors. While it is down the
+transmitter sends the training pattern, whose link code is:
+
+- TRAIN while this side's lanes are not locked, or a retrain is pending;
+- LOCKED once they are, until the far side's code LOCKED or SEE_LOCK and both
+  of its tile numbers have been received since the link went down;
+- SEE_LOCK after that.
+
+The link goes up when this side is sending SEE_LOCK and either receives
+SEE_LOCK, or receives a flit with a good CRC. The flit that brings the link up
+is processed as the first flit. Once up, only a received TRAIN or LOCKED code
+takes the link down. SEE_LOCK, marker and tile words received while up are
+ignored, since the far side sends them until it has seen this side's SEE_LOCK.
+
+Going up on SEE_LOCK alone would let the two ends disagree. A side that goes up
+on the far LOCKED code could miss the far side's last pattern word and keep the
+far side down, or be dropped again by pattern words still in flight after the
+far side had already advanced its sequence numbers.
+
+When the link goes down, both directions' retry state returns to sequence 0,
+the replay buffer is emptied, a partial receive tile is aborted (its unwritten
+flits counted as written and the tile marked as having lost flits), and the
+core side requests a retrain of the lanes. The retrain request is a level that
+the rx side sees through a synchronizer. It is held until the synchronized lock
+status has fallen, and the TRAIN code is sent meanwhile.
+
+Tile resume after a link drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flit header carries no tile number, so the two ends agree on one while the
+link is down. Each side counts tiles with 12-bit numbers from its core reset:
+
+- the transmit tile number is the number of the next tile start that the port
+  will take from the link scheduler;
+- the receive tile number is the number of the next tile that the port will
+  start or skip.
+
+Both are sent in the training pattern. While the link is down the transmitter
+takes no flits from the scheduler, so both numbers stay constant. When the link
+comes up, each side computes the resume tile R as the later of the transmit
+side's and the receive side's numbers, comparing modulo 4,096 by the sign of
+the difference. The transmitter drops the rest of a tile it was sending and
+every tile numbered below R, and sends from the tile start of tile R on. The
+receiver skips each tile numbered below R, which counts that port's share of
+the tile as written and lost, and then starts tile R normally.
+
+This keeps every later tile aligned on all four ports. A tile that lost flits
+is still drained whole, so the egress stream keeps its 128-beat framing, and the
+loss is counted in ``TILE_STATUS``.
+
+Retry, receive side
+~~~~~~~~~~~~~~~~~~~
+
+The receiver keeps the expected sequence number E, starting at 0.
+
+- A flit with a bad CRC is dropped and NAKed, unless a NAK is already
+  outstanding.
+- A data flit with a good CRC and seq not equal to E is dropped and NAKed,
+  unless a NAK is already outstanding.
+- A data flit with seq = E is taken, and E advances. The outstanding NAK is
+  cleared. If it is a tile start and the port may not start its next tile now
+  (``rx_tile_ok`` low, or tiles still to skip), it is dropped and NAKed
+  instead, even with a NAK outstanding, so that each replay of a refused tile
+  start is answered.
+- A taken data flit that is not a tile start while no tile is open is
+  discarded after being taken (a framing error). A tile closes after its 128th
+  flit.
+
+The acknowledgement fields of every flit with a good CRC are passed to the
+transmit side, whether its data are taken or not. Every flit sent carries
+``ack_valid`` (set once a flit has been taken since the link came up),
+``ack_seq`` = E - 1, and ``nak`` once for each NAK.
+
+Retry, transmit side
+~~~~~~~~~~~~~~~~~~~~
+
+The transmitter keeps the oldest unacknowledged number O, the next new number
+S and the replay pointer. At most 63 flits are unacknowledged.
+
+- A new flit from the scheduler is written into the replay buffer at S with its
+  tile start bit, sent, and S advances. New flits are sent only while fewer than
+  63 are unacknowledged and no replay is in progress. Otherwise, and when there
+  is nothing to send, an idle flit is sent.
+- An acknowledgement a is taken when it lies in the window, that is when
+  (a - O) mod 64 < (S - O) mod 64. O then becomes a + 1. Any other
+  acknowledgement is ignored.
+- A NAK first takes its acknowledgement as above, then starts a replay from O.
+- A replay also starts when flits are unacknowledged and the time-out count
+  exceeds ``REPLAY_TIMEOUT``. The count restarts at each acknowledgement
+  progress and at each replay start.
+- A replay resends O to S - 1 in order from the replay buffer, then new flits
+  follow. A NAK or time-out during a replay restarts it from O.
+
+The replay buffer has 64 entries of 129 bits in three 64x64 two-clock SRAMs,
+both clocks on core_clk. The SRAM read takes one cycle. A replay read and a new
+write never address the same entry in one cycle, because a replay reads only
+entries below S and the new write goes to S.
+
+Index unit
+~~~~~~~~~~
+
+At a tile start the port latches the frozen descriptor (g mod 4,096, q0, q)
+and counts flits t from 0. For coefficient k it computes w = g (16 t + 4 p + k)
+mod 4,096 incrementally (adding 16 g per flit), the stored position
+y = w mod 2,048, and the negation flag (q0 + w) mod 4,096 >= 2,048. The second
+stage negates, and the result leaves the partition from registers. Two stages.
+
+Transmit path (idx_port)
+------------------------
+
+The framer adds the header and CRC to each flit and hands the 160-bit word to
+the launch flops, which drive ``tx_data`` with no logic after them. While the
+link is down the framer sends the training pattern instead. A core reset forces
+the pattern from its first clock edge.
+
+``tx_clk`` is core_clk through the clock gate ``tx_clock_gate``, placed in the
+middle of the launch row on the launch flops' leaf net, followed by a delay
+matched to the launch flop's clock-to-output at SS and FF. The gate's enable is
+held high in function, since the far die needs the clock during our resets too.
+
+Top (gamboge_idx)
+-----------------
+
+Write crossbar
+~~~~~~~~~~~~~~
+
+With y = (g j) mod 2,048 and j = 16 t + 4 p + k, coefficient k of port p always
+goes to bank y[3:0] = (g (4 p + k)) mod 16, which depends on g alone. Within a
+flit the four coefficients differ in y[1:0]. Stage 1, one per port, sorts its
+four coefficients into four slots by y[1:0]. Stage 2, one per bank group
+(group y[1:0] holds banks y[1:0], +4, +8, +12), is a 4x4 crossbar by y[3:2].
+Each stage ends in registers, and the write into the SRAM follows in the next
+cycle.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+Sixteen 128x64 two-clock SRAMs with bit write mask, both clocks on core_clk.
+Stored position y of the tile in slot s is in bank y[3:0], word {s, y[10:5]},
+half y[4] (the low half is bits [31:0]). Row r of a slot is the 16 positions
+16r to 16r+15, in half r mod 2 of word r/2 in every bank.
+
+Tile i (counted from the core reset in descriptor order) uses slot i mod 2.
+A slot is free, filling, readable, or draining. It is claimed (free to filling)
+by the first start or skip of its tile, which freezes the descriptor. It
+becomes readable when all four ports have written, or been counted for, all 128
+of their flits. It is free again when the drain has read its last beat.
+
+A port may start or skip tile i when the slot of tile i is free and the
+descriptor queue is not empty, or the slot already holds tile i, and in both
+cases when tile i's g equals tile i-1's or tile i-1 is no longer filling.
+
+Drain and read rotator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The drain reads tiles in order, 128 beats each. Egress beat b carries output
+positions 16 b + k on lanes k = 0 to 15. Position x is stored at
+y = (x - q0) mod 2,048, so lane k reads bank (k - q0) mod 16 at the word and
+half of y. With q0 = 16 a + r0, lanes k >= r0 read row b - a and lanes k < r0
+read row b - a - 1 (rows modulo 128). Each bank is read once per beat.
+
+The SRAMs do not promise read data from a word that is written in the same
+cycle, even under a mask, and rows 2m and 2m+1 share every word. The drain
+therefore reads a row only when both rows of its word pair are complete, after
+which no write reaches that word until the slot is free. A row pair of a tile
+with g = 1 is complete when every port has written at least 2m + 2 flits. For
+any other g the drain waits until the tile is readable, since its rows complete
+only near the end of the fill.
+
+Stage B of the rotator moves data between bank groups by the low two bits of
+the rotation, and stage A selects within a group by the upper two bits plus the
+carry from the low two. The drain read and both stages take one cycle each, and
+stage A's registers drive ``sp_out_data``.
+
+Link scheduler
+~~~~~~~~~~~~~~
+
+The scheduler takes an ingress beat when every port can take a flit and no gap
+is running, and gives slot p of the beat to port p. It counts 128 beats per
+tile, marks flit 0 of each tile as a tile start, and after the last beat of a
+tile holds ``sp_in_ready`` low for ``TX_GAP`` cycles.
+
+For a transpose (g = 1) rows complete in output order and the drain follows
+one or two rows behind, so a slot is free soon after its last write and tiles
+follow with no gap. For any other g a slot becomes readable only after its
+last write. Tile i fills from cycle T to T + 128, is readable at about
+T + 128 + 12 and drained 128 cycles later, at T + 268 plus the drain's three
+cycles of latency. Tile i+2 reuses the slot and starts at T + 2 (128 + G) for a
+gap G, so G >= 8 avoids refusing its tile start. Phase differences between the
+four far dies add to this. We program G = 16 for a Galois scatter and G = 0 for
+a transpose.
+
+Register port
+~~~~~~~~~~~~~
+
+``csr_req`` is registered in reg_clk and synchronized into core_clk, where the
+registers live. The core side performs the access, holds the read data in a
+core register, and raises an acknowledge that is synchronized back into
+reg_clk, where ``csr_rdata`` is registered from the held data and ``csr_ack``
+rises. After ``csr_req`` falls the core side lowers its acknowledge. Address
+and data cross held by the handshake.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - scheme
+   * - rx_clk FIFO write pointer
+     - core_clk
+     - Gray code, two-flop synchronizer
+   * - core_clk FIFO read pointer
+     - rx_clk
+     - Gray code, two-flop synchronizer
+   * - FIFO storage
+     - core_clk
+     - qualified by the synchronized write pointer
+   * - lane lock
+     - core_clk
+     - two-flop synchronizer
+   * - retrain request
+     - rx_clk
+     - two-flop synchronizer, level held until lock falls
+   * - csr request and acknowledge
+     - reg_clk and core_clk
+     - four-phase handshake, data held by it
+   * - every reset input, and each FIFO side's reset into the other side
+     - its domain
+     - reset synchronizer
+
+Synchronizers, reset synchronizers, clock gates and SRAMs each sit behind a
+wrapper (``cdc_sync``, ``reset_sync``, ``clock_gate``, ``replay_ram``,
+``reorder_ram``).
+
+Resets
+------
+
+Each clock domain has its own reset input, asserted asynchronously and
+released through a reset synchronizer in that domain. Every other flop has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+effect and minimum length of each reset alone are given in the interface note.
+
+The minimum lengths cover what each reset must clear. A core reset must reach
+the rx side of all four FIFOs through their reset synchronizers (three rx_clk
+cycles) and hold the pattern long enough for a far receiver to see at least one
+whole TRAIN period (four cycles), so 16 core cycles leave margin for both. An
+rx reset must clear a three-stage deskew history and the FIFO's core side,
+within 16 rx_clk cycles. A register port reset must outlast the acknowledge's
+return through its synchronizer, about three core cycles and two reg_clk
+cycles, so four reg_clk cycles suffice.
+
+Throughput and turnaround
+-------------------------
+
+Within a tile each port writes one flit per cycle, so a tile takes 128 cycles.
+The budget from the rx_clk edge that captures a tile's last flit until the tile
+is readable, in core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - capture and deskew into the FIFO
+     - 2
+   * - pointer synchronizer, with up to one cycle of phase
+     - 3
+   * - FIFO read, CRC and sequence check
+     - 1
+   * - index unit and partition output register
+     - 2
+   * - crossbar stages 1 and 2
+     - 2
+   * - SRAM write
+     - 1
+   * - tile count and readable flag
+     - 1
+   * - total (the specification allows 15)
+     - 12
+
+The testbench sees readability at the ports only, through the tile's last
+egress beat. With the scratchpad always ready and g = 1 that beat needs the
+last row pair, so it appears when the tile is readable plus the drain's three
+cycles. The testbench's turnaround figure includes those three cycles, which
+makes it 15 by this budget, at the bound.
+
+Figures
+~~~~~~~
+
+The testbench's sustained workload is a transpose (g = 1) on all four ports at
+full rate with the scratchpad always ready. It prints ``FIGURE tile_interval N``,
+the core cycles from the first to the last of at least 16 tiles' last egress
+beats divided by the number of intervals and rounded (128 is the
+specification's), and ``FIGURE turnaround_cycles N``, the largest number of
+core_clk rising edges from the rx_clk edge that captures a tile's last flit on
+its last port to the core_clk edge at which that tile's last egress beat is
+taken (at most 15). A Galois-scatter run prints its own tile interval, which is
+reported and not bounded.
+
+Floorplan
+---------
+
+Sizes are set by the first synthesis and recorded in the run records.
+
+The partition is 100 um wide along the PHY edge. Its south edge carries the
+receive lanes in the west half with rx_clk and rx_rst_n in the middle of them,
+and the transmit lanes in the east half with tx_clk in the middle. The 160
+capture flops and the 160 launch flops stand in a row along that edge, each
+within a few um of its pin. The three replay SRAMs stand in the east half above
+the launch row with their pin edge facing the transmit logic. The core side
+lies in the middle and north, with core_clk at the north edge's centre and the
+pins to and from the top above the units that use them. The partition routes on
+M1 to M6 and starts at 56% utilization.
+
+The top places the four partitions in a row along the south edge, 8 um apart,
+with a strip of about 4 um under them for the top's port buffers. North of them
+a band holds four columns, column p above partition p with crossbar stage 1 for
+port p, the scheduler's slice for port p and bank group p as two mirrored SRAM
+pairs whose pin edges face a shared logic channel. The SRAMs sit at the north of
+the band, leaving a corridor of about 12 um above the partitions for the
+horizontal buses. Ingress pins for slot p and egress pins for lanes k with
+k mod 4 = p lie on the north edge above column p. The register port lies at the
+north-west end. The top routes on M1 to M7, over the partitions on M7 only.
+
+Clocking
+--------
+
+core_clk enters at the north edge centre. A trunk built by hand along the
+corridor feeds the four partition core_clk pins within 5 ps of each other at
+SS and FF, and the four column trees.
+
+Every flop of the partition, the launch row included, is built to one window
+of 170 +/- 30 ps from its core_clk pin. An earlier plan gave the launch row a
+short branch of about 150 ps against a 250 ps tree, which put launch flops 70 to
+130 ps ahead of the rest and broke the 80 ps partition skew and the 100 ps
+hierarchy skew. The top trunk is lengthened to 280 ps so every core_clk flop
+still lies near 450 ps, inside the 600 ps insertion target. The top's leaf trees
+are built into the same window, and the reorder SRAM clock pins are hung on the
+register tree about 50 ps early, which gives their inputs the hold margin they
+need with few buffers.
+
+The transmit window is +/-80 ps at the top pins at SS and FF. Setup
+uncertainty takes 30 ps and hold uncertainty 10 ps. The partition's tree to the
+launch leaf gets no common-path credit at the top and costs 5% of 170 ps, about
+9 ps, on each side. The tx_clk gate's matched delay leaves at most 20 ps of
+mismatch, and the top's port buffers and wires at most 15 ps, which leaves
+about 6 ps of margin on the setup side.
+
+rx_clk insertion from the top pin to the capture flops is at most 250 ps, with
+15 ps of skew within a lane and 40 ps across a port, built as a balanced spine
+along the capture row.
+
+Power
+-----
+
+The partition uses the kit's M1/M2 rails with M5/M6 straps. The top adds M7
+straps and M8/M9 supply straps, with macro grids over the SRAMs. The static IR
+drop budget of 3% per rail is split 0.5% inside the partition and 2.5% at the
+top, which is fed at bump-sized source areas. For IR we take 2 mW per 128x64
+SRAM and 1 mW per 64x64 SRAM.
+
+Scan
+----
+
+Every flop but the reset synchronizers' is a scan flop (SDFHx1, which has only
+QN, so chains invert). Chains stay inside one clock domain. The partition has a
+chain for core_clk and one for rx_clk, the top one for core_clk and one for
+reg_clk, and each partition's chains reach their own top-level scan ports.
+Clock gates take ``scan_en`` on their test enable, and ``test_mode`` bypasses
+the reset synchronizers.
