@@ -422,8 +422,9 @@ by a flop and every input from the top is registered by the top.
 
 A start or skip pulse is followed by at least one cycle without either, because
 the top answers ``rx_tile_ok`` one cycle after it counts a pulse. Every write of
-a tile comes after its start pulse and before the next start, skip or abort
-pulse of the same port.
+a tile comes after its start pulse and no later than the next start, skip or
+abort pulse of the same port. At full rate the next tile's start pulse comes in
+the same cycle as the previous tile's last write.
 
 Resets
 ------

@@ -425,9 +425,11 @@ is readable, in core cycles:
 
 The testbench sees readability at the ports only, through the tile's last
 egress beat. With the scratchpad always ready and g = 1 that beat needs the
-last row pair, so it appears when the tile is readable plus the drain's three
-cycles. The testbench's turnaround figure includes those three cycles, which
-makes it 15 by this budget, at the bound.
+last row pair, so it appears on ``sp_out`` when the tile is readable plus the
+drain's three cycles. The drain takes its row-pair flag from the flit counts
+in the same edge as the SRAM write, one cycle ahead of the readable flag, and
+beats 126 and 127 leave one cycle apart, so the figure comes to 15 by this
+budget, at the bound.
 
 Figures
 ~~~~~~~
@@ -438,8 +440,9 @@ the core cycles from the first to the last of at least 16 tiles' last egress
 beats divided by the number of intervals and rounded (128 is the
 specification's), and ``FIGURE turnaround_cycles N``, the largest number of
 core_clk rising edges from the rx_clk edge that captures a tile's last flit on
-its last port to the core_clk edge at which that tile's last egress beat is
-taken (at most 15). A Galois-scatter run prints its own tile interval, which is
+its last port to the core_clk edge after which that tile's last egress beat is
+on ``sp_out`` with ``sp_out_valid`` high (at most 15). The tile is readable
+before that edge, so the figure bounds the turnaround from above. A Galois-scatter run prints its own tile interval, which is
 reported and not bounded.
 
 Floorplan
