@@ -1,0 +1,59 @@
+// Transmit framer: header, CRC and training pattern into the launch flops.
+module tx_framer (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         send_up,
+  input  logic         send_valid,
+  input  logic         send_start,
+  input  logic [5:0]   send_seq,
+  input  logic [127:0] send_data,
+  input  logic         ack_valid,
+  input  logic         ack_nak,
+  input  logic [5:0]   ack_seq,
+  input  logic [1:0]   link_code,
+  input  logic [11:0]  tx_tile,
+  input  logic [11:0]  rx_tile,
+  output logic         flit_sent,
+  output logic [159:0] tx_data
+);
+
+  localparam logic [1:0] CODE_TRAIN = 2'd1;
+
+  logic [1:0]  phase;
+  logic [1:0]  code;
+  logic [15:0] pattern;
+  logic [15:0] header;
+  logic [15:0] crc;
+
+  // The pattern keeps running through a core reset, which sends TRAIN from its
+  // first edge, so the phase counter has no reset.
+  always_ff @(posedge clk)
+    phase <= phase + 2'd1;
+
+  // TRAINING PATTERN
+  assign code = reset_n ? link_code : CODE_TRAIN;
+
+  always_comb begin
+    case (phase)
+      2'd0:    pattern = 16'hFFFF;
+      2'd1:    pattern = {3'b001, 10'd0, code, 1'b0};
+      2'd2:    pattern = {3'b010, tx_tile, 1'b0};
+      default: pattern = {3'b011, rx_tile, 1'b0};
+    endcase
+  end
+
+  // FLIT
+  assign header = {send_valid, send_start, send_seq, ack_valid, ack_nak, ack_seq};
+
+  crc16_flit u_crc (
+    .message ({header, send_data}),
+    .crc     (crc)
+  );
+
+  // LAUNCH
+  assign flit_sent = send_up & reset_n;
+
+  always_ff @(posedge clk)
+    tx_data <= flit_sent ? {crc, header, send_data} : {10{pattern}};
+
+endmodule
