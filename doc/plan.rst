@@ -108,7 +108,12 @@ adds to the largest spread, 31 + 15 = 46.
 After ``rx_rst_n`` is released, and after each retrain request from the core
 side, the receiver searches for the marker word of the training pattern. It
 finds each lane's bit phase from the 16 ones of the marker, then aligns the
-lanes by word so that all ten show the marker in the same cycle. The lanes are
+lanes by word so that all ten show the marker in the same cycle and the ten
+delays span at most 31 bit times. The span rule matters because the pattern
+repeats every 64 bits, so for a spread of 17 bits or more a second alignment,
+with the late lane matched to the early lane's next marker, also fits in the
+0 to 47 range. That alignment spans at least 33 bits and puts data words one
+pattern period apart. The lanes are
 locked once the aligned marker has been seen on all ten lanes in two
 consecutive pattern periods. With a clean pattern, lock follows within 64
 rx_clk cycles of the start of the search. Delays stay constant while locked.

@@ -1,0 +1,719 @@
+module far_die #(
+  parameter int PORT = 0
+) (
+  input  logic         rx_clk,
+  output logic [159:0] rx_data,
+  input  logic         tx_clk,
+  input  logic [159:0] tx_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import gamboge_idx_ref::*;
+  import gamboge_idx_tb_pkg::*;
+
+  localparam int RX_LATENCY     = 3;     // cycles from our sample to the far core
+  localparam int RETRAIN_CYCLES = 6;
+  localparam int CRC_RUN_LIMIT  = 16;
+
+  typedef struct {
+    logic [159:0] word;
+    realtime      stamp;
+    int           epoch;     // design epoch at the launching edge
+  } sample_t;
+
+  typedef struct {
+    int           tile;
+    int           flit;
+    logic [127:0] data;
+  } replay_entry_t;
+
+  // SAMPLING OF THE DESIGN LANES
+  sample_t samples [$];
+
+  always @(posedge tx_clk) begin
+    realtime launch;
+    #(0.25 * period_ns);
+    launch = $realtime - 0.25 * period_ns;
+    check_reset_pattern(tx_data, launch);
+    samples.push_back('{tx_data, $realtime, (launch < core_reset_assert_time) ? dut_epoch - 1 : dut_epoch});
+  end
+
+  // LINK STATE
+  bit  locked;
+  int  retrain_wait;
+  bit  marker_seen;
+  int  since_marker;
+  bit  link_up;
+  bit  heard_code;
+  bit  heard_tx_tile;
+  bit  heard_rx_tile;
+  int  peer_tx_tile;
+  int  peer_rx_tile;
+  int  pattern_phase;
+  bit  in_reset;
+  int  word_epoch;
+
+  // RECEIVE RETRY
+  int  expect_seq;
+  bit  nak_out;
+  bit  ack_valid;
+  int  nak_pending;
+  int  crc_run;
+  int  rx_tile;
+  bit  rx_open;
+  int  rx_open_tile;
+  int  rx_flit;
+
+  // TRANSMIT RETRY
+  int            oldest;
+  int            next_seq;
+  int            replay_ptr;
+  bit            replaying;
+  int            timeout_count;
+  replay_entry_t replay_buffer [64];
+  int            last_ack_delivered;
+  bit            last_ack_valid_sent;
+  int            last_ack_sent;
+  bit            held_ack_valid;
+  int            held_ack_seq;
+
+  // SOURCE
+  int  src_tile;
+  int  src_flit;
+  int  gap_left;
+  int  delay_left;
+  int  burst_left;
+
+  // LANE SKEW
+  logic [15:0] lane_prev1 [10];
+  logic [15:0] lane_prev2 [10];
+
+  initial begin
+    far_status[PORT] = '{default: 0};
+    rx_data = '0;
+    locked = 0;
+    retrain_wait = 0;
+    marker_seen = 0;
+    since_marker = 0;
+    link_up = 0;
+    pattern_phase = 0;
+    in_reset = 0;
+    rx_tile = 0;
+    src_tile = 0;
+    src_flit = 0;
+    gap_left = 0;
+    delay_left = 0;
+    burst_left = 0;
+    peer_tx_tile = 0;
+    peer_rx_tile = 0;
+    for (int lane = 0; lane < 10; lane++) begin
+      lane_prev1[lane] = '0;
+      lane_prev2[lane] = '0;
+    end
+    clear_retry();
+  end
+
+  // HELPERS
+  function automatic int my_tx_tile();
+    return (src_flit == 0) ? src_tile : src_tile + 1;
+  endfunction
+
+  function automatic int current_code();
+    if (in_reset || !locked || retrain_wait > 0)
+      return CODE_TRAIN;
+    if (!(heard_code && heard_tx_tile && heard_rx_tile))
+      return CODE_LOCKED;
+    return CODE_SEE_LOCK;
+  endfunction
+
+  function automatic bit chance(input int ppm);
+    if (ppm <= 0)
+      return 0;
+    return rand_below(1000000) < ppm;
+  endfunction
+
+  function automatic logic [159:0] flip_bit(input logic [159:0] word, input logic [9:0] lanes);
+    int lane;
+    int position;
+    if (lanes == '0)
+      lanes = '1;
+    do
+      lane = rand_below(10);
+    while (!lanes[lane]);
+    position = 16 * lane + rand_below(16);
+    word[position] = !word[position];
+    return word;
+  endfunction
+
+  function automatic string port_text();
+    return $sformatf("port %0d", PORT);
+  endfunction
+
+  function automatic string skew_text();
+    string text;
+    text = "lane skews";
+    for (int lane = 0; lane < 10; lane++)
+      text = $sformatf("%s %0d", text, far_knobs[PORT].skew[lane]);
+    return text;
+  endfunction
+
+  function automatic void clear_retry();
+    expect_seq = 0;
+    nak_out = 0;
+    ack_valid = 0;
+    nak_pending = 0;
+    crc_run = 0;
+    oldest = 0;
+    next_seq = 0;
+    replay_ptr = 0;
+    replaying = 0;
+    timeout_count = 0;
+    last_ack_delivered = 63;
+    last_ack_valid_sent = 0;
+    last_ack_sent = 63;
+    held_ack_valid = 0;
+    held_ack_seq = 63;
+    rx_open = 0;
+    heard_code = 0;
+    heard_tx_tile = 0;
+    heard_rx_tile = 0;
+  endfunction
+
+  // TILE RECORDS
+  function automatic void record_send(input replay_entry_t entry, input bit fresh, input bit clean);
+    int           key;
+    tile_record_t record;
+    key = record_key(PORT, entry.tile);
+    if (tile_records.exists(key))
+      record = tile_records[key];
+    if (!tile_records.exists(key) || (fresh && entry.flit == 0 && record.epoch != dut_epoch)) begin
+      record.epoch = dut_epoch;
+      record.sent = '0;
+      record.acked = '0;
+      record.dropped = 0;
+      record.last_capture = 0.0;
+      record.sends_of_last = 0;
+    end
+    record.last_send_down = far_status[PORT].down_count;
+    if (clean) begin
+      record.sent[entry.flit] = 1'b1;
+      if (entry.flit == TILE_FLITS - 1) begin
+        record.last_capture = $realtime + (0.5 + real'((15 + max_skew()) / 16)) * period_ns;
+        record.sends_of_last++;
+      end
+    end
+    tile_records[key] = record;
+  endfunction
+
+  function automatic void record_ack(input replay_entry_t entry);
+    int key;
+    key = record_key(PORT, entry.tile);
+    if (tile_records.exists(key))
+      tile_records[key].acked[entry.flit] = 1'b1;
+  endfunction
+
+  function automatic void record_drop(input int tile);
+    int key;
+    key = record_key(PORT, tile);
+    if (tile_records.exists(key))
+      tile_records[key].dropped = 1'b1;
+  endfunction
+
+  function automatic int max_skew();
+    int result;
+    result = 0;
+    for (int lane = 0; lane < 10; lane++)
+      if (int'(far_knobs[PORT].skew[lane]) > result)
+        result = int'(far_knobs[PORT].skew[lane]);
+    return result;
+  endfunction
+
+  // LINK UP AND DOWN
+  function automatic void go_down(input bit retrain);
+    if (verbose && link_up)
+      note($sformatf("%s: far link down, retrain %0d, expecting %0d, oldest %0d next %0d", port_text(),
+                     retrain, expect_seq, oldest, next_seq));
+    if (link_up && far_knobs[PORT].stay_up)
+      fail($sformatf("%s: link went down with no error injected and no reset (design code %0d, %s)",
+                     port_text(), far_status[PORT].dut_code, skew_text()));
+    if (link_up)
+      far_status[PORT].down_count++;
+    link_up = 0;
+    clear_retry();
+    if (retrain) begin
+      locked = 0;
+      retrain_wait = RETRAIN_CYCLES;
+      marker_seen = 0;
+      since_marker = 0;
+    end
+  endfunction
+
+  function automatic void go_up();
+    int resume_tx;
+    int resume_rx;
+    link_up = 1;
+    far_status[PORT].up_count++;
+    resume_tx = later_tile(my_tx_tile(), peer_rx_tile);
+    resume_rx = later_tile(peer_tx_tile, rx_tile);
+    if (src_flit != 0)
+      record_drop(src_tile);
+    if (src_flit != 0 || src_tile != resume_tx) begin
+      src_tile = resume_tx;
+      src_flit = 0;
+    end
+    rx_tile = resume_rx;
+    rx_open = 0;
+    far_status[PORT].resume_tx = resume_tx;
+    far_status[PORT].resume_rx = resume_rx;
+    if (verbose)
+      note($sformatf("%s: far link up, resume tx %0d rx %0d", port_text(), resume_tx, resume_rx));
+  endfunction
+
+  // A core reset forces the pattern from its first clock edge, so every word launched
+  // at a later edge of the reset must be a pattern word with the TRAIN code. The reset
+  // present from time 0 gets two more edges, since a random start has no falling edge.
+  function automatic void check_reset_pattern(input logic [159:0] word, input realtime launch);
+    word_kind_t kind;
+    int         value;
+    realtime    first;
+    first = core_reset_first_edge + ((core_reset_assert_time < 0.0) ? 2.0 * period_ns : 0.0);
+    if (!core_in_reset || launch < first + 0.01)
+      return;
+    kind = classify(word, value);
+    if (kind == WORD_FLIT || kind == WORD_ERROR)
+      fail($sformatf("%s: word %h sent during a core reset is not a pattern word", port_text(), word));
+    if (kind == WORD_CODE && value != CODE_TRAIN)
+      fail($sformatf("%s: code %0d sent during a core reset", port_text(), value));
+  endfunction
+
+  // Names the ingress flit that a wrong flit carries, to tell a misplaced flit from a corrupted one.
+  function automatic string find_ingress(input logic [127:0] data);
+    for (int epoch = dut_epoch; epoch >= 0 && epoch >= dut_epoch - 2; epoch--)
+      for (int tile = 0; tile <= rx_tile + 2; tile++)
+        for (int flit = 0; flit < TILE_FLITS; flit++)
+          for (int port = 0; port < 4; port++)
+            if (ingress_flit(seed, epoch, tile, flit, port) == data)
+              return $sformatf(" (flit %0d of tile %0d, port %0d, epoch %0d)", flit, tile, port, epoch);
+    return " (not an ingress flit)";
+  endfunction
+
+  // RECEIVE
+  // The design's transmitter takes no flit while its link is down, so no ingress beat may be
+  // taken then. Ten cycles at each end cover the scheduler pipeline and our own latency.
+  function automatic void check_ingress_stall(input realtime down, input realtime up);
+    foreach (ingress_times[i])
+      if (ingress_times[i] > down + 10.0 * period_ns && ingress_times[i] < up - 10.0 * period_ns)
+        fail($sformatf("%s: ingress beat taken at %0.3f ns while the link was down from %0.3f to %0.3f ns",
+                       port_text(), ingress_times[i], down, up));
+  endfunction
+
+  function automatic void track_design(input word_kind_t kind, input int value);
+    if (kind == WORD_FLIT) begin
+      if (!far_status[PORT].dut_sending_flits && far_status[PORT].dut_down_since > 0.0 &&
+          far_status[PORT].dut_down_since > core_reset_assert_time + 40.0 * period_ns)
+        check_ingress_stall(far_status[PORT].dut_down_since, $realtime);
+      far_status[PORT].dut_sending_flits = 1;
+    end else if (kind != WORD_ERROR) begin
+      if (far_status[PORT].dut_sending_flits) begin
+        far_status[PORT].dut_down_events++;
+        far_status[PORT].dut_down_since = $realtime;
+      end
+      far_status[PORT].dut_sending_flits = 0;
+      if (kind == WORD_CODE) begin
+        if (value != far_status[PORT].dut_code) begin
+          if (verbose)
+            note($sformatf("%s: design sends code %0d", port_text(), value));
+          far_status[PORT].dut_code_changes++;
+          far_status[PORT].dut_code_time = $realtime;
+        end
+        if (value != CODE_TRAIN && far_status[PORT].dut_code == CODE_TRAIN)
+          far_status[PORT].dut_lock_seen_time = $realtime;
+        far_status[PORT].dut_code = value;
+      end
+    end
+  endfunction
+
+  function automatic void take_acknowledgement(input logic [15:0] header);
+    int acknowledged;
+    int span;
+    if (header[7]) begin
+      acknowledged = int'(header[5:0]);
+      span = (next_seq - oldest) & 63;
+      if (((acknowledged - oldest) & 63) < span) begin
+        for (int s = oldest; s != ((acknowledged + 1) & 63); s = (s + 1) & 63)
+          record_ack(replay_buffer[s]);
+        oldest = (acknowledged + 1) & 63;
+        timeout_count = 0;
+        span = (next_seq - oldest) & 63;
+        if (replaying && (oldest == next_seq || ((replay_ptr - oldest) & 63) >= span)) begin
+          replay_ptr = oldest;
+          replaying = (oldest != next_seq);
+        end
+      end else if (acknowledged != ((oldest - 1) & 63)) begin
+        fail($sformatf("%s: design acknowledged flit %0d with flits %0d to %0d outstanding",
+                       port_text(), acknowledged, oldest, (next_seq - 1) & 63));
+      end
+    end
+    if (header[6]) begin
+      if (verbose)
+        note($sformatf("%s: NAK from the design, ack %0d valid %0d, oldest %0d next %0d", port_text(),
+                       header[5:0], header[7], oldest, next_seq));
+      far_status[PORT].naks_received++;
+      replay_ptr = oldest;
+      replaying = (oldest != next_seq);
+      timeout_count = 0;
+    end
+  endfunction
+
+  function automatic void send_nak();
+    nak_pending++;
+    nak_out = 1;
+  endfunction
+
+  function automatic void deliver(input bit tile_start, input logic [127:0] data);
+    logic [127:0] expected;
+    if (tile_start) begin
+      if (rx_open)
+        fail($sformatf("%s: tile start after %0d flits of tile %0d", port_text(), rx_flit,
+                       rx_open_tile));
+      rx_open = 1;
+      rx_open_tile = rx_tile;
+      rx_tile++;
+      rx_flit = 0;
+    end else if (!rx_open) begin
+      fail($sformatf("%s: data flit outside a tile (next tile %0d)", port_text(), rx_tile));
+    end
+    expected = ingress_flit(seed, word_epoch, rx_open_tile, rx_flit, PORT);
+    if (data !== expected)
+      fail($sformatf("%s: flit %0d of tile %0d is %h, ingress gave %h%s", port_text(), rx_flit,
+                     rx_open_tile, data, expected, find_ingress(data)));
+    far_status[PORT].flits_checked++;
+    rx_flit++;
+    if (rx_flit == TILE_FLITS)
+      rx_open = 0;
+  endfunction
+
+  function automatic void receive_flit(input logic [159:0] word);
+    logic [15:0] header;
+    int          seq;
+    int          outstanding;
+    header = word[143:128];
+    crc_run = 0;
+    take_acknowledgement(header);
+    if (!header[15])
+      return;
+    seq = int'(header[13:8]);
+    if (seq != expect_seq) begin
+      if (((expect_seq - seq) & 63) <= 32) begin
+        far_status[PORT].dut_duplicates++;
+        if (far_status[PORT].first_duplicate_time == 0.0)
+          far_status[PORT].first_duplicate_time = $realtime;
+      end
+      if (!nak_out)
+        send_nak();
+      return;
+    end
+    outstanding = ((seq - last_ack_delivered - 1) & 63) + 1;
+    if (outstanding > WINDOW)
+      fail($sformatf("%s: design sent flit %0d with %0d flits unacknowledged", port_text(), seq,
+                     outstanding));
+    if (outstanding > far_status[PORT].max_dut_outstanding)
+      far_status[PORT].max_dut_outstanding = outstanding;
+    if (header[14] && far_knobs[PORT].refuse_starts) begin
+      far_status[PORT].refused_starts++;
+      send_nak();
+      return;
+    end
+    expect_seq = (expect_seq + 1) & 63;
+    nak_out = 0;
+    ack_valid = 1;
+    deliver(header[14], word[127:0]);
+  endfunction
+
+  function automatic void receive_down(input word_kind_t kind, input int value,
+                                       input logic [159:0] word);
+    if (retrain_wait == 0 && !locked) begin
+      since_marker++;
+      if (kind == WORD_MARKER) begin
+        if (marker_seen && since_marker == 4)
+          locked = 1;
+        marker_seen = 1;
+        since_marker = 0;
+      end
+      return;
+    end
+    if (!locked || retrain_wait > 0)
+      return;
+    case (kind)
+      WORD_CODE: begin
+        if (value == CODE_LOCKED || value == CODE_SEE_LOCK)
+          heard_code = 1;
+      end
+      WORD_TX_TILE: begin
+        peer_tx_tile = value;
+        heard_tx_tile = 1;
+      end
+      WORD_RX_TILE: begin
+        peer_rx_tile = value;
+        heard_rx_tile = 1;
+      end
+      default: ;
+    endcase
+    if (current_code() == CODE_SEE_LOCK) begin
+      if (kind == WORD_CODE && value == CODE_SEE_LOCK) begin
+        go_up();
+      end else if (kind == WORD_FLIT) begin
+        go_up();
+        receive_flit(word);
+      end
+    end
+  endfunction
+
+  function automatic void receive_up(input word_kind_t kind, input int value,
+                                     input logic [159:0] word);
+    case (kind)
+      WORD_FLIT: receive_flit(word);
+      WORD_CODE: begin
+        if (value == CODE_TRAIN || value == CODE_LOCKED)
+          go_down(1);
+      end
+      WORD_MARKER, WORD_TX_TILE, WORD_RX_TILE: ;
+      default: begin
+        crc_run++;
+        if (!nak_out)
+          send_nak();
+        if (crc_run >= CRC_RUN_LIMIT)
+          go_down(1);
+      end
+    endcase
+  endfunction
+
+  function automatic void receive_word(input logic [159:0] word);
+    word_kind_t kind;
+    int         value;
+    kind = classify(word, value);
+    if (link_up && kind == WORD_FLIT && word[143]) begin
+      if (far_knobs[PORT].dut_errors > 0 || chance(far_knobs[PORT].dut_error_ppm)) begin
+        if (far_knobs[PORT].dut_errors > 0)
+          far_knobs[PORT].dut_errors--;
+        word = flip_bit(word, '1);
+        kind = classify(word, value);
+      end
+    end
+    track_design(kind, value);
+    if (in_reset)
+      return;
+    if (link_up)
+      receive_up(kind, value, word);
+    else
+      receive_down(kind, value, word);
+  endfunction
+
+  // TRANSMIT
+  function automatic bit source_ready();
+    return !far_knobs[PORT].pause && delay_left == 0 && gap_left == 0 &&
+           src_tile < far_knobs[PORT].tile_limit;
+  endfunction
+
+  // Wide results are returned through output arguments: Verilator 5.046 evaluates both arms
+  // of an if-else or ?: that picks between two wide function results.
+  function automatic void make_pattern(output logic [159:0] lanes);
+    logic [15:0] word;
+    int          code;
+    code = current_code();
+    word = pattern_word(pattern_phase, code, my_tx_tile(), rx_tile);
+    lanes = all_lanes(word);
+    if ((pattern_phase & 3) == 1 && code == CODE_SEE_LOCK && far_knobs[PORT].lose_see_lock > 0) begin
+      far_knobs[PORT].lose_see_lock--;
+      lanes = flip_bit(lanes, 10'b00_0000_1000);
+    end
+  endfunction
+
+  function automatic void make_flit(output logic [159:0] word);
+    logic [15:0]   header;
+    replay_entry_t entry;
+    bit            carries_data;
+    bit            fresh;
+    bit            corrupted;
+    header = '0;
+    carries_data = 0;
+    fresh = 0;
+
+    // acknowledgement fields
+    if (far_knobs[PORT].hold_acks) begin
+      header[7] = held_ack_valid;
+      header[5:0] = 6'(held_ack_seq);
+    end else begin
+      header[7] = ack_valid;
+      header[5:0] = 6'(expect_seq - 1);
+      held_ack_valid = ack_valid;
+      held_ack_seq = int'(header[5:0]);
+      if (nak_pending > 0) begin
+        header[6] = 1'b1;
+        nak_pending--;
+      end
+    end
+
+    // data: replay first, then new flits inside the window
+    if (replaying) begin
+      entry = replay_buffer[replay_ptr];
+      header[15] = 1'b1;
+      header[14] = (entry.flit == 0);
+      header[13:8] = 6'(replay_ptr);
+      replay_ptr = (replay_ptr + 1) & 63;
+      if (replay_ptr == next_seq)
+        replaying = 0;
+      carries_data = 1;
+    end else if (((next_seq - oldest) & 63) < WINDOW && source_ready()) begin
+      entry.tile = src_tile;
+      entry.flit = src_flit;
+      entry.data = far_flit(seed, src_tile, src_flit, PORT, q_min);
+      replay_buffer[next_seq] = entry;
+      header[15] = 1'b1;
+      header[14] = (src_flit == 0);
+      header[13:8] = 6'(next_seq);
+      next_seq = (next_seq + 1) & 63;
+      if (src_tile == far_knobs[PORT].burst_tile && src_flit == far_knobs[PORT].burst_flit) begin
+        burst_left = far_knobs[PORT].burst_length;
+        far_knobs[PORT].burst_tile = -1;
+        if (verbose)
+          note($sformatf("%s: burst of %0d errors from flit %0d of tile %0d, sequence %0d", port_text(),
+                         burst_left, src_flit, src_tile, (next_seq - 1) & 63));
+      end
+      src_flit++;
+      if (src_flit == TILE_FLITS) begin
+        src_tile++;
+        src_flit = 0;
+        gap_left = far_knobs[PORT].gap + 1;   // counted down once in this step
+      end
+      carries_data = 1;
+      fresh = 1;
+    end
+    word = frame(header, carries_data ? entry.data : 128'h0);
+
+    // error injection
+    corrupted = 1;
+    if (header[6] && far_knobs[PORT].lose_naks > 0) begin
+      far_knobs[PORT].lose_naks--;
+      far_status[PORT].naks_lost++;
+      word = flip_bit(word, 10'h0FF);
+    end else if (burst_left > 0) begin
+      burst_left--;
+      word = flip_bit(word, '1);
+    end else if (far_knobs[PORT].corrupt_words > 0) begin
+      far_knobs[PORT].corrupt_words--;
+      word = flip_bit(word, far_knobs[PORT].error_lanes);
+    end else if (far_knobs[PORT].corrupt_acks > 0 && (!far_knobs[PORT].corrupt_acks_after_nak || nak_out)) begin
+      far_knobs[PORT].corrupt_acks--;
+      word[128 +: 6] ^= 6'(1 + rand_below(63));
+    end else if (chance(far_knobs[PORT].error_ppm) && !(far_knobs[PORT].spare_naks && header[6])) begin
+      word = flip_bit(word, far_knobs[PORT].error_lanes);
+    end else begin
+      corrupted = 0;
+    end
+
+    if (corrupted) begin
+      far_status[PORT].injected_errors++;
+    end else begin
+      if (header[7])
+        last_ack_delivered = int'(header[5:0]);
+      if (header[6])
+        far_status[PORT].naks_sent++;
+    end
+    if (header[7] && (!last_ack_valid_sent || int'(header[5:0]) != last_ack_sent))
+      far_status[PORT].last_ack_advance_time = $realtime;
+    last_ack_valid_sent = header[7];
+    last_ack_sent = int'(header[5:0]);
+    if (carries_data)
+      record_send(entry, fresh, !corrupted);
+  endfunction
+
+  function automatic logic [159:0] apply_skew(input logic [159:0] word);
+    logic [159:0] skewed;
+    logic [47:0]  history;
+    for (int lane = 0; lane < 10; lane++) begin
+      history = {word[16 * lane +: 16], lane_prev1[lane], lane_prev2[lane]};
+      skewed[16 * lane +: 16] = history[32 - int'(far_knobs[PORT].skew[lane]) +: 16];
+      lane_prev2[lane] = lane_prev1[lane];
+      lane_prev1[lane] = word[16 * lane +: 16];
+    end
+    return skewed;
+  endfunction
+
+  // FAR CORE, ONE STEP PER CYCLE OF ITS OWN CLOCK
+  function automatic void step();
+    logic [159:0] word;
+    sample_t      sample;
+
+    // far core reset keeps lane lock and clears everything else
+    if (far_knobs[PORT].core_reset) begin
+      if (!in_reset)
+        go_down(0);
+      in_reset = 1;
+      clear_retry();
+      src_tile = 0;
+      src_flit = 0;
+      rx_tile = 0;
+      gap_left = 0;
+      delay_left = 0;
+      burst_left = 0;
+      pattern_phase = 0;
+    end else begin
+      in_reset = 0;
+    end
+
+    if (far_knobs[PORT].start_delay > 0) begin
+      delay_left = far_knobs[PORT].start_delay;
+      far_knobs[PORT].start_delay = 0;
+    end
+
+    while (samples.size() > 0 && samples[0].stamp <= $realtime - RX_LATENCY * period_ns) begin
+      sample = samples.pop_front();
+      word_epoch = sample.epoch;
+      receive_word(sample.word);
+    end
+
+    if (link_up && oldest != next_seq) begin
+      timeout_count++;
+      if (far_knobs[PORT].timeout > 0 && timeout_count > far_knobs[PORT].timeout) begin
+        replay_ptr = oldest;
+        replaying = 1;
+        timeout_count = 0;
+      end
+    end
+
+    if (!link_up || in_reset)
+      make_pattern(word);
+    else
+      make_flit(word);
+    if (verbose && (far_status[PORT].code_sent != current_code()))
+      note($sformatf("%s: far die sends code %0d", port_text(), current_code()));
+    pattern_phase = (pattern_phase + 1) & 3;
+    if (retrain_wait > 0)
+      retrain_wait--;
+    if (delay_left > 0)
+      delay_left--;
+    if (gap_left > 0)
+      gap_left--;
+
+    rx_data <= apply_skew(word);
+
+    far_status[PORT].link_up = link_up;
+    far_status[PORT].locked = locked;
+    far_status[PORT].code_sent = current_code();
+    far_status[PORT].peer_tx_tile = peer_tx_tile;
+    far_status[PORT].peer_rx_tile = peer_rx_tile;
+    far_status[PORT].src_tile = src_tile;
+    far_status[PORT].src_flit = src_flit;
+    far_status[PORT].rx_tile = rx_tile;
+    far_status[PORT].rx_open = rx_open;
+    far_status[PORT].rx_flit = rx_flit;
+    far_status[PORT].unacked = (next_seq - oldest) & 63;
+  endfunction
+
+  always @(negedge rx_clk)
+    step();
+
+endmodule
