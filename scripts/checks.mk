@@ -1,0 +1,81 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD ?= build
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: xcheck-rtl xcheck-netlist xcheck-selftest scan-shift scan-selftest \
+  clock-reports clocks-selftest
+
+# INPUTS
+# Layout netlists and parasitics are those that signoff writes for each level.
+TOP_NETLIST ?= $(BUILD)/signoff/gamboge_idx/layout/final.v
+PARTITION_NETLIST ?= $(BUILD)/signoff/idx_port/layout/final.v
+NETLIST ?= $(TOP_NETLIST) $(PARTITION_NETLIST)
+TOP_SPEF_SS ?= $(BUILD)/signoff/gamboge_idx/parasitics/slow.spef
+TOP_SPEF_FF ?= $(BUILD)/signoff/gamboge_idx/parasitics/fast.spef
+PARTITION_SPEF_SS ?= $(BUILD)/signoff/idx_port/parasitics/slow.spef
+PARTITION_SPEF_FF ?= $(BUILD)/signoff/idx_port/parasitics/fast.spef
+TOP_ODB ?= $(BUILD)/gamboge_idx/final.odb
+PARTITION_ODB ?= $(BUILD)/idx_port/final.odb
+PARTITIONS ?= u_port0 u_port1 u_port2 u_port3
+
+# X AFTER RESET
+xcheck-rtl:
+	scripts/xcheck/run rtl $(BUILD)/xcheck/rtl $(sort $(wildcard rtl/*.sv))
+
+xcheck-netlist:
+	scripts/xcheck/run netlist $(BUILD)/xcheck/netlist $(NETLIST)
+
+# The design in tests/cases/xcheck_bad leaves sp_out_valid unknown.
+xcheck-selftest:
+	@mkdir -p $(BUILD)/xcheck
+	@if scripts/xcheck/run rtl $(BUILD)/xcheck/selftest tests/cases/xcheck_bad/gamboge_idx.sv \
+	    > $(BUILD)/xcheck/selftest.log 2>&1; then \
+	  echo "XCHECK SELFTEST FAIL: the bad design passed"; exit 1; \
+	fi
+	@grep -q 'XCHECK FAIL.*first on sp_out_valid' $(BUILD)/xcheck/selftest.log \
+	  || { echo "XCHECK SELFTEST FAIL: not failed on sp_out_valid, see $(BUILD)/xcheck/selftest.log"; exit 1; }
+	@echo "XCHECK SELFTEST PASS: $$(grep '^XCHECK FAIL:' $(BUILD)/xcheck/selftest.log)"
+
+# SCAN SHIFT
+scan-shift:
+	scripts/scan_shift/run $(BUILD)/scan_shift/idx_port idx_port $(PARTITION_NETLIST)
+	scripts/scan_shift/run $(BUILD)/scan_shift/gamboge_idx gamboge_idx $(TOP_NETLIST) $(PARTITION_NETLIST)
+
+scan-selftest:
+	scripts/scan_shift/selftest $(BUILD)/scan_shift/selftest
+
+# CLOCKS, FLAT TIMING AND CELLS
+clock-reports:
+	TOP=gamboge_idx INSTANCES="$(PARTITIONS)" NETLISTS="$(TOP_NETLIST) $(PARTITION_NETLIST)" \
+	SPEF_SS=$(TOP_SPEF_SS) SPEF_FF=$(TOP_SPEF_FF) \
+	PARTITION_SPEF_SS=$(PARTITION_SPEF_SS) PARTITION_SPEF_FF=$(PARTITION_SPEF_FF) \
+	SDC_FUNC=constraints/gamboge_idx.func.sdc SDC_SHIFT=constraints/gamboge_idx.shift.sdc \
+	LEVEL_DBS="$(TOP_ODB) $(PARTITION_ODB)" \
+	  scripts/clocks/run $(BUILD)/clocks
+
+# A small two-level design, routed by the stock flow, stands in for the
+# real one in the self-test.
+CLOCKS_TEST := $(BUILD)/clocks_test
+CLOCKS_DESIGN := tests/cases/clocks_design
+CLOCKS_PORT := $(CLOCKS_TEST)/port/results/asap7/clocks_port/base
+CLOCKS_TOP := $(CLOCKS_TEST)/top/results/asap7/clocks_top/base
+ORFS := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) NUM_CORES=2 \
+  CASE_DIR=$(abspath $(CLOCKS_DESIGN))
+
+$(CLOCKS_PORT)/clocks_port.lef: $(addprefix $(CLOCKS_DESIGN)/,clocks_port.v clocks_port.sdc port.mk)
+	rm -rf $(CLOCKS_TEST)
+	mkdir -p $(CLOCKS_TEST)
+	$(ORFS) DESIGN_CONFIG=$(abspath $(CLOCKS_DESIGN))/port.mk WORK_HOME=$(abspath $(CLOCKS_TEST))/port \
+	  generate_abstract > $(CLOCKS_TEST)/port.log 2>&1 || { tail -20 $(CLOCKS_TEST)/port.log; exit 1; }
+
+$(CLOCKS_TOP)/6_final.odb: $(CLOCKS_PORT)/clocks_port.lef \
+  $(addprefix $(CLOCKS_DESIGN)/,clocks_top.v clocks_top.func.sdc top.mk)
+	rm -rf $(CLOCKS_TEST)/top
+	$(ORFS) DESIGN_CONFIG=$(abspath $(CLOCKS_DESIGN))/top.mk WORK_HOME=$(abspath $(CLOCKS_TEST))/top \
+	  PORT_RESULTS=$(abspath $(CLOCKS_PORT)) finish > $(CLOCKS_TEST)/top.log 2>&1 \
+	  || { tail -20 $(CLOCKS_TEST)/top.log; exit 1; }
+
+clocks-selftest: $(CLOCKS_TOP)/6_final.odb
+	scripts/clocks/selftest $(CLOCKS_TEST)
