@@ -10,8 +10,7 @@ module rx_deskew (
 
   typedef enum logic [2:0] {
     HOLD,      // retrain request still high
-    GAP,       // wait for a cycle with no marker
-    ARMED,     // wait for the first lane's marker
+    ARMED,     // wait for the earliest lane's marker
     COLLECT,   // markers of the later lanes
     VERIFY,    // aligned marker in two periods
     LOCK
@@ -25,12 +24,18 @@ module rx_deskew (
   logic [3:0]  phase  [10];
   logic [1:0]  offset [10];
   logic [1:0]  delay  [10];
+  logic [5:0]  silence;      // bit times since the last marker, saturating
 
   logic [9:0]  marker_seen;
   logic [3:0]  marker_phase [10];
+  logic [15:0] marker_ends [10];
   logic [9:0]  marker_aligned;
   logic        any_seen;
   logic        all_aligned;
+  logic [15:0] ends;         // marker ends of every lane
+  logic [3:0]  first_end;
+  logic [3:0]  last_end;
+  logic        leading;
   logic        record;
 
   // LANES
@@ -42,6 +47,7 @@ module rx_deskew (
       .delay        (delay[l]),
       .marker_seen  (marker_seen[l]),
       .marker_phase (marker_phase[l]),
+      .marker_ends  (marker_ends[l]),
       .word         (word[16*l +: 16])
     );
 
@@ -50,7 +56,40 @@ module rx_deskew (
 
   assign any_seen    = |marker_seen;
   assign all_aligned = &marker_aligned;
-  assign record      = (state == ARMED) || (state == COLLECT && count != 3'd3);
+  assign record      = (state == ARMED && leading) || (state == COLLECT && count != 3'd3);
+
+  // MARKER SPACING
+  always_comb begin
+    ends = 16'd0;
+    for (int l = 0; l < 10; l++)
+      ends = ends | marker_ends[l];
+  end
+
+  always_comb begin
+    first_end = 4'd0;
+    last_end  = 4'd0;
+    for (int m = 15; m >= 0; m--)
+      if (ends[m])
+        first_end = 4'(m);
+    for (int m = 0; m < 16; m++)
+      if (ends[m])
+        last_end = 4'(m);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      silence <= 6'd0;
+    else if (any_seen)
+      silence <= 6'd15 - 6'(last_end);
+    else if (!silence[5])
+      silence <= silence + 6'd16;
+  end
+
+  // A search starts only at a marker that ends 33 or more bit times after the
+  // previous one. Lanes at most 31 bit times apart leave such a gap only ahead
+  // of the earliest lane's marker in each 64-bit period, so the delays span at
+  // most 31 bits.
+  assign leading = any_seen && (silence + 6'(first_end) >= 6'd32);
 
   // LANE SETTINGS
   // Each lane keeps the phase of its first marker and the cycle it came in.
@@ -69,7 +108,7 @@ module rx_deskew (
   // SEARCH
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state    <= GAP;
+      state    <= ARMED;
       count    <= 3'd0;
       span     <= 2'd0;
       confirm  <= 1'b0;
@@ -81,14 +120,10 @@ module rx_deskew (
     end else begin
       case (state)
         HOLD:
-          state <= GAP;
-
-        GAP:
-          if (!any_seen)
-            state <= ARMED;
+          state <= ARMED;
 
         ARMED:
-          if (any_seen) begin
+          if (leading) begin
             state    <= COLLECT;
             count    <= 3'd1;
             span     <= 2'd0;
@@ -105,7 +140,7 @@ module rx_deskew (
             count   <= 3'd0;
             // A marker three cycles after the first is beyond the deskew range.
             if (any_seen || recorded != 10'h3FF)
-              state <= GAP;
+              state <= ARMED;
             else
               state <= VERIFY;
           end
@@ -118,14 +153,14 @@ module rx_deskew (
               confirm <= 1'b1;
               count   <= 3'd1;
             end else if (count == 3'd7) begin
-              state <= GAP;
+              state <= ARMED;
             end
           end else if (count == 3'd4) begin
             if (all_aligned) begin
               state  <= LOCK;
               locked <= 1'b1;
             end else begin
-              state <= GAP;
+              state <= ARMED;
             end
           end
         end

@@ -6,13 +6,13 @@ module rx_lane (
   input  logic [1:0]  delay,
   output logic        marker_seen,
   output logic [3:0]  marker_phase,
+  output logic [15:0] marker_ends,    // one-hot, newest-word bit where a marker ends
   output logic [15:0] word
 );
 
   logic [15:0] capture;
   logic [15:1] previous;      // bit 0 is never in a window
   logic [30:0] history;
-  logic [15:0] window_ones;
   logic [15:0] shifted [3];   // bit-aligned words, newest first
 
   // CAPTURE
@@ -28,15 +28,15 @@ module rx_lane (
   // Every window ends in the newest word. A marker wholly in the older word
   // was found a cycle earlier.
   for (genvar m = 0; m < 16; m++) begin : g_window
-    assign window_ones[m] = &history[m +: 16];
+    assign marker_ends[m] = &history[m +: 16];
   end
 
-  assign marker_seen = |window_ones;
+  assign marker_seen = |marker_ends;
 
   always_comb begin
     marker_phase = 4'd0;
     for (int m = 0; m < 16; m++)
-      if (window_ones[m])
+      if (marker_ends[m])
         marker_phase = marker_phase | 4'(m);
   end
 
