@@ -154,10 +154,25 @@ transmitter sends the training pattern, whose link code is:
 - SEE_LOCK after that.
 
 The link goes up when this side is sending SEE_LOCK and either receives
-SEE_LOCK, or receives a flit with a good CRC. The flit that brings the link up
-is processed as the first flit. Once up, only a received TRAIN or LOCKED code
-takes the link down. SEE_LOCK, marker and tile words received while up are
-ignored, since the far side sends them until it has seen this side's SEE_LOCK.
+SEE_LOCK, or receives a flit with a good CRC. Sending SEE_LOCK means that the
+code was SEE_LOCK before the word arrived, so a SEE_LOCK word that completes
+this side's own conditions does not also bring the link up. The flit that
+brings the link up is processed as the first flit. A good flit received while
+the link is down and the code is not SEE_LOCK is dropped, with its
+acknowledgement fields. Once up, only a received TRAIN or LOCKED code takes
+the link down. SEE_LOCK, marker and tile words received while up are ignored,
+since the far side sends them until it has seen this side's SEE_LOCK.
+
+The far side's code and tile numbers are recorded only while this side sends
+LOCKED or SEE_LOCK, and pattern words received while it sends TRAIN are
+ignored. A received TRAIN code, or a CRC error while the link is down, clears
+the recorded code and tile numbers, so a side sending SEE_LOCK falls back to
+LOCKED. That takes the far side down again if it has already come up. After a
+drop or a core reset the pattern starts with the marker, and at least one
+TRAIN code word is sent before the code changes. Without these rules a side
+could resume with tile numbers recorded before the far die's reset, from
+words still in flight during its own retrain, or across a corrupted TRAIN
+word, and the two ends would resume at different tiles.
 
 Going up on SEE_LOCK alone would let the two ends disagree. A side that goes up
 on the far LOCKED code could miss the far side's last pattern word and keep the
@@ -193,7 +208,15 @@ the tile as written and lost, and then starts tile R normally.
 
 This keeps every later tile aligned on all four ports. A tile that lost flits
 is still drained whole, so the egress stream keeps its 128-beat framing, and the
-loss is counted in ``TILE_STATUS``.
+loss is counted in ``TILE_STATUS``. Tiles still to be skipped when the link
+drops again are forgotten, and the next bring-up computes R afresh, which is
+safe because the far transmit number is at least the old R.
+
+A core reset of one die restarts its tile numbers at 0 while the far dies keep
+theirs, so the resume rule can skip up to 2,047 tiles on either side. A core
+reset is therefore a restart of the exchange: software resets or drains every
+die of the exchange before it pushes new descriptors, and the unit only
+guarantees that no tile is taken twice or out of order.
 
 Retry, receive side
 ~~~~~~~~~~~~~~~~~~~
@@ -237,11 +260,32 @@ S and the replay pointer. At most 63 flits are unacknowledged.
   progress and at each replay start.
 - A replay resends O to S - 1 in order from the replay buffer, then new flits
   follow. A NAK or time-out during a replay restarts it from O.
+- A replay is in progress from the NAK or time-out until its last flit has
+  been sent, including the cycle in which the last read's data leaves the
+  SRAM, and new flits wait for it. Otherwise a replayed flit and a new flit
+  would be due on the launch flops in the same cycle.
+- A NAK or time-out that finds nothing unacknowledged, after taking the NAK's
+  acknowledgement, starts no replay. Otherwise the replay covers O to S - 1
+  with S taken after the current cycle's write, so a new flit sent in the NAK
+  cycle is replayed too.
+- The window test of an acknowledgement uses S before the current cycle's
+  write. An acknowledgement that passes the replay pointer moves the pointer
+  to O, and one that leaves nothing unacknowledged ends the replay.
+- A replayed flit carries the current ``ack_valid``, ``ack_seq`` and ``nak``,
+  not those sent with the original. Two NAKs raised before the next flit
+  leaves are sent as one ``nak`` bit. A link drop cancels a replay read in
+  flight.
 
 The replay buffer has 64 entries of 129 bits in three 64x64 two-clock SRAMs,
 both clocks on core_clk. The SRAM read takes one cycle. A replay read and a new
 write never address the same entry in one cycle, because a replay reads only
 entries below S and the new write goes to S.
+
+The bring-up and retry rules above are model-checked in Murphi at the
+smallest sizes at which requests collide. The note "Protocol models" gives the
+models, their sizes, what they leave out and the traces that led to the rules
+on recorded far values, the TRAIN word after a reset and the end of a replay.
+``make model`` runs them.
 
 Index unit
 ~~~~~~~~~~

@@ -1,0 +1,262 @@
+Protocol models
+===============
+
+We check the die-to-die link protocol with two Murphi models, run by rumur.
+The message model follows one link in both directions between dies A and B:
+bring-up with the training pattern, go-back-N retry with the acknowledgement
+piggybacked on every flit, tile resume, core resets and corrupted words. The
+cycle model follows the transmit pipeline of one port clock by clock, with the
+replay pointers and the replay buffer SRAM. Both take their rules from the
+specification ("Link bring-up", "Tile resume after a link drop", "Retry,
+receive side", "Retry, transmit side") and the interface note ("PHY lanes").
+
+``make model`` builds and runs every check below and fails unless each one
+finishes without an error inside five minutes. ``make -C model
+counterexamples`` reruns the failing rule variants of the findings and fails
+if a model stops finding one of them. Generated C, verifiers and traces go to
+``build/model``.
+
+Message model
+-------------
+
+Each die has a transmitter, a receiver and the bring-up state. A channel per
+direction carries words in order: a marker, a link code, a tile number word
+or a flit. A flit carries ``data_valid``, ``tile_start``, ``seq``,
+``ack_valid``, ``ack_seq`` and ``nak`` as in the header, and its data is the
+tile number and the flit's place in the tile. The environment may do any of
+the following at any time:
+
+- corrupt the word at the head of a channel, which the receiver then sees as a
+  CRC error (its header is never read);
+- refuse a tile start at the receiver (``rx_tile_ok`` low);
+- skip a tile that lies below the resume tile;
+- expire the replay time-out while flits are unacknowledged;
+- reset the core of either die, which sends the pattern at once, brings that
+  side down and empties its receive FIFO except for the words still on the
+  wire.
+
+A lost NAK is a corrupted flit that carried it. Every receive is a case over
+the receiver's state (searching, locked and down, up) and the word kind. The
+lanes lock after two markers with only pattern words between them, and a
+retrain drops the lock.
+
+The checks are:
+
+- Every flit taken is the next flit of the tile stream (tile start with the
+  expected tile number, then the rest of that tile). This catches loss,
+  duplication, reordering and tiles misaligned after a resume.
+- A flit taken from the sender's current link-up epoch is in the sender's
+  window, carries the data of its replay entry, and is taken once.
+- No flit is released by an acknowledgement unless the far receiver took it.
+- At most ``WINDOW`` flits are unacknowledged.
+- When both ends are up and idle, each transmit tile number equals the far
+  receive tile number.
+- Liveness: from every reachable state a state is reachable in which both ends
+  are up, nothing is unacknowledged or in flight and no tile is open. This
+  covers deadlock, livelock of the retry, and both ends agreeing on up and
+  down. The number of core resets is bounded, so after the last one the link
+  must recover on its own.
+
+Cycle model
+-----------
+
+One rule is one core cycle. Its inputs are the acknowledgement and NAK of a
+good flit from the receive side, the time-out and whether the scheduler has a
+flit. The far receiver only acknowledges flits already sent and never goes
+back, so an acknowledgement lies between O - 1 and S - 1. The state is O, S,
+the replay pointer, the replay buffer SRAM with a registered read, a lap bit
+written with each new flit, and the read in flight. A link drop may happen in
+any cycle.
+
+The only stalls and bypasses are the ones the specification states: a new
+flit is written at S and sent in the same cycle, new flits wait while a replay
+is in progress or the window is full, and a NAK or time-out restarts the
+replay from O. The checks are:
+
+- every replay flit carries the data last written for its number, was
+  written since the link came up and is never the entry of the next new flit;
+- a read and a write never address the same entry in one cycle, and at most
+  one flit leaves per cycle;
+- at most ``WINDOW`` flits are unacknowledged, and the replay pointer stays
+  inside the window;
+- a new acknowledgement is always taken and a repeated one never.
+
+Runs
+----
+
+The sizes are the smallest at which the window wraps onto itself (window one
+less than the sequence modulus). Tiles have two flits and tile numbers are
+counted modulo 3, the smallest modulus at which the comparison by the sign of
+the difference can go either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model and sizes
+     - states
+     - time
+   * - link_reset
+     - message model, sequence modulo 4, window 3, data from A to B and acknowledgements both ways, one word in flight each way, two core resets
+     - 3,195,598
+     - 58 s
+   * - link_both
+     - message model, sequence modulo 3, window 2, data both ways, no core reset, no corrupted word while a side is down
+     - 3,998,173
+     - 81 s
+   * - link_deep
+     - message model, sequence modulo 3, window 2, data from A to B, two words in flight each way (one survives a reset), one core reset
+     - 9,176,956
+     - 209 s
+   * - tx_pipeline
+     - cycle model, sequence modulo 8, window 7
+     - 8,046
+     - 1 s
+
+Times are with two threads. About two thirds of link_deep's time is the
+liveness proof, which rumur runs on one thread. Data in both directions
+together with core resets (sequence modulo 3) reached 32 million states
+without finishing, so it is split into link_both and the two reset runs.
+link_both allows no corrupted word while a side is down because every such
+error now restarts the bring-up (rule change 3), which alone takes it past 27
+million states.
+
+Findings
+--------
+
+With the rules of the specification, the checks found that R1 and R3 of the
+design review are caught: believing the acknowledgement of a corrupted flit
+releases a flit that B refused (B NAKs flit 0 for back-pressure, and a
+corrupted idle flit from B read as ack 0 releases it), and restarting the
+retry state on a core reset without a drop misaligns the tiles. Both rules
+are in the specification and hold in the model.
+
+The bring-up rules as written failed in three ways, all through state kept
+across a core reset. In each case the checks then fail on a tile taken out of
+order or on the tile numbers of an idle link.
+
+Pattern words taken during the retrain
+   B is reset while A's last pattern words (code SEE_LOCK, transmit tile 0)
+   are still arriving. B's lanes stay locked until the retrain takes effect,
+   so B records them. A sends tile 0, sees B's TRAIN and drops with transmit
+   tile number 1. B relocks, already holds a full set of far values, sends
+   SEE_LOCK at once and resumes at tile 0, while A resumes at tile 1.
+
+Far values kept across the far reset
+   A holds B's receive tile number 1. B is reset and its numbers return to 0.
+   A receives B's TRAIN but keeps the old number, and when B reaches SEE_LOCK
+   A resumes at tile 1 while B expects tile 0.
+
+Far values kept across a corrupted TRAIN
+   B holds A's transmit tile number 1. A is reset, and both its TRAIN code and
+   its new transmit tile word reach B corrupted. B resumes at tile 1 and skips
+   tile 0, which A sends.
+
+A fourth trace comes from timing that the specification leaves open. If the
+reset side may skip the TRAIN code altogether, A goes up, sends flit 0 and is
+reset before B has read it. A's retrain finishes before any TRAIN code leaves
+and A relocks on B's pattern, reaching SEE_LOCK. B, still sending SEE_LOCK,
+goes up on A's flit 0 from before the reset and takes it. A goes up on B's
+next flit and sends its new flit 0, and B's acknowledgement 0 releases it
+although B never took it. In the design the retrain hold (a synchronizer each
+way) is longer than the two cycles the pattern needs to send its first code
+word, so this cannot happen as long as the pattern starts with the marker
+(rule change 1).
+
+The cycle model found one gap. If "replay in progress" ends when the last
+replay read is issued, a NAK arrives in the cycle that sends flit 0, the read
+of entry 0 is issued next, and in the cycle after both the read data and a
+new flit 1 are due on the same launch flops. The replay has to count as in
+progress until its last flit has left the SRAM output (rule change 5).
+
+Nothing else failed. In particular a replay read and a new write never meet
+on one entry, whether the first replay read is issued in the NAK cycle or the
+cycle after. In the cycle model an acknowledgement that passes the replay
+pointer is safe whether the pointer is moved to O or the released flits are
+resent, but resending them costs extra NAKs at the receiver.
+
+Rule changes
+------------
+
+These rules are checked in the model and need to go into the specification.
+The first four belong in "Link bring-up", the rest in the retry sections.
+
+1. After a drop or a core reset the pattern starts with the marker, and at
+   least one code word with TRAIN is sent before the code changes.
+2. A side records the far code and tile numbers only while it sends LOCKED or
+   SEE_LOCK. Pattern words received while it sends TRAIN are ignored.
+3. A received TRAIN, or a CRC error while the link is down, clears the
+   recorded far code and tile numbers. A side sending SEE_LOCK then falls back
+   to LOCKED, which takes the far side down again if it has already come up.
+4. "Sending SEE_LOCK" means that the side's code is SEE_LOCK before the word
+   is received. A SEE_LOCK word that completes the side's own conditions does
+   not also bring the link up, the next SEE_LOCK or flit does.
+5. A replay is in progress from the NAK or time-out until its last flit has
+   been sent, including the cycle in which the last read's data leaves the
+   SRAM. New flits wait for it.
+6. A NAK or time-out that finds nothing unacknowledged (after taking the NAK's
+   acknowledgement) starts no replay. Otherwise the replay covers O to S - 1
+   with S after the current cycle's write, so a new flit sent in the NAK cycle
+   is replayed too.
+7. An acknowledgement that passes the replay pointer moves it to O, and one
+   that leaves nothing unacknowledged ends the replay.
+8. The window test of an acknowledgement uses S before the current cycle's
+   write.
+9. A replay flit's header carries the current ``ack_valid``, ``ack_seq`` and
+   ``nak``, not the ones sent with the original flit.
+10. A link drop cancels a replay read in flight.
+11. Two NAKs raised before the next flit leaves are sent as one ``nak`` bit.
+12. A good flit received while the link is down and the code is not SEE_LOCK
+    is dropped, and its acknowledgement fields are ignored.
+13. Tiles still to be skipped when the link drops are forgotten, and the next
+    bring-up computes R again. This is safe because the far transmit number is
+    at least the old R.
+
+A further point is not checked by the models but needs a sentence. After a
+core reset on one die its tile numbers restart at 0 while the far die's keep
+counting, so the resume rule may skip or drop up to 2,047 tiles. The
+specification should say whether software restarts the transfers on both dies
+after a core reset.
+
+Testbench tests
+---------------
+
+Each trace above should become a bench test, in addition to the runs named
+for R1, R3 and R13 in the design review:
+
+- a far core reset within a few cycles of link-up, with the first flit still
+  in flight (fourth trace);
+- a core reset of the design while the far die's SEE_LOCK pattern is still
+  arriving (pattern words taken during the retrain);
+- a far core reset while the link is down and both sides have exchanged tile
+  numbers (far values kept across the far reset);
+- the same with bit errors on the TRAIN code word and the tile number word
+  that follows the reset (far values kept across a corrupted TRAIN);
+- a NAK in the cycle that sends a new flit with nothing else unacknowledged,
+  with the scheduler ready again right at the end of the replay (cycle model
+  trace), checking that one flit leaves per cycle and that flit 0 is resent.
+
+Every test checks that the tile numbers of both ends agree after the link
+comes up and that no tile is delivered twice or out of order.
+
+What the models leave out
+-------------------------
+
+- Sizes: 2 flits per tile instead of 128, sequence numbers modulo 3 or 4
+  (message model) and 8 (cycle model) instead of 64, tile numbers modulo 3
+  instead of 4,096.
+- The drop after 16 consecutive CRC errors, lock loss through ``rx_rst_n``,
+  and words lost by a crossing FIFO overflow. A corrupted word only becomes a
+  CRC error, never another valid pattern word.
+- Bit and word alignment of the lanes. Lock is two markers with only pattern
+  words between them.
+- Rates. Either side of the message model may send or stay silent at will, so
+  the PHY's one word per cycle enters only through rule change 1. The
+  time-out count is replaced by a time-out that may expire whenever flits are
+  unacknowledged.
+- The descriptor queue, the slot states and the rule on a change of g. They
+  appear only as tile starts that the receiver may refuse at any time.
+- In the cycle model the receive side, the header and the CRC. Its inputs are
+  any acknowledgement between O - 1 and S - 1, any NAK and any time-out.
+- link_both has no core reset and no corrupted word while a side is down. The
+  reset runs carry data in one direction only, with acknowledgements in both.
