@@ -110,3 +110,19 @@ run yet. The status of each is kept in the README's table of open items.
      - minor
      - Pattern words carry the same value on all ten lanes and none has a valid CRC (all 8,195 values checked when the format was chosen).
      - bench runs ``test=skew`` and ``test=errors``
+   * - P3
+     - Deskew took a false alignment one pattern period off for spreads of 17 bits or more (lanes at 0 and 31 bit times): data flits failed CRC after lock and the link dropped.
+     - serious
+     - The delays must span at most 31 bits. The search starts only at a marker that follows 33 marker-free bit times, which is the earliest lane's.
+     - bench runs ``test=skew`` (both seeds failed before the fix and pass after it)
+   * - P4
+     - Far code and tile numbers kept across a reset: a side recorded pattern words during its own retrain, or kept the far die's numbers across its TRAIN or a corrupted TRAIN, and the two dies resumed at different tiles.
+     - serious
+     - Far values are recorded only while sending LOCKED or SEE_LOCK and cleared by a TRAIN code or a CRC error while down. The pattern starts with the marker and a TRAIN word after a drop or reset.
+     - Murphi message model (the three traces reproduce with the old rules); bench tests from the traces (planned)
+   * - P5
+     - A replay that ended when its last read was issued let the read data and a new flit fall due on the launch flops in the same cycle.
+     - serious
+     - A replay lasts until its last flit has left the SRAM output, and new flits wait for it.
+     - Murphi cycle model of the transmit pipeline; bench test with a NAK in the cycle of a new flit (planned)
+

@@ -1,0 +1,109 @@
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Nearest track of a layer to x, in microns.
+proc on_track {layer x} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set origins [$grid getGridX]
+  set pitch [expr {[lindex $origins 1] - [lindex $origins 0]}]
+  set first [lindex $origins 0]
+  return [microns [expr {$first + round(double([dbu $x] - $first) / $pitch) * $pitch}]]
+}
+
+# Pins in the given order along the south or north edge, from x_start at a
+# fixed pitch, on the tracks of a vertical layer. Returns the x of each pin.
+proc place_edge_pins {names edge x_start pitch layer} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set y [expr {$edge eq "south" ? 0 : [microns [$die yMax]]}]
+  set placed {}
+  set x $x_start
+  foreach name $names {
+    if {$name ne ""} {
+      set location [on_track $layer $x]
+      place_pin -pin_name $name -layer $layer -location [list $location $y] \
+        -pin_size {0.024 0.288} -force_to_die_boundary
+      dict set placed $name $location
+    }
+    set x [expr {$x + $pitch}]
+  }
+  return $placed
+}
+
+# The bits of a bus port, lowest first.
+proc bus_bits {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+# The first cell on a port's net whose master matches the pattern.
+proc port_cell {port pattern} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The scan flop on a port's net, following at most one buffer.
+proc port_flop {port} {
+  set flop [port_cell $port SDFH*]
+  set buffer [port_cell $port BUF*]
+  if {$flop ne "" || $buffer eq ""} {
+    return $flop
+  }
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && [$net getBTerms] eq ""} {
+      foreach far [$net getITerms] {
+        if {[string match SDFH* [[[$far getInst] getMaster] getName]]} {
+          return [$far getInst]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Cells centred over their pins ({instance x ...}) along the south edge, dealt
+# over a band of rows in turn so that neighbours do not collide. They are held
+# FIRM through global placement and legalized with the rest afterwards.
+proc place_over_pins {cells first_row rows} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set core_x [[$block getCoreArea] xMin]
+  set core_y [[$block getCoreArea] yMin]
+  set index 0
+  foreach {inst x} $cells {
+    if {$inst eq ""} {
+      continue
+    }
+    set row [expr {$first_row + $index % $rows}]
+    set width [[$inst getMaster] getWidth]
+    set left [expr {$core_x + ([dbu $x] - $width / 2 - $core_x) / [$site getWidth] * [$site getWidth]}]
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation $left [expr {$core_y + $row * [$site getHeight]}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  return $index
+}
+
+# The x centre of a pin of a placed block, in die coordinates.
+proc block_pin_x {inst pin} {
+  set master [$inst getMaster]
+  set mterm [$master findMTerm $pin]
+  set box [$mterm getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  return [microns [expr {[lindex [$inst getOrigin] 0] + $center}]]
+}

@@ -1,0 +1,23 @@
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITIC ESTIMATES
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# GATED CLOCKS
+# OpenSTA passes no rising edge through an ICG whose enable is tied high,
+# which leaves the forwarded clock without latency and the flops behind such
+# a gate untimed. The flow's own runs take that enable as unknown, which
+# leaves it an endpoint without arrival that the checks pass over.
+set unknown_enables {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm ENA] getNet]
+  foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+    if {[string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      set_logic_dc [get_pins [$inst getName]/ENA]
+      lappend unknown_enables [$inst getName]/ENA
+    }
+  }
+}

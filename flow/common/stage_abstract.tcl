@@ -1,0 +1,21 @@
+source flow/$::env(LEVEL)/setup.tcl
+
+read_db $out/place.odb
+set ::timing_views 1
+read_sdc $::env(SDC_FUNC)
+source flow/common/settings.tcl
+
+# The forwarded clock's pin becomes a clock output of core_clk, so that the
+# top can generate its own forwarded clock through it.
+foreach clock [get_clocks -quiet tx_clk*] {
+  unset_output_delay -clock $clock [get_ports tx_data*]
+  delete_generated_clock $clock
+}
+estimate_parasitics -placement
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+} else {
+  set corner $::env(CORNERS)
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+}

@@ -1,0 +1,103 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/common/platform.mk
+include flow/$(LEVEL)/config.mk
+
+BUILD ?= build
+THREADS ?= 8
+OUT := $(BUILD)/$(LEVEL)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+STAMP := scripts/stamp
+
+export DESIGN LEVEL THREADS BLACKBOXES CLOCK_PERIOD_PS VT
+export OUT_DIR := $(OUT)
+export RTL_FILES MACRO_LIB_FILES MACRO_LEF_FILES SYNTH_EXTRA_LIB_FILES
+export MACRO_LIB_FAST_FILES := $(foreach lib,$(MACRO_LIB_FILES),$(BUILD)/views/$(basename $(notdir $(lib)))_fast.lib)
+export LIB_FILES := $(SYNTH_LIB_FILES)
+export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SEQ_LIB_FILE TECH_LEF CELL_LEF_FILES
+export DONT_USE_CELLS TIEHI_CELL TIELO_CELL TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
+export ABC_DRIVER_CELL ABC_LOAD_IN_FF ABC_SCRIPT TAP_CELL
+export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION MAX_ROUTING_LAYER
+export PARTITION_LIB_SLOW PARTITION_LIB_FAST PARTITION_LIB_TYPICAL
+export SDC_FUNC := constraints/$(LEVEL).func.sdc
+export TMPDIR := /tmp
+
+SYNTH_INPUTS = $(RTL_FILES) flow/common/synth.tcl flow/common/clock_gate_map.v \
+  flow/common/scan_map.v flow/common/scan_map_output.v flow/common/platform.mk flow/$(LEVEL)/config.mk
+FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) flow/common/stage_floorplan.tcl \
+  flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(wildcard flow/$(LEVEL)/*.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
+PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) flow/common/stage_place.tcl flow/common/checks.tcl flow/common/reports.tcl \
+  flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(wildcard flow/$(LEVEL)/*.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
+
+OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+.PHONY: synth floorplan place abstract picture FORCE
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+place: $(OUT)/place.odb
+abstract: $(OUT)/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/$(DESIGN)_$(corner).lib)
+
+$(OUT) $(BUILD)/views:
+	mkdir -p $@
+
+# A renamed copy of each SRAM view for the fast corner
+$(BUILD)/views/%_fast.lib: $(LIB_DIR)/%.lib | $(BUILD)/views
+	sed -e '1,/^ *library *(/s/library *( *\([A-Za-z0-9_]*\) *)/library(\1_fast)/' $< > $@
+
+# SYNTHESIS
+$(OUT)/synth.stamp: FORCE | $(OUT)
+	@$(STAMP) $@ $(SYNTH_INPUTS) -- "$(SYNTH_VT)" "$(CLOCK_PERIOD_PS)" "$(BLACKBOXES)" "$(DONT_USE_CELLS)"
+
+$(OUT)/synth.v: $(OUT)/synth.stamp
+	@echo "synthesis of $(LEVEL), log $(OUT)/synth.log"
+	yosys -c flow/common/synth.tcl > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	@grep -A60 "=== $(DESIGN) ===" $(OUT)/synth_stat.txt | grep -E "cells|Chip area" | head -4
+
+# FLOORPLAN
+$(OUT)/floorplan.stamp: $(OUT)/synth.v $(MACRO_LIB_FAST_FILES) FORCE
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS) -- "$(THREADS)"
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
+	@echo "floorplan of $(LEVEL), log $(OUT)/floorplan.log"
+	$(OPENROAD) flow/common/stage_floorplan.tcl > $(OUT)/floorplan.log 2>&1 \
+	  || { tail -20 $(OUT)/floorplan.log; exit 1; }
+
+# PLACEMENT
+$(OUT)/place.stamp: $(OUT)/floorplan.odb FORCE
+	@$(STAMP) $@ $(PLACE_INPUTS) -- "$(THREADS)"
+
+$(OUT)/place.odb: $(OUT)/place.stamp
+	@echo "placement of $(LEVEL), log $(OUT)/place.log"
+	$(OPENROAD) flow/common/stage_place.tcl > $(OUT)/place.log 2>&1 \
+	  || { tail -20 $(OUT)/place.log; exit 1; }
+
+# ABSTRACT
+# LEF and one timing view for each corner, each view in an OpenROAD run of its own
+# so that the fast view does not take the slow clock-to-output.
+$(OUT)/abstract.stamp: $(OUT)/place.odb FORCE
+	@$(STAMP) $@ $(OUT)/place.odb $(SDC_FUNC) flow/common/stage_abstract.tcl flow/common/load.tcl
+
+$(OUT)/$(DESIGN).lef: $(OUT)/abstract.stamp
+	CORNERS=slow VIEW=lef $(OPENROAD) flow/common/stage_abstract.tcl > $(OUT)/abstract_lef.log 2>&1 \
+	  || { tail -20 $(OUT)/abstract_lef.log; exit 1; }
+
+$(OUT)/$(DESIGN)_%.lib: $(OUT)/abstract.stamp
+	CORNERS=$* VIEW=lib $(OPENROAD) flow/common/stage_abstract.tcl > $(OUT)/abstract_$*.log 2>&1 \
+	  || { tail -20 $(OUT)/abstract_$*.log; exit 1; }
+
+# An OpenROAD script of one's own with this level's settings, for inspection
+.PHONY: openroad
+openroad:
+	$(OPENROAD) $(SCRIPT)
+
+# PICTURE
+# The placed layout as a small PNG, from a DEF that klayout reads with the LEFs.
+$(OUT)/place.png: $(OUT)/place.odb
+	echo 'read_db $(OUT)/place.odb; write_def $(OUT)/place.def' > $(OUT)/write_def.tcl
+	openroad -no_init -no_splash -exit $(OUT)/write_def.tcl > $(OUT)/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def=$(OUT)/place.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" -rd png=$@ >> $(OUT)/picture.log 2>&1
+
+picture: $(OUT)/place.png

@@ -1,0 +1,89 @@
+yosys -import
+
+set top $::env(DESIGN)
+set out $::env(OUT_DIR)
+set here [file dirname [info script]]
+
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $pattern
+}
+
+# LIBRARIES
+set liberty {}
+foreach lib $::env(LIB_FILES) {
+  read_liberty -lib $lib
+  lappend liberty -liberty $lib
+}
+foreach lib [concat $::env(MACRO_LIB_FILES) $::env(SYNTH_EXTRA_LIB_FILES)] {
+  read_liberty -lib $lib
+}
+
+# READ
+# The clock gate wrapper is read as a box and each instance becomes one ICG
+# under the instance's own name. A hardened partition stays a box too.
+set blackboxes {}
+foreach module [concat clock_gate $::env(BLACKBOXES)] {
+  lappend blackboxes --blackboxed-module $module
+}
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top \
+  {*}$blackboxes {*}$::env(RTL_FILES)
+
+# Initial values from the slang frontend would survive as flop inits.
+setattr -unset init
+hierarchy -check -top $top
+
+techmap -map $here/clock_gate_map.v
+hierarchy -check -top $top
+
+# GENERIC
+# Each unit keeps its hierarchy until mapping, so that equal registers of
+# different lanes or units are not merged.
+synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# FLOPS
+dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
+splitnets
+yosys rename -wire -move-to-cell {t:$_DFF_*}
+select -set port_flops o:* {%ci1:+$_DFF_P_[Q]} {t:$_DFF_P_} %i
+techmap -map $here/scan_map_output.v @port_flops
+techmap -map $here/scan_map.v
+dfflibmap -liberty $::env(SEQ_LIB_FILE) {*}$dont_use
+
+# MAPPING
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $file "set_load $::env(ABC_LOAD_IN_FF)"
+close $file
+
+setundef -zero
+abc -script $::env(ABC_SCRIPT) -D $::env(CLOCK_PERIOD_PS) -constr $constraints \
+  {*}$liberty {*}$dont_use
+opt_clean -purge
+
+# FLATTEN AND SCAN ENABLE
+# Every scan flop's enable goes to scan_en. Its scan input takes scan_en as
+# well until the chains are stitched, which needs no tie cell or new net.
+flatten
+opt_clean -purge
+yosys cd $top
+foreach cell [tee -q -s result.string select -list t:SDFH*] {
+  set name [lindex [split $cell /] end]
+  connect -port $name SE scan_en
+  connect -port $name SI scan_en
+}
+yosys cd ..
+
+# CONSTANTS
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+splitnets
+opt_clean -purge
+
+# REPORTS
+tee -o $out/synth_check.txt check -mapped
+tee -o $out/synth_stat.txt stat {*}$liberty
+
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v

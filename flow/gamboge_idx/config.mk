@@ -1,0 +1,25 @@
+DESIGN = gamboge_idx
+BLACKBOXES = idx_port
+# SLVT is left to timing repair, since the specification allows it on at most
+# 32% of the cells and ABC takes it for four in ten when offered.
+SYNTH_VT = LVT RVT
+VT = LVT RVT SLVT
+CLOCK_PERIOD_PS = 1000
+
+# The port partition enters as its abstract and a timing view for each corner.
+PARTITION_LEF = $(BUILD)/idx_port/idx_port.lef
+PARTITION_LIB_SLOW = $(BUILD)/idx_port/idx_port_slow.lib
+PARTITION_LIB_TYPICAL = $(BUILD)/idx_port/idx_port_typical.lib
+PARTITION_LIB_FAST = $(BUILD)/idx_port/idx_port_fast.lib
+PARTITION_VIEWS = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
+
+MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_LEF)
+MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
+
+# The partition's SRAM, named in RTL files that the top reads but does not
+# elaborate
+SYNTH_EXTRA_LIB_FILES = $(LIB_DIR)/fakeregfile_64x64.lib
+
+# Floorplan
+DIE_WIDTH = 560
+MAX_ROUTING_LAYER = M7

@@ -1,0 +1,22 @@
+# OUTLINE
+# From the south edge up: the strip of port buffers, the partitions, the
+# corridor for the horizontal buses and the SRAMs at the north of the band.
+set margin 1.08
+set row_height 0.27
+set strip 4.32
+set corridor 12.42
+set partition_height [microns [[[ord::get_db] findMaster idx_port] getHeight]]
+set sram_height [microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
+set rows [expr {int(ceil(($strip - $margin + $partition_height + $corridor + $sram_height) / $row_height))}]
+set width $::env(DIE_WIDTH)
+set height [expr {$rows * $row_height + 2 * $margin}]
+
+set record [open $out/floorplan_size.txt w]
+puts $record [format "strip %.2f, partition %.2f, corridor %.2f, SRAM %.2f um" $strip $partition_height $corridor $sram_height]
+puts $record [format "die %.2f x %.2f um, aspect %.1f" $width $height [expr {$width / $height}]]
+close $record
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
