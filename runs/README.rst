@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS with 5%
+derates and the specified uncertainty, in ps. Placement runs use ideal
+clocks, so their hold figure says little until the clock tree is built.
+Area is the standard-cell area in um2, SRAMs and partitions aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit of the RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - place_idx_port_1
+     - f33d954
+     - global and detailed placement
+     - +54.9
+     - 0
+     - -1.6
+     - not routed
+     - not routed
+     - 22,316
+     - 3,529
+   * - place_gamboge_idx_1
+     - f33d954
+     - global and detailed placement
+     - +13.6
+     - 0
+     - -13.3
+     - not routed
+     - not routed
+     - 26,283
+     - 3,464
+
+The records of these runs are in place_idx_port_1.rst and
+place_gamboge_idx_1.rst, each beside a folder with the report excerpts and
+the placement picture.
