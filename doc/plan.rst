@@ -174,6 +174,12 @@ could resume with tile numbers recorded before the far die's reset, from
 words still in flight during its own retrain, or across a corrupted TRAIN
 word, and the two ends would resume at different tiles.
 
+A core reset keeps lane lock, so after it the side sends LOCKED at once
+rather than retraining. What keeps the far die's older pattern words from
+being recorded then is the core reset of the crossing FIFO, which drops every
+word received before and during the 16-cycle minimum reset. The protocol
+models retrain on a core reset instead, which is the stricter case.
+
 Going up on SEE_LOCK alone would let the two ends disagree. A side that goes up
 on the far LOCKED code could miss the far side's last pattern word and keep the
 far side down, or be dropped again by pattern words still in flight after the

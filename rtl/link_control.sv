@@ -91,9 +91,11 @@ module link_control (
   end
 
   // FAR SIDE STATE
-  // Collected afresh after each link drop and while this side sends TRAIN.
+  // Collected afresh after each link drop and while this side sends TRAIN. A
+  // CRC error while down clears it too, since the lost word may have been a
+  // far TRAIN code.
   always_ff @(posedge clk) begin
-    if (!reset_n || link_up || sending_train) begin
+    if (!reset_n || link_up || sending_train || word_error) begin
       far_code_seen <= 1'b0;
       far_tx_seen   <= 1'b0;
       far_rx_seen   <= 1'b0;

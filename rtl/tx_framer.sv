@@ -20,21 +20,31 @@ module tx_framer (
   localparam logic [1:0] CODE_TRAIN = 2'd1;
 
   logic [1:0]  phase;
+  logic        running;        // out of reset at the last edge
+  logic        restart;
+  logic [1:0]  launch_phase;
   logic [1:0]  code;
   logic [15:0] pattern;
   logic [15:0] header;
   logic [15:0] crc;
 
-  // The pattern keeps running through a core reset, which sends TRAIN from its
-  // first edge, so the phase counter has no reset.
-  always_ff @(posedge clk)
-    phase <= phase + 2'd1;
+  // PATTERN PHASE
+  // The pattern restarts at the marker on the first edge of a core reset and
+  // after the last flit, so that a TRAIN code word follows at once. The phase
+  // has no reset because a long core reset must keep sending whole periods.
+  assign restart      = running & ~reset_n;
+  assign launch_phase = restart ? 2'd0 : phase;
+
+  always_ff @(posedge clk) begin
+    running <= reset_n;
+    phase   <= flit_sent ? 2'd0 : launch_phase + 2'd1;
+  end
 
   // TRAINING PATTERN
   assign code = reset_n ? link_code : CODE_TRAIN;
 
   always_comb begin
-    case (phase)
+    case (launch_phase)
       2'd0:    pattern = 16'hFFFF;
       2'd1:    pattern = {3'b001, 10'd0, code, 1'b0};
       2'd2:    pattern = {3'b010, tx_tile, 1'b0};
