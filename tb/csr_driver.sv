@@ -30,6 +30,9 @@ module csr_driver (
   end
 
   // One four-phase access. done is 0 when reg_rst_n abandons it before csr_ack rises.
+  // The outputs change on the falling edge of reg_clk. Verilator runs a nonblocking
+  // assignment in a task as a blocking one, so a change at the rising edge would race
+  // the flops that sample it.
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output bit done);
     int waited;
@@ -44,16 +47,18 @@ module csr_driver (
     @(posedge reg_clk);
     if (csr_ack === 1'b1)
       fail($sformatf("csr_ack high before the request to %h", address));
-    csr_write <= write;
-    csr_addr <= address;
-    csr_wdata <= data;
-    csr_req <= 1;
+    @(negedge reg_clk);
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+    csr_req = 1;
 
     waited = 0;
     forever begin
       @(posedge reg_clk);
       if (!reg_rst_n) begin
-        csr_req <= 0;
+        @(negedge reg_clk);
+        csr_req = 0;
         busy = 0;
         return;
       end
@@ -67,7 +72,8 @@ module csr_driver (
     last_ack_time = $realtime;
     done = 1;
     accesses++;
-    csr_req <= 0;
+    @(negedge reg_clk);
+    csr_req = 0;
 
     waited = 0;
     forever begin

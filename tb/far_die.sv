@@ -54,6 +54,7 @@ module far_die #(
   int  pattern_phase;
   bit  in_reset;
   int  word_epoch;
+  bit  train_due;              // no design code word seen since its link went down
 
   // RECEIVE RETRY
   int  expect_seq;
@@ -100,6 +101,7 @@ module far_die #(
     link_up = 0;
     pattern_phase = 0;
     in_reset = 0;
+    train_due = 0;
     rx_tile = 0;
     src_tile = 0;
     src_flit = 0;
@@ -272,16 +274,23 @@ module far_die #(
   endfunction
 
   // A core reset forces the pattern from its first clock edge, so every word launched
-  // at a later edge of the reset must be a pattern word with the TRAIN code. The reset
-  // present from time 0 gets two more edges, since a random start has no falling edge.
+  // at a later edge of the reset must be a pattern word with the TRAIN code, and the word
+  // of the first edge is the marker. The reset present from time 0 gets two more edges,
+  // since a random start has no falling edge.
   function automatic void check_reset_pattern(input logic [159:0] word, input realtime launch);
     word_kind_t kind;
     int         value;
     realtime    first;
     first = core_reset_first_edge + ((core_reset_assert_time < 0.0) ? 2.0 * period_ns : 0.0);
-    if (!core_in_reset || launch < first + 0.01)
+    if (!core_in_reset || launch < first - 0.01)
       return;
     kind = classify(word, value);
+    if (launch < first + 0.01) begin
+      if (core_reset_assert_time >= 0.0 && kind != WORD_MARKER)
+        fail($sformatf("%s: word %h launched at the first edge of a core reset is not the marker",
+                       port_text(), word));
+      return;
+    end
     if (kind == WORD_FLIT || kind == WORD_ERROR)
       fail($sformatf("%s: word %h sent during a core reset is not a pattern word", port_text(), word));
     if (kind == WORD_CODE && value != CODE_TRAIN)
@@ -317,11 +326,19 @@ module far_die #(
       far_status[PORT].dut_sending_flits = 1;
     end else if (kind != WORD_ERROR) begin
       if (far_status[PORT].dut_sending_flits) begin
+        if (kind != WORD_MARKER)
+          fail($sformatf("%s: the pattern after the last flit starts with a word of kind %s, not the marker",
+                         port_text(), kind.name()));
         far_status[PORT].dut_down_events++;
         far_status[PORT].dut_down_since = $realtime;
+        train_due = 1;
       end
       far_status[PORT].dut_sending_flits = 0;
       if (kind == WORD_CODE) begin
+        if (train_due && value != CODE_TRAIN)
+          fail($sformatf("%s: code %0d is the first code after the link went down, TRAIN expected",
+                         port_text(), value));
+        train_due = 0;
         if (value != far_status[PORT].dut_code) begin
           if (verbose)
             note($sformatf("%s: design sends code %0d", port_text(), value));
@@ -529,6 +546,8 @@ module far_die #(
       far_knobs[PORT].lose_see_lock--;
       lanes = flip_bit(lanes, 10'b00_0000_1000);
     end
+    if ((pattern_phase & 3) == 0 && chance(10000 * far_knobs[PORT].marker_error_percent))
+      lanes = flip_bit(lanes, '1);
   endfunction
 
   function automatic void make_flit(output logic [159:0] word);

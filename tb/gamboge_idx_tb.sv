@@ -564,6 +564,23 @@ module gamboge_idx_tb;
       check_port_status(p, exact);
   endtask
 
+  // Transposes drained by an always-ready scratchpad leave at most 15 cycles after their last
+  // flit is captured. Tiles that were replayed or lost are not measured.
+  function automatic void check_turnaround(input int first, input int last, input int least);
+    int measured;
+    measured = 0;
+    for (int tile = first; tile < last; tile++) begin
+      if (!turnaround.exists(tile))
+        continue;
+      measured++;
+      if (turnaround[tile] > 15)
+        fail($sformatf("tile %0d left %0d cycles after its last flit was captured, at most 15 allowed",
+                       tile, turnaround[tile]));
+    end
+    if (measured < least)
+      fail($sformatf("turnaround measured on %0d of tiles %0d to %0d only", measured, first, last - 1));
+  endfunction
+
   // END OF A RUN
   task automatic finish_run(input bit exact);
     wait_traffic_done(40000);
@@ -665,8 +682,7 @@ module gamboge_idx_tb;
     foreach (turnaround[tile])
       if (turnaround[tile] > worst)
         worst = turnaround[tile];
-    if (turnaround.size() < 16)
-      fail($sformatf("turnaround measured on %0d tiles only", turnaround.size()));
+    check_turnaround(0, tile_target, 16);
     $display("FIGURE turnaround_cycles %0d", worst);
     $display("FIGURE traffic_start_ns %0d", int'(start));
     $display("FIGURE traffic_end_ns %0d", int'(last_beat_time[last]));
@@ -768,6 +784,8 @@ module gamboge_idx_tb;
     realtime write_end;
     realtime replay;
     int      waited;
+    int      downs [4];
+    int      first;
     q_min = 32'hFFFF_FFFB;
     plan_transpose(3);
     power_up();
@@ -837,12 +855,27 @@ module gamboge_idx_tb;
     far_status[2].first_duplicate_time = 0.0;
     far_status[2].max_dut_outstanding = 0;
     far_knobs[2].hold_acks = 1;
-    cycles(700);
+    cycles(4400);
     if (far_status[2].first_duplicate_time != 0.0)
       fail("port 2 replayed with REPLAY_TIMEOUT 0");
     if (far_status[2].max_dut_outstanding != WINDOW)
       fail($sformatf("port 2 stopped at %0d unacknowledged flits, the window is %0d",
                      far_status[2].max_dut_outstanding, WINDOW));
+
+    // the count is past the largest time-out, so the replay follows the write
+    write_start = $realtime;
+    reg_write(ADDR_REPLAY_TIMEOUT, 32'd4095);
+    write_end = $realtime;
+    waited = 0;
+    while (far_status[2].first_duplicate_time == 0.0) begin
+      @(negedge core_clk);
+      if (++waited > 500)
+        fail("port 2 did not replay after REPLAY_TIMEOUT 4095 was written 4400 cycles into a stall");
+    end
+    replay = far_status[2].first_duplicate_time;
+    if (replay < write_start || replay > write_end + 60 * period_ns)
+      fail($sformatf("port 2 replayed at %0.1f ns for a REPLAY_TIMEOUT write between %0.1f and %0.1f ns",
+                     replay, write_start, write_end));
     far_knobs[2].hold_acks = 0;
     cycles(100);
     reg_write(ADDR_REPLAY_TIMEOUT, 32'd4000);
@@ -914,6 +947,46 @@ module gamboge_idx_tb;
                      far_status[0].injected_errors - base_injected[0]));
     clear_port_counters(0);
     clear_port_counters(2);
+
+    // design errors with the time-out off, so that only NAKs start the replays
+    reg_write(ADDR_REPLAY_TIMEOUT, 32'd0);
+    send_tiles(6);
+    for (int round = 0; round < 8; round++) begin
+      far_knobs[round & 3].dut_errors = 1;
+      cycles(80);
+    end
+    wait_traffic_done(20000);
+    for (int p = 0; p < 4; p++)
+      if (far_knobs[p].dut_errors != 0)
+        fail($sformatf("port %0d sent no data flit for a planned error", p));
+    reg_write(ADDR_REPLAY_TIMEOUT, 32'd256);
+
+    // every link retrained, then transposes at full rate
+    stay_up(0);
+    for (int p = 0; p < 4; p++) begin
+      downs[p] = far_status[p].down_count;
+      far_knobs[p].corrupt_words = 20;
+    end
+    waited = 0;
+    for (int p = 0; p < 4; p++)
+      while (far_status[p].down_count == downs[p]) begin
+        @(negedge core_clk);
+        if (++waited > 2000)
+          fail($sformatf("port %0d stayed up through 20 corrupted words", p));
+      end
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].corrupt_words = 0;
+    wait_links_up(4000);
+    stay_up(1);
+    first = tile_target;
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].pause = 1;
+    send_tiles(6);
+    cycles(200);
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].pause = 0;
+    wait_traffic_done(20000);
+    check_turnaround(first, tile_target, 4);
   endtask
 
   // TEST: LANE SKEW AND BRING-UP
@@ -1104,6 +1177,17 @@ module gamboge_idx_tb;
       end
     join
     check_reset_values("after every reset");
+
+    // core reset while every link is down
+    for (int p = 0; p < 4; p++)
+      set_rx_reset(p, 0);
+    cycles(24);
+    core_reset(16);
+    cycles(8);
+    for (int p = 0; p < 4; p++)
+      set_rx_reset(p, 1);
+    wait_links_up(4000);
+    check_reset_values("after a core reset with the links down");
     feed_enable = 1;
     send_tiles(2);
   endtask
@@ -1416,6 +1500,25 @@ module gamboge_idx_tb;
     for (int p = 0; p < 4; p++)
       if (!lost_words[p])
         fail($sformatf("port %0d never lost a SEE_LOCK word in eight bring-ups", p));
+
+    // bring-up with bit errors in the markers, which restart the lane search
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        far_knobs[p].marker_error_percent = 40;
+        set_rx_reset(p, 0);
+      end
+      cycles(20);
+      for (int p = 0; p < 4; p++) begin
+        #((0.2 + 0.45 * round) * period_ns);
+        set_rx_reset(p, 1);
+      end
+      cycles(60 + 20 * round);
+      for (int p = 0; p < 4; p++)
+        far_knobs[p].marker_error_percent = 0;
+      wait_links_up(4000);
+      send_tiles(1);
+      wait_traffic_done(10000);
+    end
 
     // link drops on idle flits until the link-down count saturates
     for (int round = 0; round < 260; round++) begin

@@ -55,6 +55,7 @@ package gamboge_idx_tb_pkg;
     int              timeout;
     bit              core_reset;
     int              lose_see_lock;
+    int              marker_error_percent;   // markers sent with one bit flipped
     bit              stay_up;        // no error or reset planned, so a link drop is a failure
   } far_knobs_t;
 

@@ -19,6 +19,18 @@ placed at 1.0 GHz. Clock trees, routing, GDS and the full sign-off run are
 open. Figures below come from the runs named in the table, on the RTL of
 commit f33d954 for placement and of commit ac4a5cb for the testbench.
 
+## RTL freeze
+
+The RTL is frozen at commit 5eb8ebe. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
+Figures of the freeze commit, from the flow's synthesis at SS with every flop
+a scan flop:
+
+| level | cells | flops | cell area | SRAMs | core at 56% starting utilization |
+|---|---|---|---|---|---|
+| idx_port | 22,662 | 4,517 | 3,541 um2 | 3 x 64x64, 702 um2 | 97.84 x 77.49 um (die 100 x 79.65 um) |
+| gamboge_idx | 23,523 | 4,014 | 3,467 um2 | 16 x 128x64, 4,494 um2 | 560 x 130.95 um die, partitions as blocks |
+
 ## Targets
 
 | target | specification | measured | run |
