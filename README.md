@@ -38,7 +38,7 @@ a scan flop:
 | clock | 1.0 GHz, setup at SS, hold at SS and FF, both modes | placed setup WNS +54.9 ps (idx_port), +13.6 ps (top), ideal clocks; hold not judged before the tree | place_idx_port_1, place_gamboge_idx_1 |
 | tile interval (transpose) | 128 cycles | 128 | bench `test=workload` |
 | turnaround | at most 15 core cycles | 15 | bench `test=workload` |
-| Galois-scatter tile interval | reported | 144 (TX_GAP 16) | bench `test=galois` |
+| Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
 | core_clk skew, insertion | 100 ps (80 ps in a partition), 600 ps | not built | open |
 | rx_clk insertion, skew | 250 ps, 15 ps in a lane, 40 ps in a port | not built | open |
 | transmit lanes against tx_clk | within +/-80 ps at SS and FF | not built | open |
