@@ -9,8 +9,9 @@ LEVELS := idx_port gamboge_idx
 STAGES := $(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all test flow-ci early check-floorplan check-floorplan-selftest model \
-  $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level)) \
-  abstract-idx_port cts route gds signoff clean
+  $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
+    cts-$(level) route-$(level) final-$(level) gds-$(level)) \
+  abstract-idx_port handoff signoff clean
 
 all: place-gamboge_idx
 
@@ -27,15 +28,63 @@ $(addprefix place-,$(LEVELS)): place-%:
 $(addprefix picture-,$(LEVELS)): picture-%: place-%
 	$(STAGES) LEVEL=$* picture
 
-# The top places the partition by its abstract and timing views.
-abstract-idx_port: place-idx_port
+$(addprefix cts-,$(LEVELS)): cts-%: place-%
+	$(STAGES) LEVEL=$* cts
+
+$(addprefix route-,$(LEVELS)): route-%: cts-%
+	$(STAGES) LEVEL=$* route
+
+# Fill, the final database and netlist, parasitics and the GDS
+$(addprefix final-,$(LEVELS)): final-%: route-%
+	$(STAGES) LEVEL=$* final final-picture
+
+$(addprefix gds-,$(LEVELS)): gds-%: final-%
+
+# The top places the routed partition by its abstract and timing views, and
+# merges its GDS.
+abstract-idx_port: final-idx_port
 	$(STAGES) LEVEL=idx_port abstract
 
 floorplan-gamboge_idx place-gamboge_idx: abstract-idx_port
 
-cts route gds signoff:
-	@echo "make $@: this stage is not written yet; the flow ends at global placement" >&2
-	@exit 1
+# HAND-OFF
+# Layout, views, netlists, parasitics and constraints of both levels. The
+# parasitics are signoff's where it has run, else the flow's own.
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-gamboge_idx
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds && \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1; \
+	  for corner in slow fast; do \
+	    spef=$(BUILD)/signoff/$$level/parasitics/$$corner.spef; \
+	    [ -f $$spef ] || spef=$(BUILD)/$$level/final.spef; \
+	    cp $$spef $(HANDOFF)/$$level.$$corner.spef || exit 1; \
+	  done; \
+	done
+	cp $(BUILD)/idx_port/idx_port.lef $(BUILD)/idx_port/idx_port_{slow,typical,fast}.lib $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# SIGN-OFF
+# Every level from a clean build to GDS, then signoff at each level and the
+# project's own checks on the layout netlists. Each check runs even when an
+# earlier one fails; the target fails if any did.
+SIGNOFF_CHECKS := scan-shift clock-reports xcheck-netlist
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) final-gamboge_idx
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) -f scripts/checks.mk BUILD=$(BUILD) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "SIGNOFF PASS"
 
 # CHECKS
 # The main partition through global placement; the stages stop on an SDC name

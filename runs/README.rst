@@ -39,7 +39,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 26,283
      - 3,464
+   * - final_idx_port_1
+     - 5eb8ebe
+     - GDS, extracted
+     - +16.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 23,391
+     - 4,438
 
-The records of these runs are in place_idx_port_1.rst and
-place_gamboge_idx_1.rst, each beside a folder with the report excerpts and
-the placement picture.
+The records of these runs are in the .rst file of each run's name, each
+beside a folder with the report excerpts and the layout picture.

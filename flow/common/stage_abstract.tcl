@@ -1,9 +1,11 @@
 source flow/$::env(LEVEL)/setup.tcl
 
-read_db $out/place.odb
+read_db $out/final.odb
 set ::timing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source flow/common/settings.tcl
+set_propagated_clock [all_clocks]
 
 # The forwarded clock's pin becomes a clock output of core_clk, so that the
 # top can generate its own forwarded clock through it.
@@ -11,7 +13,7 @@ foreach clock [get_clocks -quiet tx_clk*] {
   unset_output_delay -clock $clock [get_ports tx_data*]
   delete_generated_clock $clock
 }
-estimate_parasitics -placement
+read_spef $out/final.spef
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef

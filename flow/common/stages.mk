@@ -9,6 +9,7 @@ BUILD ?= build
 THREADS ?= 8
 OUT := $(BUILD)/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+PLACEMENT_SCRIPTS = $(addprefix flow/$(LEVEL)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl placement.tcl setup.tcl)
 STAMP := scripts/stamp
 
 export DESIGN LEVEL THREADS BLACKBOXES CLOCK_PERIOD_PS VT
@@ -27,16 +28,29 @@ export TMPDIR := /tmp
 SYNTH_INPUTS = $(RTL_FILES) flow/common/synth.tcl flow/common/clock_gate_map.v \
   flow/common/scan_map.v flow/common/scan_map_output.v flow/common/platform.mk flow/$(LEVEL)/config.mk
 FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) flow/common/stage_floorplan.tcl \
-  flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(wildcard flow/$(LEVEL)/*.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
+  flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(PLACEMENT_SCRIPTS) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
 PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) flow/common/stage_place.tcl flow/common/checks.tcl flow/common/reports.tcl \
-  flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(wildcard flow/$(LEVEL)/*.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
+  flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(PLACEMENT_SCRIPTS) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
+COMMON_INPUTS = $(SDC_FUNC) flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl \
+  flow/common/clock_procs.tcl flow/common/reports.tcl flow/common/clock_reports.tcl \
+  flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/clock_checks.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
+CTS_INPUTS = $(OUT)/place.odb flow/common/stage_cts.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/cts.tcl $(COMMON_INPUTS)
+ROUTE_INPUTS = $(OUT)/cts.odb flow/common/stage_route.tcl $(COMMON_INPUTS)
+FINAL_INPUTS = $(OUT)/route.odb flow/common/stage_final.tcl flow/common/write_gds.py $(COMMON_INPUTS) $(PARTITION_GDS)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+# The SRAM models ship no GDS.
+GDS_ALLOW_EMPTY = fake.*
 
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: synth floorplan place abstract picture FORCE
+.PHONY: synth floorplan place cts route final abstract picture final-picture FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 place: $(OUT)/place.odb
+cts: $(OUT)/cts.odb
+route: $(OUT)/route.odb
+final: $(OUT)/final.gds
 abstract: $(OUT)/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/$(DESIGN)_$(corner).lib)
 
 $(OUT) $(BUILD)/views:
@@ -73,11 +87,49 @@ $(OUT)/place.odb: $(OUT)/place.stamp
 	$(OPENROAD) flow/common/stage_place.tcl > $(OUT)/place.log 2>&1 \
 	  || { tail -20 $(OUT)/place.log; exit 1; }
 
+# SCAN CHAINS, CLOCK TREES AND TIMING REPAIR
+$(OUT)/cts.stamp: $(OUT)/place.odb FORCE
+	@$(STAMP) $@ $(CTS_INPUTS) -- "$(THREADS)"
+
+$(OUT)/cts.odb: $(OUT)/cts.stamp
+	@echo "scan chains and clock trees of $(LEVEL), log $(OUT)/cts.log"
+	$(OPENROAD) flow/common/stage_cts.tcl > $(OUT)/cts.log 2>&1 \
+	  || { tail -20 $(OUT)/cts.log; exit 1; }
+
+# ROUTING
+$(OUT)/route.stamp: $(OUT)/cts.odb FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS) -- "$(THREADS)"
+
+$(OUT)/route.odb: $(OUT)/route.stamp
+	@echo "routing of $(LEVEL), log $(OUT)/route.log"
+	$(OPENROAD) flow/common/stage_route.tcl > $(OUT)/route.log 2>&1 \
+	  || { tail -20 $(OUT)/route.log; exit 1; }
+
+# FILL, NETLIST AND GDS
+# The GDS is the routed DEF merged with the cells' GDS (and a partition's
+# own) by the platform's KLayout technology and layer map.
+$(OUT)/final.stamp: $(OUT)/route.odb FORCE
+	@$(STAMP) $@ $(FINAL_INPUTS) -- "$(THREADS)"
+
+$(OUT)/final.odb: $(OUT)/final.stamp
+	@echo "fill and final database of $(LEVEL), log $(OUT)/final.log"
+	$(OPENROAD) flow/common/stage_final.tcl > $(OUT)/final.log 2>&1 \
+	  || { tail -20 $(OUT)/final.log; exit 1; }
+
+$(OUT)/final.gds: $(OUT)/final.odb
+	@echo "GDS of $(LEVEL), log $(OUT)/gds.log"
+	klayout -zz -r flow/common/write_gds.py -rd design=$(DESIGN) -rd def=$(OUT)/final.def \
+	  -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" \
+	  -rd gds="$(CELL_GDS_FILES) $(PARTITION_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out=$(OUT)/final.part.gds > $(OUT)/gds.log 2>&1 || { rm -f $(OUT)/final.part.gds; tail -20 $(OUT)/gds.log; exit 1; }
+	mv $(OUT)/final.part.gds $@
+
 # ABSTRACT
-# LEF and one timing view for each corner, each view in an OpenROAD run of its own
-# so that the fast view does not take the slow clock-to-output.
-$(OUT)/abstract.stamp: $(OUT)/place.odb FORCE
-	@$(STAMP) $@ $(OUT)/place.odb $(SDC_FUNC) flow/common/stage_abstract.tcl flow/common/load.tcl
+# LEF and one timing view for each corner of the routed level, each view in
+# an OpenROAD run of its own so that the fast view does not take the slow
+# clock-to-output.
+$(OUT)/abstract.stamp: $(OUT)/final.odb FORCE
+	@$(STAMP) $@ $(OUT)/final.odb $(OUT)/final.spef $(SDC_FUNC) flow/common/stage_abstract.tcl flow/common/load.tcl
 
 $(OUT)/$(DESIGN).lef: $(OUT)/abstract.stamp
 	CORNERS=slow VIEW=lef $(OPENROAD) flow/common/stage_abstract.tcl > $(OUT)/abstract_lef.log 2>&1 \
@@ -93,11 +145,16 @@ openroad:
 	$(OPENROAD) $(SCRIPT)
 
 # PICTURE
-# The placed layout as a small PNG, from a DEF that klayout reads with the LEFs.
+# A layout as a small PNG, from a DEF that klayout reads with the LEFs.
 $(OUT)/place.png: $(OUT)/place.odb
 	echo 'read_db $(OUT)/place.odb; write_def $(OUT)/place.def' > $(OUT)/write_def.tcl
 	openroad -no_init -no_splash -exit $(OUT)/write_def.tcl > $(OUT)/picture.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd def=$(OUT)/place.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" -rd png=$@ >> $(OUT)/picture.log 2>&1
 
+$(OUT)/final.png: $(OUT)/final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def=$(OUT)/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF_FILES) $(MACRO_LEF_FILES)" -rd png=$@ > $(OUT)/final_picture.log 2>&1
+
 picture: $(OUT)/place.png
+final-picture: $(OUT)/final.png

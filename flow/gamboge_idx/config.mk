@@ -12,6 +12,7 @@ PARTITION_LIB_SLOW = $(BUILD)/idx_port/idx_port_slow.lib
 PARTITION_LIB_TYPICAL = $(BUILD)/idx_port/idx_port_typical.lib
 PARTITION_LIB_FAST = $(BUILD)/idx_port/idx_port_fast.lib
 PARTITION_VIEWS = $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(PARTITION_LIB_TYPICAL) $(PARTITION_LIB_FAST)
+PARTITION_GDS = $(BUILD)/idx_port/final.gds
 
 MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_LEF)
 MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib

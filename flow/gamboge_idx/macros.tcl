@@ -26,7 +26,10 @@ set sram_channel 12.0
 set pair_gap 6.0
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 set group_width [expr {2 * $pair_width + $pair_gap}]
-set sram_y [expr {[microns [[$block getCoreArea] yMax]] - $sram_height}]
+# The SRAM's M4 pins lie on the M4 tracks (0.048 um pitch) only when its
+# origin does, so the row is set down onto the 2.16 um grid that both the
+# tracks and the rows share.
+set sram_y [expr {floor(([microns [[$block getCoreArea] yMax]] - $sram_height) / 2.16) * 2.16}]
 
 proc place_sram {bank x orientation} {
   set name u_reorder_buffer.u_bank$bank.u_bank

@@ -1,9 +1,12 @@
 # REPLAY SRAMS
 # East half, pin edges (west, M4) facing the transmit logic. The last one
 # stands against the core's east edge and each has a pin channel on its west
-# side. They start 12 um up, which leaves the framer's CRC and header logic
-# between them and the launch rows.
-set sram_bottom 12.0
+# side. They start about 12 um up, which leaves the framer's CRC and header
+# logic between them and the launch rows. The SRAM's M4 pins lie on the M4
+# tracks (0.048 um pitch) only when its origin does, and the router cannot
+# reach some of them otherwise; 1.08 + 11.88 um is on both that grid and a
+# row edge.
+set sram_bottom 11.88
 set sram_channel 10.0
 set macro_halo {2.0 1.08}
 

@@ -1,0 +1,50 @@
+source flow/$::env(LEVEL)/setup.tcl
+source flow/common/clock_procs.tcl
+
+# DATABASE AND CONSTRAINTS
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source flow/common/settings.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# The transmit lanes were matched to tx_clk at each corner with the tree.
+# With both corners loaded OpenSTA times tx_clk with the other corner's
+# latency, so repair leaves these paths alone.
+set_false_path -to [get_ports -quiet tx_data*]
+
+# GLOBAL ROUTE
+# Signals from M2 up, M1 only for pin access. At the top the partitions'
+# abstracts block M1 to M6, so only M7 crosses them.
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+set stage global_route
+source flow/common/reports.tcl
+
+# REPAIR AFTER GLOBAL ROUTE
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+set stage repair
+source flow/common/reports.tcl
+source flow/common/clock_reports.tcl
+
+write_db $out/global_route.odb
+
+# ANTENNAS
+# ASAP7's technology LEF has no antenna rules, so this only confirms that.
+check_antennas
+
+# DETAILED ROUTE
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+write_db $out/route.odb
