@@ -49,6 +49,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 23,391
      - 4,438
+   * - cts_gamboge_idx_1
+     - 5eb8ebe
+     - clock tree and repair
+     - -2.2
+     - -2.2
+     - +7.7
+     - not ended
+     - not routed
+     - 28,828
+     - see the record
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.

@@ -114,3 +114,29 @@ With both corners in one session OpenSTA gives a forwarded clock the other
 corner's latency, so the flow's own report of the transmit lanes is wrong by
 about 120 ps. The lanes are judged from each corner's arrivals in the clock
 report instead, and by signoff.
+
+Signoff
+-------
+
+A whole signoff run on this layout failed. Layout, DRC, LVS, routing,
+clocks, constraints and electrical checks passed, with a setup slack of
++13.5 ps. The failures have these causes:
+
+- The matched delay's nets had the names of their cells, which the netlist
+  readers refuse, so every check that reads the final netlist (rtl, equiv,
+  structure, crossings, gatesim, power, ir, parasitics) could not run. The
+  nets now end in ``_net``.
+- The cells that the clock stage adds by hand had no supply connection
+  (grid, 44 pins), because ``global_connect`` passes over dont_touch cells.
+  They are now connected before they are marked.
+- Hold in shift mode missed by 8.7 ps from ``rx_data`` into the capture
+  flops, since that mode gives the lanes no hold budget at the mean clock
+  arrival and no buffer may stand in front of a capture flop. The spine is
+  now built 20 to 40 ps ahead of the rest of rx_clk instead of within 20.
+- Bench runs (link_errors, skew, resets, reset_steps, link_drop) fail on
+  the RTL itself, and so do coverage and mutants.
+
+These fixes are in the flow but were not yet run through to a new layout.
+The scan chains of this netlist were shifted by ``scripts/scan_shift`` on a
+copy with the delay nets renamed: both chains shifted 2,323 and 2,194 flops
+with the traced inversion.

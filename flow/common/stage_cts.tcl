@@ -15,7 +15,6 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 source flow/$level/cts.tcl
-global_connect
 write_db $out/cts_tree.odb
 
 # CONSTRAINTS ON THE BUILT TREE

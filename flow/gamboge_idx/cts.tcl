@@ -182,6 +182,8 @@ for {set p 0} {$p < 4} {incr p} {
 puts [join $hung "\n"]
 
 # PLACEMENT OF THE NEW BUFFERS
+# Supplies first, since global_connect passes over dont_touch cells.
+global_connect
 set_dont_touch [get_cells {core_clk_* macro_clock_buffer*}]
 set clock_dont_touch [concat $trunk_nets macro_clock*]
 detailed_placement

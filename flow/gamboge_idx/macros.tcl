@@ -3,11 +3,14 @@ set macro_halo {2.0 1.08}
 
 # PARTITIONS
 # A row along the south edge, R0, 8 um apart and centred on the die, over
-# the strip of port buffers.
+# the strip of port buffers. Each origin is on the 0.432 um grid that the
+# sites (0.054 um) and the M5 tracks (0.048 um) share, so that the
+# partition's pins lie on the top's tracks; off them the router finds no
+# access to some.
 set partition_channel 8.0
 set partition_width [microns [[[ord::get_db] findMaster idx_port] getWidth]]
 set row_width [expr {4 * $partition_width + 3 * $partition_channel}]
-set partition_x0 [expr {round(($width - $row_width) / 2 / 0.054) * 0.054}]
+set partition_x0 [expr {round(($width - $row_width) / 2 / 0.432) * 0.432}]
 set partition_x {}
 for {set p 0} {$p < 4} {incr p} {
   set x [expr {$partition_x0 + $p * ($partition_width + $partition_channel)}]

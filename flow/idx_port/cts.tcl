@@ -210,6 +210,8 @@ foreach flop $launch_flops {
 }
 
 # PLACEMENT OF THE NEW BUFFERS
+# Supplies first, since global_connect passes over dont_touch cells.
+global_connect
 set_dont_touch [get_cells -quiet {rx_spine_* rx_lane_buffer* rx_tree_buffer macro_clock_buffer*}]
 set clock_dont_touch [concat $spine_nets tx_clock_delay* macro_clock*]
 detailed_placement
