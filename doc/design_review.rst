@@ -119,10 +119,10 @@ run yet. The status of each is kept in the README's table of open items.
      - Far code and tile numbers kept across a reset: a side recorded pattern words during its own retrain, or kept the far die's numbers across its TRAIN or a corrupted TRAIN, and the two dies resumed at different tiles.
      - serious
      - Far values are recorded only while sending LOCKED or SEE_LOCK and cleared by a TRAIN code or a CRC error while down. The pattern starts with the marker and a TRAIN word after a drop or reset.
-     - Murphi message model (the three traces reproduce with the old rules); bench tests from the traces (planned)
+     - Murphi message model (the three traces reproduce with the old rules); bench runs ``test=link_drop`` (far core reset while down after the numbers were exchanged, with and without corrupted TRAIN and tile words) and ``test=resets`` (core reset while the far SEE_LOCK pattern arrives)
    * - P5
      - A replay that ended when its last read was issued let the read data and a new flit fall due on the launch flops in the same cycle.
      - serious
      - A replay lasts until its last flit has left the SRAM output, and new flits wait for it.
-     - Murphi cycle model of the transmit pipeline; bench test with a NAK in the cycle of a new flit (planned)
+     - Murphi cycle model of the transmit pipeline; bench run ``test=link_errors`` with a NAK in the cycle of flit 0 after a retrain
 

@@ -13,7 +13,7 @@ module far_die #(
   import gamboge_idx_ref::*;
   import gamboge_idx_tb_pkg::*;
 
-  localparam int RX_LATENCY     = 3;     // cycles from our sample to the far core
+  localparam int RX_LATENCY     = 3;     // least cycles from our sample to the far core
   localparam int RETRAIN_CYCLES = 6;
   localparam int CRC_RUN_LIMIT  = 16;
 
@@ -80,6 +80,24 @@ module far_die #(
   bit            held_ack_valid;
   int            held_ack_seq;
 
+  // OWN CORE RESETS
+  int  reset_left;             // cycles of a self-timed core reset still to run
+  int  reset_delay;            // cycles from link-up to the next self-timed reset
+  int  rx_latency;
+  int  see_lock_codes_sent;    // since the last drop
+  bit  corrupting_train;
+
+  // DESIGN FLITS
+  bit           dut_ack_valid_seen;
+  bit           ack_valid_fell;
+  int           fall_ack_seq;
+  bit           data_sent_since_up;
+  logic [127:0] taken_data [64];
+  bit           taken_start [64];
+  int           last_taken_seq;   // seq of the previous word if it was taken, else -1
+  int           prior_seq;
+  bit           resend_open;
+
   // SOURCE
   int  src_tile;
   int  src_flit;
@@ -93,6 +111,7 @@ module far_die #(
 
   initial begin
     far_status[PORT] = '{default: 0};
+    far_status[PORT].resend_seq = -1;
     rx_data = '0;
     locked = 0;
     retrain_wait = 0;
@@ -110,6 +129,13 @@ module far_die #(
     burst_left = 0;
     peer_tx_tile = 0;
     peer_rx_tile = 0;
+    reset_left = 0;
+    reset_delay = 0;
+    rx_latency = RX_LATENCY;
+    corrupting_train = 0;
+    last_taken_seq = -1;
+    prior_seq = -1;
+    resend_open = 0;
     for (int lane = 0; lane < 10; lane++) begin
       lane_prev1[lane] = '0;
       lane_prev2[lane] = '0;
@@ -181,6 +207,26 @@ module far_die #(
     heard_code = 0;
     heard_tx_tile = 0;
     heard_rx_tile = 0;
+    see_lock_codes_sent = 0;
+    dut_ack_valid_seen = 0;
+    ack_valid_fell = 0;
+    data_sent_since_up = 0;
+    last_taken_seq = -1;
+    resend_open = 0;
+  endfunction
+
+  function automatic void forget_peer();
+    heard_code = 0;
+    heard_tx_tile = 0;
+    heard_rx_tile = 0;
+  endfunction
+
+  // The reset empties our own crossing FIFO, which settles again at 3 to 6 words. That moves
+  // our pattern against the design's, whose phase is set by its drop.
+  function automatic void start_own_reset(input int length);
+    reset_left = length;
+    reset_delay = 0;
+    rx_latency = RX_LATENCY + rand_below(4);
   endfunction
 
   // TILE RECORDS
@@ -240,8 +286,10 @@ module far_die #(
     if (link_up && far_knobs[PORT].stay_up)
       fail($sformatf("%s: link went down with no error injected and no reset (design code %0d, %s)",
                      port_text(), far_status[PORT].dut_code, skew_text()));
-    if (link_up)
+    if (link_up) begin
       far_status[PORT].down_count++;
+      pattern_phase = 0;
+    end
     link_up = 0;
     clear_retry();
     if (retrain) begin
@@ -257,6 +305,12 @@ module far_die #(
     int resume_rx;
     link_up = 1;
     far_status[PORT].up_count++;
+    if (far_knobs[PORT].up_resets > 0) begin
+      far_knobs[PORT].up_resets--;
+      reset_delay = 1 + rand_below(4);
+      if (see_lock_codes_sent == 0)
+        far_status[PORT].up_without_see_lock++;
+    end
     resume_tx = later_tile(my_tx_tile(), peer_rx_tile);
     resume_rx = later_tile(peer_tx_tile, rx_tile);
     if (src_flit != 0)
@@ -418,10 +472,48 @@ module far_die #(
     int          outstanding;
     header = word[143:128];
     crc_run = 0;
+
+    // ack_valid is set by the first flit taken since link-up and stays set until the link
+    // drops. The flit launched in the cycle after the drop carries it cleared, so a fall is
+    // accepted only when the pattern follows.
+    if (ack_valid_fell)
+      fail($sformatf("%s: design cleared ack_valid with the link up (ack_seq %0d, expecting %0d)",
+                     port_text(), fall_ack_seq, expect_seq));
+    if (header[7]) begin
+      if (!data_sent_since_up)
+        fail($sformatf("%s: design sent ack_valid before any flit was sent to it since link-up", port_text()));
+      dut_ack_valid_seen = 1;
+    end else if (dut_ack_valid_seen) begin
+      ack_valid_fell = 1;
+      fall_ack_seq = int'(header[5:0]);
+    end
+
     take_acknowledgement(header);
-    if (!header[15])
+    if (!header[15]) begin
+      if (resend_open)
+        far_status[PORT].resend_idles++;
       return;
+    end
     seq = int'(header[13:8]);
+
+    // a new flit followed at once by its own replay, and the flit after that
+    if (resend_open) begin
+      far_status[PORT].resend_follower = seq;
+      resend_open = 0;
+    end
+    if (seq == prior_seq) begin
+      if (taken_data[seq] !== word[127:0] || taken_start[seq] != header[14])
+        fail($sformatf("%s: flit %0d resent with start %0d data %h, one cycle after start %0d data %h",
+                       port_text(), seq, header[14], word[127:0], taken_start[seq], taken_data[seq]));
+      far_status[PORT].nak_cycle_resends++;
+      if (far_status[PORT].resend_seq < 0) begin
+        far_status[PORT].resend_seq = seq;
+        far_status[PORT].resend_follower = -1;
+        far_status[PORT].resend_idles = 0;
+        resend_open = 1;
+      end
+    end
+
     if (seq != expect_seq) begin
       if (((expect_seq - seq) & 63) <= 32) begin
         far_status[PORT].dut_duplicates++;
@@ -446,11 +538,15 @@ module far_die #(
     expect_seq = (expect_seq + 1) & 63;
     nak_out = 0;
     ack_valid = 1;
+    taken_data[seq] = word[127:0];
+    taken_start[seq] = header[14];
+    last_taken_seq = seq;
     deliver(header[14], word[127:0]);
   endfunction
 
   function automatic void receive_down(input word_kind_t kind, input int value,
                                        input logic [159:0] word);
+    bit see_lock_before;
     if (retrain_wait == 0 && !locked) begin
       since_marker++;
       if (kind == WORD_MARKER) begin
@@ -463,22 +559,42 @@ module far_die #(
     end
     if (!locked || retrain_wait > 0)
       return;
+
+    // design SEE_LOCK: both sides hold each other's tile numbers
+    if (kind == WORD_CODE && value == CODE_SEE_LOCK && far_knobs[PORT].see_lock_resets > 0) begin
+      far_knobs[PORT].see_lock_resets--;
+      far_status[PORT].see_lock_resets_done++;
+      if (see_lock_codes_sent == 0)
+        far_status[PORT].see_lock_resets_down++;
+      corrupting_train = far_knobs[PORT].corrupt_train;
+      start_own_reset(16 + rand_below(8));
+      if (verbose)
+        note($sformatf("%s: far core reset on the design's SEE_LOCK, %0d SEE_LOCK codes sent", port_text(),
+                       see_lock_codes_sent));
+      return;
+    end
+
+    // A SEE_LOCK word that completes our own conditions does not also bring the link up.
+    see_lock_before = (current_code() == CODE_SEE_LOCK);
     case (kind)
       WORD_CODE: begin
-        if (value == CODE_LOCKED || value == CODE_SEE_LOCK)
+        if (value == CODE_TRAIN)
+          forget_peer();
+        else
           heard_code = 1;
       end
+      WORD_ERROR: forget_peer();
       WORD_TX_TILE: begin
         peer_tx_tile = value;
-        heard_tx_tile = 1;
+        heard_tx_tile = heard_tx_tile | heard_code | !far_knobs[PORT].tiles_after_code;
       end
       WORD_RX_TILE: begin
         peer_rx_tile = value;
-        heard_rx_tile = 1;
+        heard_rx_tile = heard_rx_tile | heard_code | !far_knobs[PORT].tiles_after_code;
       end
       default: ;
     endcase
-    if (current_code() == CODE_SEE_LOCK) begin
+    if (see_lock_before) begin
       if (kind == WORD_CODE && value == CODE_SEE_LOCK) begin
         go_up();
       end else if (kind == WORD_FLIT) begin
@@ -510,17 +626,31 @@ module far_die #(
   function automatic void receive_word(input logic [159:0] word);
     word_kind_t kind;
     int         value;
+    bit         injected;
     kind = classify(word, value);
+    injected = 0;
+    prior_seq = last_taken_seq;
+    last_taken_seq = -1;
     if (link_up && kind == WORD_FLIT && word[143]) begin
       if (far_knobs[PORT].dut_errors > 0 || chance(far_knobs[PORT].dut_error_ppm)) begin
         if (far_knobs[PORT].dut_errors > 0)
           far_knobs[PORT].dut_errors--;
         word = flip_bit(word, '1);
         kind = classify(word, value);
+        injected = 1;
       end
+    end else if (link_up && kind == WORD_FLIT && far_knobs[PORT].corrupt_idle > 0) begin
+      far_knobs[PORT].corrupt_idle--;
+      word = flip_bit(word, '1);
+      kind = classify(word, value);
+      injected = 1;
     end
+    if (kind == WORD_ERROR && !injected && locked && retrain_wait == 0)
+      fail($sformatf("%s: design sent %h, which is neither a flit nor a pattern word", port_text(), word));
     track_design(kind, value);
-    if (in_reset)
+    if (kind != WORD_FLIT && kind != WORD_ERROR)
+      ack_valid_fell = 0;
+    if (in_reset || reset_left > 0)
       return;
     if (link_up)
       receive_up(kind, value, word);
@@ -545,6 +675,16 @@ module far_die #(
     if ((pattern_phase & 3) == 1 && code == CODE_SEE_LOCK && far_knobs[PORT].lose_see_lock > 0) begin
       far_knobs[PORT].lose_see_lock--;
       lanes = flip_bit(lanes, 10'b00_0000_1000);
+    end else if ((pattern_phase & 3) == 1 && code == CODE_SEE_LOCK) begin
+      see_lock_codes_sent++;
+    end
+
+    // TRAIN codes and transmit tile words of a reset, up to the first tile word after it
+    if (corrupting_train && (((pattern_phase & 3) == 1 && code == CODE_TRAIN) || (pattern_phase & 3) == 2)) begin
+      lanes = flip_bit(lanes, '1);
+      far_status[PORT].train_words_corrupted++;
+      if (!in_reset && (pattern_phase & 3) == 2)
+        corrupting_train = 0;
     end
     if ((pattern_phase & 3) == 0 && chance(10000 * far_knobs[PORT].marker_error_percent))
       lanes = flip_bit(lanes, '1);
@@ -645,8 +785,10 @@ module far_die #(
       far_status[PORT].last_ack_advance_time = $realtime;
     last_ack_valid_sent = header[7];
     last_ack_sent = int'(header[5:0]);
-    if (carries_data)
+    if (carries_data) begin
+      data_sent_since_up = 1;
       record_send(entry, fresh, !corrupted);
+    end
   endfunction
 
   function automatic logic [159:0] apply_skew(input logic [159:0] word);
@@ -666,10 +808,25 @@ module far_die #(
     logic [159:0] word;
     sample_t      sample;
 
-    // far core reset keeps lane lock and clears everything else
-    if (far_knobs[PORT].core_reset) begin
-      if (!in_reset)
+    if (reset_delay > 0) begin
+      reset_delay--;
+      if (reset_delay == 0) begin
+        far_status[PORT].up_resets_done++;
+        start_own_reset(16 + rand_below(8));
+        if (verbose)
+          note($sformatf("%s: far core reset after link-up", port_text()));
+      end
+    end
+
+    // Far core reset keeps lane lock and clears everything else. The pattern restarts at
+    // the marker on its first cycle only, so that TRAIN codes go out during the reset.
+    if (far_knobs[PORT].core_reset || reset_left > 0) begin
+      if (reset_left > 0)
+        reset_left--;
+      if (!in_reset) begin
         go_down(0);
+        pattern_phase = 0;
+      end
       in_reset = 1;
       clear_retry();
       src_tile = 0;
@@ -678,7 +835,6 @@ module far_die #(
       gap_left = 0;
       delay_left = 0;
       burst_left = 0;
-      pattern_phase = 0;
     end else begin
       in_reset = 0;
     end
@@ -688,7 +844,7 @@ module far_die #(
       far_knobs[PORT].start_delay = 0;
     end
 
-    while (samples.size() > 0 && samples[0].stamp <= $realtime - RX_LATENCY * period_ns) begin
+    while (samples.size() > 0 && samples[0].stamp <= $realtime - rx_latency * period_ns) begin
       sample = samples.pop_front();
       word_epoch = sample.epoch;
       receive_word(sample.word);

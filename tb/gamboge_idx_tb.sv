@@ -44,6 +44,7 @@ module gamboge_idx_tb;
   logic         csr_ack;
   logic [31:0]  csr_rdata;
   logic [9:0]   scan_out;
+  logic         test_mode;
 
   // DESIGN
   gamboge_idx dut (
@@ -84,7 +85,7 @@ module gamboge_idx_tb;
     .csr_ack      (csr_ack),
     .csr_rdata    (csr_rdata),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (10'b0),
     .scan_out     (scan_out)
   );
@@ -129,12 +130,18 @@ module gamboge_idx_tb;
   real rx_phase [4];       // fraction of a period after core_clk
   real reg_period;
   real reg_phase;
+  int  rx_drift [4];       // cycles left of a phase drift, fast for the first half
+  int  rx_drift_half [4];
 
   initial begin
     core_clk = 0;
     reg_clk = 0;
-    for (int p = 0; p < 4; p++)
+    test_mode = 0;
+    for (int p = 0; p < 4; p++) begin
       rx_clk[p] = 0;
+      rx_drift[p] = 0;
+      rx_drift_half[p] = 0;
+    end
   end
 
   task automatic run_core_clock();
@@ -147,13 +154,21 @@ module gamboge_idx_tb;
     end
   endtask
 
+  // A drift moves each half period by 3 ps, which the 1 ps resolution keeps exact, so the
+  // phase is back where it started once both halves have run.
   task automatic run_rx_clock(input int port);
+    real half;
     #(core_t0 + rx_phase[port] * period_ns);
     forever begin
+      half = 0.5 * period_ns;
+      if (rx_drift[port] > 0) begin
+        half = half + ((rx_drift[port] > rx_drift_half[port]) ? -0.003 : 0.003) * period_ns;
+        rx_drift[port]--;
+      end
       rx_clk[port] = 1;
-      #(0.5 * period_ns);
+      #(half);
       rx_clk[port] = 0;
-      #(0.5 * period_ns);
+      #(half);
     end
   endtask
 
@@ -778,6 +793,88 @@ module gamboge_idx_tb;
     cycles(200);
   endtask
 
+  task automatic retrain_port(input int port);
+    int downs;
+    int waited;
+    stay_up(0);
+    downs = far_status[port].down_count;
+    far_knobs[port].corrupt_words = 20;
+    waited = 0;
+    while (far_status[port].down_count == downs) begin
+      @(negedge core_clk);
+      if (++waited > 2000)
+        fail($sformatf("port %0d stayed up through 20 corrupted words", port));
+    end
+    far_knobs[port].corrupt_words = 0;
+    wait_links_up(4000);
+    stay_up(1);
+  endtask
+
+  // The far die corrupts one idle flit of the design at a swept offset from the start of an
+  // ingress tile, so that its NAK reaches the design in the cycle of flit 0, the first flit
+  // since a retrain. The design must then resend flit 0 at once and go on with flit 1.
+  task automatic nak_at_first_flit();
+    int port;
+    int hits;
+    hits = 0;
+    for (int offset = -8; offset <= 28 && hits == 0; offset++) begin
+      port = (offset + 8) & 3;
+      retrain_port(port);
+      cycles(60);
+      far_status[port].resend_seq = -1;
+      @(negedge core_clk);
+      if (offset < 0) begin
+        far_knobs[port].corrupt_idle = 1;
+        repeat (-offset) @(negedge core_clk);
+        ingress_tile_target++;
+      end else begin
+        ingress_tile_target++;
+        repeat (offset) @(negedge core_clk);
+        far_knobs[port].corrupt_idle = 1;
+      end
+      wait_traffic_done(20000);
+      if (far_status[port].resend_seq != 0)
+        continue;
+      hits++;
+      note($sformatf("port %0d: NAK %0d cycles after the ingress tile met flit %0d, which was resent at once, then flit %0d after %0d idle flits",
+                     port, offset, far_status[port].resend_seq, far_status[port].resend_follower,
+                     far_status[port].resend_idles));
+      if (far_status[port].resend_follower != 1)
+        fail($sformatf("port %0d: flit 0 was resent at once after a NAK in its cycle, then flit %0d followed",
+                       port, far_status[port].resend_follower));
+    end
+    if (hits == 0)
+      fail("no NAK met the first flit after a retrain");
+  endtask
+
+  // Every rx_clk runs 0.6% fast for 2,000 cycles and as much slow after, a phase drift of 12
+  // cycles, which overflows every crossing FIFO. The words lost are recovered by retry.
+  task automatic fifo_overflow();
+    int naks [4];
+    int waited;
+    stay_up(1);
+    for (int p = 0; p < 4; p++)
+      naks[p] = far_status[p].naks_received;
+    send_tiles(20);
+    for (int p = 0; p < 4; p++) begin
+      rx_drift_half[p] = 2000;
+      rx_drift[p] = 4000;
+    end
+    waited = 0;
+    while (rx_drift[0] + rx_drift[1] + rx_drift[2] + rx_drift[3] > 0) begin
+      cycles(100);
+      if (++waited > 100)
+        fail("rx clock drift did not end");
+    end
+    wait_traffic_done(20000);
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("port %0d: %0d NAKs through a 12-cycle rx_clk phase drift", p,
+                     far_status[p].naks_received - naks[p]));
+      if (far_status[p].naks_received == naks[p])
+        fail($sformatf("port %0d lost no flit while its rx_clk drifted 12 cycles ahead", p));
+    end
+  endtask
+
   task automatic test_link_errors();
     logic [31:0] value;
     realtime write_start;
@@ -961,6 +1058,12 @@ module gamboge_idx_tb;
         fail($sformatf("port %0d sent no data flit for a planned error", p));
     reg_write(ADDR_REPLAY_TIMEOUT, 32'd256);
 
+    // NAKs that find nothing unacknowledged start no replay, so the counts start afresh
+    nak_at_first_flit();
+    for (int p = 0; p < 4; p++)
+      clear_port_counters(p);
+    fifo_overflow();
+
     // every link retrained, then transposes at full rate
     stay_up(0);
     for (int p = 0; p < 4; p++) begin
@@ -1083,6 +1186,71 @@ module gamboge_idx_tb;
     reg_expect(ADDR_TX_GAP, 32'(tx_gap_value), what);
   endtask
 
+  // A link drop that keeps the tile numbers, then a core reset while the far die's SEE_LOCK
+  // pattern, and in the second round its first flit, are still on the way.
+  task automatic see_lock_core_reset();
+    int port;
+    int downs;
+    int ups;
+    int waited;
+    for (int round = 0; round < 2; round++) begin
+      port = 1 + round;
+      send_tiles(3);
+      wait_source_at(port, 30 + 20 * round, 4000);
+      stay_up(0);
+      downs = far_status[port].down_count;
+      far_knobs[port].corrupt_words = 20;
+      waited = 0;
+      while (far_status[port].down_count == downs) begin
+        @(negedge core_clk);
+        if (++waited > 2000)
+          fail($sformatf("port %0d stayed up through 20 corrupted words", port));
+      end
+      far_knobs[port].corrupt_words = 0;
+      ups = far_status[port].up_count;
+      waited = 0;
+      while (round == 0 ? far_status[port].code_sent != CODE_SEE_LOCK : far_status[port].up_count == ups) begin
+        @(negedge core_clk);
+        if (++waited > 4000)
+          fail($sformatf("port %0d did not reach SEE_LOCK after a drop", port));
+      end
+      cycles(2 + round);
+      pause_feeder();
+      core_reset(16);
+      feed_enable = 1;
+      wait_traffic_done(20000);
+    end
+  endtask
+
+  // test_mode bypasses the reset synchronizers. A core reset then must still empty every
+  // crossing FIFO on both sides, which keeps the turnaround within its bound.
+  task automatic test_mode_core_reset();
+    int first;
+    send_tiles(2);
+    wait_source_at(3, 70, 4000);
+    pause_feeder();
+    clear_of_edges();
+    test_mode = 1;
+    cycles(2);
+    core_reset(16);
+    cycles(8);
+    clear_of_edges();
+    test_mode = 0;
+    check_reset_values("after a core reset in test mode");
+    feed_enable = 1;
+    wait_traffic_done(20000);
+
+    first = tile_target;
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].pause = 1;
+    send_tiles(6);
+    cycles(200);
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].pause = 0;
+    wait_traffic_done(20000);
+    check_turnaround(first, tile_target, 4);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit          done;
@@ -1136,6 +1304,9 @@ module gamboge_idx_tb;
                          far_status[q].dut_down_events - downs[q]));
     end
     check_quiet_status(0);
+
+    see_lock_core_reset();
+    test_mode_core_reset();
 
     // register port reset alone in mid-traffic, during a write
     send_tiles(3);
@@ -1443,6 +1614,83 @@ module gamboge_idx_tb;
   endtask
 
   // TEST: LINK DROPS
+  // Far core resets 1 to 4 cycles after each link-up, while flit 0 is still on the way, in
+  // chains of eight, until the far die has twice gone up before sending any SEE_LOCK code.
+  // The design then goes up on that flit, which is followed by the reset pattern. The far
+  // die takes the design's tile words only after its code, as the design does, so that it
+  // can complete its own conditions late in a pattern period and go up before its code slot.
+  task automatic far_reset_after_up();
+    int up_early;
+    int done;
+    int waited;
+    stay_up(0);
+    far_knobs[0].tiles_after_code = 1;
+    send_tiles(16);
+    wait_source_at(0, 20, 4000);
+    up_early = far_status[0].up_without_see_lock;
+    for (int chain = 0; chain < 4 && far_status[0].up_without_see_lock - up_early < 2; chain++) begin
+      done = far_status[0].up_resets_done;
+      far_knobs[0].up_resets = 8;
+      far_knobs[0].core_reset = 1;
+      cycles(20);
+      far_knobs[0].core_reset = 0;
+      waited = 0;
+      while (far_status[0].up_resets_done - done < 8) begin
+        cycles(10);
+        if (++waited > 1000)
+          fail($sformatf("port 0 went through %0d of 8 resets after link-up", far_status[0].up_resets_done - done));
+      end
+      wait_links_up(4000);
+    end
+    note($sformatf("port 0: %0d far core resets after link-up, %0d with the design going up on the far die's flit",
+                   far_status[0].up_resets_done, far_status[0].up_without_see_lock - up_early));
+    if (far_status[0].up_without_see_lock - up_early < 2)
+      fail("the far die went up before sending SEE_LOCK in fewer than 2 of 32 bring-ups");
+    far_knobs[0].tiles_after_code = 0;
+    wait_traffic_done(20000);
+  endtask
+
+  // A CRC burst from flit 0 of a tile takes the link down with the far transmit number one
+  // ahead of the design's receive number. The far die is then reset when the design's SEE_LOCK
+  // shows that the design holds those numbers, so the design must drop them. With bit errors,
+  // the reset's TRAIN codes and transmit tile words reach the design corrupted. Rounds repeat
+  // until one reset has come before any far SEE_LOCK code, with the design's link still down,
+  // which needs the far die to take tile words after the code as above.
+  task automatic far_reset_on_see_lock(input int port, input bit corrupt);
+    int down_before;
+    int downs;
+    int waited;
+    down_before = far_status[port].see_lock_resets_down;
+    far_knobs[port].tiles_after_code = 1;
+    for (int round = 0; round < 12 && far_status[port].see_lock_resets_down == down_before; round++) begin
+      stay_up(0);
+      send_tiles(3);
+      far_knobs[port].burst_tile = tile_target - 3;
+      far_knobs[port].burst_flit = 0;
+      far_knobs[port].burst_length = 24;
+      far_knobs[port].see_lock_resets = 1;
+      far_knobs[port].corrupt_train = corrupt;
+      downs = far_status[port].down_count;
+      waited = 0;
+      while (far_status[port].down_count == downs) begin
+        @(negedge core_clk);
+        if (++waited > 4000)
+          fail($sformatf("port %0d: no drop from a burst at flit 0", port));
+      end
+      wait_links_up(4000);
+      wait_traffic_done(20000);
+    end
+    far_knobs[port].see_lock_resets = 0;
+    far_knobs[port].tiles_after_code = 0;
+    note($sformatf("port %0d: %0d far core resets on the design's SEE_LOCK, %0d with both ends down, %0d pattern words corrupted",
+                   port, far_status[port].see_lock_resets_done, far_status[port].see_lock_resets_down - down_before,
+                   far_status[port].train_words_corrupted));
+    if (far_status[port].see_lock_resets_down == down_before)
+      fail($sformatf("port %0d: no far core reset came before the far die's SEE_LOCK in 12 rounds", port));
+    if (corrupt && far_status[port].train_words_corrupted == 0)
+      fail($sformatf("port %0d: no TRAIN or tile word was corrupted", port));
+  endtask
+
   task automatic test_link_drop();
     bit          lost_words [4];
     logic [31:0] value;
@@ -1474,6 +1722,10 @@ module gamboge_idx_tb;
     wait_traffic_done(20000);
     if (lost_low != 2)
       fail($sformatf("far core reset: %0d tiles lost in all, 2 expected", lost_low));
+
+    far_reset_after_up();
+    far_reset_on_see_lock(1, 0);
+    far_reset_on_see_lock(2, 1);
 
     // bring-up with lost SEE_LOCK words, repeated until every port has lost one
     for (int p = 0; p < 4; p++) begin

@@ -57,6 +57,11 @@ package gamboge_idx_tb_pkg;
     int              lose_see_lock;
     int              marker_error_percent;   // markers sent with one bit flipped
     bit              stay_up;        // no error or reset planned, so a link drop is a failure
+    int              up_resets;      // core resets 1 to 4 cycles after link-up
+    int              see_lock_resets;   // core resets on the design's SEE_LOCK while down
+    bit              corrupt_train;  // bit errors on the TRAIN and transmit tile words of those resets
+    int              corrupt_idle;   // corrupt this many of the next idle flits from the design
+    bit              tiles_after_code;   // count tile words only after a LOCKED or SEE_LOCK code
   } far_knobs_t;
 
   // FAR DIE STATUS
@@ -93,6 +98,15 @@ package gamboge_idx_tb_pkg;
     int      resume_tx;
     int      resume_rx;
     int      refused_starts;
+    int      up_resets_done;
+    int      up_without_see_lock;   // of those, after no SEE_LOCK code, so the design went up on a flit
+    int      see_lock_resets_done;
+    int      see_lock_resets_down;  // of those, with no SEE_LOCK code sent, so the design was down
+    int      train_words_corrupted;
+    int      nak_cycle_resends;     // a new flit followed at once by its own replay
+    int      resend_seq;
+    int      resend_follower;       // next data flit after that replay
+    int      resend_idles;          // idle flits between the two
   } far_status_t;
 
   far_knobs_t  far_knobs [4];
