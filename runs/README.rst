@@ -49,6 +49,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 23,391
      - 4,438
+   * - final_idx_port_2
+     - 5eb8ebe
+     - GDS, extracted
+     - +13.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 23,429
+     - 4,440
    * - cts_gamboge_idx_1
      - 5eb8ebe
      - clock tree and repair

@@ -147,3 +147,12 @@ reason = "test_mode bypasses the reset synchronizers during scan shift"
 # POWER
 [power]
 macro_mw.fakeregfile_64x64 = 1.0
+
+# STRUCTURE
+# Coefficient k of flit t of port p is element 16t + 4p + k, so its stored
+# position g j mod 2,048 has y[1:0] = 0 for k = 0 and y[0] = 0 for k = 2 with
+# any odd g. The top's crossbar reads these bits like the others.
+[[allow]]
+what = "constant_output"
+names = ["rx_write_position[0]", "rx_write_position[1]", "rx_write_position[22]"]
+reason = "the index law makes the low position bits of coefficients 0 and 2 zero for every odd g"

@@ -204,7 +204,6 @@ foreach cells $candidates {
 }
 build_delay $best $gate_net $clock_port_buffer $gate_x $gate_y
 puts [format "tx_clk delay {%s} kept: setup and hold margins %.1f %.1f at SS, %.1f %.1f at FF" $best {*}$best_margins]
-set_dont_touch [get_cells -quiet tx_clock_delay*]
 foreach flop $launch_flops {
   [[$flop findITerm QN] getNet] setDoNotTouch 1
 }
@@ -212,7 +211,19 @@ foreach flop $launch_flops {
 # PLACEMENT OF THE NEW BUFFERS
 # Supplies first, since global_connect passes over dont_touch cells.
 global_connect
-set_dont_touch [get_cells -quiet {rx_spine_* rx_lane_buffer* rx_tree_buffer macro_clock_buffer*}]
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  error "[llength $unconnected] supply pins on no net: [lrange $unconnected 0 9]"
+}
+puts "supply pins: every cell on VDD and VSS"
+set_dont_touch [get_cells -quiet {rx_spine_* rx_lane_buffer* rx_tree_buffer macro_clock_buffer* tx_clock_delay*}]
 set clock_dont_touch [concat $spine_nets tx_clock_delay* macro_clock*]
 detailed_placement
 estimate_parasitics -placement
