@@ -14,10 +14,13 @@ reorder buffer, the read rotator, the link scheduler and the register port.
 
 ![Placed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/place_gamboge_idx_1/place.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed at 1.0 GHz. Clock trees, routing, GDS and the full sign-off run are
-open. Figures below come from the runs named in the table, on the RTL of
-commit f33d954 for placement and of commit ac4a5cb for the testbench.
+**Status: not signed off.** The partition is routed to GDS and has had a
+complete sign-off run, which passes 23 checks and leaves rtl, static IR and
+one shift-mode hold path open (run final_idx_port_2). The top has its clock
+tree and timing repair but is not routed: global routing did not converge
+(run cts_gamboge_idx_1). Placement figures come from the RTL of commit
+f33d954, the routed partition and the testbench figures from the frozen RTL
+of commit 5eb8ebe, and the sign-off run from the layout of commit e44cad1.
 
 ## RTL freeze
 
@@ -35,40 +38,54 @@ a scan flop:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz, setup at SS, hold at SS and FF, both modes | placed setup WNS +54.9 ps (idx_port), +13.6 ps (top), ideal clocks; hold not judged before the tree | place_idx_port_1, place_gamboge_idx_1 |
+| setup at SS | slack >= 0 in func and shift | idx_port +13.6 ps (sign-off, extracted); top -2.2 ps after the clock stage (estimate) | final_idx_port_2, cts_gamboge_idx_1 |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port func +6.4 ps at FF, shift -0.5 ps at FF on 5 endpoints; top +7.7 ps after the clock stage (estimate) | final_idx_port_2, cts_gamboge_idx_1 |
 | tile interval (transpose) | 128 cycles | 128 | bench `test=workload` |
 | turnaround | at most 15 core cycles | 15 | bench `test=workload` |
 | Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
-| core_clk skew, insertion | 100 ps (80 ps in a partition), 600 ps | not built | open |
-| rx_clk insertion, skew | 250 ps, 15 ps in a lane, 40 ps in a port | not built | open |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | not built | open |
+| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | partition flops 142 to 183 ps from the partition pin at SS (skew 41 ps, sign-off skew 37 ps); top flops 425 to 469 ps and partition pins 279 to 281 ps at SS before routing; the flat figure is not measured | final_idx_port_2, cts_gamboge_idx_1 |
+| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | partition pin to capture flops 150 to 156 ps at SS, 5.4 ps across the port, 2.0 ps in a lane; from the top pin not measured | final_idx_port_2 |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: setup and hold margins 31.2/24.9 ps at SS and 42.9/47.6 ps at FF inside the window; at the top pins not measured | final_idx_port_2 |
 | SLVT share | at most 32% | 0% (idx_port), 3 cells (top) | place_idx_port_1, place_gamboge_idx_1 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | not run | open |
-| partition starting utilization | 56% | 56% (100 x 79.38 um) | place_idx_port_1 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.65% (VDD), 0.61% (VSS); top not run | final_idx_port_2 |
+| DRC, LVS | clean | idx_port clean; top not run | final_idx_port_2 |
+| partition starting utilization | 56% | 56% (100 x 79.65 um), 58.6% after routing | final_idx_port_2 |
 | channels between partitions | at most 10 um | 8 um | place_gamboge_idx_1 |
-| size | about 20,000 cells a partition, 18,000 at the top | 22,316 and 26,283 placed | place_idx_port_1, place_gamboge_idx_1 |
+| size | about 20,000 cells a partition, 18,000 at the top | 23,429 and 28,828 placed | final_idx_port_2, cts_gamboge_idx_1 |
 | outline | about 5:1 | 560 x 130.95 um, 4.3:1 | place_gamboge_idx_1 |
-| DRC, LVS | clean | not run | open |
 
 ## Closed and open
 
 Closed:
-- Specification, interface note and review table (doc/).
-- RTL of both levels at full size. All twelve testbench runs pass on it.
-- Murphi models of the link retry and bring-up (`make model`), whose findings
-  are in the specification.
+- Specification, interface note, review table, protocol-model note and
+  integration notes (doc/).
+- RTL of both levels at full size, frozen. All twelve testbench runs pass on
+  it. Mutants 27 of 30 and 17 of 20 at both levels, coverage 99.5% of lines
+  at both.
+- Murphi models of the link retry and bring-up (`make model`).
 - Flow through placement for both levels, SDC for both modes, sign-off
   configurations, CI.
+- Partition back end: scan stitching, clock trees, repair, routing, GDS, and
+  timing views written one corner per run.
 
-Open (each with its figure in `signoff/pending` once a full run has given it):
-- Mutants: the bench does not yet pass in the mutation harness, which reads
-  the RTL through Yosys.
-- Coverage figures.
-- Scan stitching, clock trees, routing, GDS, partition views from the routed
-  partition, and the full sign-off of both levels.
-- The project's own checks on the final layout (flat timing, clock skew and
-  insertion, per-lane hand-off report, scan shift, four-state reset check on
-  the netlist).
+Open (the partition's misses are in `signoff/pending` with their figures):
+- Partition: static IR 0.65% against 0.5% at the replay SRAMs; shift-mode hold
+  -0.5 ps from rx_data into five capture flops at FF; the rtl comparison, whose
+  cause is not proven.
+- Top: global routing did not converge, so the top has no routed layout, GDS
+  or sign-off run. The congestion diagnosis is in the run records.
+- The project's own checks on the final layouts: the scan shift passes on the
+  partition; flat timing, the clock reports, the hand-off report and the
+  four-state check on the netlist need the routed top.
+- `make signoff` and `make handoff` are written but have not run end to end.
+
+Known weaknesses, kept as listed:
+- A FIFO-overflow mutant (`rx_fifo_write`, the full check stuck at 1) survives.
+  An overflow loses whole words either way, and retry resends them, so no legal
+  stimulus tells the two apart.
+- The clock-gate enable and the third replay SRAM's write enable survive as
+  mutants: the enable is tied high, and extra writes reach only the entry
+  that the next new flit rewrites before any replay reads it.
 
 ## Using it
 
