@@ -520,8 +520,11 @@ with a strip of about 4 um under them for the top's port buffers. North of them
 a band holds four columns, column p above partition p with crossbar stage 1 for
 port p, the scheduler's slice for port p and bank group p as two mirrored SRAM
 pairs whose pin edges face a shared logic channel. The SRAMs sit at the north of
-the band, leaving a corridor of about 12 um above the partitions for the
-horizontal buses. Ingress pins for slot p and egress pins for lanes k with
+the band, leaving a corridor above the partitions for the horizontal buses.
+The corridor was first sized at about 12 um, but the first global route of
+the top found about 1,300 nets crossing the middle columns against about 800
+east-west tracks there, and a corridor of 27 um is needed with the routed RTL
+(die 560 x 145.8 um). Ingress pins for slot p and egress pins for lanes k with
 k mod 4 = p lie on the north edge above column p. The register port lies at the
 north-west end. The top routes on M1 to M7, over the partitions on M7 only.
 

@@ -69,6 +69,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 28,828
      - see the record
+   * - route_gamboge_idx_trial_1
+     - 5eb8ebe
+     - global route trials, outside the flow
+     - -76.4 (base, no repair)
+     - -732
+     - -7.9
+     - 54,022 (base); 0 with a 27 um corridor
+     - not routed
+     - 28,828
+     - see the record
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.

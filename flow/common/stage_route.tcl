@@ -20,7 +20,13 @@ set_false_path -to [get_ports -quiet tx_data*]
 # abstracts block M1 to M6, so only M7 crosses them.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+if {[info exists route_layer_adjustments]} {
+  foreach {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
