@@ -93,7 +93,7 @@ signoff:
 flow-ci: place-idx_port
 
 # The top is judged with the placed partition's timing views.
-early: abstract-idx_port synth-gamboge_idx
+early: place-idx_port synth-gamboge_idx
 	signoff run signoff/idx_port.toml --early $(BUILD)/idx_port/place.odb
 	signoff run signoff/gamboge_idx.toml --early $(BUILD)/gamboge_idx/synth.v
 
