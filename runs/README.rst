@@ -82,3 +82,7 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.
+
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
+the partition's routed layout of run final_idx_port_2. The sign-off check
+``record`` compares later runs with it.
