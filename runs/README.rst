@@ -79,6 +79,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 28,828
      - see the record
+   * - cts_gamboge_idx_2
+     - 5eb8ebe
+     - clock tree and repair, 27 um corridor
+     - -2.1
+     - -2.1
+     - +3.1
+     - not routed
+     - not routed
+     - 28,998
+     - see the record
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.
