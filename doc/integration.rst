@@ -51,4 +51,4 @@ Timing views
 
 The hand-off holds, for each level, the GDS, LEF, the netlist, SPEF, Liberty
 at SS and FF and the SDC of each mode. The partition's Liberty views are written
-one corner per session from an SDC without a driving cell on the clock ports.
+one corner per OpenROAD run from an SDC without a driving cell on the clock ports.

@@ -91,7 +91,7 @@ var
   resets_left: 0..RESETS;
   down_errors_left: 0..DOWN_ERRORS;
 
--- HELPERS
+-- PROCEDURES
 function other(d: die_t): die_t;
 begin
   return 1 - d;

@@ -31,7 +31,7 @@ var
   sent: source_t;               -- this cycle's output, for the trace
   sent_seq: seq_t;
 
--- HELPERS
+-- PROCEDURES
 function distance(first: seq_t; last: seq_t): count_t;
 begin
   return (last + SEQ_MOD - first) % SEQ_MOD;
