@@ -110,7 +110,7 @@ the macro's origin is on the 0.048 um track grid, and the SRAMs stood at
 13.08 um, half a pitch off. They now start at 12.96 um, which is on the
 tracks and on a row edge, and detailed route ended with no violation.
 
-With both corners in one session OpenSTA gives a forwarded clock the other
+With both corners loaded in one OpenSTA run, OpenSTA gives a forwarded clock the other
 corner's latency, so the flow's own report of the transmit lanes is wrong by
 about 120 ps. The lanes are judged from each corner's arrivals in the clock
 report instead, and by signoff.

@@ -143,7 +143,7 @@ module far_die #(
     clear_retry();
   end
 
-  // HELPERS
+  // PROCEDURES
   function automatic int my_tx_tile();
     return (src_flit == 0) ? src_tile : src_tile + 1;
   endfunction
