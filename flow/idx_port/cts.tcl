@@ -72,11 +72,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SPINE DELAY
-# The capture flops are brought to 20 to 40 ps ahead of the rest of rx_clk at
-# SS. Any later, and scan shift, which gives rx_data no hold budget at the
-# mean clock arrival, misses hold at the capture flops, where no buffer may
-# go. Much earlier, and the paths from capture into deskew need many hold
-# buffers. Each step adds one more buffer ahead of the spine.
+# The capture flops are brought to 40 to 60 ps ahead of the rest of rx_clk at
+# SS on placement estimates (a step is about 20 ps). Any later, and scan
+# shift, which gives rx_data no hold budget at the mean clock arrival, misses
+# hold at the capture flops, where no buffer may go: at 30 ps ahead on those
+# estimates the row was 12 to 18 ps ahead at FF after extraction, and shift
+# hold missed by 0.5 ps (run final_idx_port_2). Much earlier, and the paths
+# from capture into deskew need many hold buffers. Each step adds one more
+# buffer ahead of the spine.
 set capture_flops {}
 for {set bit 0} {$bit < 160} {incr bit} {
   lappend capture_flops [phy_flop "rx_data\[$bit\]"]
@@ -90,7 +93,7 @@ foreach pin [all_registers -clock_pins -clock [get_clocks rx_clk]] {
 }
 set rx_tree_mean [mean_clock_arrival_at $rx_tree_flops slow]
 set delays 1
-while {[mean_clock_arrival_at $capture_flops slow] < $rx_tree_mean - 40 && $delays < 10} {
+while {[mean_clock_arrival_at $capture_flops slow] < $rx_tree_mean - 60 && $delays < 10} {
   set first [$block findInst rx_spine_delay[expr {$delays - 1}]]
   set net [odb::dbNet_create $block rx_clk_spine_delay$delays]
   lappend spine_nets rx_clk_spine_delay$delays

@@ -17,9 +17,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# M5 straps over each replay SRAM reach its M4 supply rails.
+# M5 straps over each replay SRAM reach its M4 supply rails. Each SRAM draws
+# about 6.5 mW, more than half of the partition, all through the vias where
+# these straps meet the M6 pins: two straps of 0.12 um each at a 2.7 um pitch
+# left 4.2 mV of drop at the SRAM and 4.6 mV at its clock buffer (0.65%
+# against 0.5%, run final_idx_port_2). Straps of 1.8 times the width at half the
+# pitch give each SRAM three times the crossings.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.096 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
