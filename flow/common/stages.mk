@@ -26,7 +26,7 @@ export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export TMPDIR := /tmp
 
 SYNTH_INPUTS = $(RTL_FILES) flow/common/synth.tcl flow/common/clock_gate_map.v \
-  flow/common/scan_map.v flow/common/scan_map_output.v flow/common/platform.mk flow/$(LEVEL)/config.mk
+  flow/common/scan_map.v flow/common/platform.mk flow/$(LEVEL)/config.mk
 FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) flow/common/stage_floorplan.tcl \
   flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(PLACEMENT_SCRIPTS) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
 PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) flow/common/stage_place.tcl flow/common/checks.tcl flow/common/reports.tcl \

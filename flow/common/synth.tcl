@@ -46,8 +46,10 @@ opt -purge
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 01
 splitnets
 yosys rename -wire -move-to-cell {t:$_DFF_*}
-select -set port_flops o:* {%ci1:+$_DFF_P_[Q]} {t:$_DFF_P_} %i
-techmap -map $here/scan_map_output.v @port_flops
+# Every flop keeps its value uninverted, QN with an inverter after it. Flops
+# that drove a port once stored their value inverted, to save that inverter,
+# and the netlist then failed the comparison with the RTL on every such flop
+# and all that they feed (run final_idx_port_2).
 techmap -map $here/scan_map.v
 dfflibmap -liberty $::env(SEQ_LIB_FILE) {*}$dont_use
 
