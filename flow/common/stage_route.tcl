@@ -41,6 +41,22 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# A level may ask for further rounds. Hold repair leaves setup alone, but the
+# incremental global route after it moves wires: at the top a setup miss of
+# -90.8 ps came back after a round that had ended at +0.02 ps (run
+# route_gamboge_idx_trial_2).
+if {![info exists route_repair_rounds]} {
+  set route_repair_rounds 1
+}
+for {set round 1} {$round < $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+}
 set stage repair
 source flow/common/reports.tcl
 source flow/common/clock_reports.tcl

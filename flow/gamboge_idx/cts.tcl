@@ -181,6 +181,82 @@ for {set p 0} {$p < 4} {incr p} {
 }
 puts [join $hung "\n"]
 
+# The first choice assumes 25 ps through each SRAM's clock buffer and its
+# wire, and the SRAMs then arrived at 436 to 515 ps against a target of 400
+# (run cts_gamboge_idx_2). Each buffer's real delay is measured and the
+# buffer is moved to the tree net whose driver makes up the difference, in a
+# few passes.
+proc retune_macro_clocks {root_nets target reach} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach root $root_nets {
+    foreach net [clock_tree_nets $root] {
+      if {[string match macro_clock* [$net getName]]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          lappend candidates $net [lindex [$driver getLocation] 0] [lindex [$driver getLocation] 1] \
+            [clock_arrival [$driver getName]/[[$iterm getMTerm] getName] slow]
+        }
+      }
+    }
+  }
+  set moved 0
+  foreach buffer [$block getInsts] {
+    if {![string match macro_clock_buffer* [$buffer getName]]} {
+      continue
+    }
+    set sink ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sink $iterm
+        break
+      }
+    }
+    set arrival [clock_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName] slow]
+    set own_delay [expr {$arrival - [clock_arrival [$buffer getName]/A slow]}]
+    lassign [$buffer getLocation] x y
+    set best ""
+    foreach {net net_x net_y net_arrival} $candidates {
+      if {[microns [expr {abs($net_x - $x) + abs($net_y - $y)}]] > $reach} {
+        continue
+      }
+      set cost [expr {abs($net_arrival + $own_delay - $target)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best ne "" && $best ne [[$buffer findITerm A] getNet] && abs($arrival - $target) > $best_cost + 2.0} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+
+set tap_nets {}
+for {set p 0} {$p < 4} {incr p} {
+  lappend tap_nets [[[$block findInst core_clk_tap$p] findITerm Y] getNet]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved [retune_macro_clocks $tap_nets [expr {$target - 50}] 60]
+  puts "SRAM clocks, pass $pass: $moved buffers moved"
+  if {$moved == 0} {
+    break
+  }
+}
+set sram_arrivals {}
+foreach {inst pin} $sram_clock_pins {
+  lappend sram_arrivals [clock_arrival [$inst getName]/$pin slow]
+}
+puts [format "SRAM clock pins at %.1f to %.1f ps against %.1f (SS)" \
+  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] [expr {$target - 50}]]
+
 # PLACEMENT OF THE NEW BUFFERS
 # Supplies first, since global_connect passes over dont_touch cells.
 global_connect

@@ -13,3 +13,7 @@ set asynchronous_block_pins {u_port*/core_rst_n u_port*/rx_rst_n}
 # Over the SRAMs only M4 and M6 run east-west, so they keep most of their
 # tracks; the stock 0.25 on every layer left the band overflowing.
 set route_layer_adjustments {M2-M3 0.25 M4-M5 0.10 M6-M7 0.05}
+
+# REPAIR AFTER GLOBAL ROUTE
+# Two rounds of setup and hold repair (see stage_route.tcl).
+set route_repair_rounds 2
