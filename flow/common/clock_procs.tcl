@@ -149,8 +149,9 @@ proc mean_clock_arrival_at {flops corner} {
 }
 
 # The capture or launch flop of a PHY port, through its port buffer: the
-# flop whose D or QN pin is on the buffer's other net. Once the chains are
-# stitched a launch flop's output also reaches a neighbour's SI.
+# flop whose D is on the buffer's other net, or whose QN drives the inverter
+# on it. Once the chains are stitched a launch flop's output also reaches a
+# neighbour's SI.
 proc phy_flop {port} {
   set buffer [port_cell $port BUF*]
   if {$buffer eq ""} {
@@ -161,12 +162,7 @@ proc phy_flop {port} {
     if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getBTerms] ne ""} {
       continue
     }
-    foreach far [$net getITerms] {
-      set inst [$far getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]] && [[$far getMTerm] getName] in {D QN}} {
-        return $inst
-      }
-    }
+    return [net_flop $net]
   }
   return ""
 }

@@ -55,7 +55,35 @@ proc port_cell {port pattern} {
   return ""
 }
 
-# The scan flop on a port's net, following at most one buffer.
+# The scan flop on a net: one with D or QN on it, or one whose QN drives the
+# inverter that drives it (a flop's uninverted output).
+proc net_flop {net} {
+  foreach far [$net getITerms] {
+    set inst [$far getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$far getMTerm] getName] in {D QN}} {
+      return $inst
+    }
+  }
+  foreach far [$net getITerms] {
+    set inst [$far getInst]
+    if {[string match INV* [[$inst getMaster] getName]] && [$far isOutputSignal]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL"} {
+        continue
+      }
+      foreach near [$input getITerms] {
+        set flop [$near getInst]
+        if {[string match SDFH* [[$flop getMaster] getName]] && [[$near getMTerm] getName] eq "QN"} {
+          return $flop
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# The scan flop on a port's net, following at most one buffer and the
+# inverter after a flop.
 proc port_flop {port} {
   set flop [port_cell $port SDFH*]
   set buffer [port_cell $port BUF*]
@@ -65,11 +93,7 @@ proc port_flop {port} {
   foreach iterm [$buffer getITerms] {
     set net [$iterm getNet]
     if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && [$net getBTerms] eq ""} {
-      foreach far [$net getITerms] {
-        if {[string match SDFH* [[[$far getInst] getMaster] getName]]} {
-          return [$far getInst]
-        }
-      }
+      return [net_flop $net]
     }
   }
   return ""
