@@ -2,7 +2,7 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/common/clock_procs.tcl
 
 # DATABASE AND CONSTRAINTS
-read_db $out/route.odb
+read_db $out/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source flow/common/settings.tcl

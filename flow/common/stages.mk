@@ -36,7 +36,8 @@ COMMON_INPUTS = $(SDC_FUNC) flow/common/load.tcl flow/common/settings.tcl flow/c
   flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/clock_checks.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
 CTS_INPUTS = $(OUT)/place.odb flow/common/stage_cts.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/cts.tcl $(COMMON_INPUTS)
 ROUTE_INPUTS = $(OUT)/cts.odb flow/common/stage_route.tcl $(COMMON_INPUTS)
-FINAL_INPUTS = $(OUT)/route.odb flow/common/stage_final.tcl flow/common/write_gds.py $(COMMON_INPUTS) $(PARTITION_GDS)
+ECO_INPUTS = $(OUT)/route.odb flow/common/stage_eco.tcl $(COMMON_INPUTS)
+FINAL_INPUTS = $(OUT)/eco.odb flow/common/stage_final.tcl flow/common/write_gds.py $(COMMON_INPUTS) $(PARTITION_GDS)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 # The SRAM models ship no GDS.
@@ -44,12 +45,13 @@ GDS_ALLOW_EMPTY = fake.*
 
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: synth floorplan place cts route final abstract picture final-picture FORCE
+.PHONY: synth floorplan place cts route eco final abstract picture final-picture FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 place: $(OUT)/place.odb
 cts: $(OUT)/cts.odb
 route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
 final: $(OUT)/final.gds
 abstract: $(OUT)/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/$(DESIGN)_$(corner).lib)
 
@@ -105,10 +107,24 @@ $(OUT)/route.odb: $(OUT)/route.stamp
 	$(OPENROAD) flow/common/stage_route.tcl > $(OUT)/route.log 2>&1 \
 	  || { tail -20 $(OUT)/route.log; exit 1; }
 
+# TIMING ECO
+# Setup and hold repair on the routed database with extracted parasitics,
+# only where it misses; the changed nets are routed again.
+$(OUT)/eco.stamp: $(OUT)/route.odb FORCE
+	@$(STAMP) $@ $(ECO_INPUTS) -- "$(THREADS)"
+
+$(OUT)/eco.odb: $(OUT)/eco.stamp
+	@echo "timing ECO of $(LEVEL), log $(OUT)/eco.log"
+	ECO_STEP=extract $(OPENROAD) flow/common/stage_eco.tcl > $(OUT)/eco_extract.log 2>&1 \
+	  || { tail -20 $(OUT)/eco_extract.log; exit 1; }
+	$(OPENROAD) flow/common/stage_eco.tcl > $(OUT)/eco.log 2>&1 \
+	  || { tail -20 $(OUT)/eco.log; exit 1; }
+	@grep '^eco:' $(OUT)/eco.log
+
 # FILL, NETLIST AND GDS
 # The GDS is the routed DEF merged with the cells' GDS (and a partition's
 # own) by the platform's KLayout technology and layer map.
-$(OUT)/final.stamp: $(OUT)/route.odb FORCE
+$(OUT)/final.stamp: $(OUT)/eco.odb FORCE
 	@$(STAMP) $@ $(FINAL_INPUTS) -- "$(THREADS)"
 
 $(OUT)/final.odb: $(OUT)/final.stamp

@@ -1,0 +1,92 @@
+source flow/$::env(LEVEL)/setup.tcl
+source flow/common/clock_procs.tcl
+
+# TIMING ECO ON THE ROUTED DATABASE
+# Extracted parasitics for each corner, then setup and hold repair where the
+# routed design misses, with only the changed nets routed again. A level with
+# no miss passes its database on unchanged.
+
+# Extraction drops the router's patches from the database that it runs on,
+# so the parasitics of the routed design come from a session of their own
+# (ECO_STEP=extract), and the repair reads them.
+read_db $out/route.odb
+proc extract_to {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+}
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  extract_to $out/eco_in.spef
+  exit
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source flow/common/settings.tcl
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+# As in the routing stage: the transmit lanes were matched to tx_clk at each
+# corner with the tree, and repair leaves them alone.
+set_false_path -to [get_ports -quiet tx_data*]
+
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 5
+}
+read_parasitics $out/eco_in.spef
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps (extracted)" $setup_before $hold_before]
+
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
+  puts "eco: nothing to repair"
+} else {
+  set block [ord::get_db_block]
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_before < 0} {
+    repair_timing -setup -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+
+  # Wires of every net on a new or moved cell are routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+}
+write_db $out/eco.odb
+
+# The repaired design, extracted again once it is written
+if {!($setup_before >= 0 && $hold_before >= $eco_hold_margin)} {
+  extract_to $out/eco_out.spef
+  read_parasitics $out/eco_out.spef
+  puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps (extracted)" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
