@@ -25,9 +25,11 @@ Global route
 Detailed route
 --------------
 
-Violations after each iteration: 18,740, 4,974, 4,298, 673, 221, 119, 59,
-28, 23, 23. It converges, at about an hour for the stage on 8 threads; the
-run was stopped there, since the flow's inputs had changed meanwhile.
+Violations after each of the 27 iterations: 18,740, 4,974, 4,298, 673, 221,
+119, 59, 44, 28, 26, 23, 23, 9, 9, 3, 3, 2, 2, 2, then 1 for seven
+iterations, then 0. It took 67 minutes on 8 threads (441,381 vias), most of
+it in the long tail from iteration 12 on. The routed database was not taken
+further, since the flow's inputs had changed meanwhile.
 
 What changed in the flow
 ------------------------
