@@ -40,9 +40,15 @@ if {![info exists eco_hold_margin]} {
 read_parasitics $out/eco_in.spef
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps (extracted)" $setup_before $hold_before]
+# Slew and capacitance against the Liberty limits at every corner: routing
+# made some nets longer than the global route's estimate (62 pins over the
+# 320 ps slew limit on the partition, run final_idx_port_3).
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew or capacitance misses (extracted)" \
+  $setup_before $hold_before $electrical_before]
+set clean [expr {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0}]
 
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
+if {$clean} {
   puts "eco: nothing to repair"
 } else {
   set block [ord::get_db_block]
@@ -52,6 +58,9 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
   }
   remove_fillers
   global_route -start_incremental
+  if {$electrical_before > 0} {
+    repair_design
+  }
   if {$setup_before < 0} {
     repair_timing -setup -repair_tns 100
   }
@@ -84,9 +93,10 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
 write_db $out/eco.odb
 
 # The repaired design, extracted again once it is written
-if {!($setup_before >= 0 && $hold_before >= $eco_hold_margin)} {
+if {!$clean} {
   extract_to $out/eco_out.spef
   read_parasitics $out/eco_out.spef
-  puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps (extracted)" \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  puts [format "eco: after, setup WNS %.1f ps, hold WNS %.1f ps, %d slew or capacitance misses (extracted)" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
