@@ -6,11 +6,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Kit rails on M1 and M2, straps on M5 and M6. The M6 straps are the
-# partition's supply pins, which the top's M7 straps cross.
+# partition's supply pins, which the top's M7 straps cross. The M1 and M2
+# rails are 0.018 um wide, about 28 ohm/um together: with M5 straps 5.4 um
+# apart, a clock buffer at the end of a 4 um rail stub in an SRAM channel
+# read 4.0 mV of drop (0.57%, run final_idx_port_3). At 2.7 um no cell is
+# more than about 1.4 um from a strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
