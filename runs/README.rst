@@ -89,6 +89,36 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 28,998
      - see the record
+   * - route_gamboge_idx_trial_2
+     - 5eb8ebe
+     - routing of run cts_gamboge_idx_2, outside the flow
+     - +0.02 after setup repair, -90.8 after hold repair (global route)
+     - see the record
+     - -2.0 (global route)
+     - 0
+     - 0 after 27 iterations
+     - 29,792
+     - see the record
+   * - rtl_idx_port_1
+     - 5eb8ebe
+     - comparisons of netlists with the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 24,169 (synthesis)
+     - see the record
+   * - final_idx_port_3
+     - 5eb8ebe
+     - GDS, extracted, timing ECO
+     - +17.95
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 22,458 (sign-off's count)
+     - 3,756
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.
