@@ -119,10 +119,20 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 22,458 (sign-off's count)
      - 3,756
+   * - final_idx_port_4
+     - 5eb8ebe
+     - GDS, extracted, timing ECO; SIGNOFF PASS
+     - +16.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 22,430 (sign-off's count)
+     - 3,754
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
-the partition's routed layout of run final_idx_port_2. The sign-off check
+the partition's routed layout of run final_idx_port_4. The sign-off check
 ``record`` compares later runs with it.

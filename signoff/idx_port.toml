@@ -1,13 +1,15 @@
 include = "signoff/idx_port.limits.toml"
 design = "designs/idx_port.json"
 
+# The partition's build folder; another build is judged with -D dir=FOLDER.
 [vars]
-odb = "build/idx_port/final.odb"
+dir = "build/idx_port"
+odb = "$dir/final.odb"
 
 [files]
-synth = "build/idx_port/synth.v"
+synth = "$dir/synth.v"
 odb = "$odb"
-gds = "build/idx_port/final.gds"
+gds = "$dir/final.gds"
 
 # MODES
 [[mode]]
