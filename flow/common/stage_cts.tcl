@@ -23,7 +23,7 @@ write_db $out/cts_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_touch [get_nets -quiet $clock_dont_touch]
 
 # The transmit lanes were matched to tx_clk at each corner with the tree.

@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source flow/common/settings.tcl
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 # As in the routing stage: the transmit lanes were matched to tx_clk at each
 # corner with the tree, and repair leaves them alone.
 set_false_path -to [get_ports -quiet tx_data*]

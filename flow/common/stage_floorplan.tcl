@@ -36,6 +36,9 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
 # PORT BUFFERS AND PLACEMENT GUIDES
+# buffer_ports passes over inputs under case analysis, so scan_en and
+# test_mode are freed first.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 source flow/$level/placement.tcl
 

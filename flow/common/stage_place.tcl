@@ -17,6 +17,10 @@ set_false_path -to [get_ports -quiet tx_data*]
 global_placement -timing_driven -density $place_density
 
 # REPAIR
+# test_mode is left free for repair, as scan_en is from the clock stage on:
+# under case analysis its net was left unbuffered across the top, 3.3 ns of
+# slew at SS (run final_gamboge_idx_1).
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100

@@ -8,7 +8,7 @@ read_sdc $::env(SDC_FUNC)
 source flow/common/settings.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # The transmit lanes were matched to tx_clk at each corner with the tree.
 # With both corners loaded OpenSTA times tx_clk with the other corner's

@@ -30,9 +30,9 @@ proc new_net {name} {
 }
 
 # SRAM CLOCK PINS
-# The tree builder would put the reorder SRAMs on a macro tree of their own,
-# clocked well before the flops. They are left out of the build and hung on
-# the tree after it.
+# The tree builder would put the reorder SRAMs on the flops' tree as a macro
+# tree of their own, clocked well before the flops. They are taken off the
+# clock net here and get a tap of their own in each column.
 set sram_clock_pins [detach_clock_pins fakeregfile_128x64 {wclk rclk}]
 
 # CORE_CLK TRUNK
@@ -61,6 +61,7 @@ clock_buffer core_clk_root $trunk_master $centre_x $top_y $core_clk_net $root_ne
 set centre_net [new_net core_clk_centre]
 clock_buffer core_clk_centre $trunk_master $centre_x $corridor_y $root_net $centre_net
 set taps {}
+set sram_taps {}
 foreach side {west east} pair {{0 1} {2 3}} {
   set branch_x [expr {([lindex $pin_x [lindex $pair 0]] + [lindex $pin_x [lindex $pair 1]]) / 2}]
   set branch_net [new_net core_clk_$side]
@@ -73,6 +74,9 @@ foreach side {west east} pair {{0 1} {2 3}} {
     set tap_net [new_net core_clk_tap$p]
     clock_buffer core_clk_tap$p $trunk_master [expr {$x + 2.0}] [expr {$corridor_y + 0.27}] $branch_net $tap_net
     lappend taps $tap_net
+    set sram_net [new_net core_clk_sram$p]
+    clock_buffer core_clk_sram$p $trunk_master [expr {$x + 4.0}] [expr {$corridor_y + 0.54}] $branch_net $sram_net
+    lappend sram_taps $sram_net
   }
 }
 
@@ -100,20 +104,40 @@ foreach iterm [$core_clk_net getITerms] {
     dict lappend column_flops $column $inst
   }
 }
+# Each SRAM's clock pins go to the SRAM tap of its column. Hung on the
+# column's flop tree instead, the SRAMs could be brought early only from its
+# root nets, whose load then made column 1's flops up to 50 ps late (510 ps
+# against a mean of 460 at SS, flat skew 112 ps, run final_gamboge_idx_1).
+set column_srams {}
+foreach {inst pin} $sram_clock_pins {
+  set x [microns [lindex [$inst getLocation] 0]]
+  set column 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  [$inst findITerm $pin] connect [lindex $sram_taps $column]
+  dict lappend column_srams $column "[$inst getName]/$pin"
+}
 detailed_placement
 
 # LEAF TREES
-clock_tree_synthesis -clk_nets [concat [lmap net $taps {$net getName}] reg_clk] -root_buf BUFx12f_ASAP7_75t_L \
+# The SRAM taps get trees of their own. Driven straight from its tap, a
+# column's eight SRAM clock pins arrived at 604 to 726 ps at SS on placement
+# estimates (a trial on the placement of run final_gamboge_idx_1).
+clock_tree_synthesis -clk_nets [concat [lmap net [concat $taps $sram_taps] {$net getName}] reg_clk] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TRUNK AND TAP DELAYS
-# The partition's own tree puts its flops 170 ps after its core_clk pin at SS.
-# Delay buffers after the root bring the partition pins to about 280 ps, and
-# ahead of each column's tap so that the top's flops meet the partitions'
-# flops at SS.
-set partition_latency 170
+# The partition's own tree puts its flops about 145 ps after its core_clk pin
+# at SS in flat timing (398 to 445 ps with the pins at 276 ps, run
+# final_gamboge_idx_1; 170 was assumed before). Delay buffers after the root
+# bring the partition pins to about 280 ps, and ahead of each column's tap so
+# that the top's flops meet the partitions' flops at SS.
+set partition_latency 145
 proc pin_arrival_mean {corner} {
   set sum 0.0
   for {set p 0} {$p < 4} {incr p} {
@@ -158,101 +182,36 @@ for {set p 0} {$p < 4} {incr p} {
 }
 
 # REORDER SRAM CLOCKS
-# Each SRAM clock pin hangs on the column tree where it arrives about 50 ps
-# ahead of the flops, which gives the SRAM inputs their hold margin with few
-# buffers.
-set hung {}
-for {set p 0} {$p < 4} {incr p} {
-  set pins {}
-  foreach {inst pin} $sram_clock_pins {
-    set x [microns [lindex [$inst getLocation] 0]]
-    set column 0
-    foreach bound $bounds {
-      if {$x > $bound} {
-        incr column
-      }
-    }
-    if {$column == $p} {
-      lappend pins $inst $pin
-    }
+# Each column's SRAM tap gets delay buffers until its SRAM clock pins arrive
+# about 50 ps ahead of the flops, which would give the SRAM inputs their hold
+# margin with few buffers. From the branch net, with a tree of their own, they
+# arrive only about 10 ps ahead without any delay (406 to 429 ps against
+# flops at 420 to 432, the same trial), so the loop adds none; an earlier
+# source for the SRAM taps is still to be found.
+proc mean_pin_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
   }
-  set hung [concat $hung [hang_clock_pins $pins [[[$block findInst core_clk_tap$p] findITerm Y] getNet] \
-    [expr {$target - 50}] 60]]
-}
-puts [join $hung "\n"]
-
-# The first choice assumes 25 ps through each SRAM's clock buffer and its
-# wire, and the SRAMs then arrived at 436 to 515 ps against a target of 400
-# (run cts_gamboge_idx_2). Each buffer's real delay is measured and the
-# buffer is moved to the tree net whose driver makes up the difference, in a
-# few passes.
-proc retune_macro_clocks {root_nets target reach} {
-  set block [ord::get_db_block]
-  set candidates {}
-  foreach root $root_nets {
-    foreach net [clock_tree_nets $root] {
-      if {[string match macro_clock* [$net getName]]} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-          lappend candidates $net [lindex [$driver getLocation] 0] [lindex [$driver getLocation] 1] \
-            [clock_arrival [$driver getName]/[[$iterm getMTerm] getName] slow]
-        }
-      }
-    }
-  }
-  set moved 0
-  foreach buffer [$block getInsts] {
-    if {![string match macro_clock_buffer* [$buffer getName]]} {
-      continue
-    }
-    set sink ""
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set sink $iterm
-        break
-      }
-    }
-    set arrival [clock_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName] slow]
-    set own_delay [expr {$arrival - [clock_arrival [$buffer getName]/A slow]}]
-    lassign [$buffer getLocation] x y
-    set best ""
-    foreach {net net_x net_y net_arrival} $candidates {
-      if {[microns [expr {abs($net_x - $x) + abs($net_y - $y)}]] > $reach} {
-        continue
-      }
-      set cost [expr {abs($net_arrival + $own_delay - $target)}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-      }
-    }
-    if {$best ne "" && $best ne [[$buffer findITerm A] getNet] && abs($arrival - $target) > $best_cost + 2.0} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $best
-      incr moved
-    }
-  }
-  return $moved
-}
-
-set tap_nets {}
-for {set p 0} {$p < 4} {incr p} {
-  lappend tap_nets [[[$block findInst core_clk_tap$p] findITerm Y] getNet]
-}
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set moved [retune_macro_clocks $tap_nets [expr {$target - 50}] 60]
-  puts "SRAM clocks, pass $pass: $moved buffers moved"
-  if {$moved == 0} {
-    break
-  }
+  return [expr {$sum / [llength $pins]}]
 }
 set sram_arrivals {}
-foreach {inst pin} $sram_clock_pins {
-  lappend sram_arrivals [clock_arrival [$inst getName]/$pin slow]
+for {set p 0} {$p < 4} {incr p} {
+  if {![dict exists $column_srams $p]} {
+    continue
+  }
+  set pins [dict get $column_srams $p]
+  set delays 0
+  while {[mean_pin_arrival $pins slow] < $target - 60 && $delays < 12} {
+    insert_delay [$block findInst core_clk_sram$p] core_clk_sram${p}_delay$delays
+    incr delays
+    estimate_parasitics -placement
+  }
+  foreach pin $pins {
+    lappend sram_arrivals [clock_arrival $pin slow]
+  }
+  puts [format "column %d: %d SRAM clock pins, %d delay buffers, at %.1f ps against %.1f (SS)" \
+    $p [llength $pins] $delays [mean_pin_arrival $pins slow] [expr {$target - 50}]]
 }
 puts [format "SRAM clock pins at %.1f to %.1f ps against %.1f (SS)" \
   [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] [expr {$target - 50}]]
@@ -260,7 +219,7 @@ puts [format "SRAM clock pins at %.1f to %.1f ps against %.1f (SS)" \
 # PLACEMENT OF THE NEW BUFFERS
 # Supplies first, since global_connect passes over dont_touch cells.
 global_connect
-set_dont_touch [get_cells {core_clk_* macro_clock_buffer*}]
-set clock_dont_touch [concat $trunk_nets macro_clock*]
+set_dont_touch [get_cells {core_clk_*}]
+set clock_dont_touch $trunk_nets
 detailed_placement
 estimate_parasitics -placement
