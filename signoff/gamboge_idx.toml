@@ -84,6 +84,17 @@ to = ["u_csr_bridge.csr_rdata*"]
 reason = "read data, held in core registers until the request falls and taken once the acknowledge is synchronized"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port*.core_rst_n"]
+reason = "the partitions' core_clk reset pins go to the partition's own reset synchronizers, which its sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.rx_write_position[0]", "u_port*.rx_write_position[1]", "u_port*.rx_write_position[22]"]
+reason = "tied low inside the partition by the index law (structure's allowance in its configuration); a constant output has no arc in the partition's timing view, so the pin reads as unclocked"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
