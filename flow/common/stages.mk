@@ -145,7 +145,8 @@ $(OUT)/final.gds: $(OUT)/final.odb
 # an OpenROAD run of its own so that the fast view does not take the slow
 # clock-to-output.
 $(OUT)/abstract.stamp: $(OUT)/final.odb FORCE
-	@$(STAMP) $@ $(OUT)/final.odb $(OUT)/final.spef $(SDC_FUNC) flow/common/stage_abstract.tcl flow/common/load.tcl
+	@$(STAMP) $@ $(OUT)/final.odb $(OUT)/final.spef $(SDC_FUNC) flow/common/stage_abstract.tcl flow/common/load.tcl \
+	  flow/common/clock_output_arc.py -- "$(CLOCK_OUTPUTS)"
 
 $(OUT)/$(DESIGN).lef: $(OUT)/abstract.stamp
 	CORNERS=slow VIEW=lef $(OPENROAD) flow/common/stage_abstract.tcl > $(OUT)/abstract_lef.log 2>&1 \
@@ -154,6 +155,7 @@ $(OUT)/$(DESIGN).lef: $(OUT)/abstract.stamp
 $(OUT)/$(DESIGN)_%.lib: $(OUT)/abstract.stamp
 	CORNERS=$* VIEW=lib $(OPENROAD) flow/common/stage_abstract.tcl > $(OUT)/abstract_$*.log 2>&1 \
 	  || { tail -20 $(OUT)/abstract_$*.log; exit 1; }
+	$(if $(CLOCK_OUTPUTS),python3 flow/common/clock_output_arc.py $@ $(CLOCK_OUTPUTS) || { rm -f $@; exit 1; })
 
 # An OpenROAD script of one's own with this level's settings, for inspection
 .PHONY: openroad

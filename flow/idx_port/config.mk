@@ -13,3 +13,7 @@ MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_64x64.lib
 DIE_WIDTH = 100
 CORE_UTILIZATION = 56
 MAX_ROUTING_LAYER = M6
+
+# Forwarded clock outputs, written into the timing views as combinational
+# arcs from core_clk (flow/common/clock_output_arc.py)
+CLOCK_OUTPUTS = tx_clk
