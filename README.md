@@ -12,17 +12,15 @@ The design has two levels: the port partition `idx_port`, hardened once and
 placed four times, and the top `gamboge_idx` with the write crossbar, the
 reorder buffer, the read rotator, the link scheduler and the register port.
 
-![Placed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/place_gamboge_idx_1/place.png)
+![Routed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/final_gamboge_idx_1/final.png)
 
-**Status: not signed off.** The partition is routed to GDS and has had a
-complete sign-off run, which passes 23 checks and leaves rtl, static IR and
-one shift-mode hold path open (run final_idx_port_2). The top has its clock
-tree and timing repair but is not routed. Its first global route did not
-converge (run route_gamboge_idx_trial_1), and the wider corridor that cleared
-it in a trial has run through the clock stage (run cts_gamboge_idx_2) but not
-yet through routing. Placement figures come from the RTL of commit
-f33d954, the routed partition and the testbench figures from the frozen RTL
-of commit 5eb8ebe, and the sign-off run from the layout of commit e44cad1.
+**Status: the partition is signed off; the top is not.** The partition
+`idx_port` reaches SIGNOFF PASS (27 checks) on the layout of run
+final_idx_port_4, built with the flow of commit 4ebd51a. The top is routed to
+GDS on the partition of run final_idx_port_3, one step older, and its sign-off
+is in run final_gamboge_idx_1; the top has not yet been rebuilt on the
+signed-off partition. The RTL is the frozen RTL of commit 5eb8ebe throughout;
+the testbench figures come from it.
 
 ## RTL freeze
 
@@ -38,23 +36,27 @@ a scan flop:
 
 ## Targets
 
+Partition figures are from the signed-off run final_idx_port_4; top figures
+from run final_gamboge_idx_1 (its partition is that of run final_idx_port_3).
+Times at SS unless stated.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +13.6 ps (sign-off, extracted); top -2.1 ps after the clock stage (estimate, one scan output) | final_idx_port_2, cts_gamboge_idx_2 |
-| hold at SS and FF | slack >= 0 in func and shift | idx_port func +6.4 ps at FF, shift -0.5 ps at FF on 5 endpoints; top +3.1 ps after the clock stage (estimate) | final_idx_port_2, cts_gamboge_idx_2 |
+| setup at SS | slack >= 0 in func and shift | idx_port +16.9 ps; top +0.2 ps (func), tx_data outputs +18.7 ps with the rewritten tx_clk arc | final_idx_port_4, final_gamboge_idx_1 |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port +6.2 ps at FF; top func +7.3 ps at FF, shift -67.8 ps on every rx_data input (open) | final_idx_port_4, final_gamboge_idx_1 |
 | tile interval (transpose) | 128 cycles | 128 | bench `test=workload` |
 | turnaround | at most 15 core cycles | 15 | bench `test=workload` |
 | Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
-| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | partition flops 142 to 183 ps from the partition pin at SS (skew 41 ps, sign-off skew 37 ps); top flops 429 to 473 ps at SS (skew 43 ps) before routing, partition pins 279 to 281 ps in run cts_gamboge_idx_1; the flat figure is not measured | final_idx_port_2, cts_gamboge_idx_2 |
-| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | partition pin to capture flops 150 to 156 ps at SS, 5.4 ps across the port, 2.0 ps in a lane; from the top pin not measured | final_idx_port_2 |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: setup and hold margins 31.2/24.9 ps at SS and 42.9/47.6 ps at FF inside the window; at the top pins not measured | final_idx_port_2 |
-| SLVT share | at most 32% | 0% (idx_port), 3 cells (top) | place_idx_port_1, place_gamboge_idx_1 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.65% (VDD), 0.61% (VSS); top not run | final_idx_port_2 |
-| DRC, LVS | clean | idx_port clean; top not run | final_idx_port_2 |
-| partition starting utilization | 56% | 56% (100 x 79.65 um), 58.6% after routing | final_idx_port_2 |
-| channels between partitions | at most 10 um | 8 um | place_gamboge_idx_1 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | 23,429 and 28,998, so 122,714 placed in all | final_idx_port_2, cts_gamboge_idx_2 |
-| outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | cts_gamboge_idx_2 |
+| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 510.4 ps; 39.9 ps in each partition; 112.2 ps across the hierarchy (open: top flops of column 1 late) | final_gamboge_idx_1 |
+| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 2.0 ps in a lane, 4.8 ps across a port | final_gamboge_idx_1 |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 33.8/28.7 ps at SS, 44.3/46.3 ps at FF; at the top pins see the hand-off report in the run record | final_idx_port_4, final_gamboge_idx_1 |
+| SLVT share | at most 32% | 0.1% (idx_port, 32 cells), 0.3% (top, 87 cells), flow's counts after routing | final_idx_port_4, final_gamboge_idx_1 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.33% (VDD), 0.35% (VSS); top: see the run record (open) | final_idx_port_4, final_gamboge_idx_1 |
+| DRC, LVS | clean | idx_port clean; top LVS clean, DRC 146 markers of one rule inside a partition copy (open) | final_idx_port_4, final_gamboge_idx_1 |
+| partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_4 |
+| channels between partitions | at most 10 um | 8 um | final_gamboge_idx_1 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size counts, buffers and ties aside: partition 22,430, top 22,622; placed after routing (flow's counts, taps included): partition 25,238, top 30,836, so 131,788 in all | final_idx_port_4, final_gamboge_idx_1 |
+| outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | final_gamboge_idx_1 |
 
 ## Closed and open
 
@@ -65,24 +67,38 @@ Closed:
   it. Mutants 27 of 30 and 17 of 20 at both levels, coverage 99.5% of lines
   at both.
 - Murphi models of the link retry and bring-up (`make model`).
-- Flow through placement for both levels, SDC for both modes, sign-off
-  configurations, CI.
-- Partition back end: scan stitching, clock trees, repair, routing, GDS, and
-  timing views written one corner per run.
+- Partition `idx_port`: SIGNOFF PASS, 27 checks, on the layout of run
+  final_idx_port_4 (`signoff run signoff/idx_port.toml -D dir=...`, figures
+  in runs/signoff.csv).
+- Top `gamboge_idx` routed to GDS with a timing ECO stage: 0 routing
+  violations, LVS clean, func setup and hold met after extraction, bench,
+  gatesim, rtl, equiv and crossings pass (run final_gamboge_idx_1).
+- Own checks on the final netlists: scan shift through every chain of the
+  partition, the four-state check on the netlists of both levels, rx_clk
+  insertion and skew from the top pins.
 
-Open (the partition's misses are in `signoff/pending` with their figures):
-- Partition: static IR 0.65% against 0.5% at the replay SRAMs; shift-mode hold
-  -0.5 ps from rx_data into five capture flops at FF; the rtl comparison, whose
-  cause is not proven.
-- Top: no routed layout, GDS or sign-off run yet. About 1,300 nets cross the
-  middle columns against about 800 east-west tracks, because the rotator
-  takes all 1,024 raw read bits across the columns; the 27 um corridor works
-  around it, and selecting the half inside each bank group would remove the
-  cause (a change after RTL freeze, with the route record as its reason).
-- The project's own checks on the final layouts: the scan shift passes on the
-  partition; flat timing, the clock reports, the hand-off report and the
-  four-state check on the netlist need the routed top.
-- `make signoff` and `make handoff` are written but have not run end to end.
+Open:
+- The top is not yet rebuilt on the signed-off partition (run 4), so its
+  `levels` check fails; the next top run also takes the flow changes below.
+- Top timing: shift-mode hold on every rx_data input (-67.8 ps), because
+  the top's shift SDC references rx_data to the partition's rx_clk pin; the
+  tx_data output failure of the run is mended in the partition's views
+  (commit 3deebab), not yet in a full top sign-off.
+- Top clocks: flat core_clk skew 112.2 ps against 100 (column 1 late behind
+  SRAM clock buffers on its root); the flow now gives the SRAMs taps of
+  their own and aims the columns at the partitions' measured latency, but
+  the SRAM pins then arrive only about 10 ps ahead of the flops, not 50.
+- Top electrical: test_mode unbuffered (3.29 ns slew), fixed in the flow,
+  not yet rebuilt; 28 other pins over the limit after one ECO round.
+- Top IR drop over 2.5% (see the run record); the bump points were written
+  for the smaller die and are now regenerated, and the grid near the north
+  edge is weak.
+- Top DRC: 146 markers of M4.W.3 inside a partition copy at the replay SRAM
+  grid, which the partition's sampled drc did not draw.
+- `make signoff` and `make handoff` have not run end to end from a clean
+  build; the top's sign-off has no row in runs/signoff.csv.
+- The RTL change that would halve the rotator's crossing read bits (the
+  cause of the wide corridor) is not made.
 
 Known weaknesses, kept as listed:
 - A FIFO-overflow mutant (`rx_fifo_write`, the full check stuck at 1) survives.
@@ -91,6 +107,9 @@ Known weaknesses, kept as listed:
 - The clock-gate enable and the third replay SRAM's write enable survive as
   mutants: the enable is tied high, and extra writes reach only the entry
   that the next new flit rewrites before any replay reads it.
+- A link-control mutant (`is_code` stuck at 0 in the far-side tracking of
+  `far_rx_seen`) survives in the control set of the partition's sign-off
+  sample; it is listed there and has no stronger test yet.
 
 ## Using it
 
