@@ -112,12 +112,12 @@ from = ["rx_rst_n*"]
 reason = "receive resets go straight to the partitions, whose own reset synchronizers are checked at that level"
 
 # POWER
+# The replay SRAMs sit inside the partitions, whose power is their own run's.
 # The top is fed at its bumps, each rail's on a 43.2 um grid, through the M9
 # straps under each 16 um pad. Points written by scripts/bump_sources.tcl
-# from the floorplan.
+# from the floorplan (run again on the die of 560 x 145.8 um).
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64 = 1.0
 sources.VDD = [
   ["M9", 28.680, 15.600], ["M9", 28.680, 19.600], ["M9", 28.680, 23.600], ["M9", 28.680, 27.600],
   ["M9", 71.880, 15.600], ["M9", 71.880, 19.600], ["M9", 71.880, 23.600], ["M9", 71.880, 27.600],
@@ -184,4 +184,16 @@ sources.VSS = [
   ["M9", 437.080, 80.400], ["M9", 437.080, 84.400], ["M9", 437.080, 88.400], ["M9", 437.080, 92.400],
   ["M9", 480.280, 80.400], ["M9", 480.280, 84.400], ["M9", 480.280, 88.400], ["M9", 480.280, 92.400],
   ["M9", 523.480, 80.400], ["M9", 523.480, 84.400], ["M9", 523.480, 88.400], ["M9", 523.480, 92.400],
+  ["M9", 48.280, 123.600], ["M9", 48.280, 127.600], ["M9", 48.280, 131.600], ["M9", 48.280, 135.600],
+  ["M9", 91.480, 123.600], ["M9", 91.480, 127.600], ["M9", 91.480, 131.600], ["M9", 91.480, 135.600],
+  ["M9", 134.680, 123.600], ["M9", 134.680, 127.600], ["M9", 134.680, 131.600], ["M9", 134.680, 135.600],
+  ["M9", 177.880, 123.600], ["M9", 177.880, 127.600], ["M9", 177.880, 131.600], ["M9", 177.880, 135.600],
+  ["M9", 221.080, 123.600], ["M9", 221.080, 127.600], ["M9", 221.080, 131.600], ["M9", 221.080, 135.600],
+  ["M9", 264.280, 123.600], ["M9", 264.280, 127.600], ["M9", 264.280, 131.600], ["M9", 264.280, 135.600],
+  ["M9", 307.480, 123.600], ["M9", 307.480, 127.600], ["M9", 307.480, 131.600], ["M9", 307.480, 135.600],
+  ["M9", 350.680, 123.600], ["M9", 350.680, 127.600], ["M9", 350.680, 131.600], ["M9", 350.680, 135.600],
+  ["M9", 393.880, 123.600], ["M9", 393.880, 127.600], ["M9", 393.880, 131.600], ["M9", 393.880, 135.600],
+  ["M9", 437.080, 123.600], ["M9", 437.080, 127.600], ["M9", 437.080, 131.600], ["M9", 437.080, 135.600],
+  ["M9", 480.280, 123.600], ["M9", 480.280, 127.600], ["M9", 480.280, 131.600], ["M9", 480.280, 135.600],
+  ["M9", 523.480, 123.600], ["M9", 523.480, 127.600], ["M9", 523.480, 131.600], ["M9", 523.480, 135.600],
 ]
