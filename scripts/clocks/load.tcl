@@ -154,6 +154,25 @@ if {$unannotated > 0} {
 set ::clock_tree_built 1
 read_sdc [need_file [setting SDC]]
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through an ICG whose enable is tied high, so
+# the forwarded clock behind one would have no latency (every lane read 520 to
+# 620 ps off its clock at the top, run final_gamboge_idx_1). As in the flow,
+# such an enable is taken as unknown.
+set tied_enables 0
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -quiet [get_full_name $cell]/ENA]
+  if {$enable eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $enable] -filter "direction == output"] {
+    if {[string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set_logic_dc $enable
+      incr tied_enables
+    }
+  }
+}
+puts "clock gates with a tied enable taken as unknown: $tied_enables"
 if {[info exists ::env(EXTRA_TCL)] && $::env(EXTRA_TCL) ne ""} {
   source [need_file $::env(EXTRA_TCL)]
 }
