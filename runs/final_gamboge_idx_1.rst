@@ -60,9 +60,12 @@ constrained, exceptions, sdc, corners, parasitics and goals (tile interval
   that the ECO round did not reach.
 - drc: 146 markers of M4.W.3 (width an even multiple of the minimum) at y =
   17.38 um, x = 146.1 to 147.4 um, inside u_port0 at about (78.8, 13.06)
-  of the partition: its first SRAM rail under the replay SRAM grid. The
-  partition's own drc runs sample other windows; the cause is not yet
-  found.
+  of the partition. The shapes are the M4 landings (0.216 x 0.096 um) of
+  the via4 arrays that join the replay SRAM grid's M5 straps to the second
+  SRAM's bottom VSS rail, read from the partition's GDS; 0.096 um is four
+  times M4's 0.024 um minimum width. The partition's own drc runs sampled
+  windows that hold none of these vias, and other SRAM rails were not in the
+  top's sample either. The fix is not yet made.
 - levels: the partition run under build/signoff judged run 4's GDS, not run
   3's that this top merges.
 - record: no row for the top in runs/signoff.csv yet.

@@ -121,7 +121,9 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 |---|---|
 | `make test` | the test command that CI runs: lock, design and bench checks of both levels, the partition through global placement, `signoff run --early` on both levels, the floorplan check |
 | `make place-gamboge_idx` | the partition to GDS and its views, then the top through placement |
-| `make final-idx_port`, `make cts-gamboge_idx` | the partition to GDS, the top through its clock stage |
+| `make final-idx_port`, `make final-gamboge_idx` | the partition to GDS; the partition and then the top to GDS (routing, timing ECO, fill) |
+| `signoff run signoff/idx_port.toml -D dir=FOLDER` | the partition's sign-off on the build in FOLDER (default build/idx_port) |
+| `make -f scripts/checks.mk clock-reports scan-shift xcheck-netlist` | the own checks on the final netlists: flat clocks, hand-off report and flat timing, scan shift, four-state check |
 | `make signoff`, `make handoff` | every level from a clean build, signoff and the own checks; hand-off views (written, not yet run end to end) |
 | `make model` | the Murphi models of the link protocol (outside CI, about six minutes) |
 | `make -f scripts/checks.mk xcheck-rtl` | four-state check that no control output is unknown after reset |
