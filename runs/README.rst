@@ -119,6 +119,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 22,458 (sign-off's count)
      - 3,756
+   * - final_gamboge_idx_1
+     - 5eb8ebe
+     - GDS, extracted, timing ECO; partition of run final_idx_port_3
+     - +0.2 (func)
+     - 0 (func)
+     - +7.3 (func, FF); -67.8 (shift, rx_data)
+     - 0
+     - 0 (router); 146 deck markers
+     - 30,836
+     - see the record
    * - final_idx_port_4
      - 5eb8ebe
      - GDS, extracted, timing ECO; SIGNOFF PASS
