@@ -98,6 +98,13 @@ module far_die #(
   int           prior_seq;
   bit           resend_open;
 
+  // RECEIVE TILE WORD HELD BACK
+  int           rx_hold_left;       // cycles of the transmit tile word sent in its slot
+  realtime      word_launch;        // design launch time of the word being received
+  realtime      hold_start;
+  realtime      hold_end;
+  bit           hold_armed;         // the design has answered the reset's TRAIN code
+
   // SOURCE
   int  src_tile;
   int  src_flit;
@@ -136,6 +143,10 @@ module far_die #(
     last_taken_seq = -1;
     prior_seq = -1;
     resend_open = 0;
+    rx_hold_left = 0;
+    hold_start = 0.0;
+    hold_end = 0.0;
+    hold_armed = 0;
     for (int lane = 0; lane < 10; lane++) begin
       lane_prev1[lane] = '0;
       lane_prev2[lane] = '0;
@@ -401,6 +412,11 @@ module far_die #(
         end
         if (value != CODE_TRAIN && far_status[PORT].dut_code == CODE_TRAIN)
           far_status[PORT].dut_lock_seen_time = $realtime;
+        if (value != CODE_SEE_LOCK && word_launch > hold_start && word_launch < hold_end)
+          hold_armed = 1;
+        if (value == CODE_SEE_LOCK && hold_armed && word_launch < hold_end)
+          fail($sformatf("%s: design sent SEE_LOCK at %0.3f ns after the far reset's TRAIN, before the far receive tile word sent from %0.3f ns",
+                         port_text(), word_launch, hold_end));
         far_status[PORT].dut_code = value;
       end
     end
@@ -547,6 +563,7 @@ module far_die #(
   function automatic void receive_down(input word_kind_t kind, input int value,
                                        input logic [159:0] word);
     bit see_lock_before;
+    int length;
     if (retrain_wait == 0 && !locked) begin
       since_marker++;
       if (kind == WORD_MARKER) begin
@@ -567,7 +584,20 @@ module far_die #(
       if (see_lock_codes_sent == 0)
         far_status[PORT].see_lock_resets_down++;
       corrupting_train = far_knobs[PORT].corrupt_train;
-      start_own_reset(16 + rand_below(8));
+      length = 16 + rand_below(8);
+      start_own_reset(length);
+
+      // The receive tile word is replaced by the transmit tile word from the reset on, so the
+      // design holds only the far receive number recorded before the reset. Once the design
+      // has answered the reset's TRAIN code, it must send LOCKED until the word returns.
+      if (far_knobs[PORT].late_rx_tile > 0) begin
+        rx_hold_left = length + 4 * far_knobs[PORT].late_rx_tile;
+        hold_start = $realtime;
+        hold_end = $realtime + real'(rx_hold_left) * period_ns;
+        hold_armed = 0;
+        if (see_lock_codes_sent == 0)
+          far_status[PORT].late_rx_resets_down++;
+      end
       if (verbose)
         note($sformatf("%s: far core reset on the design's SEE_LOCK, %0d SEE_LOCK codes sent", port_text(),
                        see_lock_codes_sent));
@@ -670,7 +700,12 @@ module far_die #(
     logic [15:0] word;
     int          code;
     code = current_code();
-    word = pattern_word(pattern_phase, code, my_tx_tile(), rx_tile);
+    if ((pattern_phase & 3) == 3 && rx_hold_left > 0) begin
+      word = pattern_word(2, code, my_tx_tile(), rx_tile);
+      far_status[PORT].rx_tile_words_held++;
+    end else begin
+      word = pattern_word(pattern_phase, code, my_tx_tile(), rx_tile);
+    end
     lanes = all_lanes(word);
     if ((pattern_phase & 3) == 1 && code == CODE_SEE_LOCK && far_knobs[PORT].lose_see_lock > 0) begin
       far_knobs[PORT].lose_see_lock--;
@@ -847,6 +882,7 @@ module far_die #(
     while (samples.size() > 0 && samples[0].stamp <= $realtime - rx_latency * period_ns) begin
       sample = samples.pop_front();
       word_epoch = sample.epoch;
+      word_launch = sample.stamp - 0.25 * period_ns;
       receive_word(sample.word);
     end
 
@@ -868,6 +904,8 @@ module far_die #(
     pattern_phase = (pattern_phase + 1) & 3;
     if (retrain_wait > 0)
       retrain_wait--;
+    if (rx_hold_left > 0)
+      rx_hold_left--;
     if (delay_left > 0)
       delay_left--;
     if (gap_left > 0)

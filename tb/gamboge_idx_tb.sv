@@ -1655,13 +1655,18 @@ module gamboge_idx_tb;
   // shows that the design holds those numbers, so the design must drop them. With bit errors,
   // the reset's TRAIN codes and transmit tile words reach the design corrupted. Rounds repeat
   // until one reset has come before any far SEE_LOCK code, with the design's link still down,
-  // which needs the far die to take tile words after the code as above.
-  task automatic far_reset_on_see_lock(input int port, input bit corrupt);
+  // which needs the far die to take tile words after the code as above. With late_rx set, the
+  // far die sends its new receive tile number only that many pattern periods after the reset,
+  // well after its LOCKED code and transmit tile word.
+  task automatic far_reset_on_see_lock(input int port, input bit corrupt, input int late_rx);
     int down_before;
+    int late_before;
     int downs;
     int waited;
     down_before = far_status[port].see_lock_resets_down;
+    late_before = far_status[port].late_rx_resets_down;
     far_knobs[port].tiles_after_code = 1;
+    far_knobs[port].late_rx_tile = late_rx;
     for (int round = 0; round < 12 && far_status[port].see_lock_resets_down == down_before; round++) begin
       stay_up(0);
       send_tiles(3);
@@ -1682,6 +1687,7 @@ module gamboge_idx_tb;
     end
     far_knobs[port].see_lock_resets = 0;
     far_knobs[port].tiles_after_code = 0;
+    far_knobs[port].late_rx_tile = 0;
     note($sformatf("port %0d: %0d far core resets on the design's SEE_LOCK, %0d with both ends down, %0d pattern words corrupted",
                    port, far_status[port].see_lock_resets_done, far_status[port].see_lock_resets_down - down_before,
                    far_status[port].train_words_corrupted));
@@ -1689,6 +1695,11 @@ module gamboge_idx_tb;
       fail($sformatf("port %0d: no far core reset came before the far die's SEE_LOCK in 12 rounds", port));
     if (corrupt && far_status[port].train_words_corrupted == 0)
       fail($sformatf("port %0d: no TRAIN or tile word was corrupted", port));
+    if (late_rx > 0)
+      note($sformatf("port %0d: %0d far core resets with a late receive tile word and the design down, %0d words held",
+                     port, far_status[port].late_rx_resets_down - late_before, far_status[port].rx_tile_words_held));
+    if (late_rx > 0 && far_status[port].late_rx_resets_down == late_before)
+      fail($sformatf("port %0d: no far core reset with a late receive tile word came with the design down", port));
   endtask
 
   task automatic test_link_drop();
@@ -1724,8 +1735,9 @@ module gamboge_idx_tb;
       fail($sformatf("far core reset: %0d tiles lost in all, 2 expected", lost_low));
 
     far_reset_after_up();
-    far_reset_on_see_lock(1, 0);
-    far_reset_on_see_lock(2, 1);
+    far_reset_on_see_lock(1, 0, 0);
+    far_reset_on_see_lock(2, 1, 0);
+    far_reset_on_see_lock(3, 0, 12);
 
     // bring-up with lost SEE_LOCK words, repeated until every port has lost one
     for (int p = 0; p < 4; p++) begin

@@ -62,6 +62,7 @@ package gamboge_idx_tb_pkg;
     bit              corrupt_train;  // bit errors on the TRAIN and transmit tile words of those resets
     int              corrupt_idle;   // corrupt this many of the next idle flits from the design
     bit              tiles_after_code;   // count tile words only after a LOCKED or SEE_LOCK code
+    int              late_rx_tile;   // periods after those resets before the receive tile word is sent again
   } far_knobs_t;
 
   // FAR DIE STATUS
@@ -103,6 +104,8 @@ package gamboge_idx_tb_pkg;
     int      see_lock_resets_done;
     int      see_lock_resets_down;  // of those, with no SEE_LOCK code sent, so the design was down
     int      train_words_corrupted;
+    int      rx_tile_words_held;
+    int      late_rx_resets_down;   // of the resets with a held receive tile word, with the design down
     int      nak_cycle_resends;     // a new flit followed at once by its own replay
     int      resend_seq;
     int      resend_follower;       // next data flit after that replay
