@@ -107,9 +107,19 @@ Known weaknesses, kept as listed:
 - The clock-gate enable and the third replay SRAM's write enable survive as
   mutants: the enable is tied high, and extra writes reach only the entry
   that the next new flit rewrites before any replay reads it.
-- A link-control mutant (`is_code` stuck at 0 in the far-side tracking of
-  `far_rx_seen`) survives in the control set of the partition's sign-off
-  sample; it is listed there and has no stronger test yet.
+- The link-control mutant that survived the sample of run final_idx_port_3
+  (`is_code` stuck at 0 in the logic of `far_rx_seen`) is now killed by
+  `test=link_drop`. The mutants check passes at both levels, but the
+  latest samples (``--only bench,coverage,mutants`` after that bench change)
+  still leave these survivors, with no stronger test yet: in the partition,
+  the retry guard's reset bit (`rx_retry.sv` lines 123 and 124); at the top,
+  the crossbar group's bank match stuck at 0 (`write_crossbar_group.sv` line
+  34), an rx reset synchronizer's first stage never reset (`reset_sync.sv`
+  line 12), the deskew ARMED test stuck at 0 in the logic of `offset`
+  (`rx_deskew.sv` line 101), `read_valid` stuck at 1 for `word_header`
+  (`rx_check.sv` line 54), `rx_rst_n` stuck at 1 in the FIFO reset
+  (`idx_port.sv` line 107), and one bit of the slot's flit count reload
+  (`slot_control.sv` line 142).
 
 ## Using it
 
