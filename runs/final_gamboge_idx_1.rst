@@ -80,3 +80,27 @@ late top flops are all in column 1, on leaves of the tree whose root net
 also drives three SRAM clock buffers. The flow now gives the SRAMs taps of
 their own (commit 5358585). rx_clk from the top pins to the capture flops:
 at most 138.3 ps at SS, 4.8 ps across a port, at most 2.0 ps in a lane.
+
+Other own checks
+----------------
+
+- Scan shift (scripts/scan_shift, Verilator on both final netlists): every
+  one of the 10 chains of the top, 22,082 flops, shifts with the expected
+  inversions; 38 flops with an asynchronous reset are left out (reset
+  synchronizers). The partition alone: 2 chains, 4,517 flops.
+- Four-state check (scripts/xcheck, Icarus with the kit's cell models):
+  sp_in_ready, sp_out_valid, csr_ack and tx_clk0..3 are known in all 777
+  core cycles after reset; data buses carry unknown samples, as expected
+  before traffic.
+- Hand-off report from the flat netlists: every lane passes at SS and FF.
+  At SS each lane has about 238 ps of receive setup slack and 181 ps of
+  hold slack, and the transmit lanes arrive 15 to 4 ps ahead of their
+  forwarded clock at the pins (window +/-80 ps). A first run without the
+  clock gate's tied enable taken as unknown read every lane 520 to 620 ps
+  off its clock, which the script now avoids.
+- Flat timing (func, SS) fails: hold -172.1 ps and setup -135.8 ps, the
+  worst on the partitions' Gray pointers into their synchronizers. The flat
+  run reads only the top's SDC, which lacks the partition's own crossing
+  exceptions, so these paths are timed as if synchronous. The flat run
+  needs the partition's exceptions before its figures mean anything.
+
