@@ -98,9 +98,11 @@ Other own checks
   forwarded clock at the pins (window +/-80 ps). A first run without the
   clock gate's tied enable taken as unknown read every lane 520 to 620 ps
   off its clock, which the script now avoids.
-- Flat timing (func, SS) fails: hold -172.1 ps and setup -135.8 ps, the
-  worst on the partitions' Gray pointers into their synchronizers. The flat
-  run reads only the top's SDC, which lacks the partition's own crossing
-  exceptions, so these paths are timed as if synchronous. The flat run
+- Flat timing (func, SS) fails: hold -172.1 ps on 404 endpoints and setup
+  -135.8 ps on 163. The ten worst paths listed are all holds from the
+  partitions' Gray pointers into their synchronizers; the failing setup
+  paths are not listed in the report. The flat run reads only the top's
+  SDC, which lacks the partition's own crossing exceptions, so such paths
+  are timed as if synchronous. The flat run
   needs the partition's exceptions before its figures mean anything.
 
