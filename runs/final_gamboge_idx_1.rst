@@ -101,8 +101,14 @@ Other own checks
 - Flat timing (func, SS) fails: hold -172.1 ps on 404 endpoints and setup
   -135.8 ps on 163. The ten worst paths listed are all holds from the
   partitions' Gray pointers into their synchronizers; the failing setup
-  paths are not listed in the report. The flat run reads only the top's
+  paths are not listed in the report. The flat run read only the top's
   SDC, which lacks the partition's own crossing exceptions, so such paths
-  are timed as if synchronous. The flat run
+  were timed as if synchronous. With those exceptions applied to every
+  copy (scripts/clocks/partition_exceptions.tcl, one run of the func SS
+  report), hold is -1.3 ps on 2 endpoints and setup stays at -135.8 ps on
+  163, the worst from u_register_file.replay_timeout into u_port3's retry
+  timer and replay pointer. The top's flops there clock 40 to 90 ps after
+  the partitions' flops, while the partition's port budget assumes the two
+  equal, so this follows the flat skew above. The flat run
   needs the partition's exceptions before its figures mean anything.
 

@@ -52,7 +52,7 @@ clock-reports:
 	SPEF_SS=$(TOP_SPEF_SS) SPEF_FF=$(TOP_SPEF_FF) \
 	PARTITION_SPEF_SS=$(PARTITION_SPEF_SS) PARTITION_SPEF_FF=$(PARTITION_SPEF_FF) \
 	SDC_FUNC=constraints/gamboge_idx.func.sdc SDC_SHIFT=constraints/gamboge_idx.shift.sdc \
-	LEVEL_DBS="$(TOP_ODB) $(PARTITION_ODB)" \
+	LEVEL_DBS="$(TOP_ODB) $(PARTITION_ODB)" PARTITION_EXCEPTIONS=scripts/clocks/partition_exceptions.tcl \
 	  scripts/clocks/run $(BUILD)/clocks
 
 # A small two-level design, routed by the stock flow, stands in for the

@@ -1,5 +1,8 @@
 set report "FLAT TIMING"
 source [file join [file dirname [info script]] load.tcl]
+if {[info exists ::env(PARTITION_EXCEPTIONS)] && $::env(PARTITION_EXCEPTIONS) ne ""} {
+  source [need_file $::env(PARTITION_EXCEPTIONS)]
+}
 
 set shown [setting SHOW_PATHS 10]
 
