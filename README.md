@@ -49,7 +49,7 @@ Times at SS unless stated.
 | Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
 | core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 510.4 ps; 39.9 ps in each partition; 112.2 ps across the hierarchy (open: top flops of column 1 late) | final_gamboge_idx_1 |
 | rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 2.0 ps in a lane, 4.8 ps across a port | final_gamboge_idx_1 |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 33.8/28.7 ps at SS, 44.3/46.3 ps at FF; at the top pins see the hand-off report in the run record | final_idx_port_4, final_gamboge_idx_1 |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 33.8/28.7 ps at SS, 44.3/46.3 ps at FF; at the top pins every lane passes at SS and FF (15 to 4 ps ahead of the clock at SS) | final_idx_port_4, final_gamboge_idx_1 |
 | SLVT share | at most 32% | 0.1% (idx_port, 32 cells), 0.3% (top, 87 cells), flow's counts after routing | final_idx_port_4, final_gamboge_idx_1 |
 | static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.33% (VDD), 0.35% (VSS); top: see the run record (open) | final_idx_port_4, final_gamboge_idx_1 |
 | DRC, LVS | clean | idx_port clean; top LVS clean, DRC 146 markers of one rule inside a partition copy (open) | final_idx_port_4, final_gamboge_idx_1 |
@@ -73,9 +73,10 @@ Closed:
 - Top `gamboge_idx` routed to GDS with a timing ECO stage: 0 routing
   violations, LVS clean, func setup and hold met after extraction, bench,
   gatesim, rtl, equiv and crossings pass (run final_gamboge_idx_1).
-- Own checks on the final netlists: scan shift through every chain of the
-  partition, the four-state check on the netlists of both levels, rx_clk
-  insertion and skew from the top pins.
+- Own checks on the final netlists: scan shift through all 10 chains of the
+  top and both of the partition, the four-state check on the netlists of
+  both levels, rx_clk insertion and skew from the top pins, and the per-lane
+  hand-off report at SS and FF.
 
 Open:
 - The top is not yet rebuilt on the signed-off partition (run 4), so its
@@ -84,6 +85,10 @@ Open:
   the top's shift SDC references rx_data to the partition's rx_clk pin; the
   tx_data output failure of the run is mended in the partition's views
   (commit 3deebab), not yet in a full top sign-off.
+- Flat timing across the hierarchy: with the partition's crossing
+  exceptions, func SS setup -135.8 ps on 163 endpoints (top register file
+  into the partitions' retry timers, where the top's flops clock 40 to 90 ps
+  after the partitions') and hold -1.3 ps on 2.
 - Top clocks: flat core_clk skew 112.2 ps against 100 (column 1 late behind
   SRAM clock buffers on its root); the flow now gives the SRAMs taps of
   their own and aims the columns at the partitions' measured latency, but
