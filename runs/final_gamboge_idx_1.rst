@@ -84,6 +84,12 @@ at most 138.3 ps at SS, 4.8 ps across a port, at most 2.0 ps in a lane.
 Other own checks
 ----------------
 
+The clock reports (make -f scripts/checks.mk clock-reports, on the flow's
+final netlists and parasitics) are in final_gamboge_idx_1/clock_reports.txt.
+Its flat timing reports ran before the partition's exceptions were added;
+the one func SS run with them is at the end of that file. Cells: 131,903
+in all with taps, SLVT 0.2%; top 51.0% and partition 59.0% of their cores.
+
 - Scan shift (scripts/scan_shift, Verilator on both final netlists): every
   one of the 10 chains of the top, 22,082 flops, shifts with the expected
   inversions; 38 flops with an asynchronous reset are left out (reset
