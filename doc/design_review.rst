@@ -74,7 +74,7 @@ run yet. The status of each is kept in the README's table of open items.
      - Hold buffers were missing from the budgets: 2,304 SRAM inputs at five buffers each.
      - minor
      - SRAM clock pins tapped about 50 ps early, pin channels sized for the rest.
-     - first routed top: 1,739 hold buffers at the clock stage, 131,788 placed cells in all (run final_gamboge_idx_1); the SRAM clocks did not come 50 ps early, open
+     - first routed top: 1,739 hold buffers at the clock stage, 131,903 placed cells in all (run final_gamboge_idx_1); the SRAM clocks did not come 50 ps early, open
    * - R12
      - A link that drops in mid-tile left the shared slot stuck, or filled it from the wrong tile, because the header has no tile number.
      - serious

@@ -50,12 +50,12 @@ Times at SS unless stated.
 | core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 510.4 ps; 39.9 ps in each partition; 112.2 ps across the hierarchy (open: top flops of column 1 late) | final_gamboge_idx_1 |
 | rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 2.0 ps in a lane, 4.8 ps across a port | final_gamboge_idx_1 |
 | transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 33.8/28.7 ps at SS, 44.3/46.3 ps at FF; at the top pins every lane passes at SS and FF (15 to 4 ps ahead of the clock at SS) | final_idx_port_4, final_gamboge_idx_1 |
-| SLVT share | at most 32% | 0.1% (idx_port, 32 cells), 0.3% (top, 87 cells), flow's counts after routing | final_idx_port_4, final_gamboge_idx_1 |
+| SLVT share | at most 32% | 0.2% of all cells (own cells report); partition 0.1%, top 0.3% | final_gamboge_idx_1 |
 | static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.33% (VDD), 0.35% (VSS); top: see the run record (open) | final_idx_port_4, final_gamboge_idx_1 |
 | DRC, LVS | clean | idx_port clean; top LVS clean, DRC 146 markers of one rule inside a partition copy (open) | final_idx_port_4, final_gamboge_idx_1 |
 | partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_4 |
 | channels between partitions | at most 10 um | 8 um | final_gamboge_idx_1 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size counts, buffers and ties aside: partition 22,430, top 22,622; placed after routing (flow's counts, taps included): partition 25,238, top 30,836, so 131,788 in all | final_idx_port_4, final_gamboge_idx_1 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size counts, buffers and ties aside: partition 22,430, top 22,622; placed after routing (own cells report, taps included, fill aside): partition 25,259, top 30,867, so 131,903 in all | final_idx_port_4, final_gamboge_idx_1 |
 | outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | final_gamboge_idx_1 |
 
 ## Closed and open
