@@ -44,7 +44,10 @@ constrained, exceptions, sdc, corners, parasitics and goals (tile interval
   passes (8 of 8 items). IR then read VSS 8.55% and VDD 4.72% against 2.5%,
   worst at input buffers on the north edge (y = 145 um), because the bump
   points had been written for the die before the corridor was widened and
-  the top VSS row was missing. See ir below.
+  the top VSS row was missing. Written again by scripts/bump_sources.tcl
+  from this layout, ``--only ir`` reads VSS 3.54% and VDD 4.72%, still
+  worst at north-edge input buffers (y = 145 um), 24 to 37 um from the
+  nearest bump rows of each rail.
 - slack: func setup passes (+0.2 ps), func hold passes. Output setup fails
   on all 640 tx_data outputs (-715 ps at SS), because the partition's view
   gave tx_clk edge arcs and the top's forwarded clock then had no latency

@@ -51,7 +51,7 @@ Times at SS unless stated.
 | rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 2.0 ps in a lane, 4.8 ps across a port | final_gamboge_idx_1 |
 | transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 33.8/28.7 ps at SS, 44.3/46.3 ps at FF; at the top pins every lane passes at SS and FF (15 to 4 ps ahead of the clock at SS) | final_idx_port_4, final_gamboge_idx_1 |
 | SLVT share | at most 32% | 0.2% of all cells (own cells report); partition 0.1%, top 0.3% | final_gamboge_idx_1 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.33% (VDD), 0.35% (VSS); top: see the run record (open) | final_idx_port_4, final_gamboge_idx_1 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.33% (VDD), 0.35% (VSS); top 4.72% (VDD), 3.54% (VSS), open | final_idx_port_4, final_gamboge_idx_1 |
 | DRC, LVS | clean | idx_port clean; top LVS clean, DRC 146 markers of one rule inside a partition copy (open) | final_idx_port_4, final_gamboge_idx_1 |
 | partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_4 |
 | channels between partitions | at most 10 um | 8 um | final_gamboge_idx_1 |
@@ -93,11 +93,14 @@ Open:
   SRAM clock buffers on its root); the flow now gives the SRAMs taps of
   their own and aims the columns at the partitions' measured latency, but
   the SRAM pins then arrive only about 10 ps ahead of the flops, not 50.
-- Top electrical: test_mode unbuffered (3.29 ns slew), fixed in the flow,
-  not yet rebuilt; 28 other pins over the limit after one ECO round.
-- Top IR drop over 2.5% (see the run record); the bump points were written
-  for the smaller die and are now regenerated, and the grid near the north
-  edge is weak.
+- Top electrical: 29 pins over the slew limit at SS, most of them on
+  test_mode (3.29 ns, never buffered because of its case analysis, fixed in
+  the flow, not yet rebuilt), the rest on nets that one ECO round did not
+  reach.
+- Top IR drop: VSS 3.54% and VDD 4.72% against 2.5%, worst at input
+  buffers on the north edge, after the bump points were written again for
+  the 145.8 um die (VSS had read 8.55% without its top row). The grid near
+  the north edge needs more straps or bumps.
 - Top DRC: 146 markers of M4.W.3 inside a partition copy at the replay SRAM
   grid, which the partition's sampled drc did not draw.
 - `make signoff` and `make handoff` have not run end to end from a clean
