@@ -46,8 +46,8 @@ constrained, exceptions, sdc, corners, parasitics and goals (tile interval
   points had been written for the die before the corridor was widened and
   the top VSS row was missing. Written again by scripts/bump_sources.tcl
   from this layout, ``--only ir`` reads VSS 3.54% and VDD 4.72%, still
-  worst at north-edge input buffers (y = 145 um), 24 to 37 um from the
-  nearest bump rows of each rail.
+  worst at north-edge input buffers (y = 145 um), about 10 um above the
+  highest VSS feed point and 31 um above the highest VDD one.
 - slack: func setup passes (+0.2 ps), func hold passes. Output setup fails
   on all 640 tx_data outputs (-715 ps at SS), because the partition's view
   gave tx_clk edge arcs and the top's forwarded clock then had no latency
