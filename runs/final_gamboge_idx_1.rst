@@ -59,7 +59,7 @@ constrained, exceptions, sdc, corners, parasitics and goals (tile interval
   partition's rx_clk pin while the capture flops sit about 135 ps inside.
 - electrical: 29 pins over the slew limit at SS, worst 3.29 ns on test_mode,
   which was under case analysis and so never buffered across the die; the
-  flow now buffers and repairs it (commit 5358585). The others are on nets
+  flow now buffers and repairs it (commit 50ba331). The others are on nets
   that the ECO round did not reach.
 - drc: 146 markers of M4.W.3 (width an even multiple of the minimum) at y =
   17.38 um, x = 146.1 to 147.4 um, inside u_port0 at about (78.8, 13.06)
@@ -81,7 +81,7 @@ flops 398.2 to 444.6 ps (skew 39.9 in each copy), top flops 429.5 to 510.4;
 112.2 ps across the hierarchy against 100, insertion 510.4 against 600. The
 late top flops are all in column 1, on leaves of the tree whose root net
 also drives three SRAM clock buffers. The flow now gives the SRAMs taps of
-their own (commit 5358585). rx_clk from the top pins to the capture flops:
+their own (commit 50ba331). rx_clk from the top pins to the capture flops:
 at most 138.3 ps at SS, 4.8 ps across a port, at most 2.0 ps in a lane.
 
 Other own checks
