@@ -33,3 +33,43 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# SRAM RAIL LANDINGS
+# The deck's rule M4.W.3 forbids an M4 shape whose vertical width is an even
+# multiple of the 24 nm minimum. pdngen lands the 0.216 um straps on the
+# SRAMs' 96 nm M4 rails with via arrays whose M4 shape fills the rail, four
+# times the minimum (146 markers in one window of the top, run
+# final_gamboge_idx_1). Those vias get one row of cuts with M4 and M5 shapes
+# 72 nm tall, inside the rail with 24 nm of enclosure above and below the cut.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set m4_minimum [expr {round(0.024 * $dbu)}]
+set landing [expr {3 * $m4_minimum}]
+set landings 0
+foreach via [$block getVias] {
+  if {![$via hasParams] || [[[$via getViaParams] getBottomLayer] getName] ne "M4"} {
+    continue
+  }
+  set height 0
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4"} {
+      set height [expr {[$box yMax] - [$box yMin]}]
+    }
+  }
+  if {$height % (2 * $m4_minimum) != 0} {
+    continue
+  }
+  set params [$via getViaParams]
+  set enclosure [expr {($landing - [$params getYCutSize]) / 2}]
+  $params setNumCutRows 1
+  $params setYBottomEnclosure $enclosure
+  $params setYTopEnclosure $enclosure
+  $via setViaParams $params
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4" && [$box yMax] - [$box yMin] != $landing} {
+      error "[$via getName] still lands [expr {[$box yMax] - [$box yMin]}] nm of M4"
+    }
+  }
+  incr landings
+}
+puts "SRAM rail landings mended: $landings via masters"
