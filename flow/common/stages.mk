@@ -23,6 +23,8 @@ export ABC_DRIVER_CELL ABC_LOAD_IN_FF ABC_SCRIPT TAP_CELL
 export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION MAX_ROUTING_LAYER
 export PARTITION_LIB_SLOW PARTITION_LIB_FAST PARTITION_LIB_TYPICAL
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
+export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
+export SHIFT_HOLD_MARGIN
 export TMPDIR := /tmp
 
 SYNTH_INPUTS = $(RTL_FILES) flow/common/synth.tcl flow/common/clock_gate_map.v \
@@ -34,7 +36,8 @@ PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) flow/common/stage_place.tcl flow
 COMMON_INPUTS = $(SDC_FUNC) flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl \
   flow/common/clock_procs.tcl flow/common/reports.tcl flow/common/clock_reports.tcl \
   flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/clock_checks.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
-CTS_INPUTS = $(OUT)/place.odb flow/common/stage_cts.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/cts.tcl $(COMMON_INPUTS)
+CTS_INPUTS = $(OUT)/place.odb flow/common/stage_cts.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/cts.tcl $(COMMON_INPUTS) \
+  $(if $(SHIFT_HOLD_MARGIN),flow/common/stage_shift_hold.tcl $(SDC_SHIFT))
 ROUTE_INPUTS = $(OUT)/cts.odb flow/common/stage_route.tcl $(COMMON_INPUTS)
 ECO_INPUTS = $(OUT)/route.odb flow/common/stage_eco.tcl $(COMMON_INPUTS)
 FINAL_INPUTS = $(OUT)/eco.odb flow/common/stage_final.tcl flow/common/write_gds.py $(COMMON_INPUTS) $(PARTITION_GDS)
@@ -91,12 +94,17 @@ $(OUT)/place.odb: $(OUT)/place.stamp
 
 # SCAN CHAINS, CLOCK TREES AND TIMING REPAIR
 $(OUT)/cts.stamp: $(OUT)/place.odb FORCE
-	@$(STAMP) $@ $(CTS_INPUTS) -- "$(THREADS)"
+	@$(STAMP) $@ $(CTS_INPUTS) -- "$(THREADS)" "$(SHIFT_HOLD_MARGIN)"
 
+# A level with SHIFT_HOLD_MARGIN repairs hold in the shift mode too, in a
+# session of its own.
 $(OUT)/cts.odb: $(OUT)/cts.stamp
 	@echo "scan chains and clock trees of $(LEVEL), log $(OUT)/cts.log"
 	$(OPENROAD) flow/common/stage_cts.tcl > $(OUT)/cts.log 2>&1 \
 	  || { tail -20 $(OUT)/cts.log; exit 1; }
+	$(if $(SHIFT_HOLD_MARGIN),$(OPENROAD) flow/common/stage_shift_hold.tcl > $(OUT)/cts_shift.log 2>&1 \
+	  || { tail -20 $(OUT)/cts_shift.log; exit 1; })
+	$(if $(SHIFT_HOLD_MARGIN),@grep '^shift hold:' $(OUT)/cts_shift.log)
 
 # ROUTING
 $(OUT)/route.stamp: $(OUT)/cts.odb FORCE

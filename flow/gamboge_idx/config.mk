@@ -24,3 +24,7 @@ SYNTH_EXTRA_LIB_FILES = $(LIB_DIR)/fakeregfile_64x64.lib
 # Floorplan
 DIE_WIDTH = 560
 MAX_ROUTING_LAYER = M7
+
+# Hold is repaired in the shift mode too, with this margin in ps for routing
+# (the rx_data inputs miss otherwise).
+SHIFT_HOLD_MARGIN = 20
