@@ -5,16 +5,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Kit rails on M1 and M2, M5 and M6 straps as in the partition, then M7
-# straps and M8 and M9 supply straps, which carry the bump current.
+# Kit rails on M1 and M2, M5 and M6 straps, then M7 straps and M8 and M9
+# supply straps, which carry the bump current. With M8 and M9 straps 1.6 um
+# wide at 21.6 um and M5 at 5.4 um, the north-edge input buffers, 38 um from
+# the nearest VDD bump row, read 4.72% of drop on VDD and 3.54% on VSS
+# against 2.5% (run final_gamboge_idx_1). On that layout, straps of 2.0 um
+# (M8 and M9 top out at 2.0) at 5.4 um took VDD to 2.09%, and M5 at 2.7 um
+# then to 1.73%. Denser M6 or M7 also helped but takes tracks from signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
