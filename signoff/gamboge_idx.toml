@@ -115,85 +115,235 @@ reason = "receive resets go straight to the partitions, whose own reset synchron
 # The replay SRAMs sit inside the partitions, whose power is their own run's.
 # The top is fed at its bumps, each rail's on a 43.2 um grid, through the M9
 # straps under each 16 um pad. Points written by scripts/bump_sources.tcl
-# from the floorplan (run again on the die of 560 x 145.8 um).
+# from the floorplan (run again for the M9 straps at 5.4 um).
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 sources.VDD = [
-  ["M9", 28.680, 15.600], ["M9", 28.680, 19.600], ["M9", 28.680, 23.600], ["M9", 28.680, 27.600],
-  ["M9", 71.880, 15.600], ["M9", 71.880, 19.600], ["M9", 71.880, 23.600], ["M9", 71.880, 27.600],
-  ["M9", 115.080, 15.600], ["M9", 115.080, 19.600], ["M9", 115.080, 23.600], ["M9", 115.080, 27.600],
-  ["M9", 158.280, 15.600], ["M9", 158.280, 19.600], ["M9", 158.280, 23.600], ["M9", 158.280, 27.600],
-  ["M9", 201.480, 15.600], ["M9", 201.480, 19.600], ["M9", 201.480, 23.600], ["M9", 201.480, 27.600],
-  ["M9", 244.680, 15.600], ["M9", 244.680, 19.600], ["M9", 244.680, 23.600], ["M9", 244.680, 27.600],
-  ["M9", 287.880, 15.600], ["M9", 287.880, 19.600], ["M9", 287.880, 23.600], ["M9", 287.880, 27.600],
-  ["M9", 331.080, 15.600], ["M9", 331.080, 19.600], ["M9", 331.080, 23.600], ["M9", 331.080, 27.600],
-  ["M9", 374.280, 15.600], ["M9", 374.280, 19.600], ["M9", 374.280, 23.600], ["M9", 374.280, 27.600],
-  ["M9", 417.480, 15.600], ["M9", 417.480, 19.600], ["M9", 417.480, 23.600], ["M9", 417.480, 27.600],
-  ["M9", 460.680, 15.600], ["M9", 460.680, 19.600], ["M9", 460.680, 23.600], ["M9", 460.680, 27.600],
-  ["M9", 503.880, 15.600], ["M9", 503.880, 19.600], ["M9", 503.880, 23.600], ["M9", 503.880, 27.600],
-  ["M9", 547.080, 15.600], ["M9", 547.080, 19.600], ["M9", 547.080, 23.600], ["M9", 547.080, 27.600],
-  ["M9", 28.680, 58.800], ["M9", 28.680, 62.800], ["M9", 28.680, 66.800], ["M9", 28.680, 70.800],
-  ["M9", 71.880, 58.800], ["M9", 71.880, 62.800], ["M9", 71.880, 66.800], ["M9", 71.880, 70.800],
-  ["M9", 115.080, 58.800], ["M9", 115.080, 62.800], ["M9", 115.080, 66.800], ["M9", 115.080, 70.800],
-  ["M9", 158.280, 58.800], ["M9", 158.280, 62.800], ["M9", 158.280, 66.800], ["M9", 158.280, 70.800],
-  ["M9", 201.480, 58.800], ["M9", 201.480, 62.800], ["M9", 201.480, 66.800], ["M9", 201.480, 70.800],
-  ["M9", 244.680, 58.800], ["M9", 244.680, 62.800], ["M9", 244.680, 66.800], ["M9", 244.680, 70.800],
-  ["M9", 287.880, 58.800], ["M9", 287.880, 62.800], ["M9", 287.880, 66.800], ["M9", 287.880, 70.800],
-  ["M9", 331.080, 58.800], ["M9", 331.080, 62.800], ["M9", 331.080, 66.800], ["M9", 331.080, 70.800],
-  ["M9", 374.280, 58.800], ["M9", 374.280, 62.800], ["M9", 374.280, 66.800], ["M9", 374.280, 70.800],
-  ["M9", 417.480, 58.800], ["M9", 417.480, 62.800], ["M9", 417.480, 66.800], ["M9", 417.480, 70.800],
-  ["M9", 460.680, 58.800], ["M9", 460.680, 62.800], ["M9", 460.680, 66.800], ["M9", 460.680, 70.800],
-  ["M9", 503.880, 58.800], ["M9", 503.880, 62.800], ["M9", 503.880, 66.800], ["M9", 503.880, 70.800],
-  ["M9", 547.080, 58.800], ["M9", 547.080, 62.800], ["M9", 547.080, 66.800], ["M9", 547.080, 70.800],
-  ["M9", 28.680, 102.000], ["M9", 28.680, 106.000], ["M9", 28.680, 110.000], ["M9", 28.680, 114.000],
-  ["M9", 71.880, 102.000], ["M9", 71.880, 106.000], ["M9", 71.880, 110.000], ["M9", 71.880, 114.000],
-  ["M9", 115.080, 102.000], ["M9", 115.080, 106.000], ["M9", 115.080, 110.000], ["M9", 115.080, 114.000],
-  ["M9", 158.280, 102.000], ["M9", 158.280, 106.000], ["M9", 158.280, 110.000], ["M9", 158.280, 114.000],
-  ["M9", 201.480, 102.000], ["M9", 201.480, 106.000], ["M9", 201.480, 110.000], ["M9", 201.480, 114.000],
-  ["M9", 244.680, 102.000], ["M9", 244.680, 106.000], ["M9", 244.680, 110.000], ["M9", 244.680, 114.000],
-  ["M9", 287.880, 102.000], ["M9", 287.880, 106.000], ["M9", 287.880, 110.000], ["M9", 287.880, 114.000],
-  ["M9", 331.080, 102.000], ["M9", 331.080, 106.000], ["M9", 331.080, 110.000], ["M9", 331.080, 114.000],
-  ["M9", 374.280, 102.000], ["M9", 374.280, 106.000], ["M9", 374.280, 110.000], ["M9", 374.280, 114.000],
-  ["M9", 417.480, 102.000], ["M9", 417.480, 106.000], ["M9", 417.480, 110.000], ["M9", 417.480, 114.000],
-  ["M9", 460.680, 102.000], ["M9", 460.680, 106.000], ["M9", 460.680, 110.000], ["M9", 460.680, 114.000],
-  ["M9", 503.880, 102.000], ["M9", 503.880, 106.000], ["M9", 503.880, 110.000], ["M9", 503.880, 114.000],
-  ["M9", 547.080, 102.000], ["M9", 547.080, 106.000], ["M9", 547.080, 110.000], ["M9", 547.080, 114.000],
+  ["M9", 29.080, 15.600], ["M9", 29.080, 19.600], ["M9", 29.080, 23.600], ["M9", 29.080, 27.600],
+  ["M9", 23.680, 15.600], ["M9", 23.680, 19.600], ["M9", 23.680, 23.600], ["M9", 23.680, 27.600],
+  ["M9", 18.280, 15.600], ["M9", 18.280, 19.600], ["M9", 18.280, 23.600], ["M9", 18.280, 27.600],
+  ["M9", 72.280, 15.600], ["M9", 72.280, 19.600], ["M9", 72.280, 23.600], ["M9", 72.280, 27.600],
+  ["M9", 66.880, 15.600], ["M9", 66.880, 19.600], ["M9", 66.880, 23.600], ["M9", 66.880, 27.600],
+  ["M9", 61.480, 15.600], ["M9", 61.480, 19.600], ["M9", 61.480, 23.600], ["M9", 61.480, 27.600],
+  ["M9", 115.480, 15.600], ["M9", 115.480, 19.600], ["M9", 115.480, 23.600], ["M9", 115.480, 27.600],
+  ["M9", 110.080, 15.600], ["M9", 110.080, 19.600], ["M9", 110.080, 23.600], ["M9", 110.080, 27.600],
+  ["M9", 104.680, 15.600], ["M9", 104.680, 19.600], ["M9", 104.680, 23.600], ["M9", 104.680, 27.600],
+  ["M9", 158.680, 15.600], ["M9", 158.680, 19.600], ["M9", 158.680, 23.600], ["M9", 158.680, 27.600],
+  ["M9", 153.280, 15.600], ["M9", 153.280, 19.600], ["M9", 153.280, 23.600], ["M9", 153.280, 27.600],
+  ["M9", 147.880, 15.600], ["M9", 147.880, 19.600], ["M9", 147.880, 23.600], ["M9", 147.880, 27.600],
+  ["M9", 201.880, 15.600], ["M9", 201.880, 19.600], ["M9", 201.880, 23.600], ["M9", 201.880, 27.600],
+  ["M9", 196.480, 15.600], ["M9", 196.480, 19.600], ["M9", 196.480, 23.600], ["M9", 196.480, 27.600],
+  ["M9", 191.080, 15.600], ["M9", 191.080, 19.600], ["M9", 191.080, 23.600], ["M9", 191.080, 27.600],
+  ["M9", 245.080, 15.600], ["M9", 245.080, 19.600], ["M9", 245.080, 23.600], ["M9", 245.080, 27.600],
+  ["M9", 239.680, 15.600], ["M9", 239.680, 19.600], ["M9", 239.680, 23.600], ["M9", 239.680, 27.600],
+  ["M9", 234.280, 15.600], ["M9", 234.280, 19.600], ["M9", 234.280, 23.600], ["M9", 234.280, 27.600],
+  ["M9", 288.280, 15.600], ["M9", 288.280, 19.600], ["M9", 288.280, 23.600], ["M9", 288.280, 27.600],
+  ["M9", 282.880, 15.600], ["M9", 282.880, 19.600], ["M9", 282.880, 23.600], ["M9", 282.880, 27.600],
+  ["M9", 277.480, 15.600], ["M9", 277.480, 19.600], ["M9", 277.480, 23.600], ["M9", 277.480, 27.600],
+  ["M9", 331.480, 15.600], ["M9", 331.480, 19.600], ["M9", 331.480, 23.600], ["M9", 331.480, 27.600],
+  ["M9", 326.080, 15.600], ["M9", 326.080, 19.600], ["M9", 326.080, 23.600], ["M9", 326.080, 27.600],
+  ["M9", 320.680, 15.600], ["M9", 320.680, 19.600], ["M9", 320.680, 23.600], ["M9", 320.680, 27.600],
+  ["M9", 374.680, 15.600], ["M9", 374.680, 19.600], ["M9", 374.680, 23.600], ["M9", 374.680, 27.600],
+  ["M9", 369.280, 15.600], ["M9", 369.280, 19.600], ["M9", 369.280, 23.600], ["M9", 369.280, 27.600],
+  ["M9", 363.880, 15.600], ["M9", 363.880, 19.600], ["M9", 363.880, 23.600], ["M9", 363.880, 27.600],
+  ["M9", 417.880, 15.600], ["M9", 417.880, 19.600], ["M9", 417.880, 23.600], ["M9", 417.880, 27.600],
+  ["M9", 412.480, 15.600], ["M9", 412.480, 19.600], ["M9", 412.480, 23.600], ["M9", 412.480, 27.600],
+  ["M9", 407.080, 15.600], ["M9", 407.080, 19.600], ["M9", 407.080, 23.600], ["M9", 407.080, 27.600],
+  ["M9", 461.080, 15.600], ["M9", 461.080, 19.600], ["M9", 461.080, 23.600], ["M9", 461.080, 27.600],
+  ["M9", 455.680, 15.600], ["M9", 455.680, 19.600], ["M9", 455.680, 23.600], ["M9", 455.680, 27.600],
+  ["M9", 450.280, 15.600], ["M9", 450.280, 19.600], ["M9", 450.280, 23.600], ["M9", 450.280, 27.600],
+  ["M9", 504.280, 15.600], ["M9", 504.280, 19.600], ["M9", 504.280, 23.600], ["M9", 504.280, 27.600],
+  ["M9", 498.880, 15.600], ["M9", 498.880, 19.600], ["M9", 498.880, 23.600], ["M9", 498.880, 27.600],
+  ["M9", 493.480, 15.600], ["M9", 493.480, 19.600], ["M9", 493.480, 23.600], ["M9", 493.480, 27.600],
+  ["M9", 547.480, 15.600], ["M9", 547.480, 19.600], ["M9", 547.480, 23.600], ["M9", 547.480, 27.600],
+  ["M9", 542.080, 15.600], ["M9", 542.080, 19.600], ["M9", 542.080, 23.600], ["M9", 542.080, 27.600],
+  ["M9", 536.680, 15.600], ["M9", 536.680, 19.600], ["M9", 536.680, 23.600], ["M9", 536.680, 27.600],
+  ["M9", 29.080, 58.800], ["M9", 29.080, 62.800], ["M9", 29.080, 66.800], ["M9", 29.080, 70.800],
+  ["M9", 23.680, 58.800], ["M9", 23.680, 62.800], ["M9", 23.680, 66.800], ["M9", 23.680, 70.800],
+  ["M9", 18.280, 58.800], ["M9", 18.280, 62.800], ["M9", 18.280, 66.800], ["M9", 18.280, 70.800],
+  ["M9", 72.280, 58.800], ["M9", 72.280, 62.800], ["M9", 72.280, 66.800], ["M9", 72.280, 70.800],
+  ["M9", 66.880, 58.800], ["M9", 66.880, 62.800], ["M9", 66.880, 66.800], ["M9", 66.880, 70.800],
+  ["M9", 61.480, 58.800], ["M9", 61.480, 62.800], ["M9", 61.480, 66.800], ["M9", 61.480, 70.800],
+  ["M9", 115.480, 58.800], ["M9", 115.480, 62.800], ["M9", 115.480, 66.800], ["M9", 115.480, 70.800],
+  ["M9", 110.080, 58.800], ["M9", 110.080, 62.800], ["M9", 110.080, 66.800], ["M9", 110.080, 70.800],
+  ["M9", 104.680, 58.800], ["M9", 104.680, 62.800], ["M9", 104.680, 66.800], ["M9", 104.680, 70.800],
+  ["M9", 158.680, 58.800], ["M9", 158.680, 62.800], ["M9", 158.680, 66.800], ["M9", 158.680, 70.800],
+  ["M9", 153.280, 58.800], ["M9", 153.280, 62.800], ["M9", 153.280, 66.800], ["M9", 153.280, 70.800],
+  ["M9", 147.880, 58.800], ["M9", 147.880, 62.800], ["M9", 147.880, 66.800], ["M9", 147.880, 70.800],
+  ["M9", 201.880, 58.800], ["M9", 201.880, 62.800], ["M9", 201.880, 66.800], ["M9", 201.880, 70.800],
+  ["M9", 196.480, 58.800], ["M9", 196.480, 62.800], ["M9", 196.480, 66.800], ["M9", 196.480, 70.800],
+  ["M9", 191.080, 58.800], ["M9", 191.080, 62.800], ["M9", 191.080, 66.800], ["M9", 191.080, 70.800],
+  ["M9", 245.080, 58.800], ["M9", 245.080, 62.800], ["M9", 245.080, 66.800], ["M9", 245.080, 70.800],
+  ["M9", 239.680, 58.800], ["M9", 239.680, 62.800], ["M9", 239.680, 66.800], ["M9", 239.680, 70.800],
+  ["M9", 234.280, 58.800], ["M9", 234.280, 62.800], ["M9", 234.280, 66.800], ["M9", 234.280, 70.800],
+  ["M9", 288.280, 58.800], ["M9", 288.280, 62.800], ["M9", 288.280, 66.800], ["M9", 288.280, 70.800],
+  ["M9", 282.880, 58.800], ["M9", 282.880, 62.800], ["M9", 282.880, 66.800], ["M9", 282.880, 70.800],
+  ["M9", 277.480, 58.800], ["M9", 277.480, 62.800], ["M9", 277.480, 66.800], ["M9", 277.480, 70.800],
+  ["M9", 331.480, 58.800], ["M9", 331.480, 62.800], ["M9", 331.480, 66.800], ["M9", 331.480, 70.800],
+  ["M9", 326.080, 58.800], ["M9", 326.080, 62.800], ["M9", 326.080, 66.800], ["M9", 326.080, 70.800],
+  ["M9", 320.680, 58.800], ["M9", 320.680, 62.800], ["M9", 320.680, 66.800], ["M9", 320.680, 70.800],
+  ["M9", 374.680, 58.800], ["M9", 374.680, 62.800], ["M9", 374.680, 66.800], ["M9", 374.680, 70.800],
+  ["M9", 369.280, 58.800], ["M9", 369.280, 62.800], ["M9", 369.280, 66.800], ["M9", 369.280, 70.800],
+  ["M9", 363.880, 58.800], ["M9", 363.880, 62.800], ["M9", 363.880, 66.800], ["M9", 363.880, 70.800],
+  ["M9", 417.880, 58.800], ["M9", 417.880, 62.800], ["M9", 417.880, 66.800], ["M9", 417.880, 70.800],
+  ["M9", 412.480, 58.800], ["M9", 412.480, 62.800], ["M9", 412.480, 66.800], ["M9", 412.480, 70.800],
+  ["M9", 407.080, 58.800], ["M9", 407.080, 62.800], ["M9", 407.080, 66.800], ["M9", 407.080, 70.800],
+  ["M9", 461.080, 58.800], ["M9", 461.080, 62.800], ["M9", 461.080, 66.800], ["M9", 461.080, 70.800],
+  ["M9", 455.680, 58.800], ["M9", 455.680, 62.800], ["M9", 455.680, 66.800], ["M9", 455.680, 70.800],
+  ["M9", 450.280, 58.800], ["M9", 450.280, 62.800], ["M9", 450.280, 66.800], ["M9", 450.280, 70.800],
+  ["M9", 504.280, 58.800], ["M9", 504.280, 62.800], ["M9", 504.280, 66.800], ["M9", 504.280, 70.800],
+  ["M9", 498.880, 58.800], ["M9", 498.880, 62.800], ["M9", 498.880, 66.800], ["M9", 498.880, 70.800],
+  ["M9", 493.480, 58.800], ["M9", 493.480, 62.800], ["M9", 493.480, 66.800], ["M9", 493.480, 70.800],
+  ["M9", 547.480, 58.800], ["M9", 547.480, 62.800], ["M9", 547.480, 66.800], ["M9", 547.480, 70.800],
+  ["M9", 542.080, 58.800], ["M9", 542.080, 62.800], ["M9", 542.080, 66.800], ["M9", 542.080, 70.800],
+  ["M9", 536.680, 58.800], ["M9", 536.680, 62.800], ["M9", 536.680, 66.800], ["M9", 536.680, 70.800],
+  ["M9", 29.080, 102.000], ["M9", 29.080, 106.000], ["M9", 29.080, 110.000], ["M9", 29.080, 114.000],
+  ["M9", 23.680, 102.000], ["M9", 23.680, 106.000], ["M9", 23.680, 110.000], ["M9", 23.680, 114.000],
+  ["M9", 18.280, 102.000], ["M9", 18.280, 106.000], ["M9", 18.280, 110.000], ["M9", 18.280, 114.000],
+  ["M9", 72.280, 102.000], ["M9", 72.280, 106.000], ["M9", 72.280, 110.000], ["M9", 72.280, 114.000],
+  ["M9", 66.880, 102.000], ["M9", 66.880, 106.000], ["M9", 66.880, 110.000], ["M9", 66.880, 114.000],
+  ["M9", 61.480, 102.000], ["M9", 61.480, 106.000], ["M9", 61.480, 110.000], ["M9", 61.480, 114.000],
+  ["M9", 115.480, 102.000], ["M9", 115.480, 106.000], ["M9", 115.480, 110.000], ["M9", 115.480, 114.000],
+  ["M9", 110.080, 102.000], ["M9", 110.080, 106.000], ["M9", 110.080, 110.000], ["M9", 110.080, 114.000],
+  ["M9", 104.680, 102.000], ["M9", 104.680, 106.000], ["M9", 104.680, 110.000], ["M9", 104.680, 114.000],
+  ["M9", 158.680, 102.000], ["M9", 158.680, 106.000], ["M9", 158.680, 110.000], ["M9", 158.680, 114.000],
+  ["M9", 153.280, 102.000], ["M9", 153.280, 106.000], ["M9", 153.280, 110.000], ["M9", 153.280, 114.000],
+  ["M9", 147.880, 102.000], ["M9", 147.880, 106.000], ["M9", 147.880, 110.000], ["M9", 147.880, 114.000],
+  ["M9", 201.880, 102.000], ["M9", 201.880, 106.000], ["M9", 201.880, 110.000], ["M9", 201.880, 114.000],
+  ["M9", 196.480, 102.000], ["M9", 196.480, 106.000], ["M9", 196.480, 110.000], ["M9", 196.480, 114.000],
+  ["M9", 191.080, 102.000], ["M9", 191.080, 106.000], ["M9", 191.080, 110.000], ["M9", 191.080, 114.000],
+  ["M9", 245.080, 102.000], ["M9", 245.080, 106.000], ["M9", 245.080, 110.000], ["M9", 245.080, 114.000],
+  ["M9", 239.680, 102.000], ["M9", 239.680, 106.000], ["M9", 239.680, 110.000], ["M9", 239.680, 114.000],
+  ["M9", 234.280, 102.000], ["M9", 234.280, 106.000], ["M9", 234.280, 110.000], ["M9", 234.280, 114.000],
+  ["M9", 288.280, 102.000], ["M9", 288.280, 106.000], ["M9", 288.280, 110.000], ["M9", 288.280, 114.000],
+  ["M9", 282.880, 102.000], ["M9", 282.880, 106.000], ["M9", 282.880, 110.000], ["M9", 282.880, 114.000],
+  ["M9", 277.480, 102.000], ["M9", 277.480, 106.000], ["M9", 277.480, 110.000], ["M9", 277.480, 114.000],
+  ["M9", 331.480, 102.000], ["M9", 331.480, 106.000], ["M9", 331.480, 110.000], ["M9", 331.480, 114.000],
+  ["M9", 326.080, 102.000], ["M9", 326.080, 106.000], ["M9", 326.080, 110.000], ["M9", 326.080, 114.000],
+  ["M9", 320.680, 102.000], ["M9", 320.680, 106.000], ["M9", 320.680, 110.000], ["M9", 320.680, 114.000],
+  ["M9", 374.680, 102.000], ["M9", 374.680, 106.000], ["M9", 374.680, 110.000], ["M9", 374.680, 114.000],
+  ["M9", 369.280, 102.000], ["M9", 369.280, 106.000], ["M9", 369.280, 110.000], ["M9", 369.280, 114.000],
+  ["M9", 363.880, 102.000], ["M9", 363.880, 106.000], ["M9", 363.880, 110.000], ["M9", 363.880, 114.000],
+  ["M9", 417.880, 102.000], ["M9", 417.880, 106.000], ["M9", 417.880, 110.000], ["M9", 417.880, 114.000],
+  ["M9", 412.480, 102.000], ["M9", 412.480, 106.000], ["M9", 412.480, 110.000], ["M9", 412.480, 114.000],
+  ["M9", 407.080, 102.000], ["M9", 407.080, 106.000], ["M9", 407.080, 110.000], ["M9", 407.080, 114.000],
+  ["M9", 461.080, 102.000], ["M9", 461.080, 106.000], ["M9", 461.080, 110.000], ["M9", 461.080, 114.000],
+  ["M9", 455.680, 102.000], ["M9", 455.680, 106.000], ["M9", 455.680, 110.000], ["M9", 455.680, 114.000],
+  ["M9", 450.280, 102.000], ["M9", 450.280, 106.000], ["M9", 450.280, 110.000], ["M9", 450.280, 114.000],
+  ["M9", 504.280, 102.000], ["M9", 504.280, 106.000], ["M9", 504.280, 110.000], ["M9", 504.280, 114.000],
+  ["M9", 498.880, 102.000], ["M9", 498.880, 106.000], ["M9", 498.880, 110.000], ["M9", 498.880, 114.000],
+  ["M9", 493.480, 102.000], ["M9", 493.480, 106.000], ["M9", 493.480, 110.000], ["M9", 493.480, 114.000],
+  ["M9", 547.480, 102.000], ["M9", 547.480, 106.000], ["M9", 547.480, 110.000], ["M9", 547.480, 114.000],
+  ["M9", 542.080, 102.000], ["M9", 542.080, 106.000], ["M9", 542.080, 110.000], ["M9", 542.080, 114.000],
+  ["M9", 536.680, 102.000], ["M9", 536.680, 106.000], ["M9", 536.680, 110.000], ["M9", 536.680, 114.000],
 ]
 sources.VSS = [
   ["M9", 48.280, 37.200], ["M9", 48.280, 41.200], ["M9", 48.280, 45.200], ["M9", 48.280, 49.200],
+  ["M9", 42.880, 37.200], ["M9", 42.880, 41.200], ["M9", 42.880, 45.200], ["M9", 42.880, 49.200],
+  ["M9", 37.480, 37.200], ["M9", 37.480, 41.200], ["M9", 37.480, 45.200], ["M9", 37.480, 49.200],
   ["M9", 91.480, 37.200], ["M9", 91.480, 41.200], ["M9", 91.480, 45.200], ["M9", 91.480, 49.200],
+  ["M9", 86.080, 37.200], ["M9", 86.080, 41.200], ["M9", 86.080, 45.200], ["M9", 86.080, 49.200],
+  ["M9", 80.680, 37.200], ["M9", 80.680, 41.200], ["M9", 80.680, 45.200], ["M9", 80.680, 49.200],
   ["M9", 134.680, 37.200], ["M9", 134.680, 41.200], ["M9", 134.680, 45.200], ["M9", 134.680, 49.200],
+  ["M9", 129.280, 37.200], ["M9", 129.280, 41.200], ["M9", 129.280, 45.200], ["M9", 129.280, 49.200],
+  ["M9", 123.880, 37.200], ["M9", 123.880, 41.200], ["M9", 123.880, 45.200], ["M9", 123.880, 49.200],
   ["M9", 177.880, 37.200], ["M9", 177.880, 41.200], ["M9", 177.880, 45.200], ["M9", 177.880, 49.200],
+  ["M9", 172.480, 37.200], ["M9", 172.480, 41.200], ["M9", 172.480, 45.200], ["M9", 172.480, 49.200],
+  ["M9", 167.080, 37.200], ["M9", 167.080, 41.200], ["M9", 167.080, 45.200], ["M9", 167.080, 49.200],
   ["M9", 221.080, 37.200], ["M9", 221.080, 41.200], ["M9", 221.080, 45.200], ["M9", 221.080, 49.200],
+  ["M9", 215.680, 37.200], ["M9", 215.680, 41.200], ["M9", 215.680, 45.200], ["M9", 215.680, 49.200],
+  ["M9", 210.280, 37.200], ["M9", 210.280, 41.200], ["M9", 210.280, 45.200], ["M9", 210.280, 49.200],
   ["M9", 264.280, 37.200], ["M9", 264.280, 41.200], ["M9", 264.280, 45.200], ["M9", 264.280, 49.200],
+  ["M9", 258.880, 37.200], ["M9", 258.880, 41.200], ["M9", 258.880, 45.200], ["M9", 258.880, 49.200],
+  ["M9", 253.480, 37.200], ["M9", 253.480, 41.200], ["M9", 253.480, 45.200], ["M9", 253.480, 49.200],
   ["M9", 307.480, 37.200], ["M9", 307.480, 41.200], ["M9", 307.480, 45.200], ["M9", 307.480, 49.200],
+  ["M9", 302.080, 37.200], ["M9", 302.080, 41.200], ["M9", 302.080, 45.200], ["M9", 302.080, 49.200],
+  ["M9", 296.680, 37.200], ["M9", 296.680, 41.200], ["M9", 296.680, 45.200], ["M9", 296.680, 49.200],
   ["M9", 350.680, 37.200], ["M9", 350.680, 41.200], ["M9", 350.680, 45.200], ["M9", 350.680, 49.200],
+  ["M9", 345.280, 37.200], ["M9", 345.280, 41.200], ["M9", 345.280, 45.200], ["M9", 345.280, 49.200],
+  ["M9", 339.880, 37.200], ["M9", 339.880, 41.200], ["M9", 339.880, 45.200], ["M9", 339.880, 49.200],
   ["M9", 393.880, 37.200], ["M9", 393.880, 41.200], ["M9", 393.880, 45.200], ["M9", 393.880, 49.200],
+  ["M9", 388.480, 37.200], ["M9", 388.480, 41.200], ["M9", 388.480, 45.200], ["M9", 388.480, 49.200],
+  ["M9", 383.080, 37.200], ["M9", 383.080, 41.200], ["M9", 383.080, 45.200], ["M9", 383.080, 49.200],
   ["M9", 437.080, 37.200], ["M9", 437.080, 41.200], ["M9", 437.080, 45.200], ["M9", 437.080, 49.200],
+  ["M9", 431.680, 37.200], ["M9", 431.680, 41.200], ["M9", 431.680, 45.200], ["M9", 431.680, 49.200],
+  ["M9", 426.280, 37.200], ["M9", 426.280, 41.200], ["M9", 426.280, 45.200], ["M9", 426.280, 49.200],
   ["M9", 480.280, 37.200], ["M9", 480.280, 41.200], ["M9", 480.280, 45.200], ["M9", 480.280, 49.200],
+  ["M9", 474.880, 37.200], ["M9", 474.880, 41.200], ["M9", 474.880, 45.200], ["M9", 474.880, 49.200],
+  ["M9", 469.480, 37.200], ["M9", 469.480, 41.200], ["M9", 469.480, 45.200], ["M9", 469.480, 49.200],
   ["M9", 523.480, 37.200], ["M9", 523.480, 41.200], ["M9", 523.480, 45.200], ["M9", 523.480, 49.200],
+  ["M9", 518.080, 37.200], ["M9", 518.080, 41.200], ["M9", 518.080, 45.200], ["M9", 518.080, 49.200],
+  ["M9", 512.680, 37.200], ["M9", 512.680, 41.200], ["M9", 512.680, 45.200], ["M9", 512.680, 49.200],
   ["M9", 48.280, 80.400], ["M9", 48.280, 84.400], ["M9", 48.280, 88.400], ["M9", 48.280, 92.400],
+  ["M9", 42.880, 80.400], ["M9", 42.880, 84.400], ["M9", 42.880, 88.400], ["M9", 42.880, 92.400],
+  ["M9", 37.480, 80.400], ["M9", 37.480, 84.400], ["M9", 37.480, 88.400], ["M9", 37.480, 92.400],
   ["M9", 91.480, 80.400], ["M9", 91.480, 84.400], ["M9", 91.480, 88.400], ["M9", 91.480, 92.400],
-  ["M9", 134.680, 80.400], ["M9", 134.680, 84.400], ["M9", 134.680, 88.400], ["M9", 134.680, 92.400],
-  ["M9", 177.880, 80.400], ["M9", 177.880, 84.400], ["M9", 177.880, 88.400], ["M9", 177.880, 92.400],
-  ["M9", 221.080, 80.400], ["M9", 221.080, 84.400], ["M9", 221.080, 88.400], ["M9", 221.080, 92.400],
-  ["M9", 264.280, 80.400], ["M9", 264.280, 84.400], ["M9", 264.280, 88.400], ["M9", 264.280, 92.400],
-  ["M9", 307.480, 80.400], ["M9", 307.480, 84.400], ["M9", 307.480, 88.400], ["M9", 307.480, 92.400],
-  ["M9", 350.680, 80.400], ["M9", 350.680, 84.400], ["M9", 350.680, 88.400], ["M9", 350.680, 92.400],
-  ["M9", 393.880, 80.400], ["M9", 393.880, 84.400], ["M9", 393.880, 88.400], ["M9", 393.880, 92.400],
-  ["M9", 437.080, 80.400], ["M9", 437.080, 84.400], ["M9", 437.080, 88.400], ["M9", 437.080, 92.400],
-  ["M9", 480.280, 80.400], ["M9", 480.280, 84.400], ["M9", 480.280, 88.400], ["M9", 480.280, 92.400],
-  ["M9", 523.480, 80.400], ["M9", 523.480, 84.400], ["M9", 523.480, 88.400], ["M9", 523.480, 92.400],
-  ["M9", 48.280, 123.600], ["M9", 48.280, 127.600], ["M9", 48.280, 131.600], ["M9", 48.280, 135.600],
-  ["M9", 91.480, 123.600], ["M9", 91.480, 127.600], ["M9", 91.480, 131.600], ["M9", 91.480, 135.600],
-  ["M9", 134.680, 123.600], ["M9", 134.680, 127.600], ["M9", 134.680, 131.600], ["M9", 134.680, 135.600],
-  ["M9", 177.880, 123.600], ["M9", 177.880, 127.600], ["M9", 177.880, 131.600], ["M9", 177.880, 135.600],
-  ["M9", 221.080, 123.600], ["M9", 221.080, 127.600], ["M9", 221.080, 131.600], ["M9", 221.080, 135.600],
-  ["M9", 264.280, 123.600], ["M9", 264.280, 127.600], ["M9", 264.280, 131.600], ["M9", 264.280, 135.600],
-  ["M9", 307.480, 123.600], ["M9", 307.480, 127.600], ["M9", 307.480, 131.600], ["M9", 307.480, 135.600],
-  ["M9", 350.680, 123.600], ["M9", 350.680, 127.600], ["M9", 350.680, 131.600], ["M9", 350.680, 135.600],
-  ["M9", 393.880, 123.600], ["M9", 393.880, 127.600], ["M9", 393.880, 131.600], ["M9", 393.880, 135.600],
-  ["M9", 437.080, 123.600], ["M9", 437.080, 127.600], ["M9", 437.080, 131.600], ["M9", 437.080, 135.600],
-  ["M9", 480.280, 123.600], ["M9", 480.280, 127.600], ["M9", 480.280, 131.600], ["M9", 480.280, 135.600],
-  ["M9", 523.480, 123.600], ["M9", 523.480, 127.600], ["M9", 523.480, 131.600], ["M9", 523.480, 135.600],
+  ["M9", 86.080, 80.400], ["M9", 86.080, 84.400], ["M9", 86.080, 88.400], ["M9", 86.080, 92.400],
+  ["M9", 80.680, 80.400], ["M9", 80.680, 88.400], ["M9", 80.680, 92.400], ["M9", 134.680, 80.400],
+  ["M9", 134.680, 84.400], ["M9", 134.680, 88.400], ["M9", 134.680, 92.400], ["M9", 129.280, 80.400],
+  ["M9", 129.280, 84.400], ["M9", 129.280, 88.400], ["M9", 129.280, 92.400], ["M9", 123.880, 80.400],
+  ["M9", 123.880, 84.400], ["M9", 123.880, 88.400], ["M9", 123.880, 92.400], ["M9", 177.880, 80.400],
+  ["M9", 177.880, 84.400], ["M9", 177.880, 88.400], ["M9", 177.880, 92.400], ["M9", 172.480, 80.400],
+  ["M9", 172.480, 84.400], ["M9", 172.480, 88.400], ["M9", 172.480, 92.400], ["M9", 167.080, 80.400],
+  ["M9", 167.080, 84.400], ["M9", 167.080, 88.400], ["M9", 167.080, 92.400], ["M9", 221.080, 80.400],
+  ["M9", 221.080, 84.400], ["M9", 221.080, 88.400], ["M9", 221.080, 92.400], ["M9", 215.680, 80.400],
+  ["M9", 215.680, 84.400], ["M9", 215.680, 88.400], ["M9", 215.680, 92.400], ["M9", 210.280, 80.400],
+  ["M9", 210.280, 84.400], ["M9", 210.280, 88.400], ["M9", 210.280, 92.400], ["M9", 264.280, 80.400],
+  ["M9", 264.280, 84.400], ["M9", 264.280, 88.400], ["M9", 264.280, 92.400], ["M9", 258.880, 80.400],
+  ["M9", 258.880, 84.400], ["M9", 258.880, 88.400], ["M9", 258.880, 92.400], ["M9", 253.480, 80.400],
+  ["M9", 253.480, 84.400], ["M9", 253.480, 88.400], ["M9", 253.480, 92.400], ["M9", 307.480, 80.400],
+  ["M9", 307.480, 84.400], ["M9", 307.480, 88.400], ["M9", 307.480, 92.400], ["M9", 302.080, 80.400],
+  ["M9", 302.080, 84.400], ["M9", 302.080, 88.400], ["M9", 302.080, 92.400], ["M9", 296.680, 80.400],
+  ["M9", 296.680, 84.400], ["M9", 296.680, 88.400], ["M9", 296.680, 92.400], ["M9", 350.680, 80.400],
+  ["M9", 350.680, 84.400], ["M9", 350.680, 88.400], ["M9", 350.680, 92.400], ["M9", 345.280, 80.400],
+  ["M9", 345.280, 84.400], ["M9", 345.280, 88.400], ["M9", 345.280, 92.400], ["M9", 339.880, 80.400],
+  ["M9", 339.880, 84.400], ["M9", 339.880, 88.400], ["M9", 339.880, 92.400], ["M9", 393.880, 80.400],
+  ["M9", 393.880, 84.400], ["M9", 393.880, 88.400], ["M9", 393.880, 92.400], ["M9", 388.480, 80.400],
+  ["M9", 388.480, 84.400], ["M9", 388.480, 88.400], ["M9", 388.480, 92.400], ["M9", 383.080, 80.400],
+  ["M9", 383.080, 84.400], ["M9", 383.080, 88.400], ["M9", 383.080, 92.400], ["M9", 437.080, 80.400],
+  ["M9", 437.080, 84.400], ["M9", 437.080, 88.400], ["M9", 437.080, 92.400], ["M9", 431.680, 80.400],
+  ["M9", 431.680, 84.400], ["M9", 431.680, 88.400], ["M9", 431.680, 92.400], ["M9", 426.280, 80.400],
+  ["M9", 426.280, 84.400], ["M9", 426.280, 88.400], ["M9", 426.280, 92.400], ["M9", 480.280, 80.400],
+  ["M9", 480.280, 84.400], ["M9", 480.280, 88.400], ["M9", 480.280, 92.400], ["M9", 474.880, 80.400],
+  ["M9", 474.880, 84.400], ["M9", 474.880, 88.400], ["M9", 474.880, 92.400], ["M9", 469.480, 80.400],
+  ["M9", 469.480, 84.400], ["M9", 469.480, 88.400], ["M9", 469.480, 92.400], ["M9", 523.480, 80.400],
+  ["M9", 523.480, 84.400], ["M9", 523.480, 88.400], ["M9", 523.480, 92.400], ["M9", 518.080, 80.400],
+  ["M9", 518.080, 84.400], ["M9", 518.080, 88.400], ["M9", 518.080, 92.400], ["M9", 512.680, 80.400],
+  ["M9", 512.680, 84.400], ["M9", 512.680, 88.400], ["M9", 512.680, 92.400], ["M9", 48.280, 123.600],
+  ["M9", 48.280, 127.600], ["M9", 48.280, 131.600], ["M9", 48.280, 135.600], ["M9", 42.880, 123.600],
+  ["M9", 42.880, 127.600], ["M9", 42.880, 131.600], ["M9", 42.880, 135.600], ["M9", 37.480, 123.600],
+  ["M9", 37.480, 127.600], ["M9", 37.480, 131.600], ["M9", 37.480, 135.600], ["M9", 91.480, 123.600],
+  ["M9", 91.480, 127.600], ["M9", 91.480, 131.600], ["M9", 91.480, 135.600], ["M9", 86.080, 123.600],
+  ["M9", 86.080, 127.600], ["M9", 86.080, 131.600], ["M9", 86.080, 135.600], ["M9", 80.680, 123.600],
+  ["M9", 80.680, 127.600], ["M9", 80.680, 131.600], ["M9", 80.680, 135.600], ["M9", 134.680, 123.600],
+  ["M9", 134.680, 127.600], ["M9", 134.680, 131.600], ["M9", 134.680, 135.600], ["M9", 129.280, 123.600],
+  ["M9", 129.280, 127.600], ["M9", 129.280, 131.600], ["M9", 129.280, 135.600], ["M9", 123.880, 123.600],
+  ["M9", 123.880, 127.600], ["M9", 123.880, 131.600], ["M9", 123.880, 135.600], ["M9", 177.880, 123.600],
+  ["M9", 177.880, 127.600], ["M9", 177.880, 131.600], ["M9", 177.880, 135.600], ["M9", 172.480, 127.600],
+  ["M9", 172.480, 131.600], ["M9", 172.480, 135.600], ["M9", 167.080, 123.600], ["M9", 167.080, 127.600],
+  ["M9", 167.080, 131.600], ["M9", 167.080, 135.600], ["M9", 221.080, 123.600], ["M9", 221.080, 127.600],
+  ["M9", 221.080, 131.600], ["M9", 221.080, 135.600], ["M9", 215.680, 123.600], ["M9", 215.680, 127.600],
+  ["M9", 215.680, 131.600], ["M9", 215.680, 135.600], ["M9", 210.280, 123.600], ["M9", 210.280, 127.600],
+  ["M9", 210.280, 131.600], ["M9", 210.280, 135.600], ["M9", 264.280, 123.600], ["M9", 264.280, 127.600],
+  ["M9", 264.280, 131.600], ["M9", 264.280, 135.600], ["M9", 258.880, 123.600], ["M9", 258.880, 127.600],
+  ["M9", 258.880, 131.600], ["M9", 258.880, 135.600], ["M9", 253.480, 123.600], ["M9", 253.480, 127.600],
+  ["M9", 253.480, 131.600], ["M9", 253.480, 135.600], ["M9", 307.480, 123.600], ["M9", 307.480, 127.600],
+  ["M9", 307.480, 131.600], ["M9", 307.480, 135.600], ["M9", 302.080, 123.600], ["M9", 302.080, 127.600],
+  ["M9", 302.080, 131.600], ["M9", 302.080, 135.600], ["M9", 296.680, 123.600], ["M9", 296.680, 127.600],
+  ["M9", 296.680, 131.600], ["M9", 296.680, 135.600], ["M9", 350.680, 123.600], ["M9", 350.680, 127.600],
+  ["M9", 350.680, 131.600], ["M9", 350.680, 135.600], ["M9", 345.280, 123.600], ["M9", 345.280, 127.600],
+  ["M9", 345.280, 131.600], ["M9", 345.280, 135.600], ["M9", 339.880, 123.600], ["M9", 339.880, 127.600],
+  ["M9", 339.880, 131.600], ["M9", 339.880, 135.600], ["M9", 393.880, 123.600], ["M9", 393.880, 127.600],
+  ["M9", 393.880, 131.600], ["M9", 393.880, 135.600], ["M9", 388.480, 123.600], ["M9", 388.480, 127.600],
+  ["M9", 388.480, 131.600], ["M9", 388.480, 135.600], ["M9", 383.080, 123.600], ["M9", 383.080, 127.600],
+  ["M9", 383.080, 131.600], ["M9", 383.080, 135.600], ["M9", 437.080, 123.600], ["M9", 437.080, 127.600],
+  ["M9", 437.080, 131.600], ["M9", 437.080, 135.600], ["M9", 431.680, 123.600], ["M9", 431.680, 127.600],
+  ["M9", 431.680, 131.600], ["M9", 431.680, 135.600], ["M9", 426.280, 123.600], ["M9", 426.280, 127.600],
+  ["M9", 426.280, 131.600], ["M9", 426.280, 135.600], ["M9", 480.280, 123.600], ["M9", 480.280, 127.600],
+  ["M9", 480.280, 131.600], ["M9", 480.280, 135.600], ["M9", 474.880, 123.600], ["M9", 474.880, 127.600],
+  ["M9", 474.880, 131.600], ["M9", 474.880, 135.600], ["M9", 469.480, 123.600], ["M9", 469.480, 127.600],
+  ["M9", 469.480, 131.600], ["M9", 469.480, 135.600], ["M9", 523.480, 123.600], ["M9", 523.480, 127.600],
+  ["M9", 523.480, 131.600], ["M9", 523.480, 135.600], ["M9", 518.080, 123.600], ["M9", 518.080, 127.600],
+  ["M9", 518.080, 131.600], ["M9", 518.080, 135.600], ["M9", 512.680, 123.600], ["M9", 512.680, 127.600],
+  ["M9", 512.680, 131.600], ["M9", 512.680, 135.600],
 ]
