@@ -15,5 +15,8 @@ set asynchronous_block_pins {u_port*/core_rst_n u_port*/rx_rst_n}
 set route_layer_adjustments {M2-M3 0.25 M4-M5 0.10 M6-M7 0.05}
 
 # REPAIR AFTER GLOBAL ROUTE
-# Two rounds of setup and hold repair (see stage_route.tcl).
-set route_repair_rounds 2
+# One round. A second round stopped with GRT-0229 (an edge usage of 65535
+# against 3400, in the hold repair's incremental routing; run
+# final_gamboge_idx_2), and the ECO stage repairs setup and hold on the
+# extracted routing anyway.
+set route_repair_rounds 1
