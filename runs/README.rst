@@ -139,10 +139,20 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 22,430 (sign-off's count)
      - 3,754
+   * - final_idx_port_5
+     - 5eb8ebe
+     - GDS, extracted, timing ECO; SIGNOFF PASS; the top's partition
+     - +8.8
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 22,447 (sign-off's count)
+     - 3,721
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
-the partition's routed layout of run final_idx_port_4. The sign-off check
-``record`` compares later runs with it.
+the partition's routed layouts of runs final_idx_port_4 and final_idx_port_5.
+The sign-off check ``record`` compares later runs with them.
