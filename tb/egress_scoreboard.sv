@@ -71,7 +71,7 @@ module egress_scoreboard (
       if (usable[p])
         record[p] = tile_records[record_key(p, job.tile)];
       usable[p] = usable[p] && record[p].epoch == job.epoch;
-      if (!usable[p] || record[p].sent != '1)
+      if (!usable[p] || record[p].sent != '1 || record[p].cut)
         definite = 1;
       else if (record[p].acked != '1)
         unsure = 1;

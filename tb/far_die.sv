@@ -115,6 +115,7 @@ module far_die #(
   // LANE SKEW
   logic [15:0] lane_prev1 [10];
   logic [15:0] lane_prev2 [10];
+  logic [15:0] lane_prev3 [10];
 
   initial begin
     far_status[PORT] = '{default: 0};
@@ -150,6 +151,7 @@ module far_die #(
     for (int lane = 0; lane < 10; lane++) begin
       lane_prev1[lane] = '0;
       lane_prev2[lane] = '0;
+      lane_prev3[lane] = '0;
     end
     clear_retry();
   end
@@ -254,6 +256,7 @@ module far_die #(
       record.dropped = 0;
       record.last_capture = 0.0;
       record.sends_of_last = 0;
+      record.cut = 0;
     end
     record.last_send_down = far_status[PORT].down_count;
     if (clean) begin
@@ -707,6 +710,8 @@ module far_die #(
       word = pattern_word(pattern_phase, code, my_tx_tile(), rx_tile);
     end
     lanes = all_lanes(word);
+    if ((pattern_phase & 3) == 0)
+      far_status[PORT].marker_time = $realtime;
     if ((pattern_phase & 3) == 1 && code == CODE_SEE_LOCK && far_knobs[PORT].lose_see_lock > 0) begin
       far_knobs[PORT].lose_see_lock--;
       lanes = flip_bit(lanes, 10'b00_0000_1000);
@@ -828,10 +833,11 @@ module far_die #(
 
   function automatic logic [159:0] apply_skew(input logic [159:0] word);
     logic [159:0] skewed;
-    logic [47:0]  history;
+    logic [63:0]  history;
     for (int lane = 0; lane < 10; lane++) begin
-      history = {word[16 * lane +: 16], lane_prev1[lane], lane_prev2[lane]};
-      skewed[16 * lane +: 16] = history[32 - int'(far_knobs[PORT].skew[lane]) +: 16];
+      history = {word[16 * lane +: 16], lane_prev1[lane], lane_prev2[lane], lane_prev3[lane]};
+      skewed[16 * lane +: 16] = history[48 - int'(far_knobs[PORT].skew[lane]) +: 16];
+      lane_prev3[lane] = lane_prev2[lane];
       lane_prev2[lane] = lane_prev1[lane];
       lane_prev1[lane] = word[16 * lane +: 16];
     end
@@ -911,7 +917,9 @@ module far_die #(
     if (gap_left > 0)
       gap_left--;
 
-    rx_data <= apply_skew(word);
+    // The skew history runs on under a blank, so the words after it are unchanged.
+    word = apply_skew(word);
+    rx_data <= far_knobs[PORT].blank ? '0 : word;
 
     far_status[PORT].link_up = link_up;
     far_status[PORT].locked = locked;

@@ -1115,6 +1115,81 @@ module gamboge_idx_tb;
     end
   endfunction
 
+  // The lanes are low during the rx reset, as from a PHY whose clock is settling, and the reset
+  // ends just after the edge that takes the first part of the even lanes' marker. Those lanes
+  // lead the odd ones by 31 bit times, so a receiver that used that word would lock one pattern
+  // period apart and drop the link.
+  task automatic blank_lane_reset(input int port);
+    realtime marker;
+    stay_up(0);
+    set_rx_reset(port, 0);
+    far_knobs[port].blank = 1;
+    for (int lane = 0; lane < 10; lane++)
+      far_knobs[port].skew[lane] = lane[0] ? 6'd33 : 6'd2;
+    cycles(20);
+    if (far_status[port].link_up)
+      fail($sformatf("port %0d: far link still up 20 cycles into rx_rst_n%0d", port, port));
+    stay_up(1);
+
+    marker = far_status[port].marker_time;
+    do
+      @(posedge rx_clk[port]);
+    while (far_status[port].marker_time == marker);
+    #(0.1 * period_ns);
+    far_knobs[port].blank = 0;
+    set_rx_reset(port, 1);
+    wait_links_up(3000);
+    send_tiles(1);
+    wait_traffic_done(10000);
+    check_port_status(port, 1);
+  endtask
+
+  // Every lane of a port in one word, so that a search records all of them in its first cycle
+  task automatic retrain_aligned();
+    int downs [4];
+    int waited;
+    int first;
+    stay_up(0);
+    for (int p = 0; p < 4; p++)
+      set_rx_reset(p, 0);
+    cycles(20);
+    for (int p = 0; p < 4; p++)
+      for (int lane = 0; lane < 10; lane++)
+        far_knobs[p].skew[lane] = 6'(3 + 4 * p);
+    cycles(6);
+    for (int p = 0; p < 4; p++) begin
+      #((0.29 + 0.4 * p) * period_ns);
+      set_rx_reset(p, 1);
+    end
+    wait_links_up(3000);
+
+    for (int p = 0; p < 4; p++) begin
+      downs[p] = far_status[p].down_count;
+      far_knobs[p].corrupt_words = 20;
+    end
+    waited = 0;
+    for (int p = 0; p < 4; p++)
+      while (far_status[p].down_count == downs[p]) begin
+        @(negedge core_clk);
+        if (++waited > 2000)
+          fail($sformatf("port %0d stayed up through 20 corrupted words", p));
+      end
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].corrupt_words = 0;
+    wait_links_up(4000);
+    stay_up(1);
+
+    first = tile_target;
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].pause = 1;
+    send_tiles(6);
+    cycles(200);
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].pause = 0;
+    wait_traffic_done(20000);
+    check_turnaround(first, tile_target, 4);
+  endtask
+
   task automatic test_skew();
     logic [31:0] value;
     realtime release_time [4];
@@ -1163,6 +1238,13 @@ module gamboge_idx_tb;
       for (int p = 0; p < 4; p++)
         check_port_status(p, 1);
     end
+
+    // lanes low through an rx reset
+    for (int p = 0; p < 4; p++)
+      blank_lane_reset(p);
+
+    // aligned lanes after a retrain
+    retrain_aligned();
   endtask
 
   // TEST: RESETS ALONE, TOGETHER, AT THEIR MINIMUM LENGTHS
@@ -1251,6 +1333,31 @@ module gamboge_idx_tb;
     check_turnaround(first, tile_target, 4);
   endtask
 
+  // The rx reset comes 3.5 cycles after the edge that captures the last flit of the port's share
+  // of a tile. Deskew and pointer synchronizer hold a word for at least four cycles, so the flit
+  // is still in the crossing, which the reset empties, and the tile must drain as lost.
+  task automatic rx_reset_at_last_flit(input int port);
+    int      key;
+    int      tile;
+    int      waited;
+    realtime capture;
+    send_tiles(2);
+    tile = tile_target - 2;
+    key = record_key(port, tile);
+    waited = 0;
+    while (!tile_records.exists(key) || tile_records[key].epoch != dut_epoch ||
+           tile_records[key].sends_of_last == 0) begin
+      @(negedge core_clk);
+      if (++waited > 4000)
+        fail($sformatf("port %0d never sent the last flit of tile %0d", port, tile));
+    end
+    capture = tile_records[key].last_capture;
+    #(capture + 3.5 * period_ns - $realtime);
+    tile_records[key].cut = 1;
+    rx_reset(port, 16);
+    wait_traffic_done(20000);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit          done;
@@ -1303,6 +1410,11 @@ module gamboge_idx_tb;
           fail($sformatf("rx_rst_n%0d: port %0d went down %0d times", port, q,
                          far_status[q].dut_down_events - downs[q]));
     end
+    check_quiet_status(0);
+
+    // each rx reset with the last flit of a tile in the crossing
+    for (int port = 0; port < 4; port++)
+      rx_reset_at_last_flit(port);
     check_quiet_status(0);
 
     see_lock_core_reset();

@@ -63,6 +63,7 @@ package gamboge_idx_tb_pkg;
     int              corrupt_idle;   // corrupt this many of the next idle flits from the design
     bit              tiles_after_code;   // count tile words only after a LOCKED or SEE_LOCK code
     int              late_rx_tile;   // periods after those resets before the receive tile word is sent again
+    bit              blank;          // lanes held low, as by a PHY whose clock is not yet stable
   } far_knobs_t;
 
   // FAR DIE STATUS
@@ -110,6 +111,7 @@ package gamboge_idx_tb_pkg;
     int      resend_seq;
     int      resend_follower;       // next data flit after that replay
     int      resend_idles;          // idle flits between the two
+    realtime marker_time;           // latest step that sent the marker
   } far_status_t;
 
   far_knobs_t  far_knobs [4];
@@ -124,6 +126,7 @@ package gamboge_idx_tb_pkg;
     bit           dropped;
     realtime      last_capture;      // rx_clk edge that captures the last transmission of flit 127
     int           sends_of_last;
+    bit           cut;               // a flit lost in the crossing to an rx reset
   } tile_record_t;
 
   tile_record_t tile_records [int];
