@@ -5,7 +5,9 @@ The partition was rebuilt from floorplan to its views in build/idx_port
 with ``make abstract-idx_port`` (8 threads, flow of commit b52f8c5), and this
 is the layout that the top of run final_gamboge_idx_2 places and merges. It
 was judged by ``signoff run signoff/idx_port.toml -j 4 --record``, which
-wrote its figures to runs/signoff.csv. Excerpts are in final_idx_port_5/;
+wrote its figures to runs/signoff.csv, and judged again in full with the
+bench of commit b5aad16 (same verdict and figures; mutants 27 of 30 and 18
+of 20). Excerpts are in final_idx_port_5/;
 times in ps unless another unit is given.
 
 Change from run 4

@@ -115,19 +115,38 @@ Known weaknesses, kept as listed:
 - The clock-gate enable and the third replay SRAM's write enable survive as
   mutants: the enable is tied high, and extra writes reach only the entry
   that the next new flit rewrites before any replay reads it.
-- The link-control mutant that survived the sample of run final_idx_port_3
-  (`is_code` stuck at 0 in the logic of `far_rx_seen`) is now killed by
-  `test=link_drop`. The mutants check passes at both levels, but the
-  latest samples (``--only bench,coverage,mutants`` after that bench change)
-  still leave these survivors, with no stronger test yet: in the partition,
-  the retry guard's reset bit (`rx_retry.sv` lines 123 and 124); at the top,
-  the crossbar group's bank match stuck at 0 (`write_crossbar_group.sv` line
-  34), an rx reset synchronizer's first stage never reset (`reset_sync.sv`
-  line 12), the deskew ARMED test stuck at 0 in the logic of `offset`
-  (`rx_deskew.sv` line 101), `read_valid` stuck at 1 for `word_header`
-  (`rx_check.sv` line 54), `rx_rst_n` stuck at 1 in the FIFO reset
-  (`idx_port.sv` line 107), and one bit of the slot's flit count reload
-  (`slot_control.sv` line 142).
+- Survivors of the latest mutant samples (``--only bench,coverage,mutants``
+  on the bench of commit b5aad16 at both levels: top 28 of 30 and 18 of 20,
+  partition 27 of 30 and 18 of 20). The rx reset synchronizer's first stage
+  never reset and `rx_rst_n` stuck at 1 in the FIFO reset are now killed by
+  `test=skew` (lanes held low through an rx reset) and `test=resets` (an rx
+  reset with the last flit of a tile in the crossing). Hand-made copies of
+  the others pass all twelve runs, for these reasons:
+  - deskew ARMED stuck at 0 in the logic of `offset` (`rx_deskew.sv` line
+    101): one lane's delay comes out wrong after a retrain when that lane
+    is among the first to show the marker, the first search fails and the
+    next locks, about 16 rx cycles later. Lock stays inside its 64-cycle
+    bound, so no test tells the two apart.
+  - the partition's retry guard stuck at 0 or reset to 1 (`rx_retry.sv`
+    lines 123 and 124): the top already holds `rx_tile_ok` low for the
+    cycle that the guard covers, except after a tile start inside an open
+    tile, which a far die that keeps the protocol never sends. The reset
+    value is held equivalent by the two-cycle reset of `tile_ok_delay` (a
+    bounded check found no difference in 12 cycles; induction did not
+    close).
+  - the crossbar group's bank match stuck at 0 for port 0 (`write_crossbar_group.sv`
+    line 34): for odd g, port 0 never sends group 0 to the affected bank;
+    only an even g, which the specification rules out, reaches it. The same
+    fault on port 1 fails four runs.
+  - `read_valid` stuck at 1 for `word_header` (`rx_check.sv` line 54):
+    the header register then differs only while `word_valid` is low, and
+    every reader is qualified by a valid strobe.
+  - bit 4 of the slot's flit count reload (`slot_control.sv` line 142):
+    144 still has bit 7 set and its row-pair value is above every row the
+    drain asks for, and no write follows a skip or abort before the slot is
+    claimed again.
+  - the partition's FIFO full check, clock-gate enable latch and third
+    replay SRAM's write enable, as listed above.
 
 ## Using it
 
