@@ -53,8 +53,10 @@ if {$clean} {
 } else {
   set block [ord::get_db_block]
   set placed [dict create]
+  set masters [dict create]
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [$inst getLocation]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
   global_route -start_incremental
@@ -65,7 +67,24 @@ if {$clean} {
     repair_timing -setup -repair_tns 100
   }
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Cells that kept their size stay where they are, so that only new and
+  # resized cells move. At the top, a legalization that moved neighbours as
+  # well left a scan flop's SE pin without an access point, and the router
+  # stopped (DRT-1231, run final_gamboge_idx_2).
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 
   # Wires of every net on a new or moved cell are routed again.
   set touched {}
