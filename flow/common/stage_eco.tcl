@@ -68,23 +68,34 @@ if {$clean} {
   }
   repair_timing -hold -hold_margin $eco_hold_margin
 
-  # Cells that kept their size stay where they are, so that only new and
-  # resized cells move. At the top, a legalization that moved neighbours as
-  # well left a scan flop's SE pin without an access point, and the router
-  # stopped (DRT-1231, run final_gamboge_idx_2).
+  # Cells that kept their size stay where they are, and new cells keep a
+  # site clear on each side. At the top, an ECO cell that abutted
+  # a scan flop left its SE pin without an access point in the new row
+  # pattern, and the router stopped (DRT-1231, run final_gamboge_idx_2).
   set held {}
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    } elseif {![dict exists $masters $name]} {
+      lappend changed $name
     }
   }
+  if {[llength $changed]} {
+    set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+  }
   detailed_placement
+  if {[llength $changed]} {
+    set_placement_padding -instances [get_cells $changed] -left 0 -right 0
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+  write_db $out/eco_placed.odb
 
   # Wires of every net on a new or moved cell are routed again.
   set touched {}
