@@ -59,6 +59,19 @@ if {$clean} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
+
+  # Layers and pin access as in the routing stage. Without them the router
+  # found no access point for a scan flop's SE pin that the routing stage had
+  # reached (DRT-1231, run final_gamboge_idx_2).
+  set top_layer $::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  if {[info exists route_layer_adjustments]} {
+    foreach {layers adjustment} $route_layer_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+  } else {
+    set_global_routing_layer_adjustment M2-$top_layer 0.25
+  }
   global_route -start_incremental
   if {$electrical_before > 0} {
     repair_design
@@ -69,9 +82,8 @@ if {$clean} {
   repair_timing -hold -hold_margin $eco_hold_margin
 
   # Cells that kept their size stay where they are, and new cells keep a
-  # site clear on each side. At the top, an ECO cell that abutted
-  # a scan flop left its SE pin without an access point in the new row
-  # pattern, and the router stopped (DRT-1231, run final_gamboge_idx_2).
+  # site clear on each side, so that the rows the router saw keep their pin
+  # access.
   set held {}
   set changed {}
   foreach inst [$block getInsts] {
@@ -117,6 +129,7 @@ if {$clean} {
     }
   }
   puts "eco: [dict size $touched] nets routed again"
+  pin_access
   global_route -end_incremental
   detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 }
