@@ -1,14 +1,16 @@
 include = "signoff/gamboge_idx.limits.toml"
 design = "design.json"
 
+# The top's build folder; another build is judged with -D dir=FOLDER.
 [vars]
-odb = "build/gamboge_idx/final.odb"
+dir = "build/gamboge_idx"
+odb = "$dir/final.odb"
 partition = "build/idx_port"
 
 [files]
-synth = "build/gamboge_idx/synth.v"
+synth = "$dir/synth.v"
 odb = "$odb"
-gds = "build/gamboge_idx/final.gds"
+gds = "$dir/final.gds"
 
 # MODES
 [[mode]]
