@@ -58,10 +58,10 @@ handoff: final-gamboge_idx
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds && \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v && \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1; \
-	  for corner in slow fast; do \
-	    spef=$(BUILD)/signoff/$$level/parasitics/$$corner.spef; \
+	  for corner in SS:slow FF:fast; do \
+	    spef=$(BUILD)/signoff/$$level/parasitics/$${corner%:*}.spef; \
 	    [ -f $$spef ] || spef=$(BUILD)/$$level/final.spef; \
-	    cp $$spef $(HANDOFF)/$$level.$$corner.spef || exit 1; \
+	    cp $$spef $(HANDOFF)/$$level.$${corner#*:}.spef || exit 1; \
 	  done; \
 	done
 	cp $(BUILD)/idx_port/idx_port.lef $(BUILD)/idx_port/idx_port_{slow,typical,fast}.lib $(HANDOFF)/
