@@ -1,0 +1,80 @@
+Second routed gamboge_idx: on the signed-off partition, without its ECO
+=======================================================================
+
+The top was rebuilt from synthesis with ``make final-gamboge_idx`` (8
+threads) on the partition of run final_idx_port_5, with the flow of commit
+ec62481: the shift-mode hold session after the clock tree, the denser top
+grid, one repair round after global route, and the earlier changes that
+run final_gamboge_idx_1 called for (test_mode buffered, SRAM clock taps,
+tx_clk as a combinational arc in the partition's views). Routing finished
+with 0 violations, but the timing ECO stage on the extracted routing did
+not finish (below), so there is no final layout of the flow. The routed
+database was taken through the final stage (fill, netlist, parasitics, GDS)
+in a folder of its own and judged by ``signoff run signoff/gamboge_idx.toml
+-D dir=FOLDER -j 2``. Excerpts are in final_gamboge_idx_2/; times in ps at
+SS unless stated.
+
+Flow
+----
+
+- Clock stage: trunk of 3 delay buffers, partition core_clk pins at 279.4
+  ps; the four columns' flops at 425.9 to 435.9 ps (means) against 424.4;
+  all top flops 411.1 to 447.7 ps on placement estimates (skew 36.6). The
+  SRAM clock taps put the SRAM pins at 404.9 to 426.6 ps, about 12 ps ahead
+  of the flops instead of the planned 50, since no tap buffer could be
+  taken out.
+- Shift-mode hold session: before, -67.8 ps on all 640 rx_data inputs;
+  after, +20.0 ps on every input path, with 4,795 buffers on 993 endpoints
+  (the rx_data inputs and scratchpad inputs with less than the 20 ps
+  margin).
+- Global route: 0 overflow after 13 extra iterations. A second repair round
+  stopped with GRT-0229 (an edge usage of 65535 against 3,400 in the hold
+  repair's incremental routing); the flow now runs one round. After it,
+  setup -60.7 ps and hold -51.7 ps on global-route estimates.
+- Detailed route: 0 violations after 14 iterations (110 minutes), 517,710
+  vias.
+- Extracted routing: setup -75.8 ps, hold -56.7 ps, 403 slew or capacitance
+  misses. Core_clk at the top's flops 386.1 to 499.2 ps (skew 113.1), where
+  placement estimates had given 36.6. The worst hold path runs between two
+  read rotator flops, one on column 2's tap and one on column 1's; at FF
+  the branch net from core_clk_west reaches core_clk_tap1 in 110.6 ps and
+  core_clk_east reaches core_clk_tap2 in 39.6 ps
+  (final_gamboge_idx_2/routed_hold_path.txt). The west branch net feeds
+  six buffers (two partition pins, two column taps, two SRAM taps) across
+  126 um, and its routed wire to tap1 is far slower than the mirror image
+  on the east side. This is the same late column 1 as in run
+  final_gamboge_idx_1.
+
+Timing ECO
+----------
+
+Repair found 51 slew misses and 253 setup endpoints, resized 156 cells (140
+threshold-voltage swaps), added 19 slew buffers and 282 hold buffers, and
+routed about 1,600 nets again. Three versions of the stage were tried on the
+same routed database:
+
+- As in run final_gamboge_idx_1: the router stopped with DRT-1231 (pin
+  u_sort1.sorted_data[114]/SE has no access point) at 90% of its first pass.
+- With unchanged cells held in place during legalization, and new cells
+  padded by a site: the same stop at the same pin. The flop had not moved
+  and no new cell abutted it; a stand-alone pin access on the legalized
+  database found an access point for that pin.
+- With the routing stage's layer range, layer adjustments and pin access
+  before the incremental global route: no stop, but 29,644 violations after
+  the first pass and 19,138 at 60% of the second, 15 minutes a pass. It was
+  stopped, since it would not end within the session.
+
+A fourth trial, outside the flow, with the layer settings and without the
+explicit pin access, stopped again with DRT-1231 at the same pin. So the
+pin access that the routing stage computes before global routing is what the
+router needs there, and with it the rerouted nets start far from clean. The
+stage is left at the third version (commit 735b0ec), which has not finished
+a run on this top.
+
+Sign-off of the layout without the ECO
+--------------------------------------
+
+SIGNOFF_SUMMARY
+
+Not done here: own flat clock reports and flat timing on this layout
+(they would show the skew above), and the top's --record row.

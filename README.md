@@ -12,15 +12,16 @@ The design has two levels: the port partition `idx_port`, hardened once and
 placed four times, and the top `gamboge_idx` with the write crossbar, the
 reorder buffer, the read rotator, the link scheduler and the register port.
 
-![Routed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/final_gamboge_idx_1/final.png)
+![Routed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/final_gamboge_idx_2/final.png)
 
 **Status: the partition is signed off; the top is not.** The partition
 `idx_port` reaches SIGNOFF PASS (27 checks) on the layout of run
-final_idx_port_4, built with the flow of commit 4ebd51a. The top is routed to
-GDS on the partition of run final_idx_port_3, one step older, and its sign-off
-is in run final_gamboge_idx_1; the top has not yet been rebuilt on the
-signed-off partition. The RTL is the frozen RTL of commit 5eb8ebe throughout;
-the testbench figures come from it.
+final_idx_port_5 (flow of commit b52f8c5, bench of commit b5aad16), which is
+the partition that the top now places. The top was rebuilt on it and routed
+with 0 violations (run final_gamboge_idx_2, flow of commit ec62481), but its
+timing ECO stage has not finished a run, so the top has no final layout of
+the flow; its sign-off was run on the routed layout without the ECO. The RTL
+is the frozen RTL of commit 5eb8ebe throughout.
 
 ## RTL freeze
 
