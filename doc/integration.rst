@@ -16,7 +16,10 @@ Placement and pins
 - The scratchpad and register pins are on the north edge. Ingress slot p and
   egress lanes k with k mod 4 = p lie above column p.
 - The block routes on M1 to M7. M8 and M9 carry only its supply straps, which the
-  chip grid must meet at the bump pitch assumed for the IR budget.
+  chip grid must meet at the bump pitch assumed for the IR budget. The top's IR
+  figures assume each rail's bumps on a 43.2 um grid, VSS offset by half a pitch
+  in both directions, each 16 um pad over the rail's M9 straps (2.0 um wide at a
+  5.4 um pitch).
 
 Clocks and resets
 -----------------

@@ -37,27 +37,28 @@ a scan flop:
 
 ## Targets
 
-Partition figures are from the signed-off run final_idx_port_4; top figures
-from run final_gamboge_idx_1 (its partition is that of run final_idx_port_3).
-Times at SS unless stated.
+Partition figures are from the signed-off run final_idx_port_5. Top figures
+are from run final_gamboge_idx_2, whose sign-off judged the routed layout
+without the timing ECO (the ECO stage did not finish), so its timing and slew
+figures are those before repair. Times at SS unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +16.9 ps; top +0.2 ps (func), tx_data outputs +18.7 ps with the rewritten tx_clk arc | final_idx_port_4, final_gamboge_idx_1 |
-| hold at SS and FF | slack >= 0 in func and shift | idx_port +6.2 ps at FF; top func +7.3 ps at FF, shift -67.8 ps on every rx_data input (open) | final_idx_port_4, final_gamboge_idx_1 |
+| setup at SS | slack >= 0 in func and shift | idx_port +8.8 ps; top -75.8 ps on 309 endpoints before the ECO (open) | final_idx_port_5, final_gamboge_idx_2 |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port +4.5 ps at FF; top -56.7 ps at FF on 280 endpoints before the ECO (open); the top's rx_data shift hold of -67.8 ps is repaired to +20.0 ps in the clock stage | final_idx_port_5, final_gamboge_idx_2 |
 | tile interval (transpose) | 128 cycles | 128 | bench `test=workload` |
 | turnaround | at most 15 core cycles | 15 | bench `test=workload` |
 | Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
-| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 510.4 ps; 39.9 ps in each partition; 112.2 ps across the hierarchy (open: top flops of column 1 late) | final_gamboge_idx_1 |
-| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 2.0 ps in a lane, 4.8 ps across a port | final_gamboge_idx_1 |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 33.8/28.7 ps at SS, 44.3/46.3 ps at FF; at the top pins every lane passes at SS and FF (15 to 4 ps ahead of the clock at SS) | final_idx_port_4, final_gamboge_idx_1 |
-| SLVT share | at most 32% | 0.2% of all cells (own cells report); partition 0.1%, top 0.3% | final_gamboge_idx_1 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.33% (VDD), 0.35% (VSS); top 4.72% (VDD), 3.54% (VSS), open | final_idx_port_4, final_gamboge_idx_1 |
-| DRC, LVS | clean | idx_port clean; top LVS clean, DRC 146 markers of one rule inside a partition copy (open) | final_idx_port_4, final_gamboge_idx_1 |
-| partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_4 |
-| channels between partitions | at most 10 um | 8 um | final_gamboge_idx_1 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size counts, buffers and ties aside: partition 22,430, top 22,622; placed after routing (own cells report, taps included, fill aside): partition 25,259, top 30,867, so 131,903 in all | final_idx_port_4, final_gamboge_idx_1 |
-| outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | final_gamboge_idx_1 |
+| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 524.3 ps; 48.4 ps in each partition; 138.2 ps across the hierarchy (open: partition 1 and column 1 late on the west branch net) | final_gamboge_idx_2 |
+| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port | final_gamboge_idx_2 |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF | final_idx_port_5 |
+| SLVT share | at most 32% | top 0.6% of its cells after routing (flow's count), partition 0.1% | final_gamboge_idx_2 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_2 |
+| DRC, LVS | clean | idx_port clean; top LVS clean, DRC TOPDRC | final_idx_port_5, final_gamboge_idx_2 |
+| partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_5 |
+| channels between partitions | at most 10 um | 8 um | final_gamboge_idx_2 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top after routing 37,386 cells (flow's count, taps included, with 4,795 shift-hold buffers) | final_idx_port_5, final_gamboge_idx_2 |
+| outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | final_gamboge_idx_2 |
 
 ## Closed and open
 
@@ -65,47 +66,40 @@ Closed:
 - Specification, interface note, review table, protocol-model note and
   integration notes (doc/).
 - RTL of both levels at full size, frozen. All twelve testbench runs pass on
-  it. Mutants 27 of 30 and 17 of 20 at both levels, coverage 99.5% of lines
-  at both.
+  it; coverage 99.5% of lines at both levels.
 - Murphi models of the link retry and bring-up (`make model`).
 - Partition `idx_port`: SIGNOFF PASS, 27 checks, on the layout of run
-  final_idx_port_4 (`signoff run signoff/idx_port.toml -D dir=...`, figures
-  in runs/signoff.csv).
-- Top `gamboge_idx` routed to GDS with a timing ECO stage: 0 routing
-  violations, LVS clean, func setup and hold met after extraction, bench,
-  gatesim, rtl, equiv and crossings pass (run final_gamboge_idx_1).
-- Own checks on the final netlists: scan shift through all 10 chains of the
-  top and both of the partition, the four-state check on the netlists of
-  both levels, rx_clk insertion and skew from the top pins, and the per-lane
-  hand-off report at SS and FF.
+  final_idx_port_5, which the top places (`signoff run
+  signoff/idx_port.toml`, figures in runs/signoff.csv). The replay SRAM grid
+  no longer breaks the deck rule M4.W.3.
+- Top grid and bumps: static IR 2.02% (VDD) and 2.15% (VSS) against 2.5%
+  (run final_gamboge_idx_2; it was 4.72% and 3.54%).
+- Top shift-mode hold from the rx_data inputs: repaired in the clock stage
+  with the shift constraints (-67.8 ps to +20.0 ps on placement estimates).
+- Own checks on the layout netlists of run final_gamboge_idx_2 and partition
+  run final_idx_port_5: scan shift through all 10 chains of the top and both
+  of the partition, the four-state check, rx_clk insertion and skew from the
+  top pins.
 
 Open:
-- The top is not yet rebuilt on the signed-off partition (run 4), so its
-  `levels` check fails; the next top run also takes the flow changes below.
-- Top timing: shift-mode hold on every rx_data input (-67.8 ps), because
-  the top's shift SDC references rx_data to the partition's rx_clk pin; the
-  tx_data output failure of the run is mended in the partition's views
-  (commit 3deebab), not yet in a full top sign-off.
-- Flat timing across the hierarchy: with the partition's crossing
-  exceptions, func SS setup -135.8 ps on 163 endpoints (top register file
-  into the partitions' retry timers, where the top's flops clock 40 to 90 ps
-  after the partitions') and hold -1.3 ps on 2.
-- Top clocks: flat core_clk skew 112.2 ps against 100 (column 1 late behind
-  SRAM clock buffers on its root); the flow now gives the SRAMs taps of
-  their own and aims the columns at the partitions' measured latency, but
-  the SRAM pins then arrive only about 10 ps ahead of the flops, not 50.
-- Top electrical: 29 pins over the slew limit at SS, most of them on
-  test_mode (3.29 ns, never buffered because of its case analysis, fixed in
-  the flow, not yet rebuilt), the rest on nets that one ECO round did not
-  reach.
-- Top IR drop: VSS 3.54% and VDD 4.72% against 2.5%, worst at input
-  buffers on the north edge, after the bump points were written again for
-  the 145.8 um die (VSS had read 8.55% without its top row). The grid near
-  the north edge needs more straps or bumps.
-- Top DRC: 146 markers of M4.W.3 inside a partition copy at the replay SRAM
-  grid, which the partition's sampled drc did not draw.
-- `make signoff` and `make handoff` have not run end to end from a clean
-  build; the top's sign-off has no row in runs/signoff.csv.
+- Top timing ECO: the stage has not finished a run on this top. The ECO of
+  run final_gamboge_idx_2 (282 hold buffers, 19 slew buffers, 156 cells
+  resized, about 1,600 nets routed again) stopped twice on DRT-1231 (a scan
+  flop's SE pin without an access point), and with the routing stage's pin
+  access before its incremental global route it began with 29,644 routing
+  violations and was stopped. Until it runs, the top misses setup (-75.8
+  ps), hold (-56.7 ps at FF) and slew (315 pins at SS).
+- Top core_clk tree: after routing, the top's flops span 386.1 to 499.2 ps
+  and partition u_port1's 475.9 to 524.3 ps, so the flat skew is 138.2 ps
+  against 100. The west branch net of the trunk feeds six buffers across
+  126 um, and its routed wire to the east end (port 1's pin buffer and
+  column 1's tap) is about 70 ps slower at FF than the mirror-image east
+  net. This skew is also what makes the ECO large. The trunk's branch nets
+  need buffers of their own per arm or wider wires.
+- SRAM clock pins arrive about 12 ps ahead of the top's flops, not the
+  planned 50 ps.
+- The top has no row in runs/signoff.csv; `make signoff` and `make handoff`
+  have not run end to end from a clean build.
 - The RTL change that would halve the rotator's crossing read bits (the
   cause of the wide corridor) is not made.
 
@@ -160,8 +154,8 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make test` | the test command that CI runs: lock, design and bench checks of both levels, the partition through global placement, `signoff run --early` on both levels, the floorplan check |
 | `make place-gamboge_idx` | the partition to GDS and its views, then the top through placement |
 | `make final-idx_port`, `make final-gamboge_idx` | the partition to GDS; the partition and then the top to GDS (routing, timing ECO, fill) |
-| `signoff run signoff/idx_port.toml -D dir=FOLDER` | the partition's sign-off on the build in FOLDER (default build/idx_port) |
-| `make -f scripts/checks.mk clock-reports scan-shift xcheck-netlist` | the own checks on the final netlists: flat clocks, hand-off report and flat timing, scan shift, four-state check |
+| `signoff run signoff/idx_port.toml -D dir=FOLDER`, `signoff run signoff/gamboge_idx.toml -D dir=FOLDER` | each level's sign-off on the build in FOLDER (defaults build/idx_port and build/gamboge_idx) |
+| `make -f scripts/checks.mk clock-reports scan-shift xcheck-netlist` | the own checks on the layout netlists and parasitics that signoff writes: flat clocks, hand-off report and flat timing, scan shift, four-state check (TOP_NETLIST, TOP_SPEF_SS, TOP_SPEF_FF and TOP_ODB point them at another build) |
 | `make signoff`, `make handoff` | every level from a clean build, signoff and the own checks; hand-off views (written, not yet run end to end) |
 | `make model` | the Murphi models of the link protocol (outside CI, about six minutes) |
 | `make -f scripts/checks.mk xcheck-rtl` | four-state check that no control output is unknown after reset |
