@@ -149,6 +149,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 22,447 (sign-off's count)
      - 3,721
+   * - final_gamboge_idx_2
+     - 5eb8ebe
+     - routed (0 violations), ECO unfinished; sign-off of the layout without it; partition of run final_idx_port_5
+     - -75.8 (extracted, before the ECO)
+     - see the record
+     - -56.7 (FF, before the ECO); shift rx_data repaired
+     - 0
+     - 0 (router)
+     - 37,386 (flow's count)
+     - see the record
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.

@@ -74,7 +74,64 @@ a run on this top.
 Sign-off of the layout without the ECO
 --------------------------------------
 
-SIGNOFF_SUMMARY
+The sign-off ran with ``-j 2`` beside the ECO trials. Results of the checks
+that had finished (excerpt in final_gamboge_idx_2/signoff.txt):
 
-Not done here: own flat clock reports and flat timing on this layout
-(they would show the skew above), and the top's --record row.
+- Pass: lock, design, size, structure, equiv, placement, crossings, lvs,
+  grid, rtl, bench (20 items), coverage, power, parasitics, corners, ir,
+  macros, exceptions, constrained, sdc.
+- ir: VDD 2.02% and VSS 2.15% against 2.5%, with the 468 VDD and 430 VSS
+  bump points (run final_gamboge_idx_1: 4.72% and 3.54%). The worst VDD
+  point is an SRAM clock buffer in the band (207.9, 134.2); the worst VSS
+  point is u_port2's supply pin area.
+- slack fails as expected without the ECO: setup -75.8 ps on 309 endpoints
+  (u_sort1.sorted_valid into u_group2.bank_address[14]), hold -56.7 ps at
+  FF on 280 endpoints (read rotator flops across columns 2 and 1), both
+  modes. The shift-mode hold from the rx_data inputs no longer misses; the
+  worst shift hold is an internal path (-16.9 ps at SS between two slot
+  control flops). Output setup and hold on tx_data pass.
+- electrical fails: 315 pins over the 320 ps slew limit at SS (worst 452
+  ps), 298 at FF; the ECO's repair_design had found 51 nets to mend.
+  test_mode is no longer among them.
+- clocks fails on one item: core_clk port skew at the top's port registers
+  53.4 ps against 50 (u_link_scheduler.flit_data[203] at 463.6 ps against a
+  mean of 410.2), from the same late column 1.
+- routing and gatesim pass. drc, mutants, levels, goals, faults and record
+  had not finished when the session ended, so they are not judged for this
+  layout. The mended SRAM landings were judged in the partition's own drc
+  windows (record final_idx_port_5).
+
+Own checks on this layout
+-------------------------
+
+Run with ``make -f scripts/checks.mk`` and TOP_NETLIST, TOP_SPEF_SS,
+TOP_SPEF_FF and TOP_ODB pointed at this layout and its sign-off parasitics;
+the partition's are those of run final_idx_port_5.
+
+- Scan shift: PASS, all 10 chains of the top and both of the partition.
+- Four-state check: PASS (sp_in_ready, sp_out_valid, csr_ack and tx_clk0..3
+  known in all 777 core cycles after reset).
+- core_clk: FAIL at SS and FF. At SS the partitions' flops are at 410.8 to
+  459.2 (u_port0), 475.9 to 524.3 (u_port1), 392.4 to 440.8 (u_port2) and
+  386.9 to 435.3 ps (u_port3), skew 48.4 ps in each; the top's flops 386.1
+  to 499.2 ps; 138.2 ps across the hierarchy against 100, insertion 524.3
+  against 600. At FF 114.3 ps across the hierarchy. u_port1's pin buffer
+  sits on the slow end of the west branch net, as does column 1's tap.
+- rx_clk: PASS, at most 138.3 ps from the top pin at SS, 1.8 ps in a lane,
+  4.5 ps across a port.
+- Hand-off report: PASS at SS. Each lane now has 22.3 to 38.1 ps of receive
+  setup slack and 322.2 to 347.5 ps of hold slack (run final_gamboge_idx_1:
+  about 238 and 181). The shift-mode hold buffers on rx_data were sized for
+  +20 ps at FF, which takes about twice that delay at SS, so the receive
+  window now sits close to its setup edge. The transmit lanes leave 2.6 to 20.6
+  ps ahead of their forwarded clock.
+- Flat timing with the partitions' crossing exceptions (func, SS): setup
+  -150.8 ps on 560 endpoints (u_slot_control.desc_g[37] into u_port3's
+  index unit; the register file's replay time-out into u_port3's retry
+  timer), hold -16.9 ps on 31; FAIL. Most of it follows the skew above and
+  the missing ECO. Shift mode at SS: setup met, hold -16.9 ps on 31. Func
+  at FF: setup +36.3 ps, hold -56.7 ps on 283. The shift run at FF had not
+  finished when this record was written.
+
+Not done: the top's --record row (no passing layout), and ``make signoff``
+from a clean build.

@@ -51,10 +51,10 @@ figures are those before repair. Times at SS unless stated.
 | Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
 | core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 524.3 ps; 48.4 ps in each partition; 138.2 ps across the hierarchy (open: partition 1 and column 1 late on the west branch net) | final_gamboge_idx_2 |
 | rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port | final_gamboge_idx_2 |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF | final_idx_port_5 |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF; at the top pins every lane passes at SS, 2.6 to 20.6 ps ahead of its clock | final_idx_port_5, final_gamboge_idx_2 |
 | SLVT share | at most 32% | top 0.6% of its cells after routing (flow's count), partition 0.1% | final_gamboge_idx_2 |
 | static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_2 |
-| DRC, LVS | clean | idx_port clean; top LVS clean, DRC TOPDRC | final_idx_port_5, final_gamboge_idx_2 |
+| DRC, LVS | clean | idx_port clean; top LVS clean, top DRC not finished in this sign-off (the partition's windows over the mended SRAM landings are clean) | final_idx_port_5, final_gamboge_idx_2 |
 | partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_5 |
 | channels between partitions | at most 10 um | 8 um | final_gamboge_idx_2 |
 | size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top after routing 37,386 cells (flow's count, taps included, with 4,795 shift-hold buffers) | final_idx_port_5, final_gamboge_idx_2 |
@@ -98,6 +98,11 @@ Open:
   need buffers of their own per arm or wider wires.
 - SRAM clock pins arrive about 12 ps ahead of the top's flops, not the
   planned 50 ps.
+- Receive window at the top: the shift-mode hold buffers on rx_data leave
+  22.3 to 38.1 ps of receive setup slack at SS per lane (hold 322.2 to 347.5
+  ps), where 238 and 181 ps had been; it passes, but off centre. A smaller
+  shift margin at FF, or a shift constraint that names the partitions'
+  capture clock, would re-centre it.
 - The top has no row in runs/signoff.csv; `make signoff` and `make handoff`
   have not run end to end from a clean build.
 - The RTL change that would halve the rotator's crossing read bits (the
