@@ -97,9 +97,14 @@ that had finished (excerpt in final_gamboge_idx_2/signoff.txt):
   53.4 ps against 50 (u_link_scheduler.flit_data[203] at 463.6 ps against a
   mean of 410.2), from the same late column 1.
 - routing and gatesim pass. drc, mutants, levels, goals, faults and record
-  had not finished when the session ended, so they are not judged for this
-  layout. The mended SRAM landings were judged in the partition's own drc
-  windows (record final_idx_port_5).
+  had not finished when the session ended, so they have no verdict for this
+  layout. The drc windows that had finished (77 of 168, read from their
+  marker files) hold markers of four rules beyond the stock ones: M4.S.2
+  (128), GCUT.AUX.1 (116), M4.W.5 (110) and M2.A.1 (16), for example at
+  (122.95, 112.1), (99.3, 107.8), (260.6, 135.2) and (109.4, 105.4) um, all
+  in the band above the partitions, and no M4.W.3 marker. Their cause has not
+  been read; the denser top M5 grid and its via stacks beside the reorder
+  SRAMs are the first suspect.
 
 Own checks on this layout
 -------------------------

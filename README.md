@@ -54,7 +54,7 @@ figures are those before repair. Times at SS unless stated.
 | transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF; at the top pins every lane passes at SS, 2.6 to 20.6 ps ahead of its clock | final_idx_port_5, final_gamboge_idx_2 |
 | SLVT share | at most 32% | top 0.6% of its cells after routing (flow's count), partition 0.1% | final_gamboge_idx_2 |
 | static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_2 |
-| DRC, LVS | clean | idx_port clean; top LVS clean, top DRC not finished in this sign-off (the partition's windows over the mended SRAM landings are clean) | final_idx_port_5, final_gamboge_idx_2 |
+| DRC, LVS | clean | idx_port clean; top LVS clean; top DRC not finished, and its finished windows (77 of 168) hold markers of M4.S.2, GCUT.AUX.1, M4.W.5 and M2.A.1 in the band above the partitions (open) | final_idx_port_5, final_gamboge_idx_2 |
 | partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_5 |
 | channels between partitions | at most 10 um | 8 um | final_gamboge_idx_2 |
 | size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top after routing 37,386 cells (flow's count, taps included, with 4,795 shift-hold buffers) | final_idx_port_5, final_gamboge_idx_2 |
@@ -96,6 +96,9 @@ Open:
   column 1's tap) is about 70 ps slower at FF than the mirror-image east
   net. This skew is also what makes the ECO large. The trunk's branch nets
   need buffers of their own per arm or wider wires.
+- Top DRC: the sign-off's drc had not finished; its finished windows hold
+  markers of four rules beyond the stock ones (M4.S.2, GCUT.AUX.1, M4.W.5,
+  M2.A.1) in the band above the partitions, cause not yet read.
 - SRAM clock pins arrive about 12 ps ahead of the top's flops, not the
   planned 50 ps.
 - Receive window at the top: the shift-mode hold buffers on rx_data leave
