@@ -37,12 +37,16 @@ set sram_clock_pins [detach_clock_pins fakeregfile_128x64 {wclk rclk}]
 
 # CORE_CLK TRUNK
 # Built by hand from the pin at the north edge's centre: a root buffer under
-# the pin, a centre buffer in the corridor, and an H of equal arms to a branch
-# buffer between partitions 0 and 1 and one between 2 and 3. Each branch net
-# feeds, above each of its two partitions, a buffer to the partition's
-# core_clk pin and a buffer to the tap of that column's leaf tree. Equal arms
-# and equal loads keep the four partition pins within a few ps at both
-# corners.
+# the pin and a centre buffer in the corridor. From there every net of the
+# trunk runs point to point, its driver at one end and its loads together at
+# the other: an arm driver beside the centre buffer for each side, a repeater
+# half way, a branch buffer between partitions 0 and 1 (2 and 3), and beside
+# it an arm driver for each partition, whose net ends above the partition at
+# the buffer to its core_clk pin and the buffer to its column's tap. Arms of
+# equal length with equal loads keep the four partition pins within a few ps
+# at both corners. In the last top layout the branch net fed its six loads
+# over 126 um as one Steiner tree, and its routed wire to the east end took
+# 110 ps at FF against 40 on the mirror net (run final_gamboge_idx_2).
 set trunk_nets {}
 set trunk_master BUFx12f_ASAP7_75t_L
 set core_clk_net [[$block findBTerm core_clk] getNet]
@@ -62,20 +66,34 @@ set centre_net [new_net core_clk_centre]
 clock_buffer core_clk_centre $trunk_master $centre_x $corridor_y $root_net $centre_net
 set taps {}
 set sram_taps {}
-foreach side {west east} pair {{0 1} {2 3}} {
+foreach side {west east} pair {{0 1} {2 3}} direction {-1 1} {
   set branch_x [expr {([lindex $pin_x [lindex $pair 0]] + [lindex $pin_x [lindex $pair 1]]) / 2}]
+  set arm_net [new_net core_clk_arm_$side]
+  clock_buffer core_clk_arm_$side $trunk_master [expr {$centre_x + 2.0 * $direction}] \
+    [expr {$corridor_y + 0.27}] $centre_net $arm_net
+  set repeater_net [new_net core_clk_repeat_$side]
+  clock_buffer core_clk_repeat_$side $trunk_master [expr {($centre_x + $branch_x) / 2}] $corridor_y \
+    $arm_net $repeater_net
   set branch_net [new_net core_clk_$side]
-  clock_buffer core_clk_$side $trunk_master $branch_x $corridor_y $centre_net $branch_net
-  foreach p $pair {
+  clock_buffer core_clk_$side $trunk_master $branch_x $corridor_y $repeater_net $branch_net
+  foreach p $pair offset {-1 1} {
     set x [lindex $pin_x $p]
+    set partition_arm_net [new_net core_clk_arm$p]
+    clock_buffer core_clk_arm$p $trunk_master [expr {$branch_x + 2.0 * $offset}] \
+      [expr {$corridor_y + 0.27}] $branch_net $partition_arm_net
     set partition_net [new_net core_clk_port$p]
-    clock_buffer core_clk_port$p $trunk_master $x $corridor_y $branch_net $partition_net
+    clock_buffer core_clk_port$p $trunk_master $x $corridor_y $partition_arm_net $partition_net
     [[$block findInst u_port$p] findITerm core_clk] connect $partition_net
     set tap_net [new_net core_clk_tap$p]
-    clock_buffer core_clk_tap$p $trunk_master [expr {$x + 2.0}] [expr {$corridor_y + 0.27}] $branch_net $tap_net
+    clock_buffer core_clk_tap$p $trunk_master [expr {$x + 2.0}] [expr {$corridor_y + 0.27}] \
+      $partition_arm_net $tap_net
     lappend taps $tap_net
+    # The SRAM tap hangs on the branch net, a buffer and an arm ahead of the
+    # column's flop tap, so that the SRAM clock pins come early (from the
+    # column's arm they came only about 12 ps ahead of the flops).
     set sram_net [new_net core_clk_sram$p]
-    clock_buffer core_clk_sram$p $trunk_master [expr {$x + 4.0}] [expr {$corridor_y + 0.54}] $branch_net $sram_net
+    clock_buffer core_clk_sram$p $trunk_master [expr {$branch_x + 2.0 * $offset}] \
+      [expr {$corridor_y + 0.54}] $branch_net $sram_net
     lappend sram_taps $sram_net
   }
 }
