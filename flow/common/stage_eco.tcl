@@ -9,7 +9,21 @@ source flow/common/clock_procs.tcl
 # Extraction drops the router's patches from the database that it runs on,
 # so the parasitics of the routed design come from a session of their own
 # (ECO_STEP=extract), and the repair reads them.
-read_db $out/route.odb
+# ROUTING AGAIN AFTER DRT-1231
+# The router can stop on a pin without an access point on a net that the ECO
+# did not touch (DRT-1231; at the top a scan flop's SE pin whose cell, net and
+# neighbours were all unchanged, run final_gamboge_idx_2). The make recipe then
+# adds the pin to eco_reroute.txt and runs this stage again: it starts from
+# the repaired and globally routed database of the first attempt, and the
+# wires of those pins' nets are destroyed too, so that the router reaches them
+# afresh.
+set reroute_file $out/eco_reroute.txt
+set rerouting [expr {[file exists $reroute_file] && !([info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract")}]
+if {$rerouting} {
+  read_db $out/eco_groute.odb
+} else {
+  read_db $out/route.odb
+}
 proc extract_to {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -37,18 +51,45 @@ proc read_parasitics {spef} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin 5
 }
-read_parasitics $out/eco_in.spef
-set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-# Slew and capacitance against the Liberty limits at every corner: routing
-# made some nets longer than the global route's estimate (62 pins over the
-# 320 ps slew limit on the partition, run final_idx_port_3).
-set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew or capacitance misses (extracted)" \
-  $setup_before $hold_before $electrical_before]
-set clean [expr {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0}]
+# A second attempt's database holds the first attempt's new cells, which
+# these parasitics lack: its figures before repair are the first attempt's,
+# kept in eco_attempt1.log.
+if {$rerouting} {
+  set clean 0
+} else {
+  read_parasitics $out/eco_in.spef
+  set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+  # Slew and capacitance against the Liberty limits at every corner: routing
+  # made some nets longer than the global route's estimate (62 pins over the
+  # 320 ps slew limit on the partition, run final_idx_port_3).
+  set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew or capacitance misses (extracted)" \
+    $setup_before $hold_before $electrical_before]
+  set clean [expr {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0}]
+}
 
-if {$clean} {
+if {$rerouting} {
+  set block [ord::get_db_block]
+  set top_layer $::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set file [open $reroute_file]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: net [$net getName] of $pin routed again"
+  }
+  close $file
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+} elseif {$clean} {
   puts "eco: nothing to repair"
 } else {
   set block [ord::get_db_block]
@@ -60,9 +101,9 @@ if {$clean} {
   }
   remove_fillers
 
-  # Layers and pin access as in the routing stage. Without them the router
-  # found no access point for a scan flop's SE pin that the routing stage had
-  # reached (DRT-1231, run final_gamboge_idx_2).
+  # Layers as in the routing stage. A call of pin_access here made the router
+  # start again on every net (29,644 violations after its first pass, about
+  # as many as in the first routing; run final_gamboge_idx_2).
   set top_layer $::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   if {[info exists route_layer_adjustments]} {
@@ -129,8 +170,8 @@ if {$clean} {
     }
   }
   puts "eco: [dict size $touched] nets routed again"
-  pin_access
   global_route -end_incremental
+  write_db $out/eco_groute.odb
   detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 }
 write_db $out/eco.odb

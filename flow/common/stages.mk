@@ -125,9 +125,16 @@ $(OUT)/eco.odb: $(OUT)/eco.stamp
 	@echo "timing ECO of $(LEVEL), log $(OUT)/eco.log"
 	ECO_STEP=extract $(OPENROAD) flow/common/stage_eco.tcl > $(OUT)/eco_extract.log 2>&1 \
 	  || { tail -20 $(OUT)/eco_extract.log; exit 1; }
-	$(OPENROAD) flow/common/stage_eco.tcl > $(OUT)/eco.log 2>&1 \
-	  || { tail -20 $(OUT)/eco.log; exit 1; }
-	@grep '^eco:' $(OUT)/eco.log
+	@rm -f $(OUT)/eco_reroute.txt $(OUT)/eco_groute.odb $(OUT)/eco_attempt*.log
+	@for attempt in 1 2 3 4 5 6; do \
+	  if $(OPENROAD) flow/common/stage_eco.tcl > $(OUT)/eco.log 2>&1; then exit 0; fi; \
+	  cp $(OUT)/eco.log $(OUT)/eco_attempt$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(OUT)/eco.log | head -1); \
+	  if [ -z "$$pin" ] || [ ! -f $(OUT)/eco_groute.odb ]; then tail -20 $(OUT)/eco.log; exit 1; fi; \
+	  echo "eco: attempt $$attempt stopped on DRT-1231 at $$pin, whose net is routed again"; \
+	  echo "$$pin" >> $(OUT)/eco_reroute.txt; \
+	done; echo "eco: six attempts stopped on DRT-1231"; exit 1
+	@cat $(OUT)/eco_attempt*.log $(OUT)/eco.log 2>/dev/null | grep '^eco:' 
 
 # FILL, NETLIST AND GDS
 # The GDS is the routed DEF merged with the cells' GDS (and a partition's
