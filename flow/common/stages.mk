@@ -134,7 +134,7 @@ $(OUT)/eco.odb: $(OUT)/eco.stamp
 	  echo "eco: attempt $$attempt stopped on DRT-1231 at $$pin, whose net is routed again"; \
 	  echo "$$pin" >> $(OUT)/eco_reroute.txt; \
 	done; echo "eco: six attempts stopped on DRT-1231"; exit 1
-	@cat $(OUT)/eco_attempt*.log $(OUT)/eco.log 2>/dev/null | grep '^eco:' 
+	@grep -h '^eco:' $$(ls $(OUT)/eco_attempt*.log 2>/dev/null) $(OUT)/eco.log
 
 # FILL, NETLIST AND GDS
 # The GDS is the routed DEF merged with the cells' GDS (and a partition's
