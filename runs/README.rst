@@ -159,6 +159,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0 (router)
      - 37,386 (flow's count)
      - see the record
+   * - final_gamboge_idx_3
+     - 5eb8ebe
+     - GDS, extracted, timing ECO; sign-off fails slack, electrical and record only; partition of run final_idx_port_5
+     - -57.7 (sign-off)
+     - -764
+     - +5.2 (FF, sign-off)
+     - 0
+     - 0 (sign-off's drc passes)
+     - 22,622 (sign-off's count); 36,382 placed
+     - 4,489
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.

@@ -12,16 +12,16 @@ The design has two levels: the port partition `idx_port`, hardened once and
 placed four times, and the top `gamboge_idx` with the write crossbar, the
 reorder buffer, the read rotator, the link scheduler and the register port.
 
-![Routed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/final_gamboge_idx_2/final.png)
+![Routed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/final_gamboge_idx_3/final.png)
 
 **Status: the partition is signed off; the top is not.** The partition
 `idx_port` reaches SIGNOFF PASS (27 checks) on the layout of run
 final_idx_port_5 (flow of commit b52f8c5, bench of commit b5aad16), which is
-the partition that the top now places. The top was rebuilt on it and routed
-with 0 violations (run final_gamboge_idx_2, flow of commit ec62481), but its
-timing ECO stage has not finished a run, so the top has no final layout of
-the flow; its sign-off was run on the routed layout without the ECO. The RTL
-is the frozen RTL of commit 5eb8ebe throughout.
+the partition that the top places. The top was taken again from its
+placement through a rebuilt core_clk trunk, routing and the timing ECO (run
+final_gamboge_idx_3, flow of commit dfd6765). Its clock skew and hold now
+meet their targets, but setup still misses on the scratchpad's sp_out_ready
+input (below). The RTL is the frozen RTL of commit 5eb8ebe throughout.
 
 ## RTL freeze
 
@@ -38,27 +38,27 @@ a scan flop:
 ## Targets
 
 Partition figures are from the signed-off run final_idx_port_5. Top figures
-are from run final_gamboge_idx_2, whose sign-off judged the routed layout
-without the timing ECO (the ECO stage did not finish), so its timing and slew
-figures are those before repair. Times at SS unless stated.
+are from run final_gamboge_idx_3 (flow of commit dfd6765) and its sign-off
+and own checks on the final layout. Times at SS unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +8.8 ps; top -75.8 ps on 309 endpoints before the ECO (open) | final_idx_port_5, final_gamboge_idx_2 |
-| hold at SS and FF | slack >= 0 in func and shift | idx_port +4.5 ps at FF; top -56.7 ps at FF on 280 endpoints before the ECO (open); the top's rx_data shift hold of -67.8 ps is repaired to +20.0 ps in the clock stage | final_idx_port_5, final_gamboge_idx_2 |
+| setup at SS | slack >= 0 in func and shift | idx_port +8.8 ps; top -57.7 ps in func on 69 endpoints, all from the scratchpad input sp_out_ready (open); shift met | final_idx_port_5, final_gamboge_idx_3 |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port +4.5 ps at FF; top met in both modes at every corner | final_idx_port_5, final_gamboge_idx_3 |
 | tile interval (transpose) | 128 cycles | 128 | bench `test=workload` |
 | turnaround | at most 15 core cycles | 15 | bench `test=workload` |
 | Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
-| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 524.3 ps; 48.4 ps in each partition; 138.2 ps across the hierarchy (open: partition 1 and column 1 late on the west branch net) | final_gamboge_idx_2 |
-| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port | final_gamboge_idx_2 |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF; at the top pins every lane passes at SS, 2.6 to 20.6 ps ahead of its clock | final_idx_port_5, final_gamboge_idx_2 |
-| SLVT share | at most 32% | top 0.6% of its cells after routing (flow's count), partition 0.1% | final_gamboge_idx_2 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_2 |
-| DRC, LVS | clean | idx_port clean; top LVS clean; top DRC not finished, and its finished windows (77 of 168) hold markers of M4.S.2, GCUT.AUX.1, M4.W.5 and M2.A.1 in the band above the partitions (open) | final_idx_port_5, final_gamboge_idx_2 |
+| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat, at SS: insertion 468.7 ps; 48.4 ps in each partition; 72.7 ps across the hierarchy; sign-off's port skew passes | final_gamboge_idx_3 |
+| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port | final_gamboge_idx_3 |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF; at the top pins every lane passes at SS, 2.6 to 20.6 ps ahead of its clock | final_idx_port_5, final_gamboge_idx_3 |
+| SLVT share | at most 32% | top 0.3% of its cells after the routing stage's repair (flow's count, 95 of 36,359; the ECO then swapped 81 cells to faster thresholds), partition 0.1% | final_gamboge_idx_3 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_3 |
+| slew | 320 ps on every pin | idx_port met (worst 264 ps); top 142 pins over at SS, 188 at FF, worst 462 ps at SS on long crossing nets (open) | final_idx_port_5, final_gamboge_idx_3 |
+| DRC, LVS | clean | idx_port clean; top LVS clean; top DRC clean (sign-off's drc) | final_idx_port_5, final_gamboge_idx_3 |
 | partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_5 |
-| channels between partitions | at most 10 um | 8 um | final_gamboge_idx_2 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top after routing 37,386 cells (flow's count, taps included, with 4,795 shift-hold buffers) | final_idx_port_5, final_gamboge_idx_2 |
-| outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | final_gamboge_idx_2 |
+| channels between partitions | at most 10 um | 8 um | final_gamboge_idx_3 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top 22,622 (36,382 placed cells at the top with taps and buffers, partitions as blocks) | final_idx_port_5, final_gamboge_idx_3 |
+| outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | final_gamboge_idx_3 |
 
 ## Closed and open
 
@@ -70,44 +70,54 @@ Closed:
 - Murphi models of the link retry and bring-up (`make model`).
 - Partition `idx_port`: SIGNOFF PASS, 27 checks, on the layout of run
   final_idx_port_5, which the top places (`signoff run
-  signoff/idx_port.toml`, figures in runs/signoff.csv). The replay SRAM grid
-  no longer breaks the deck rule M4.W.3.
-- Top grid and bumps: static IR 2.02% (VDD) and 2.15% (VSS) against 2.5%
-  (run final_gamboge_idx_2; it was 4.72% and 3.54%).
-- Top shift-mode hold from the rx_data inputs: repaired in the clock stage
-  with the shift constraints (-67.8 ps to +20.0 ps on placement estimates).
-- Own checks on the layout netlists of run final_gamboge_idx_2 and partition
-  run final_idx_port_5: scan shift through all 10 chains of the top and both
-  of the partition, the four-state check, rx_clk insertion and skew from the
-  top pins.
+  signoff/idx_port.toml`, figures in runs/signoff.csv).
+- Top layout of the flow, to GDS (run final_gamboge_idx_3): routed with 0
+  violations, timing ECO finished, fill and GDS. Its sign-off passes every
+  check except slack and electrical (below): drc, lvs, clocks, ir, hold in
+  both modes at every corner, crossings, equivalence, gate-level simulation
+  and mutants among them.
+- Top core_clk tree: the trunk's nets now run point to point. The flat
+  clock report gives 72.7 ps of skew across the hierarchy at SS against
+  100 (138.2 ps in run final_gamboge_idx_2), 48.4 ps in each partition, and
+  468.7 ps of insertion. Sign-off's port skew passes.
+- Top DRC: the markers of M4.S.2, GCUT.AUX.1, M4.W.5 and M2.A.1 that the
+  last top run's drc windows held are not in the GDS. Three of the rules
+  fire only where a sampled window cuts a polygon at its border, and M4.S.2
+  only between the pin stubs and rails of the SRAM's abstract, which stands
+  in for its empty layout. The drc check counted none of them, and it
+  passes on this layout.
+- Top grid and bumps: static IR within 2.5% (run final_gamboge_idx_3).
+- ECO stage: when the router stops with DRT-1231 on a pin that the ECO did
+  not touch, the recipe routes that pin's net again from the repaired
+  database (the top's ECO needed it once).
+- Own checks on the layout netlists of run final_gamboge_idx_3 and partition
+  run final_idx_port_5: flat core_clk skew and insertion PASS at SS and FF
+  (72.7 and 50.7 ps across the hierarchy), rx_clk PASS at SS, hand-off
+  report PASS at SS. The FF hand-off, flat timing, scan shift and
+  four-state runs on this layout had not finished when this was written.
 
 Open:
-- Top timing ECO: the stage has not finished a run on this top. The ECO of
-  run final_gamboge_idx_2 (282 hold buffers, 19 slew buffers, 156 cells
-  resized, about 1,600 nets routed again) stopped twice on DRT-1231 (a scan
-  flop's SE pin without an access point), and with the routing stage's pin
-  access before its incremental global route it began with 29,644 routing
-  violations and was stopped. Until it runs, the top misses setup (-75.8
-  ps), hold (-56.7 ps at FF) and slew (315 pins at SS).
-- Top core_clk tree: after routing, the top's flops span 386.1 to 499.2 ps
-  and partition u_port1's 475.9 to 524.3 ps, so the flat skew is 138.2 ps
-  against 100. The west branch net of the trunk feeds six buffers across
-  126 um, and its routed wire to the east end (port 1's pin buffer and
-  column 1's tap) is about 70 ps slower at FF than the mirror-image east
-  net. This skew is also what makes the ECO large. The trunk's branch nets
-  need buffers of their own per arm or wider wires.
-- Top DRC: the sign-off's drc had not finished; its finished windows hold
-  markers of four rules beyond the stock ones (M4.S.2, GCUT.AUX.1, M4.W.5,
-  M2.A.1) in the band above the partitions, cause not yet read.
-- SRAM clock pins arrive about 12 ps ahead of the top's flops, not the
-  planned 50 ps.
+- Top setup: -57.7 ps at SS in func on 69 endpoints (sign-off), all on
+  paths from the scratchpad input sp_out_ready to the drain control's
+  read_half flops and the sixteen reorder SRAMs' read enables. The input
+  arrives 400 ps after the clock, and the signal is decoded and spread over
+  the whole 560 um of the die; the ECO's repair could only resize cells
+  there. The SRAM clocks, now 58 to 77 ps ahead of their column's flops at
+  SS, take more from the SRAM endpoints. A register on sp_out_ready ahead of
+  the broadcast (an RTL change, with this report as its reason) or SRAM
+  clocks brought back to about 50 ps ahead are the candidate fixes.
+- Top slew: 142 pins over 320 ps at SS and 188 at FF (worst 462 ps at SS),
+  on long nets that cross the columns. repair_design in the ECO reduced the
+  extracted misses from 304 to 197 pins at both corners together but does
+  not see the rest on its own estimates.
 - Receive window at the top: the shift-mode hold buffers on rx_data leave
-  22.3 to 38.1 ps of receive setup slack at SS per lane (hold 322.2 to 347.5
-  ps), where 238 and 181 ps had been; it passes, but off centre. A smaller
-  shift margin at FF, or a shift constraint that names the partitions'
-  capture clock, would re-centre it.
-- The top has no row in runs/signoff.csv; `make signoff` and `make handoff`
-  have not run end to end from a clean build.
+  22.7 to 38.2 ps (hold 322.2 to 347.7 ps) of receive setup slack at SS per lane. It passes, but off
+  centre. A smaller shift margin at FF, or a shift constraint that names
+  the partitions' capture clock, would re-centre it.
+- Top detailed routing took 30 iterations (about three hours) on a cluster
+  of violations whose place was not recorded.
+- The top has no row in runs/signoff.csv, since it does not pass. `make
+  signoff` and `make handoff` have not run end to end from a clean build.
 - The RTL change that would halve the rotator's crossing read bits (the
   cause of the wide corridor) is not made.
 
