@@ -201,11 +201,11 @@ for {set p 0} {$p < 4} {incr p} {
 
 # REORDER SRAM CLOCKS
 # Each column's SRAM tap gets delay buffers until its SRAM clock pins arrive
-# about 50 ps ahead of the flops, which would give the SRAM inputs their hold
-# margin with few buffers. From the branch net, with a tree of their own, they
-# arrive only about 10 ps ahead without any delay (406 to 429 ps against
-# flops at 420 to 432, the same trial), so the loop adds none; an earlier
-# source for the SRAM taps is still to be found.
+# about 50 ps ahead of the flops, which gives the SRAM inputs their hold
+# margin with few buffers. Hung on the branch net they need none: on
+# placement estimates columns 1 and 2 came about 50 ps ahead and the outer
+# columns about 30, but on the routed layout all four came 58 to 77 ps ahead
+# at SS (run final_gamboge_idx_3), which costs the SRAM inputs setup.
 proc mean_pin_arrival {pins corner} {
   set sum 0.0
   foreach pin $pins {
