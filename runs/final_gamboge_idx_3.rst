@@ -190,5 +190,13 @@ of run final_idx_port_5 (excerpt in final_gamboge_idx_3/clock_reports.txt):
 - Hand-off report: PASS at SS. Receive setup slack per lane 22.7 to 38.2
   ps and hold 322.2 to 347.7 ps; the transmit lanes leave 2.6 to 20.6 ps
   ahead of their forwarded clock.
-- The FF hand-off, the flat timing, scan shift and the four-state check had
-  not finished when this record was written.
+- Hand-off report: PASS at FF as well.
+- Flat timing with the partitions' crossing exceptions, func mode at SS:
+  FAIL, setup -94.8 ps on 272 endpoints, -8,296 ps in all, hold +8.4 ps.
+  The worst paths run from u_register_file.replay_timeout into u_port3's
+  retry timer and replay pointer, and from u_slot_control.desc_q into
+  u_port3's index unit (run 2 showed the same pair, behind its skew). The
+  top's sign-off reads the partition through its timing views and does not
+  see them. Shift mode at SS: PASS (hold +39.7 ps).
+- The FF flat timing, the SLVT count, scan shift and the four-state check
+  had not finished when this record was written.

@@ -92,9 +92,10 @@ Closed:
   database (the top's ECO needed it once).
 - Own checks on the layout netlists of run final_gamboge_idx_3 and partition
   run final_idx_port_5: flat core_clk skew and insertion PASS at SS and FF
-  (72.7 and 50.7 ps across the hierarchy), rx_clk PASS at SS, hand-off
-  report PASS at SS. The FF hand-off, flat timing, scan shift and
-  four-state runs on this layout had not finished when this was written.
+  (72.7 and 50.7 ps across the hierarchy), rx_clk PASS at SS and FF, and
+  the hand-off report PASS at SS and FF. Flat timing in shift mode at SS
+  passes. The FF flat timing, the SLVT count, scan shift and the
+  four-state run on this layout had not finished when this was written.
 
 Open:
 - Top setup: -57.7 ps at SS in func on 69 endpoints (sign-off), all on
@@ -106,6 +107,11 @@ Open:
   SS, take more from the SRAM endpoints. A register on sp_out_ready ahead of
   the broadcast (an RTL change, with this report as its reason) or SRAM
   clocks brought back to about 50 ps ahead are the candidate fixes.
+- Flat timing across the hierarchy, func mode at SS: setup -94.8 ps on
+  272 endpoints (hold met), on paths from the top's register file
+  (replay_timeout) and slot control into u_port3's retry and index logic.
+  The top's sign-off, which reads the partition through its timing views,
+  does not see them, and no exception covers them yet.
 - Top slew: 142 pins over 320 ps at SS and 188 at FF (worst 462 ps at SS),
   on long nets that cross the columns. repair_design in the ECO reduced the
   extracted misses from 304 to 197 pins at both corners together but does
