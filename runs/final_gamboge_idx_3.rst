@@ -198,5 +198,9 @@ of run final_idx_port_5 (excerpt in final_gamboge_idx_3/clock_reports.txt):
   u_port3's index unit (run 2 showed the same pair, behind its skew). The
   top's sign-off reads the partition through its timing views and does not
   see them. Shift mode at SS: PASS (hold +39.7 ps).
-- The FF flat timing, the SLVT count, scan shift and the four-state check
-  had not finished when this record was written.
+- Flat timing at FF: PASS in both modes (func setup +36.3 ps, hold +5.2
+  ps).
+- Cells: PASS, SLVT 0.3% of the 137,094 placed cells of all five levels
+  (top 182 of 36,382, each partition 46 of 25,178).
+- Scan shift and the four-state check had not finished when this record
+  was written (the failing flat report stopped the make before them).

@@ -51,13 +51,13 @@ and own checks on the final layout. Times at SS unless stated.
 | core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat, at SS: insertion 468.7 ps; 48.4 ps in each partition; 72.7 ps across the hierarchy; sign-off's port skew passes | final_gamboge_idx_3 |
 | rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port | final_gamboge_idx_3 |
 | transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF; at the top pins every lane passes at SS, 2.6 to 20.6 ps ahead of its clock | final_idx_port_5, final_gamboge_idx_3 |
-| SLVT share | at most 32% | top 0.3% of its cells after the routing stage's repair (flow's count, 95 of 36,359; the ECO then swapped 81 cells to faster thresholds), partition 0.1% | final_gamboge_idx_3 |
+| SLVT share | at most 32% | 0.3% of all 137,094 placed cells (top 0.5% of 36,382, partition 0.2% of 25,178), own count | final_gamboge_idx_3 |
 | static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_3 |
 | slew | 320 ps on every pin | idx_port met (worst 264 ps); top 142 pins over at SS, 188 at FF, worst 462 ps at SS on long crossing nets (open) | final_idx_port_5, final_gamboge_idx_3 |
 | DRC, LVS | clean | idx_port clean; top LVS clean; top DRC clean (sign-off's drc) | final_idx_port_5, final_gamboge_idx_3 |
 | partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_5 |
 | channels between partitions | at most 10 um | 8 um | final_gamboge_idx_3 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top 22,622 (36,382 placed cells at the top with taps and buffers, partitions as blocks) | final_idx_port_5, final_gamboge_idx_3 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top 22,622 (placed, with taps and buffers: 36,382 at the top and 25,178 in each partition, 137,094 in all) | final_idx_port_5, final_gamboge_idx_3 |
 | outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | final_gamboge_idx_3 |
 
 ## Closed and open
@@ -94,8 +94,10 @@ Closed:
   run final_idx_port_5: flat core_clk skew and insertion PASS at SS and FF
   (72.7 and 50.7 ps across the hierarchy), rx_clk PASS at SS and FF, and
   the hand-off report PASS at SS and FF. Flat timing in shift mode at SS
-  passes. The FF flat timing, the SLVT count, scan shift and the
-  four-state run on this layout had not finished when this was written.
+  passes, and so does every flat run at FF (func setup +36.3 ps, hold
+  +5.2 ps). SLVT is 0.3% of the 137,094 cells of all five placed levels.
+  Scan shift and the four-state run on this layout had not finished when
+  this was written.
 
 Open:
 - Top setup: -57.7 ps at SS in func on 69 endpoints (sign-off), all on
