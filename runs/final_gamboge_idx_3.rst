@@ -202,5 +202,12 @@ of run final_idx_port_5 (excerpt in final_gamboge_idx_3/clock_reports.txt):
   ps).
 - Cells: PASS, SLVT 0.3% of the 137,094 placed cells of all five levels
   (top 182 of 36,382, each partition 46 of 25,178).
-- Scan shift and the four-state check had not finished when this record
-  was written (the failing flat report stopped the make before them).
+- Scan shift: PASS. The partition's two chains (2,323 core_clk and 2,194
+  rx_clk flops) and the top's ten chains (22,082 of the 22,120 flops of the
+  flat netlist, 38 left out for an asynchronous reset) shift their pattern
+  through unchanged (``make -f scripts/checks.mk scan-shift`` on copies of
+  the two layout netlists, 27 minutes with the four-state run).
+- Four-state run on the layout netlists: PASS. sp_in_ready, sp_out_valid,
+  csr_ack and tx_clk0..3 are known in all 777 core cycles after reset;
+  unknown samples stay on data buses only (tx_data0..3, sp_out_data,
+  csr_rdata).
