@@ -96,8 +96,8 @@ Closed:
   the hand-off report PASS at SS and FF. Flat timing in shift mode at SS
   passes, and so does every flat run at FF (func setup +36.3 ps, hold
   +5.2 ps). SLVT is 0.3% of the 137,094 cells of all five placed levels.
-  Scan shift and the four-state run on this layout had not finished when
-  this was written.
+  Scan shift passes through the top's ten chains (22,082 flops) and the
+  partition's two, and the four-state run on the layout netlists passes.
 
 Open:
 - Top setup: -57.7 ps at SS in func on 69 endpoints (sign-off), all on
@@ -114,6 +114,14 @@ Open:
   (replay_timeout) and slot control into u_port3's retry and index logic.
   The top's sign-off, which reads the partition through its timing views,
   does not see them, and no exception covers them yet.
+- Slew at the partitions' input pins at the top: the partition's timing
+  views give these pins no slew limit, so sign-off's electrical check and
+  the flow's repair do not look at them. On the extracted layout of run
+  final_gamboge_idx_3 (own query of the sign-off's parasitics at SS), 245 of
+  the 1,484 partition input pins see more than 150 ps and 34 more than
+  320 ps, the worst 651 ps (u_port0/scan_in[1]), 629 ps (u_port3/tx_flit_start)
+  and 585 ps (u_port3/rx_desc_q[16]). The flat timing misses into u_port3
+  start on such nets.
 - Top slew: 142 pins over 320 ps at SS and 188 at FF (worst 462 ps at SS),
   on long nets that cross the columns. repair_design in the ECO reduced the
   extracted misses from 304 to 197 pins at both corners together but does
