@@ -114,6 +114,12 @@ if {$rerouting} {
     set_global_routing_layer_adjustment M2-$top_layer 0.25
   }
   global_route -start_incremental
+  # A level's own steps come first (flow/LEVEL/eco.tcl), so that the repair
+  # below times their result.
+  if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
+    source flow/$::env(LEVEL)/eco.tcl
+    eco_level_steps
+  }
   if {$electrical_before > 0} {
     repair_design
   }
@@ -122,20 +128,22 @@ if {$rerouting} {
   }
   repair_timing -hold -hold_margin $eco_hold_margin
 
-  # Cells that kept their size stay where they are, and new cells keep a
-  # site clear on each side, so that the rows the router saw keep their pin
-  # access.
+  # Cells that kept their size and place stay where they are, and new cells
+  # and cells that a level's steps moved keep a site clear on each side, so
+  # that the rows the router saw keep their pin access.
   set held {}
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]} {
+      lappend changed $name
+    } elseif {[dict get $placed $name] ne [$inst getLocation]} {
+      lappend changed $name
+    } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
         lappend held $inst
       }
-    } elseif {![dict exists $masters $name]} {
-      lappend changed $name
     }
   }
   if {[llength $changed]} {

@@ -1,0 +1,229 @@
+# TOP-LEVEL ECO STEPS
+# The ECO stage sources this file and calls eco_level_steps on the routed
+# database with its extracted parasitics loaded, after the incremental global
+# route has started and before its own repair_design and repair_timing.
+
+# SPLITTING THE LOADS OF SLOW NETS
+# On the extracted layout of run final_gamboge_idx_3 the 143 pins over the
+# 320 ps slew limit at SS sat on a handful of select nets, most of them on
+# one BUFx24 net with 150 loads in a box of 22 x 13 um whose routed wire took
+# 263 ps to its farthest load (462 ps of slew); the read rotator's stage_b
+# flops behind it missed setup by up to 40 ps. repair_design rebuffers on its
+# own wire estimate, which finds that net fine, so it was left as it was.
+# Here every net with a pin over the slew limit on the extracted parasitics
+# and more than eco_split_loads loads gets its loads split into clusters by
+# location, each behind a buffer of its own at the cluster's centre.
+set eco_split_loads 16
+set eco_split_buffer BUFx4f_ASAP7_75t_L
+
+# SRAM CLOCKS
+# The plan hangs the SRAM clock pins about 50 ps ahead of their column's
+# flops. On the routed layout of run final_gamboge_idx_3 they came 58 to 77
+# ps ahead at SS, which costs the paths into the SRAMs setup (the read
+# enables missed by up to 57.7 ps); the paths out of the SRAMs had 233 ps of
+# slack or more. The two buffers at the head of each column's SRAM tree are
+# sized down, one step at a time, until the column's SRAM clock pins arrive
+# about eco_sram_lead ps ahead of its flops at SS on the extracted parasitics.
+set eco_sram_lead 50
+set eco_sram_masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# The cells that these steps insert are kept from the repair that follows,
+# which times their new nets without wires and would take them out again.
+proc eco_level_steps {} {
+  eco_sram_clocks $::eco_sram_lead $::eco_sram_masters
+  eco_split_slow_nets $::eco_split_loads $::eco_split_buffer
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match eco_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# Cells of the clock trees, which these steps leave to the clock stage: the
+# trunk's and taps' core_clk_* buffers and the tree builder's clkbuf_* and
+# clkload* cells, or any cell whose output net the timer takes as a clock.
+proc eco_on_clock {name} {
+  if {[string match core_clk_* $name] || [string match clkbuf_* $name] || [string match clkload* $name]
+      || [string match *_clk_* $name] || [string match macro_clock_buffer* $name]} {
+    return 1
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Load pins of nets with a pin over the slew limit, from the report of the
+# extracted design: {net {pin ...} ...}.
+proc eco_slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "eco: no pin $name in the slew report"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+      dict set nets [$net getName] 1
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: slew report line not understood: $line"
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc eco_split_slow_nets {max_loads buffer} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [eco_slow_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [eco_on_clock [[$driver getInst] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+      }
+    }
+    if {[llength $loads] <= $max_loads} {
+      continue
+    }
+    # Clusters by location: k-means from k slices in x.
+    set k [expr {([llength $loads] + $max_loads - 1) / $max_loads}]
+    set loads [lsort -integer -index 1 $loads]
+    set centres {}
+    for {set c 0} {$c < $k} {incr c} {
+      set load [lindex $loads [expr {(2 * $c + 1) * [llength $loads] / (2 * $k)}]]
+      lappend centres [lrange $load 1 2]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set groups [lrepeat $k {}]
+      foreach load $loads {
+        lassign $load pin x y
+        set best 0
+        set best_d ""
+        for {set c 0} {$c < $k} {incr c} {
+          lassign [lindex $centres $c] cx cy
+          set d [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$best_d eq "" || $d < $best_d} {
+            set best $c
+            set best_d $d
+          }
+        }
+        lset groups $best [concat [lindex $groups $best] [list $load]]
+      }
+      set centres {}
+      foreach group $groups {
+        if {![llength $group]} {
+          lappend centres {0 0}
+          continue
+        }
+        set sx 0
+        set sy 0
+        foreach load $group {
+          set sx [expr {$sx + [lindex $load 1]}]
+          set sy [expr {$sy + [lindex $load 2]}]
+        }
+        lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      }
+    }
+    set made 0
+    for {set c 0} {$c < $k} {incr c} {
+      set group [lindex $groups $c]
+      if {![llength $group]} {
+        continue
+      }
+      lassign [lindex $centres $c] cx cy
+      set index [incr ::eco_split_index]
+      insert_buffer -buffer_cell $buffer -net $name -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+        -location [list [microns $cx] [microns $cy]] -buffer_name eco_split$index -net_name eco_split_net$index
+      incr made
+    }
+    puts "eco: net $name, [llength $loads] loads split behind $made buffers"
+    incr count
+  }
+  puts "eco: $count slow nets split"
+}
+set eco_split_index 0
+
+proc eco_mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Clock pins on the tree below a net: macro pins, or flop CLK pins.
+proc eco_tree_pins {net macros} {
+  set pins {}
+  foreach tree_net [clock_tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$macros ? [$master isBlock] : ([string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+proc eco_sram_clocks {lead masters} {
+  set block [ord::get_db_block]
+  for {set p 0} {$p < 4} {incr p} {
+    set tap [$block findInst core_clk_sram$p]
+    set column [$block findInst core_clk_tap$p]
+    if {$tap eq "NULL" || $column eq "NULL"} {
+      error "eco: no SRAM or flop tap for column $p"
+    }
+    set srams [eco_tree_pins [[$tap findITerm Y] getNet] 1]
+    set flops [eco_tree_pins [[$column findITerm Y] getNet] 0]
+    if {![llength $srams] || ![llength $flops]} {
+      error "eco: column $p has [llength $srams] SRAM clock pins and [llength $flops] flops"
+    }
+    set target [expr {[eco_mean_arrival $flops slow] - $lead}]
+    set before [eco_mean_arrival $srams slow]
+    set heads [list $tap]
+    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend heads [$iterm getInst]
+      }
+    }
+    set sized {}
+    foreach head $heads {
+      set name [$head getName]
+      set from [lsearch -exact $masters [[$head getMaster] getName]]
+      if {$from < 0} {
+        continue
+      }
+      $head setDoNotTouch 0
+      foreach master [lrange $masters [expr {$from + 1}] end] {
+        set now [eco_mean_arrival $srams slow]
+        if {$now >= $target - 5} {
+          break
+        }
+        set was [[$head getMaster] getName]
+        replace_cell $name $master
+        if {[eco_mean_arrival $srams slow] > $target + 5} {
+          replace_cell $name $was
+          break
+        }
+        lappend sized "$name $master"
+      }
+    }
+    puts [format "eco: column %d SRAM clocks %.1f -> %.1f ps against %.1f (flops %.1f less %d, SS); %s" \
+      $p $before [eco_mean_arrival $srams slow] $target [expr {$target + $lead}] $lead \
+      [expr {[llength $sized] ? [join $sized {, }] : "no change"}]]
+  }
+}
