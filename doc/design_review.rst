@@ -64,17 +64,17 @@ run yet. The status of each is kept in the README's table of open items.
      - The core_clk skew budget did not close, with partition pins at 160 and 200 ps.
      - serious
      - A hand-built trunk puts the four partition pins within 5 ps at SS and FF.
-     - flat-timing skew and insertion script across the hierarchy: 112.2 ps against 100, insertion 510.4 ps (run final_gamboge_idx_1), open
+     - flat-timing skew and insertion script across the hierarchy: 72.7 ps at SS and 50.7 ps at FF against 100, insertion 468.7 ps, pass (run final_gamboge_idx_3, trunk nets point to point; run final_gamboge_idx_1 had 112.2 ps)
    * - R10
      - The IR split starved the top: 1.6 W/mm2 of SRAM read 2.7% against 2% at the top.
      - serious
      - 0.5% in the partition and 2.5% at the top, bump-sized source areas, M8/M9 supply straps.
-     - sign-off ir: partition 0.33%/0.35% (run final_idx_port_4); top over 2.5% (run final_gamboge_idx_1), open
+     - sign-off ir: partition 0.30%/0.33% (run final_idx_port_5); top 2.02%/2.15% against 2.5%, pass (run final_gamboge_idx_3)
    * - R11
      - Hold buffers were missing from the budgets: 2,304 SRAM inputs at five buffers each.
      - minor
      - SRAM clock pins tapped about 50 ps early, pin channels sized for the rest.
-     - first routed top: 1,739 hold buffers at the clock stage, 131,903 placed cells in all (run final_gamboge_idx_1); the SRAM clocks did not come 50 ps early, open
+     - routed top: 5 hold buffers in the repair after global route and 3 in the ECO, 137,094 placed cells in all (run final_gamboge_idx_3); SRAM clock pins 58 to 77 ps ahead of their column's flops at SS on the routed layout (run final_gamboge_idx_3), 46.9 to 56.6 ps after the ECO sized their taps (run final_gamboge_idx_4, extracted in the stage)
    * - R12
      - A link that drops in mid-tile left the shared slot stuck, or filled it from the wrong tile, because the header has no tile number.
      - serious
@@ -99,7 +99,7 @@ run yet. The status of each is kept in the README's table of open items.
      - The short clock branch to the launch row broke the core_clk skew targets: launch flops 70 to 130 ps ahead within a partition.
      - serious
      - The whole partition tree, launch row included, is built to 170 +/- 30 ps, the top trunk is lengthened, and the transmit budget is recomputed.
-     - flat-timing skew script: 39.9 ps inside each partition copy, launch row included (run final_gamboge_idx_1); the hierarchy-wide figure is open under R9
+     - flat-timing skew script: 48.4 ps inside each partition copy, launch row included, and 72.7 ps across the hierarchy at SS (run final_gamboge_idx_3)
    * - P1
      - A two-word deskew history cannot align a 31-bit spread when the latest lane's bit phase is 15: the earliest lane then needs 46 bits of delay.
      - serious
