@@ -18,6 +18,30 @@ foreach vt {R L SL} {
 }
 filler_placement $fillers
 global_connect
+# global_connect passes over cells marked dont_touch, among them the buffers
+# that a level's ECO steps insert; their supply pins are tied here to the
+# supply nets by pin name (86 pins of run final_gamboge_idx_4 were left on no
+# net). A level whose cells are all connected is left as it was.
+set tied 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      error "final: no $type net $name for [$inst getName]/$name"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+    incr tied
+  }
+}
+puts "final: $tied supply pins tied after global_connect"
 check_placement -verbose
 
 # DATABASE, NETLIST AND DEF
