@@ -169,6 +169,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0 (sign-off's drc passes)
      - 22,622 (sign-off's count); 36,382 placed
      - 4,489
+   * - final_gamboge_idx_4
+     - 5eb8ebe
+     - ECO with the top's own steps, fill and GDS on run 3's routed database; sign-off OPEN: 27 checks pass, slack, electrical and record open as listed in signoff/pending
+     - -47.7 (sign-off)
+     - -189
+     - +3.9 (FF, sign-off)
+     - 0
+     - 0 (sign-off's drc passes)
+     - 36,421 placed (own count of the final DEF)
+     - 4,493
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.

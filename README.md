@@ -12,15 +12,18 @@ The design has two levels: the port partition `idx_port`, hardened once and
 placed four times, and the top `gamboge_idx` with the write crossbar, the
 reorder buffer, the read rotator, the link scheduler and the register port.
 
-![Routed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/final_gamboge_idx_3/final.png)
+![Routed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/final_gamboge_idx_4/final.png)
 
 **Status: the partition is signed off; the top is not.** The partition
 `idx_port` reaches SIGNOFF PASS (27 checks) on the layout of run
 final_idx_port_5 (flow of commit b52f8c5, bench of commit b5aad16), which is
 the partition that the top places. The top was taken again from its
 placement through a rebuilt core_clk trunk, routing and the timing ECO (run
-final_gamboge_idx_3, flow of commit dfd6765). Its clock skew and hold now
-meet their targets, but setup still misses on the scratchpad's sp_out_ready
+final_gamboge_idx_3, flow of commit dfd6765), and its ECO was then run again
+with top-level steps of its own on that routed database (run
+final_gamboge_idx_4, ECO of commit a30722e, final stage of commit 5dca87a).
+Its clock skew and hold meet their targets, and its slew misses fell from
+142 pins to 10, but setup still misses on the scratchpad's sp_out_ready
 input (below). The RTL is the frozen RTL of commit 5eb8ebe throughout.
 
 ## RTL freeze
@@ -38,13 +41,17 @@ a scan flop:
 ## Targets
 
 Partition figures are from the signed-off run final_idx_port_5. Top figures
-are from run final_gamboge_idx_3 (flow of commit dfd6765) and its sign-off
-and own checks on the final layout. Times at SS unless stated.
+are from the sign-off of run final_gamboge_idx_4 where that run is named,
+and otherwise from run final_gamboge_idx_3 (flow of commit dfd6765), whose
+own checks (flat clocks, hand-off, flat timing, scan shift, four-state)
+were not run again on run 4 (its ECO sized the SRAM clock taps, split data
+nets and added buffers; the flops' clock trees and the order of the scan
+chains are as in run 3). Times at SS unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +8.8 ps; top -57.7 ps in func on 69 endpoints, all from the scratchpad input sp_out_ready (open); shift met | final_idx_port_5, final_gamboge_idx_3 |
-| hold at SS and FF | slack >= 0 in func and shift | idx_port +4.5 ps at FF; top met in both modes at every corner | final_idx_port_5, final_gamboge_idx_3 |
+| setup at SS | slack >= 0 in func and shift | idx_port +8.8 ps; top -47.7 ps in func on 8 endpoints: the read enables of four eastern reorder SRAMs from the scratchpad input sp_out_ready (-47.7 to -31.5 ps) and REPLAY_TIMEOUT into u_port3 (-13.7 ps) (open); shift met | final_idx_port_5, final_gamboge_idx_4 |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port +4.5 ps at FF; top met in both modes at every corner (worst +3.9 ps at FF) | final_idx_port_5, final_gamboge_idx_4 |
 | tile interval (transpose) | 128 cycles | 128 | bench `test=workload` |
 | turnaround | at most 15 core cycles | 15 | bench `test=workload` |
 | Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
@@ -52,9 +59,9 @@ and own checks on the final layout. Times at SS unless stated.
 | rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port | final_gamboge_idx_3 |
 | transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF; at the top pins every lane passes at SS, 2.6 to 20.6 ps ahead of its clock | final_idx_port_5, final_gamboge_idx_3 |
 | SLVT share | at most 32% | 0.3% of all 137,094 placed cells (top 0.5% of 36,382, partition 0.2% of 25,178), own count | final_gamboge_idx_3 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_3 |
-| slew | 320 ps on every pin | idx_port met (worst 264 ps); top 142 pins over at SS, 188 at FF, worst 462 ps at SS on long crossing nets (open) | final_idx_port_5, final_gamboge_idx_3 |
-| DRC, LVS | clean | idx_port clean; top LVS clean; top DRC clean (sign-off's drc) | final_idx_port_5, final_gamboge_idx_3 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_4 |
+| slew | 320 ps on every pin | idx_port met (worst 264 ps); top 10 pins over at SS (worst 362 ps, mostly driver outputs of long nets), none at FF (open; run 3: 142 at SS, 188 at FF); the partitions' input pins, which carry no limit in their views, up to 651 ps in run 3 (open, own query) | final_idx_port_5, final_gamboge_idx_4 |
+| DRC, LVS | clean | idx_port clean; top LVS clean; top DRC clean (sign-off's drc) | final_idx_port_5, final_gamboge_idx_4 |
 | partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_5 |
 | channels between partitions | at most 10 um | 8 um | final_gamboge_idx_3 |
 | size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top 22,622 (placed, with taps and buffers: 36,382 at the top and 25,178 in each partition, 137,094 in all) | final_idx_port_5, final_gamboge_idx_3 |
@@ -76,6 +83,17 @@ Closed:
   check except slack and electrical (below): drc, lvs, clocks, ir, hold in
   both modes at every corner, crossings, equivalence, gate-level simulation
   and mutants among them.
+- Top-level ECO steps (flow/gamboge_idx/eco.tcl, run by the ECO stage before
+  its repair): nets with a pin over the slew limit and more than 16 loads get
+  their loads split into clusters behind buffers, and each column's SRAM tap
+  is sized toward the plan's 50 ps lead. On run 3's routed database (run
+  final_gamboge_idx_4) the sign-off's slew misses fell from 142 pins to 10
+  at SS and to none at FF, the read rotator's stage_b misses cleared, and
+  setup went from -57.7 to -47.7 ps; the SRAM clock pins now lead their
+  columns' flops by 46.9 to 56.6 ps at SS (58 to 77 before). The final
+  stage ties the supply pins of cells that global_connect passes over
+  (dont_touch), which the first sign-off of run 4 found on the 43 new
+  buffers.
 - Top core_clk tree: the trunk's nets now run point to point. The flat
   clock report gives 72.7 ps of skew across the hierarchy at SS against
   100 (138.2 ps in run final_gamboge_idx_2), 48.4 ps in each partition, and
@@ -100,16 +118,22 @@ Closed:
   partition's two, and the four-state run on the layout netlists passes.
 
 Open:
-- Top setup: -57.7 ps at SS in func on 69 endpoints (sign-off), all on
-  paths from the scratchpad input sp_out_ready to the drain control's
-  read_half flops and the sixteen reorder SRAMs' read enables. The input
-  arrives 400 ps after the clock, and the signal is decoded and spread over
-  the whole 560 um of the die; the ECO's repair could only resize cells
-  there. The SRAM clocks, now 58 to 77 ps ahead of their column's flops at
-  SS, take more from the SRAM endpoints. A register on sp_out_ready ahead of
-  the broadcast (an RTL change, with this report as its reason) or SRAM
-  clocks brought back to about 50 ps ahead are the candidate fixes.
-- Flat timing across the hierarchy, func mode at SS: setup -94.8 ps on
+- Top setup: -47.7 ps at SS in func on 8 endpoints (sign-off of run
+  final_gamboge_idx_4; run 3: -57.7 ps on 69): the read enables of the
+  reorder SRAMs u_bank11, u_bank7, u_bank15 and u_bank3 (-47.7 to -31.5 ps)
+  from the scratchpad input sp_out_ready, and REPLAY_TIMEOUT from the
+  register file into u_port3 at the far end of the die (-13.7 ps). The input arrives 400 ps after the clock; its
+  read-enable decode stands about 85 um west of the input buffer and of the
+  buffer that takes the enables east, so the path runs out and back before
+  the broadcast. Two ECO trials did not help (run final_gamboge_idx_4's
+  record): moving the decode toward the straight way lengthened its side
+  inputs from weak gates (-166.9 ps), and repeaters half way on long stages
+  stood off the straight way after legalization (-85.6 ps). A register on
+  sp_out_ready ahead of the broadcast (an RTL change, with this report as
+  its reason), or placement that keeps the decode by the input, are the
+  candidate fixes.
+- Flat timing across the hierarchy, func mode at SS (run
+  final_gamboge_idx_3): setup -94.8 ps on
   272 endpoints (hold met), on paths from the top's register file
   (replay_timeout) and slot control into u_port3's retry and index logic.
   The top's sign-off, which reads the partition through its timing views,
@@ -122,10 +146,11 @@ Open:
   320 ps, the worst 651 ps (u_port0/scan_in[1]), 629 ps (u_port3/tx_flit_start)
   and 585 ps (u_port3/rx_desc_q[16]). The flat timing misses into u_port3
   start on such nets.
-- Top slew: 142 pins over 320 ps at SS and 188 at FF (worst 462 ps at SS),
-  on long nets that cross the columns. repair_design in the ECO reduced the
-  extracted misses from 304 to 197 pins at both corners together but does
-  not see the rest on its own estimates.
+- Top slew: 10 pins over 320 ps at SS in both modes, worst 362 ps on
+  _37291_/Y, most of them driver outputs of long nets (sign-off of run
+  final_gamboge_idx_4); none at FF. The ECO's split step takes only nets
+  with more than 16 loads, and repair_design does not see these on its own
+  estimates (run 3: 142 at SS and 188 at FF, worst 462 ps).
 - Receive window at the top: the shift-mode hold buffers on rx_data leave
   22.7 to 38.2 ps (hold 322.2 to 347.7 ps) of receive setup slack at SS per lane. It passes, but off
   centre. A smaller shift margin at FF, or a shift constraint that names
