@@ -123,12 +123,30 @@ Crossing FIFO
 ~~~~~~~~~~~~~
 
 Once the lanes are locked, every deskewed 160-bit word is written into the
-crossing FIFO, one per rx_clk cycle. The FIFO has 8 entries in flops, with Gray
-pointers and two-flop synchronizers each way. The core side reads whenever the
-FIFO is not empty and never stalls it. Since both clocks have the same
-frequency the fill level stays constant, and an overflow, should one happen, is
-recovered by retry. Depth 8 is the only power of two in the accepted range of
-6 to 12, and Gray pointers need one.
+crossing FIFO, one per rx_clk cycle. The FIFO has 6 entries in flops, with
+pointers counting modulo 12 in a Gray code and two-flop synchronizers each way.
+The core side reads whenever the FIFO is not empty and never stalls it. A word
+that finds the FIFO full, as the write side sees it, is lost and recovered by
+retry.
+
+A Gray code of even length serves, so the depth need not be a power of two.
+The pointers count 0 to 11 and are coded as the 4-bit reflected Gray codes of
+2 to 13, whose first and last differ in the top bit only.
+
+The depth is the least that never refuses a word at full rate. Let a word be
+written at rx_clk edge t and let core_clk edges fall at t + f + n, with the
+phase f between 0 and 1. The read pointer's synchronizer takes the write at
+t + f and t + f + 1, and the word is read at edge t + f + 2. The write side's
+synchronizer takes that read at t + 3 and t + 4, so the write at t + 5 is the
+first to see the entry free. Writes t to t + 4 see it occupied, so the write
+side finds at most 4 entries taken before a write. A synchronizer whose first
+stage resolves late adds one cycle. On the core side that happens only for f
+near 0, when the write pointer changes just before the core edge, and on the
+rx side only for f near 1, when the read pointer does. One phase cannot do
+both, so the worst case is 5 entries taken, and 6 entries never refuse a word
+while the two clocks keep one frequency. Five would refuse one word in each
+pass through the ring at the late phases. The core side holds a word for at
+most 3 core cycles, so the storage never holds more than 4.
 
 A reset of either side empties the FIFO on both sides. The other side's
 pointers are reset through a reset synchronizer in its own domain. Deskew
@@ -247,6 +265,24 @@ transmit side, whether its data are taken or not. Every flit sent carries
 ``ack_valid`` (set once a flit has been taken since the link came up),
 ``ack_seq`` = E - 1, and ``nak`` once for each NAK.
 
+Far die errors
+~~~~~~~~~~~~~~
+
+A far die that keeps the protocol never sends the cases below, but a faulty
+one can, and the unit answers them in a defined way without losing its own
+state:
+
+- A tile start taken in order while a tile is open aborts the open tile. Its
+  unwritten flits are counted as written and lost, as after a link drop, and
+  the tile start itself is dropped and NAKed, so that its replay starts the
+  new tile once the abort has reached the top.
+- A data flit whose sequence number lies outside the window, that is anywhere
+  but E, is dropped and NAKed as any out-of-order flit. It never moves E.
+- An acknowledgement outside the transmit window is ignored, and a NAK with
+  it still starts a replay from O.
+- A data flit that is not a tile start while no tile is open is taken and
+  discarded, as stated above.
+
 Retry, transmit side
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -301,6 +337,33 @@ and counts flits t from 0. For coefficient k it computes w = g (16 t + 4 p + k)
 mod 4,096 incrementally (adding 16 g per flit), the stored position
 y = w mod 2,048, and the negation flag (q0 + w) mod 4,096 >= 2,048. The second
 stage negates, and the result leaves the partition from registers. Two stages.
+
+Inputs from the top
+~~~~~~~~~~~~~~~~~~~
+
+The configuration and slot-control inputs (``cfg_timeout``, ``rx_tile_ok``,
+``rx_desc_g``, ``rx_desc_q0`` and ``rx_desc_q``) come from registers in the
+top's register file and slot control, which lie up to about 300 um away, and
+they are registered again in the partition next to their pins. The top's wire
+then has a cycle of its own, and the partition's core_clk input budget holds
+no logic. The cycle is allowed on each of them:
+
+- ``cfg_timeout`` is a setting. A write of ``REPLAY_TIMEOUT`` takes effect one
+  cycle later than before, which no rule depends on.
+- ``rx_tile_ok`` and the descriptor are read only at the partition's tile
+  pulses (start or skip). The top answers a pulse one cycle after counting
+  it, the boundary register adds one cycle and the index unit's descriptor
+  stage two more, so the partition keeps its tile pulses five cycles apart
+  and takes a tile start only when ``rx_tile_ok`` has been high for four
+  cycles. A tile start that comes earlier is dropped and NAKed, as any
+  refused start. Tile starts of one port are 128 flits apart in normal
+  traffic, so only skips and refused starts see the longer spacing.
+
+The transmit flit inputs are not registered again. They leave the
+scheduler's registers in the column above the partition, and
+``tx_flit_ready`` is registered in the partition with four entries free, so
+no path there needs the extra cycle. Every output to the top leaves the
+partition from a register.
 
 Transmit path (idx_port)
 ------------------------
@@ -364,10 +427,34 @@ with g = 1 is complete when every port has written at least 2m + 2 flits. For
 any other g the drain waits until the tile is readable, since its rows complete
 only near the end of the fill.
 
-Stage B of the rotator moves data between bank groups by the low two bits of
-the rotation, and stage A selects within a group by the upper two bits plus the
-carry from the low two. The drain read and both stages take one cycle each, and
-stage A's registers drive ``sp_out_data``.
+The drain's pipeline has three steps, one cycle each. The read is issued to
+the sixteen banks. Stage B registers each bank's read data after selecting
+the half that its lane needs, so it holds sixteen 32-bit coefficients in bank
+order and lies in the bank's own column. Stage A rotates them by r0 into lane
+order and writes the beat into the egress buffer. Only the selected halves
+cross between columns, 512 bits where the raw reads were 1,024.
+
+Egress buffer
+~~~~~~~~~~~~~
+
+``sp_out_ready`` arrives 400 ps into the cycle, and the read enables of the
+sixteen banks lie across the whole band, so the ready never reaches the read
+enables in the same cycle. The egress buffer holds four beats in flops.
+``sp_out_data`` and ``sp_out_valid`` come from the buffer's head entry, which
+a registered read pointer selects, and ``sp_out_ready`` only moves the read
+pointer and the count of beats held or on their way. The drain issues a read
+when that count is below four, so a beat always finds a free entry, and the
+pipeline never stalls.
+
+The depth follows from the read latency. A beat issued at edge n is counted
+from that edge, enters the buffer at edge n + 3, is shown on ``sp_out`` in the
+following cycle and leaves at edge n + 4 if the scratchpad is ready. With the
+scratchpad always ready the count therefore stays at three beats, and a fourth
+entry lets the drain issue in every cycle. A beat enters the buffer where the
+former stage A register loaded it, so the drain's latency, and with it the
+turnaround, is unchanged. When the scratchpad holds ``sp_out_ready`` low, at
+most four beats wait in the buffer, the drain stops issuing, and it resumes
+in the cycle after the count falls below four.
 
 Link scheduler
 ~~~~~~~~~~~~~~
@@ -503,7 +590,39 @@ reported and not bounded.
 Floorplan
 ---------
 
-Sizes are set by the first synthesis and recorded in the run records.
+Sizes
+~~~~~
+
+The first estimates were 20,000 cells for the partition and 18,000 for the
+top. The flow's synthesis of the RTL frozen at commit 5eb8ebe measured the
+figures below, and the layout adds the clock trees, repair and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - flops
+     - cell area
+     - SRAMs
+     - placed cells
+   * - idx_port
+     - 22,662
+     - 4,517
+     - 3,541 um2
+     - 3 x 64x64, 702 um2
+     - 22,447 (run final_idx_port_5)
+   * - gamboge_idx
+     - 23,523
+     - 4,014
+     - 3,467 um2
+     - 16 x 128x64, 4,494 um2
+     - 36,382 (run final_gamboge_idx_3)
+
+The FIFO of 6 entries removes 320 rx_clk flops from the partition, and the
+egress buffer adds about 1,500 flops to the top. The run records give the
+figures of the rebuilt levels.
+
 
 The partition is 100 um wide along the PHY edge. Its south edge carries the
 receive lanes in the west half with rx_clk and rx_rst_n in the middle of them,
@@ -516,17 +635,60 @@ pins to and from the top above the units that use them. The partition routes on
 M1 to M6 and starts at 56% utilization.
 
 The top places the four partitions in a row along the south edge, 8 um apart,
-with a strip of about 4 um under them for the top's port buffers. North of them
-a band holds four columns, column p above partition p with crossbar stage 1 for
-port p, the scheduler's slice for port p and bank group p as two mirrored SRAM
-pairs whose pin edges face a shared logic channel. The SRAMs sit at the north of
-the band, leaving a corridor above the partitions for the horizontal buses.
-The corridor was first sized at about 12 um, but the first global route of
-the top found about 1,300 nets crossing the middle columns against about 800
-east-west tracks there, and a corridor of 27 um is needed with the routed RTL
-(die 560 x 145.8 um). Ingress pins for slot p and egress pins for lanes k with
-k mod 4 = p lie on the north edge above column p. The register port lies at the
-north-west end. The top routes on M1 to M7, over the partitions on M7 only.
+with a strip of 3.24 um under them for the top's port buffers, which
+sign-off's electrical check wants at every switching port. North of them a
+band holds four columns, column p above partition p with crossbar stage 1 for
+port p, the scheduler's slice for port p and bank group p as two mirrored
+SRAM pairs whose pin edges face a shared logic channel. The SRAMs sit at the
+north of the band, leaving a corridor above the partitions for the
+horizontal buses. Columns 0 and 1 keep their SRAMs to the west of the column
+and columns 2 and 3 to the east, so the band's middle is free of macros.
+Ingress pins for slot p and egress pins for lanes k with k mod 4 = p lie on
+the north edge above column p. The register port lies at the north-west end.
+The top routes on M1 to M7, over the partitions on M7 only.
+
+Outline
+~~~~~~~
+
+The width is set by the partition row: four partitions of 100 um, three
+channels of 8 um and 4 um at each end for the core margin and the edge pins,
+432 um in all.
+
+The height is the core margin (1.08 um at each edge), the strip, the
+partition, the corridor and the SRAMs (33.6 um). The partition's height
+comes from its synthesized area at 56% starting utilization on a 100 um
+width, about 78 um with the 6-entry FIFO. The corridor is sized by the
+east-west wires that cross a column boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - nets across the middle
+   * - stage B to stage A, each bank's selected half to all sixteen lanes
+     - 512
+   * - crossbar stage 1 to stage 2, the two slots of each port that go to
+       the other half of the die, with their positions
+     - about 320
+   * - scheduler, slot control and drain control
+     - about 60
+
+About 900 nets cross the middle, and about 830 the boundaries next to the
+SRAM groups of columns 1 and 2. The horizontal layers offer about 62 tracks
+per um (M2, M4 and M6), of which the global router's layer adjustments leave
+a little over half, and over an SRAM only M6 runs east-west, about 420 tracks
+across the 33.6 um. With the raw reads (1,024 bits) about 1,340 nets crossed,
+and a corridor of 27 um was needed (run route_gamboge_idx_trial_1). Halving
+the rotator's crossing bits brings the estimate to about 13 um. We start with
+18 um and set the final figure from the global route's congestion on this
+outline.
+
+That gives about 432 x 135 um, 58,300 um2 against the specification's limit
+of 60,000 um2. The aspect ratio is about 3.2:1, not the specification's
+about 5:1. That figure assumed partitions of about 62 um, while the
+partition holds 22,000 cells and three SRAMs on a 100 um PHY edge and comes
+out near 78 um at 56%. A wider die would only add empty band beside the
+partition row.
 
 Clocking
 --------
@@ -574,3 +736,9 @@ chain for core_clk and one for rx_clk, the top one for core_clk and one for
 reg_clk, and each partition's chains reach their own top-level scan ports.
 Clock gates take ``scan_en`` on their test enable, and ``test_mode`` bypasses
 the reset synchronizers.
+
+In shift mode the capture flops of the receive lanes load their scan input
+while ``scan_en`` is high, so ``rx_data`` is not sampled and its pins have no
+timed path in that mode. The shift-mode constraints therefore leave rx_data
+out, and no hold buffer is added for it. A scan-shift run with rx_data
+toggling shows that the chains shift unchanged.

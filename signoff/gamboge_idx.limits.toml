@@ -57,3 +57,7 @@ max = 128
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 15
+
+[[goal]]
+figure = "die_area_um2"
+max = 60000
