@@ -66,6 +66,10 @@ if {$shift} {
     set_input_delay {*}$rx -max $budget [get_ports rx_data$p*]
     set_input_delay {*}$rx -min 0 [get_ports rx_data$p*]
   }
+  # The partitions' capture flops load their scan input while scan_en is
+  # high and do not sample rx_data, which drives nothing else, so its paths
+  # are not timed in shift.
+  set_false_path -from [get_ports rx_data*]
   set_input_delay {*}$core -max $budget $scratchpad_inputs
   set_input_delay {*}$core -min 0 $scratchpad_inputs
   set_output_delay {*}$core -max $budget [concat $scratchpad_outputs [get_ports tx_data*]]

@@ -51,6 +51,10 @@ if {$shift} {
   set budget [expr {$period / 5}]
   set_input_delay {*}$rx -max $budget [get_ports {rx_data* scan_in[1]}]
   set_input_delay {*}$rx -min 0 [get_ports {rx_data* scan_in[1]}]
+  # The capture flops load their scan input while scan_en is high and do
+  # not sample rx_data, which drives nothing else, so its paths are not
+  # timed in shift.
+  set_false_path -from [get_ports rx_data*]
   set_output_delay {*}$rx -max $budget [get_ports {scan_out[1]}]
   set_output_delay {*}$rx -min 0 [get_ports {scan_out[1]}]
   set_input_delay {*}$core -max $budget $core_inputs
@@ -78,11 +82,16 @@ if {$shift} {
   # PORTS TO THE TOP, CORE_CLK
   # Both sides register these ports. An output leaves a partition flop
   # through its port buffer, under 150 ps at SS, so the partition keeps
-  # 300 ps and the top gets 700 ps for the corridor and crossbar stage 1. An
-  # input comes from a top register in the column above and reaches the pin
-  # within 250 ps, so the top gets 300 ps and the partition 700 ps, for the
-  # descriptor and tile logic. Scan ports take the same budgets.
-  set_input_delay {*}$core -max 300 $core_inputs
+  # 300 ps and the top gets 700 ps for the corridor and crossbar stage 1.
+  # Inputs reached the partition pins up to 470 ps after the partition's
+  # mean register clock at SS in the top's layout (run final_gamboge_idx_4),
+  # wire included. Configuration and slot control go straight into
+  # registers at the pins and leave the top 650 ps. The transmit flits feed
+  # the queue's logic and leave the top 500 ps. The port number, tied at the
+  # top, and the scan input keep 300 ps.
+  set_input_delay {*}$core -max 650 [get_ports {cfg_timeout* rx_tile_ok rx_desc_*}]
+  set_input_delay {*}$core -max 500 [get_ports {tx_flit_valid tx_flit_start tx_flit_data*}]
+  set_input_delay {*}$core -max 300 [get_ports {port_id* scan_in[0]}]
   set_input_delay {*}$core -min 0 $core_inputs
   set_output_delay {*}$core -max 700 $core_outputs
   set_output_delay {*}$core -min 0 $core_outputs

@@ -6,7 +6,9 @@ worked concrete cases through it and reported only faults that they could
 show. Each row below gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Rows R1 to R11
 come from the first reading of the plan, rows R12 to R16 from a second reading,
-and rows P1 onwards from the project's own work.
+and rows P1 onwards from the project's own work. Rows C1 to C8 come from a
+reading of the implemented design and its runs, and rows R17 to R24 from a
+reading of the plan as revised for them.
 
 "Planned" in the last column means that the test or run is named but has not
 run yet. The status of each is kept in the README's table of open items.
@@ -125,4 +127,83 @@ run yet. The status of each is kept in the README's table of open items.
      - serious
      - A replay lasts until its last flit has left the SRAM output, and new flits wait for it.
      - Murphi cycle model of the transmit pipeline; bench run ``test=link_errors`` with a NAK in the cycle of flit 0 after a retrain
-
+   * - C1
+     - The top was 562 x 145.8 um (81,950 um2) with about 68 um of empty die beside the partition row and a 27 um corridor, because the read rotator took the 1,024 raw read bits across the columns. The band's cells sat near 20% utilization and every east-west wire was longer than needed.
+     - serious
+     - The die is 432 um wide from the partition row, stage B selects each bank's half by its bank, so 512 bits cross, and the corridor is sized from the global route on the new outline. The aspect ratio (about 3.2:1) and its cause are stated in the specification.
+     - planned: top placement and global route on the new outline; goal die_area_um2
+   * - C2
+     - sp_out_ready arrives 400 ps into the cycle and reached the read enables of the reorder SRAMs across the die through the drain's decode: setup -47.7 ps at SS (run final_gamboge_idx_4).
+     - serious
+     - An egress buffer of five beats. sp_out_ready moves only the buffer's read pointer and count, and the drain issues from the registered count.
+     - bench runs ``test=workload`` (tile interval 128, turnaround 15) and ``test=drain`` with back-pressure; planned: top sign-off setup
+   * - C3
+     - Flat timing at SS missed by -94.8 ps on 272 endpoints from the top's register file and slot control into u_port3, which the top's sign-off through the partition's views does not see (run final_gamboge_idx_3).
+     - serious
+     - Configuration and slot-control inputs are registered at the partition's pins, and the partition's input budgets come from the arrivals measured at the top (run final_gamboge_idx_4).
+     - planned: flat timing in both modes at SS and FF
+   * - C4
+     - The partitions' input pins had no slew limit in their views, so neither repair nor sign-off looked at them: 34 of 1,484 over 320 ps, 651 ps at u_port0/scan_in[1] (run final_gamboge_idx_3).
+     - serious
+     - The views carry a 320 ps max_transition on every input pin, so the top's repair and sign-off's electrical check see them.
+     - planned: top sign-off electrical
+   * - C5
+     - The shift-mode hold repair on rx_data (inputs at min 0 against the capture clock) added delay at the top, leaving receive setup slack of 22.7 to 38.2 ps at SS against 322 to 347 ps of hold.
+     - minor
+     - rx_data is out of shift-mode timing, because the capture flops load their scan input while scan_en is high. The port buffers stay, since sign-off's electrical check wants a buffer at every switching port.
+     - scan shift with rx_data toggling; planned: per-lane receive report at SS and FF
+   * - C6
+     - The FIFO depth was set to 8 as the only power of two in 6 to 12, but Gray pointers need only an even length, and the partition synthesized 22,662 cells against 20,000.
+     - minor
+     - Six entries with a mod-12 Gray code. The crossing analysis in the specification shows that 6 never refuse a word at a steady phase.
+     - bench runs at fixed rx_clk phases with no replay at full rate; ``test=link_errors`` phase drift
+   * - C7
+     - Detailed routing of the top took 30 iterations and about three hours on violations whose place was not recorded.
+     - minor
+     - The router writes a report every iteration and the flow prints the three densest 10 um squares of each.
+     - planned: top routing run
+   * - C8
+     - Three mutant survivors were argued away because a far die that keeps the protocol never sends the distinguishing input.
+     - minor
+     - The specification gives the answer to a tile start inside an open tile, an out-of-window sequence number and acknowledgement, and a flit outside a tile.
+     - bench run ``test=far_errors``; mutants
+   * - R17
+     - With four egress entries and sp_out_ready always high the drain skips every fifth cycle, because the count read between edges n + 3 and n + 4 holds four beats: a tile drains in 160 cycles.
+     - serious
+     - Five entries, issue while the count is below five.
+     - bench run ``test=workload`` (tile interval 128)
+   * - R18
+     - The top's strip of port buffers puts a cell between each PHY pin and the partition pin, which the requirements' rule of no logic between pins and flops forbids.
+     - serious
+     - No change: a buffer is not logic, and sign-off's electrical check wants a buffer at every switching port. The transmit budget keeps its 15 ps for the buffers and wire.
+     - sign-off electrical; per-lane transmit report
+   * - R19
+     - The FIFO analysis covered a steady phase only. A link that locks with the core synchronizer late and whose phase then moves by 0.95 ns refuses a word at 6 entries.
+     - minor
+     - The specification states that 6 entries absorb about 0.9 ns of phase movement after lock, and that each further cycle costs one refused word, which retry recovers.
+     - ``test=link_errors`` phase drift
+   * - R20
+     - No full test was given for the mod-12 Gray code, and the usual tests fail on it (write at count 1, read at 11 read as full).
+     - minor
+     - Each side decodes the other's pointer to a count. Empty at equal counts and full at a difference of 6 modulo 12.
+     - bench runs at full rate; ``test=link_errors`` overflow
+   * - R21
+     - The Galois gap bound G >= 8 predates the boundary register and the four-cycle rule: the start of tile i+2 is refused for G below 11.
+     - minor
+     - G >= 11, and G = 16 leaves 11 cycles for phase differences.
+     - bench run ``test=galois``
+   * - R22
+     - The receive rules did not list an open tile among the refusals, so a start inside an open tile could be read as taken, with the dies one tile apart afterwards.
+     - minor
+     - One list of refusal conditions, and a refused start leaves E and the acknowledged number as they were.
+     - bench run ``test=far_errors``
+   * - R23
+     - The partition height of 78 um and the reason for 3.2:1 did not follow from the stated figures.
+     - minor
+     - The derivation uses the partition's 97.84 um core width, and the band above the row is named as the cause of the ratio.
+     - floorplan record of the top
+   * - R24
+     - The sizes table mixed builds, and the placed total (130,000) was not compared with the specification's 98,000.
+     - minor
+     - Both columns from one build; the total and its cause are stated.
+     - run records of the rebuilt levels

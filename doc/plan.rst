@@ -132,6 +132,10 @@ retry.
 A Gray code of even length serves, so the depth need not be a power of two.
 The pointers count 0 to 11 and are coded as the 4-bit reflected Gray codes of
 2 to 13, whose first and last differ in the top bit only.
+Each side decodes the other's synchronized pointer to its count. The FIFO
+is empty when the two counts are equal and full when they differ by 6
+modulo 12. The usual test on the top two Gray bits does not hold for this
+code.
 
 The depth is the least that never refuses a word at full rate. Let a word be
 written at rx_clk edge t and let core_clk edges fall at t + f + n, with the
@@ -144,9 +148,18 @@ stage resolves late adds one cycle. On the core side that happens only for f
 near 0, when the write pointer changes just before the core edge, and on the
 rx side only for f near 1, when the read pointer does. One phase cannot do
 both, so the worst case is 5 entries taken, and 6 entries never refuse a word
-while the two clocks keep one frequency. Five would refuse one word in each
-pass through the ring at the late phases. The core side holds a word for at
-most 3 core cycles, so the storage never holds more than 4.
+at a steady phase. Five would refuse words at the late phases. The core side
+holds a word for at most 3 core cycles, so the storage never holds more than
+4 words.
+
+The phase moves slowly, and the FIFO never runs empty while the lanes stay
+locked, so the phase history counts as well. A link that locks with one
+synchronizer late and whose phase then moves by most of a cycle in the
+direction that delays the other can see 6 entries taken, and one word is
+refused. Six entries therefore absorb up to about 0.9 ns of phase movement
+after lock, and each further cycle of movement in that direction costs one
+refused word, which retry recovers. A deeper FIFO only moves that bound by
+a cycle an entry.
 
 A reset of either side empties the FIFO on both sides. The other side's
 pointers are reset through a reset synchronizer in its own domain. Deskew
@@ -252,10 +265,12 @@ The receiver keeps the expected sequence number E, starting at 0.
 - A data flit with a good CRC and seq not equal to E is dropped and NAKed,
   unless a NAK is already outstanding.
 - A data flit with seq = E is taken, and E advances. The outstanding NAK is
-  cleared. If it is a tile start and the port may not start its next tile now
-  (``rx_tile_ok`` low, or tiles still to skip), it is dropped and NAKed
-  instead, even with a NAK outstanding, so that each replay of a refused tile
-  start is answered.
+  cleared. A tile start is refused instead while a tile is open, while tiles
+  remain to be skipped, within five cycles of the port's last tile pulse, or
+  unless ``rx_tile_ok`` has been high for four cycles (see the inputs from
+  the top). A refused start is dropped and NAKed, even with a NAK
+  outstanding, so that each replay of it is answered, and E and the
+  acknowledged number stay as they were.
 - A taken data flit that is not a tile start while no tile is open is
   discarded after being taken (a framing error). A tile closes after its 128th
   flit.
@@ -439,22 +454,24 @@ Egress buffer
 
 ``sp_out_ready`` arrives 400 ps into the cycle, and the read enables of the
 sixteen banks lie across the whole band, so the ready never reaches the read
-enables in the same cycle. The egress buffer holds four beats in flops.
+enables in the same cycle. The egress buffer holds five beats in flops.
 ``sp_out_data`` and ``sp_out_valid`` come from the buffer's head entry, which
 a registered read pointer selects, and ``sp_out_ready`` only moves the read
 pointer and the count of beats held or on their way. The drain issues a read
-when that count is below four, so a beat always finds a free entry, and the
+when that count is below five, so a beat always finds a free entry, and the
 pipeline never stalls.
 
 The depth follows from the read latency. A beat issued at edge n is counted
 from that edge, enters the buffer at edge n + 3, is shown on ``sp_out`` in the
-following cycle and leaves at edge n + 4 if the scratchpad is ready. With the
-scratchpad always ready the count therefore stays at three beats, and a fourth
-entry lets the drain issue in every cycle. A beat enters the buffer where the
-former stage A register loaded it, so the drain's latency, and with it the
-turnaround, is unchanged. When the scratchpad holds ``sp_out_ready`` low, at
-most four beats wait in the buffer, the drain stops issuing, and it resumes
-in the cycle after the count falls below four.
+following cycle and leaves at edge n + 4 if the scratchpad is ready. The
+count that the drain reads between edges n + 3 and n + 4 therefore holds the
+beats of edges n to n + 3, four with the scratchpad always ready, and a
+fifth entry lets the drain issue in every cycle. With four entries it would
+skip every fifth cycle and drain a tile in 160 cycles. A beat enters the
+buffer where the former stage A register loaded it, so the drain's latency,
+and with it the turnaround, is unchanged. When the scratchpad holds
+``sp_out_ready`` low, at most five beats wait in the buffer, the drain stops
+issuing, and it resumes in the cycle after the count falls below five.
 
 Link scheduler
 ~~~~~~~~~~~~~~
@@ -469,10 +486,13 @@ one or two rows behind, so a slot is free soon after its last write and tiles
 follow with no gap. For any other g a slot becomes readable only after its
 last write. Tile i fills from cycle T to T + 128, is readable at about
 T + 128 + 12 and drained 128 cycles later, at T + 268 plus the drain's three
-cycles of latency. Tile i+2 reuses the slot and starts at T + 2 (128 + G) for a
-gap G, so G >= 8 avoids refusing its tile start. Phase differences between the
-four far dies add to this. We program G = 16 for a Galois scatter and G = 0 for
-a transpose.
+cycles of latency, so the slot is free at about T + 271. The top's answer
+register loads at T + 272 and the partition's boundary register at T + 273,
+and with rx_tile_ok high for four cycles a start is taken from T + 277.
+Tile i+2 reuses the slot and starts at T + 2 (128 + G) for a gap G, so
+G >= 11 avoids refusing its tile start. We program G = 16 for a Galois
+scatter, which leaves 11 cycles for phase differences between the four far
+dies, and G = 0 for a transpose.
 
 Register port
 ~~~~~~~~~~~~~
@@ -611,7 +631,7 @@ figures below, and the layout adds the clock trees, repair and hold buffers.
      - 4,517
      - 3,541 um2
      - 3 x 64x64, 702 um2
-     - 22,447 (run final_idx_port_5)
+     - 23,429 (run final_idx_port_2)
    * - gamboge_idx
      - 23,523
      - 4,014
@@ -619,8 +639,12 @@ figures below, and the layout adds the clock trees, repair and hold buffers.
      - 16 x 128x64, 4,494 um2
      - 36,382 (run final_gamboge_idx_3)
 
-The FIFO of 6 entries removes 320 rx_clk flops from the partition, and the
-egress buffer adds about 1,500 flops to the top. The run records give the
+The placed total, 4 x 23,429 + 36,382 = 130,098 cells, is a third above
+the specification's "about 98,000". Synthesis alone already gives 114,000,
+because each partition has 4,517 flops where about 3,500 were estimated, and
+the top's layout adds clock, repair and hold buffers (the run records count
+them by class). The FIFO of 6 entries removes 320 rx_clk flops from the partition, and the
+egress buffer adds about 2,050 flops to the top. The run records give the
 figures of the rebuilt levels.
 
 
@@ -655,9 +679,11 @@ channels of 8 um and 4 um at each end for the core margin and the edge pins,
 432 um in all.
 
 The height is the core margin (1.08 um at each edge), the strip, the
-partition, the corridor and the SRAMs (33.6 um). The partition's height
-comes from its synthesized area at 56% starting utilization on a 100 um
-width, about 78 um with the 6-entry FIFO. The corridor is sized by the
+partition, the corridor and the SRAMs (33.6 um). The partition's core is
+97.84 um wide, and its height is the synthesized cell and SRAM area at 56%
+over that width plus its own margins. With the 8-entry FIFO that was
+(3,566 + 702) um2 / 0.56 / 97.84 um = 78 um of core and an 80.19 um die
+(run final_idx_port_5), and the 6-entry FIFO takes about 2 um off. The corridor is sized by the
 east-west wires that cross a column boundary:
 
 .. list-table::
@@ -685,10 +711,13 @@ outline.
 
 That gives about 432 x 135 um, 58,300 um2 against the specification's limit
 of 60,000 um2. The aspect ratio is about 3.2:1, not the specification's
-about 5:1. That figure assumed partitions of about 62 um, while the
-partition holds 22,000 cells and three SRAMs on a 100 um PHY edge and comes
-out near 78 um at 56%. A wider die would only add empty band beside the
-partition row.
+about 5:1. At 432 um a 5:1 outline is 86 um high, which holds the partition
+but not the band of corridor and SRAMs (51.6 um) above it, and a wider die
+only adds empty band beside the partition row. The band could stand beside
+the row instead (about 540 x 108 um), but then every crossbar and drain
+path of the outer ports runs along the whole row, and the columns lose the
+short vertical path from each partition to its bank group that the
+turnaround budget's two crossbar cycles rely on.
 
 Clocking
 --------

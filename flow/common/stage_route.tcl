@@ -68,5 +68,7 @@ write_db $out/global_route.odb
 check_antennas
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+# A report of every iteration, so that the place of slow-clearing
+# violations is kept.
+detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 write_db $out/route.odb

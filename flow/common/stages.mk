@@ -112,8 +112,10 @@ $(OUT)/route.stamp: $(OUT)/cts.odb FORCE
 
 $(OUT)/route.odb: $(OUT)/route.stamp
 	@echo "routing of $(LEVEL), log $(OUT)/route.log"
+	rm -f $(OUT)/route_drc.rpt-*
 	$(OPENROAD) flow/common/stage_route.tcl > $(OUT)/route.log 2>&1 \
 	  || { tail -20 $(OUT)/route.log; exit 1; }
+	python3 flow/common/drc_iterations.py $(OUT)/route_drc.rpt > $(OUT)/route_drc_iterations.txt
 
 # TIMING ECO
 # Setup and hold repair on the routed database with extracted parasitics,
@@ -161,7 +163,7 @@ $(OUT)/final.gds: $(OUT)/final.odb
 # clock-to-output.
 $(OUT)/abstract.stamp: $(OUT)/final.odb FORCE
 	@$(STAMP) $@ $(OUT)/final.odb $(OUT)/final.spef $(SDC_FUNC) flow/common/stage_abstract.tcl flow/common/load.tcl \
-	  flow/common/clock_output_arc.py -- "$(CLOCK_OUTPUTS)"
+	  flow/common/clock_output_arc.py flow/common/input_slew_limit.py -- "$(CLOCK_OUTPUTS)" "$(INPUT_SLEW_LIMIT_PS)"
 
 $(OUT)/$(DESIGN).lef: $(OUT)/abstract.stamp
 	CORNERS=slow VIEW=lef $(OPENROAD) flow/common/stage_abstract.tcl > $(OUT)/abstract_lef.log 2>&1 \
@@ -171,6 +173,7 @@ $(OUT)/$(DESIGN)_%.lib: $(OUT)/abstract.stamp
 	CORNERS=$* VIEW=lib $(OPENROAD) flow/common/stage_abstract.tcl > $(OUT)/abstract_$*.log 2>&1 \
 	  || { tail -20 $(OUT)/abstract_$*.log; exit 1; }
 	$(if $(CLOCK_OUTPUTS),python3 flow/common/clock_output_arc.py $@ $(CLOCK_OUTPUTS) || { rm -f $@; exit 1; })
+	python3 flow/common/input_slew_limit.py $@ $(INPUT_SLEW_LIMIT_PS) || { rm -f $@; exit 1; }
 
 # An OpenROAD script of one's own with this level's settings, for inspection
 .PHONY: openroad

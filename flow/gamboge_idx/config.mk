@@ -22,7 +22,7 @@ MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_EXTRA_LIB_FILES = $(LIB_DIR)/fakeregfile_64x64.lib
 
 # Floorplan
-DIE_WIDTH = 560
+DIE_WIDTH = 432
 MAX_ROUTING_LAYER = M7
 
 # Hold is repaired in the shift mode too, with this margin in ps for routing

@@ -4,10 +4,11 @@
 set margin 1.08
 set row_height 0.27
 set strip 4.32
-# The corridor carries about 1,300 east-west nets past the column 1 and 2
-# SRAMs, where only M6 runs east-west over the macros. 12.42 um left global
-# routing with 54,000 overflows; 27 um with the layer adjustments cleared it.
-set corridor 27.0
+# The corridor carries about 830 east-west nets past the column 1 and 2
+# SRAMs, where only M6 runs east-west over the macros. With 1,340 nets
+# (the raw 64-bit reads) 12.42 um left global routing with 54,000 overflows
+# and 27 um cleared it; the selected halves need about 13 um.
+set corridor 18.0
 set partition_height [microns [[[ord::get_db] findMaster idx_port] getHeight]]
 set sram_height [microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
 set rows [expr {int(ceil(($strip - $margin + $partition_height + $corridor + $sram_height) / $row_height))}]

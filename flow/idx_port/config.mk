@@ -17,3 +17,6 @@ MAX_ROUTING_LAYER = M6
 # Forwarded clock outputs, written into the timing views as combinational
 # arcs from core_clk (flow/common/clock_output_arc.py)
 CLOCK_OUTPUTS = tx_clk
+
+# Slew limit in ps written on the views' input pins, the cells' own limit
+INPUT_SLEW_LIMIT_PS = 320

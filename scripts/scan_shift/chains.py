@@ -244,6 +244,7 @@ def write_testbench(netlist, top, clocks, chains, out):
     lines.append("  int   file;")
     lines.append("")
     connections = []
+    toggles = []
     for name, port in netlist.ports.items():
         size = len(port["bits"])
         if name == "scan_in":
@@ -256,9 +257,18 @@ def write_testbench(netlist, top, clocks, chains, out):
             value = "clock"
         elif name in ("scan_en", "test_mode") or re.search(r"rst_n", name):
             value = f"{{{size}{{1'b1}}}}"
+        elif name.startswith("rx_data"):
+            # Shift timing leaves rx_data out, since the capture flops
+            # take their scan input then, so the lanes toggle every cycle.
+            value = f"{name}_toggle"
+            words = ", ".join(["$urandom"] * ((size + 31) // 32))
+            toggles.append(f"  logic [{size - 1}:0] {name}_toggle = '0;")
+            toggles.append(f"  always @(posedge clock) {name}_toggle <= {size}'({{{words}}});")
         else:
             value = f"{size}'d0"
         connections.append(f"    .{name} ({value})")
+    lines.extend(toggles)
+    lines.append("")
     lines.append(f"  {top} dut (")
     lines.append(",\n".join(connections))
     lines.append("  );")
