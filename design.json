@@ -6,6 +6,7 @@
     "rtl/csr_bridge.sv",
     "rtl/descriptor_queue.sv",
     "rtl/drain_control.sv",
+    "rtl/egress_buffer.sv",
     "rtl/clock_gate.sv",
     "rtl/index_unit.sv",
     "rtl/link_control.sv",

@@ -50,6 +50,7 @@
       "rtl/csr_bridge.sv",
       "rtl/descriptor_queue.sv",
       "rtl/drain_control.sv",
+      "rtl/egress_buffer.sv",
       "rtl/link_scheduler.sv",
       "rtl/read_rotator.sv",
       "rtl/register_file.sv",

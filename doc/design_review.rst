@@ -135,7 +135,7 @@ run yet. The status of each is kept in the README's table of open items.
    * - C2
      - sp_out_ready arrives 400 ps into the cycle and reached the read enables of the reorder SRAMs across the die through the drain's decode: setup -47.7 ps at SS (run final_gamboge_idx_4).
      - serious
-     - An egress buffer of five beats. sp_out_ready moves only the buffer's read pointer and count, and the drain issues from the registered count.
+     - An egress buffer of four beats. sp_out_ready moves only the buffer's read pointer and count, and the drain issues from the registered count.
      - bench runs ``test=workload`` (tile interval 128, turnaround 15) and ``test=drain`` with back-pressure; planned: top sign-off setup
    * - C3
      - Flat timing at SS missed by -94.8 ps on 272 endpoints from the top's register file and slot control into u_port3, which the top's sign-off through the partition's views does not see (run final_gamboge_idx_3).
@@ -168,10 +168,10 @@ run yet. The status of each is kept in the README's table of open items.
      - The specification gives the answer to a tile start inside an open tile, an out-of-window sequence number and acknowledgement, and a flit outside a tile.
      - bench run ``test=far_errors``; mutants
    * - R17
-     - With four egress entries and sp_out_ready always high the drain skips every fifth cycle, because the count read between edges n + 3 and n + 4 holds four beats: a tile drains in 160 cycles.
+     - As the plan stated the pipeline (a beat entering the buffer three edges after its read), four egress entries would make the drain skip every fifth cycle with sp_out_ready always high, and a tile would drain in 160 cycles.
      - serious
-     - Five entries, issue while the count is below five.
-     - bench run ``test=workload`` (tile interval 128)
+     - The plan's timing was a cycle off: the bank read is the first of the three steps, so a beat enters the buffer two edges after its read is issued and the count holds three beats. Four entries issue every cycle, and the text now says so.
+     - bench run ``test=workload``: tile interval 128 and every egress beat at the same cycle and with the same data as before the buffer
    * - R18
      - The top's strip of port buffers puts a cell between each PHY pin and the partition pin, which the requirements' rule of no logic between pins and flops forbids.
      - serious
@@ -190,12 +190,12 @@ run yet. The status of each is kept in the README's table of open items.
    * - R21
      - The Galois gap bound G >= 8 predates the boundary register and the four-cycle rule: the start of tile i+2 is refused for G below 11.
      - minor
-     - G >= 11, and G = 16 leaves 11 cycles for phase differences.
+     - The bound is recomputed with the boundary register: G >= 10, and G = 16 leaves 12 cycles for phase differences. rx_tile_ok needs three cycles high, not four, since the boundary register delays the descriptor alike.
      - bench run ``test=galois``
    * - R22
      - The receive rules did not list an open tile among the refusals, so a start inside an open tile could be read as taken, with the dies one tile apart afterwards.
      - minor
-     - One list of refusal conditions, and a refused start leaves E and the acknowledged number as they were.
+     - One list of refusal conditions (open tile, tiles to skip, five cycles after a pulse, rx_tile_ok high for under three cycles), and a refused start leaves E and the acknowledged number as they were.
      - bench run ``test=far_errors``
    * - R23
      - The partition height of 78 um and the reason for 3.2:1 did not follow from the stated figures.

@@ -246,9 +246,9 @@ Outcomes where requests meet
    * - A write to ``TX_GAP`` during a gap
      - The gap in progress keeps its length; the next gap uses the new value.
    * - A write to ``REPLAY_TIMEOUT`` with a time-out counting
-     - The new value applies from the next cycle, compared with the count so far.
+     - The new value applies two cycles after the write, compared with the count so far, since each port registers it again at its boundary.
    * - Egress back-pressure (``sp_out_ready`` low)
-     - The drain stops. Filling goes on into the other slot. When neither slot is free, tile starts are refused and the far transmitters replay them.
+     - The drain stops issuing reads once four beats are held or on their way, and resumes in the cycle after one is taken. Filling goes on into the other slot. When neither slot is free, tile starts are refused and the far transmitters replay them.
    * - Ingress and egress in the same cycle
      - Independent. Ingress never waits for egress except through the far dies' links.
    * - Two ports start the same tile in one cycle

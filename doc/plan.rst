@@ -267,7 +267,7 @@ The receiver keeps the expected sequence number E, starting at 0.
 - A data flit with seq = E is taken, and E advances. The outstanding NAK is
   cleared. A tile start is refused instead while a tile is open, while tiles
   remain to be skipped, within five cycles of the port's last tile pulse, or
-  unless ``rx_tile_ok`` has been high for four cycles (see the inputs from
+  unless ``rx_tile_ok`` has been high for three cycles (see the inputs from
   the top). A refused start is dropped and NAKed, even with a NAK
   outstanding, so that each replay of it is answered, and E and the
   acknowledged number stay as they were.
@@ -366,11 +366,13 @@ no logic. The cycle is allowed on each of them:
 - ``cfg_timeout`` is a setting. A write of ``REPLAY_TIMEOUT`` takes effect one
   cycle later than before, which no rule depends on.
 - ``rx_tile_ok`` and the descriptor are read only at the partition's tile
-  pulses (start or skip). The top answers a pulse one cycle after counting
-  it, the boundary register adds one cycle and the index unit's descriptor
-  stage two more, so the partition keeps its tile pulses five cycles apart
-  and takes a tile start only when ``rx_tile_ok`` has been high for four
-  cycles. A tile start that comes earlier is dropped and NAKed, as any
+  pulses (start or skip). The top holds its answer low in the cycle after
+  it sees a pulse and gives the new answer a cycle later, the boundary
+  register adds one cycle, and the index unit reads the descriptor two
+  cycles before a start. The partition therefore keeps its tile pulses five
+  cycles apart and takes a tile start only when ``rx_tile_ok`` has been high
+  for three cycles. The boundary register delays the answer and the
+  descriptor alike, so three cycles still cover the descriptor stage. A tile start that comes earlier is dropped and NAKed, as any
   refused start. Tile starts of one port are 128 flits apart in normal
   traffic, so only skips and refused starts see the longer spacing.
 
@@ -454,24 +456,25 @@ Egress buffer
 
 ``sp_out_ready`` arrives 400 ps into the cycle, and the read enables of the
 sixteen banks lie across the whole band, so the ready never reaches the read
-enables in the same cycle. The egress buffer holds five beats in flops.
+enables in the same cycle. The egress buffer holds four beats in flops.
 ``sp_out_data`` and ``sp_out_valid`` come from the buffer's head entry, which
 a registered read pointer selects, and ``sp_out_ready`` only moves the read
-pointer and the count of beats held or on their way. The drain issues a read
-when that count is below five, so a beat always finds a free entry, and the
+pointer and the count of beats held or on their way. Each column keeps its
+own copy of the read pointer for the lanes above it. The drain issues a read
+when that count is below four, so a beat always finds a free entry, and the
 pipeline never stalls.
 
-The depth follows from the read latency. A beat issued at edge n is counted
-from that edge, enters the buffer at edge n + 3, is shown on ``sp_out`` in the
-following cycle and leaves at edge n + 4 if the scratchpad is ready. The
-count that the drain reads between edges n + 3 and n + 4 therefore holds the
-beats of edges n to n + 3, four with the scratchpad always ready, and a
-fifth entry lets the drain issue in every cycle. With four entries it would
-skip every fifth cycle and drain a tile in 160 cycles. A beat enters the
-buffer where the former stage A register loaded it, so the drain's latency,
-and with it the turnaround, is unchanged. When the scratchpad holds
-``sp_out_ready`` low, at most five beats wait in the buffer, the drain stops
-issuing, and it resumes in the cycle after the count falls below five.
+The depth follows from the read latency. A read issued at edge n, when the
+bank takes its address, is registered by stage B at edge n + 1 and written
+into the buffer at edge n + 2, is shown on ``sp_out`` in the following cycle
+and leaves at edge n + 3 if the scratchpad is ready. The count counts it
+from edge n to edge n + 3, so with the scratchpad always ready the count
+that the drain reads holds three beats, and a fourth entry lets the drain
+issue in every cycle. A beat enters the buffer at the edge where the former
+stage A register loaded it, so the drain's latency, and with it the
+turnaround, is unchanged. When the scratchpad holds ``sp_out_ready`` low, at
+most four beats wait in the buffer, the drain stops issuing, and it resumes
+in the cycle after the count falls below four.
 
 Link scheduler
 ~~~~~~~~~~~~~~
@@ -488,10 +491,10 @@ last write. Tile i fills from cycle T to T + 128, is readable at about
 T + 128 + 12 and drained 128 cycles later, at T + 268 plus the drain's three
 cycles of latency, so the slot is free at about T + 271. The top's answer
 register loads at T + 272 and the partition's boundary register at T + 273,
-and with rx_tile_ok high for four cycles a start is taken from T + 277.
+and with rx_tile_ok high for three cycles a start is taken from T + 275.
 Tile i+2 reuses the slot and starts at T + 2 (128 + G) for a gap G, so
-G >= 11 avoids refusing its tile start. We program G = 16 for a Galois
-scatter, which leaves 11 cycles for phase differences between the four far
+G >= 10 avoids refusing its tile start. We program G = 16 for a Galois
+scatter, which leaves 12 cycles for phase differences between the four far
 dies, and G = 0 for a transpose.
 
 Register port
@@ -644,7 +647,7 @@ the specification's "about 98,000". Synthesis alone already gives 114,000,
 because each partition has 4,517 flops where about 3,500 were estimated, and
 the top's layout adds clock, repair and hold buffers (the run records count
 them by class). The FIFO of 6 entries removes 320 rx_clk flops from the partition, and the
-egress buffer adds about 2,050 flops to the top. The run records give the
+egress buffer adds about 1,550 flops to the top. The run records give the
 figures of the rebuilt levels.
 
 

@@ -17,13 +17,9 @@ module drain_control (
   output logic [15:0]       read_half,       // halves of the last read
   output logic [3:0]        read_rotation,   // q0 mod 16 of the last read
 
-  // ROTATOR
-  output logic              load_stage_b,
-  output logic              load_stage_a,
-
   // EGRESS
-  input  logic              sp_out_ready,
-  output logic              sp_out_valid
+  input  logic              beat_space,      // egress buffer count below four
+  output logic              beat_valid       // stage B holds a beat
 );
 
   logic              drain_slot;
@@ -33,7 +29,6 @@ module drain_control (
   logic [6:0]        row_low;          // row b - a - 1
   logic [15:0]       low_banks;        // banks that read row_low
   logic [3:0]        rotation;         // r0 = q0 mod 16
-  logic              advance;
   logic              complete;
   logic              next_slot;
   logic              begin_tile;
@@ -41,10 +36,8 @@ module drain_control (
   logic [15:0][6:0]  bank_row;
   logic [15:0]       half_next;
   logic              read_valid;
-  logic              stage_b_valid;
 
   assign drain_slot = drain_tile[0];
-  assign advance    = ~sp_out_valid | sp_out_ready;
 
   // ISSUE
   // Lanes k >= r0 read row b - a and the others row b - a - 1. Each row is
@@ -52,7 +45,7 @@ module drain_control (
   // promise data from a word written in the same cycle.
   assign complete      = (slot_pairs[drain_slot] > {1'b0, row_high[6:1]})
                        & ((rotation == 4'd0) | (slot_pairs[drain_slot] > {1'b0, row_low[6:1]}));
-  assign drain_issue   = reading & complete & advance;
+  assign drain_issue   = reading & complete & beat_space;
   assign drain_release = drain_issue & (beat == 7'd127);
   assign read_enable   = drain_issue;
 
@@ -103,17 +96,15 @@ module drain_control (
   end
 
   // PIPELINE
-  // The whole pipeline holds while the egress beat waits. No read is issued
-  // then, and the banks keep their read data until the next read.
+  // The pipeline never stalls. The egress buffer counts each beat from its
+  // issue, so a beat always finds a free entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid    <= 1'b0;
-      stage_b_valid <= 1'b0;
-      sp_out_valid  <= 1'b0;
-    end else if (advance) begin
-      read_valid    <= drain_issue;
-      stage_b_valid <= read_valid;
-      sp_out_valid  <= stage_b_valid;
+      read_valid <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      read_valid <= drain_issue;
+      beat_valid <= read_valid;
     end
   end
 
@@ -123,8 +114,5 @@ module drain_control (
       read_rotation <= rotation;
     end
   end
-
-  assign load_stage_b = advance & read_valid;
-  assign load_stage_a = advance & stage_b_valid;
 
 endmodule

@@ -119,8 +119,9 @@ module gamboge_idx (
   logic                  drain_release;
   logic [15:0]           read_half;
   logic [3:0]            read_rotation;
-  logic                  load_stage_b;
-  logic                  load_stage_a;
+  logic                  beat_space;
+  logic                  beat_valid;
+  logic [15:0][31:0]     beat_data;
 
   // REGISTERS
   logic                  core_request;
@@ -507,10 +508,8 @@ module gamboge_idx (
     .read_address  (bank_read_address),
     .read_half     (read_half),
     .read_rotation (read_rotation),
-    .load_stage_b  (load_stage_b),
-    .load_stage_a  (load_stage_a),
-    .sp_out_ready  (sp_out_ready),
-    .sp_out_valid  (sp_out_valid)
+    .beat_space    (beat_space),
+    .beat_valid    (beat_valid)
   );
 
   read_rotator u_read_rotator (
@@ -518,9 +517,19 @@ module gamboge_idx (
     .read_data     (bank_read_data),
     .read_half     (read_half),
     .read_rotation (read_rotation),
-    .load_stage_b  (load_stage_b),
-    .load_stage_a  (load_stage_a),
-    .sp_out_data   (sp_out_data)
+    .beat_data     (beat_data)
+  );
+
+  egress_buffer u_egress_buffer (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .drain_issue  (drain_issue),
+    .beat_space   (beat_space),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .sp_out_valid (sp_out_valid),
+    .sp_out_data  (sp_out_data),
+    .sp_out_ready (sp_out_ready)
   );
 
   // REGISTER PORT

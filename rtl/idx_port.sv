@@ -52,11 +52,17 @@ module idx_port (
   logic              fifo_write_reset_n;
   logic              fifo_read_reset_n;
 
+  logic [11:0]       timeout_setting;
+  logic              tile_ok;
+  logic [11:0]       desc_g;
+  logic [11:0]       desc_q0;
+  logic [31:0]       desc_q;
+
   logic              rx_locked;
   logic              retrain_request;
   logic              retrain_sync;
   logic [159:0]      deskew_word;
-  logic [7:0][159:0] fifo_storage;
+  logic [5:0][159:0] fifo_storage;
   logic [3:0]        write_gray;
   logic [3:0]        read_gray;
   logic              read_valid;
@@ -133,6 +139,17 @@ module idx_port (
     .test_mode (test_mode),
     .rst_out_n (fifo_read_reset_n)
   );
+
+  // INPUTS FROM THE TOP
+  // Registered next to their pins, without a reset so that no logic stands
+  // in front of the flops. rx_retry and the index unit allow for the cycle.
+  always_ff @(posedge core_clk) begin
+    timeout_setting <= cfg_timeout;
+    tile_ok         <= rx_tile_ok;
+    desc_g          <= rx_desc_g;
+    desc_q0         <= rx_desc_q0;
+    desc_q          <= rx_desc_q;
+  end
 
   // TRANSMIT CLOCK
   clock_gate u_tx_clock_gate (
@@ -229,7 +246,7 @@ module idx_port (
     .word_error    (word_error),
     .word_header   (word_header),
     .link_live     (link_live),
-    .tile_ok       (rx_tile_ok),
+    .tile_ok       (tile_ok),
     .resume_tile   (resume_rx),
     .take_start    (take_start),
     .take_write    (take_write),
@@ -251,9 +268,9 @@ module idx_port (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
     .port_id        (port_id),
-    .desc_g         (rx_desc_g),
-    .desc_q0        (rx_desc_q0),
-    .desc_q         (rx_desc_q),
+    .desc_g         (desc_g),
+    .desc_q0        (desc_q0),
+    .desc_q         (desc_q),
     .take_start     (take_start),
     .take_write     (take_write),
     .flit_start     (word_header[14]),
@@ -280,7 +297,7 @@ module idx_port (
   tx_retry u_tx_retry (
     .clk          (core_clk),
     .reset_n      (core_reset_n),
-    .timeout      (cfg_timeout),
+    .timeout      (timeout_setting),
     .link_up      (link_up),
     .resume_tile  (resume_tx),
     .head_valid   (head_valid),

@@ -16,9 +16,7 @@ module index_unit (
 );
 
   logic [9:0]   port_g;
-  logic [11:0]  early_g;
   logic [11:0]  early_triple_g;
-  logic [11:0]  early_q0;
   logic [11:0]  early_port_g;          // 4 p g
   logic [11:0]  early_multiple [4];    // k g
   logic [10:0]  first_w [4];           // g (4 p + k) mod 2048
@@ -44,26 +42,26 @@ module index_unit (
   logic [31:0]  result [4];
 
   // DESCRIPTOR STAGE
-  // Positions of flit 0 are prepared from the descriptor inputs two cycles
-  // ahead, which the tile permission logic allows for.
+  // Positions of flit 0 are prepared from the descriptor two cycles ahead,
+  // which the tile permission logic allows for. The descriptor comes from the
+  // boundary registers and holds while rx_tile_ok is high, so g and q0 are
+  // read from there in the second cycle without a copy of their own.
   assign port_g = (port_id[0] ? desc_g[9:0] : 10'd0) + (port_id[1] ? {desc_g[8:0], 1'b0} : 10'd0);
 
   always_ff @(posedge clk) begin
-    early_g        <= desc_g;
     early_triple_g <= desc_g + {desc_g[10:0], 1'b0};
-    early_q0       <= desc_q0;
     early_port_g   <= {port_g, 2'b00};
   end
 
   assign early_multiple[0] = 12'd0;
-  assign early_multiple[1] = early_g;
-  assign early_multiple[2] = {early_g[10:0], 1'b0};
+  assign early_multiple[1] = desc_g;
+  assign early_multiple[2] = {desc_g[10:0], 1'b0};
   assign early_multiple[3] = early_triple_g;
 
   for (genvar k = 0; k < 4; k++) begin : g_first
     always_ff @(posedge clk) begin
       first_w[k] <= 11'(early_port_g + early_multiple[k]);
-      first_n[k] <= early_port_g + early_multiple[k] + early_q0;
+      first_n[k] <= early_port_g + early_multiple[k] + desc_q0;
     end
   end
 

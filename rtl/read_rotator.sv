@@ -7,58 +7,44 @@ module read_rotator (
   input  logic [15:0]        read_half,
   input  logic [3:0]         read_rotation,   // r0, lane k reads bank (k - r0) mod 16
 
-  // STAGES
-  input  logic               load_stage_b,
-  input  logic               load_stage_a,
-  output logic [15:0][31:0]  sp_out_data
+  // BEAT
+  output logic [15:0][31:0]  beat_data        // lane order, into the egress buffer
 );
 
-  logic [15:0][31:0]      coefficient;
-  logic [3:0][3:0][31:0]  stage_b_next;       // [lane mod 4][bank / 4]
-  logic [3:0][3:0][31:0]  stage_b;
+  logic [15:0][31:0]      stage_b;            // bank order
   logic [3:0]             stage_b_rotation;
-  logic [15:0][31:0]      stage_a_next;
-
-  // HALF SELECT
-  always_comb begin
-    for (int bank = 0; bank < 16; bank++)
-      coefficient[bank] = read_half[bank] ? read_data[bank][63:32] : read_data[bank][31:0];
-  end
+  logic [3:0][3:0][31:0]  column_rotated;     // [bank mod 4][lane / 4]
 
   // STAGE B
-  // Lane group j takes bank group (j - r0) mod 4, keeping each bank's place
-  // within the group.
-  always_comb begin
-    logic [1:0] source;
-    for (int group = 0; group < 4; group++) begin
-      source = 2'(group) - read_rotation[1:0];
-      for (int row = 0; row < 4; row++)
-        stage_b_next[group][row] = coefficient[{2'(row), source}];
-    end
-  end
-
+  // Each bank's half is selected and held beside the bank. The register loads
+  // in every cycle, since the banks and read_half keep their last read.
   always_ff @(posedge clk) begin
-    if (load_stage_b) begin
-      stage_b          <= stage_b_next;
-      stage_b_rotation <= read_rotation;
-    end
+    for (int bank = 0; bank < 16; bank++)
+      stage_b[bank] <= read_half[bank] ? read_data[bank][63:32] : read_data[bank][31:0];
+    stage_b_rotation <= read_rotation;
   end
 
-  // STAGE A
-  // Within lane group j the rotation is r0 / 4, plus one where j < r0 mod 4,
-  // whose source bank group wrapped round past bank group 3.
+  // STAGE A, WITHIN A COLUMN
+  // Column j goes to lane column (j + r0) mod 4, and its banks move by r0 / 4,
+  // plus one where that lane column wraps round past column 3.
   always_comb begin
     logic [1:0] shift;
-    for (int group = 0; group < 4; group++) begin
-      shift = stage_b_rotation[3:2] + 2'(2'(group) < stage_b_rotation[1:0]);
+    for (int column = 0; column < 4; column++) begin
+      shift = stage_b_rotation[3:2] + 2'(3'(column) + {1'b0, stage_b_rotation[1:0]} > 3'd3);
       for (int row = 0; row < 4; row++)
-        stage_a_next[{2'(row), 2'(group)}] = stage_b[group][2'(row) - shift];
+        column_rotated[column][row] = stage_b[{2'(row) - shift, 2'(column)}];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_stage_a)
-      sp_out_data <= stage_a_next;
+  // STAGE A, ACROSS COLUMNS
+  // Only these 512 bits cross between columns.
+  always_comb begin
+    logic [1:0] source;
+    for (int column = 0; column < 4; column++) begin
+      source = 2'(column) - stage_b_rotation[1:0];
+      for (int row = 0; row < 4; row++)
+        beat_data[{2'(row), 2'(column)}] = column_rotated[source][row];
+    end
   end
 
 endmodule

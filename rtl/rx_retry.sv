@@ -65,9 +65,10 @@ module rx_retry (
   assign error_in     = word_error & link_live;
 
   // TILE PERMISSION
-  // The top answers a pulse a cycle after counting it, and the index unit's
-  // descriptor stage needs two more cycles, so pulses keep four cycles apart
-  // and rx_tile_ok must have been high for three.
+  // The top answers a pulse a cycle after counting it, the boundary register
+  // adds one and the index unit's descriptor stage two more, so pulses keep
+  // five cycles apart. The descriptor passes the boundary register alongside
+  // rx_tile_ok, so three cycles high still cover the descriptor stage.
   assign skipping  = skip_flag & (tile_number != resume_tile);
   assign may_pulse = tile_ok & (&tile_ok_delay) & (guard == 3'd0);
 
@@ -137,7 +138,7 @@ module rx_retry (
       skip_flag     <= ~link_live | skipping;
       tile_ok_delay <= {tile_ok_delay[0], tile_ok};
       if (take_start || skip_now || abort)
-        guard <= 3'd4;
+        guard <= 3'd5;
       else if (guard != 3'd0)
         guard <= guard - 3'd1;
       tile_start <= take_start;

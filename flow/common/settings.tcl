@@ -21,3 +21,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# REPAIR MARGINS
+# A level can ask repair_design for slew headroom (in percent) where its
+# long nets come out slower extracted than estimated.
+set repair_slew_margin 0
+if {[info exists ::env(REPAIR_SLEW_MARGIN)] && $::env(REPAIR_SLEW_MARGIN) ne ""} {
+  set repair_slew_margin $::env(REPAIR_SLEW_MARGIN)
+}

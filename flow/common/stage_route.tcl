@@ -35,7 +35,7 @@ source flow/common/reports.tcl
 
 # REPAIR AFTER GLOBAL ROUTE
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

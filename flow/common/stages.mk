@@ -24,7 +24,7 @@ export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION MAX_ROUTING_LAYER
 export PARTITION_LIB_SLOW PARTITION_LIB_FAST PARTITION_LIB_TYPICAL
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
-export SHIFT_HOLD_MARGIN
+export SHIFT_HOLD_MARGIN REPAIR_SLEW_MARGIN
 export TMPDIR := /tmp
 
 SYNTH_INPUTS = $(RTL_FILES) flow/common/synth.tcl flow/common/clock_gate_map.v \

@@ -28,3 +28,8 @@ MAX_ROUTING_LAYER = M7
 # Hold is repaired in the shift mode too, with this margin in ps for routing
 # (the rx_data inputs miss otherwise).
 SHIFT_HOLD_MARGIN = 20
+
+# The top's long nets came out up to 45% slower extracted than estimated at
+# placement (462 ps against the 320 ps limit in run final_gamboge_idx_3), so
+# its repair keeps 20% of slew in hand.
+REPAIR_SLEW_MARGIN = 20
