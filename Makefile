@@ -10,8 +10,8 @@ STAGES := $(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(BUILD) T
 
 .PHONY: all test flow-ci early check-floorplan check-floorplan-selftest model \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
-    cts-$(level) route-$(level) final-$(level) gds-$(level)) \
-  abstract-idx_port handoff signoff clean
+    cts-$(level) route-$(level) final-$(level) gds-$(level) abstract-$(level)) \
+  handoff signoff clean
 
 all: place-gamboge_idx
 
@@ -40,32 +40,18 @@ $(addprefix final-,$(LEVELS)): final-%: route-%
 
 $(addprefix gds-,$(LEVELS)): gds-%: final-%
 
-# The top places the routed partition by its abstract and timing views, and
-# merges its GDS.
-abstract-idx_port: final-idx_port
-	$(STAGES) LEVEL=idx_port abstract
+# Abstract and timing views of a routed level. The top places the routed
+# partition by its views and merges its GDS.
+$(addprefix abstract-,$(LEVELS)): abstract-%: final-%
+	$(STAGES) LEVEL=$* abstract
 
 floorplan-gamboge_idx place-gamboge_idx: abstract-idx_port
 
 # HAND-OFF
-# Layout, views, netlists, parasitics and constraints of both levels. The
-# parasitics are signoff's where it has run, else the flow's own.
-HANDOFF := $(BUILD)/handoff
-
-handoff: final-gamboge_idx
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds && \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/ || exit 1; \
-	  for corner in SS:slow FF:fast; do \
-	    spef=$(BUILD)/signoff/$$level/parasitics/$${corner%:*}.spef; \
-	    [ -f $$spef ] || spef=$(BUILD)/$$level/final.spef; \
-	    cp $$spef $(HANDOFF)/$$level.$${corner#*:}.spef || exit 1; \
-	  done; \
-	done
-	cp $(BUILD)/idx_port/idx_port.lef $(BUILD)/idx_port/idx_port_{slow,typical,fast}.lib $(HANDOFF)/
-	ls -l $(HANDOFF)
+# Layout, views, netlist, signoff's parasitics and constraints of each level,
+# with a manifest of the commands that made them
+handoff: final-gamboge_idx $(addprefix abstract-,$(LEVELS))
+	scripts/handoff $(BUILD) $(BUILD)/handoff $(LEVELS)
 
 # SIGN-OFF
 # Every level from a clean build to GDS, then signoff at each level and the

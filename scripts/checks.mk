@@ -5,7 +5,7 @@ BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: xcheck-rtl xcheck-netlist xcheck-selftest scan-shift scan-selftest \
-  clock-reports clocks-selftest
+  clock-reports clocks-selftest lane-report lane-report-selftest
 
 # INPUTS
 # Layout netlists and parasitics are those that signoff writes for each level.
@@ -47,13 +47,53 @@ scan-selftest:
 	scripts/scan_shift/selftest $(BUILD)/scan_shift/selftest
 
 # CLOCKS, FLAT TIMING AND CELLS
+CLOCK_INPUTS = TOP=gamboge_idx INSTANCES="$(PARTITIONS)" NETLISTS="$(TOP_NETLIST) $(PARTITION_NETLIST)" \
+  SPEF_SS=$(TOP_SPEF_SS) SPEF_FF=$(TOP_SPEF_FF) \
+  PARTITION_SPEF_SS=$(PARTITION_SPEF_SS) PARTITION_SPEF_FF=$(PARTITION_SPEF_FF) \
+  SDC_FUNC=constraints/gamboge_idx.func.sdc SDC_SHIFT=constraints/gamboge_idx.shift.sdc \
+  LEVEL_DBS="$(TOP_ODB) $(PARTITION_ODB)" PARTITION_EXCEPTIONS=scripts/clocks/partition_exceptions.tcl
+
 clock-reports:
-	TOP=gamboge_idx INSTANCES="$(PARTITIONS)" NETLISTS="$(TOP_NETLIST) $(PARTITION_NETLIST)" \
-	SPEF_SS=$(TOP_SPEF_SS) SPEF_FF=$(TOP_SPEF_FF) \
-	PARTITION_SPEF_SS=$(PARTITION_SPEF_SS) PARTITION_SPEF_FF=$(PARTITION_SPEF_FF) \
-	SDC_FUNC=constraints/gamboge_idx.func.sdc SDC_SHIFT=constraints/gamboge_idx.shift.sdc \
-	LEVEL_DBS="$(TOP_ODB) $(PARTITION_ODB)" PARTITION_EXCEPTIONS=scripts/clocks/partition_exceptions.tcl \
-	  scripts/clocks/run $(BUILD)/clocks
+	$(CLOCK_INPUTS) scripts/clocks/run $(BUILD)/clocks
+
+# HAND-OFF BY LANE
+# Only the rx_clk and hand-off reports of clock-reports, at SS and FF
+LANE_REPORT ?= $(BUILD)/lane_report
+
+lane-report:
+	$(CLOCK_INPUTS) REPORTS="rx_clock handoff" TITLE="LANE REPORT" scripts/clocks/run $(LANE_REPORT)
+
+# A top SPEF that does not exist must stop the report, and so must each table
+# of tests/cases/lane_report that lacks a lane, holds a line that cannot be
+# read or has a lane that misses. The good tables must pass.
+LANE_CASES := tests/cases/lane_report
+LANE_SELFTEST := $(BUILD)/lane_report_selftest
+
+lane-report-selftest:
+	@rm -rf $(LANE_SELFTEST)
+	@mkdir -p $(LANE_SELFTEST)
+	@tclsh scripts/clocks/handoff_table.tcl $(LANE_CASES)/good_ss.tsv $(LANE_CASES)/good_ff.tsv \
+	  > $(LANE_SELFTEST)/good.log 2>&1 \
+	  || { echo "LANE REPORT SELFTEST FAIL: the good tables fail, see $(LANE_SELFTEST)/good.log"; exit 1; }
+	@echo "good tables pass"
+	@while read -r name expected; do \
+	  if tclsh scripts/clocks/handoff_table.tcl $(LANE_CASES)/$$name.tsv $(LANE_CASES)/good_ff.tsv \
+	      > $(LANE_SELFTEST)/$$name.log 2>&1; then \
+	    echo "LANE REPORT SELFTEST FAIL: $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "$$expected" $(LANE_SELFTEST)/$$name.log \
+	    || { echo "LANE REPORT SELFTEST FAIL: $$name, see $(LANE_SELFTEST)/$$name.log"; exit 1; }; \
+	  echo "$$name fails: $$(grep '^HANDOFF FAIL' $(LANE_SELFTEST)/$$name.log)"; \
+	done < $(LANE_CASES)/cases.txt
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk lane-report LANE_REPORT=$(LANE_SELFTEST)/missing_spef \
+	    TOP_SPEF_SS=$(LANE_CASES)/missing.spef TOP_SPEF_FF=$(LANE_CASES)/missing.spef \
+	    > $(LANE_SELFTEST)/missing_spef.log 2>&1; then \
+	  echo "LANE REPORT SELFTEST FAIL: the missing SPEF passed"; exit 1; \
+	fi
+	@grep -q "missing input '$(LANE_CASES)/missing.spef'" $(LANE_SELFTEST)/missing_spef.log \
+	  || { echo "LANE REPORT SELFTEST FAIL: missing SPEF, see $(LANE_SELFTEST)/missing_spef.log"; exit 1; }
+	@echo "missing SPEF fails: $$(grep -c 'missing input' $(LANE_SELFTEST)/missing_spef.log) reports stop on it"
+	@echo "LANE REPORT SELFTEST PASS"
 
 # A small two-level design, routed by the stock flow, stands in for the
 # real one in the self-test.

@@ -5,6 +5,11 @@ SHELL := /bin/bash
 include flow/common/platform.mk
 include flow/$(LEVEL)/config.mk
 
+# Settings of the hand-off views alone. They stay out of config.mk, whose
+# every change reruns the level from synthesis.
+-include flow/$(LEVEL)/views.mk
+ABSTRACT_CORNERS ?= slow typical fast
+
 BUILD ?= build
 THREADS ?= 8
 OUT := $(BUILD)/$(LEVEL)
@@ -56,7 +61,7 @@ cts: $(OUT)/cts.odb
 route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
 final: $(OUT)/final.gds
-abstract: $(OUT)/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/$(DESIGN)_$(corner).lib)
+abstract: $(OUT)/$(DESIGN).lef $(foreach corner,$(ABSTRACT_CORNERS),$(OUT)/$(DESIGN)_$(corner).lib)
 
 $(OUT) $(BUILD)/views:
 	mkdir -p $@
@@ -160,10 +165,12 @@ $(OUT)/final.gds: $(OUT)/final.odb
 # ABSTRACT
 # LEF and one timing view for each corner of the routed level, each view in
 # an OpenROAD run of its own so that the fast view does not take the slow
-# clock-to-output.
+# clock-to-output. The top's views see its partitions as macros, by their
+# own LEF and timing views.
 $(OUT)/abstract.stamp: $(OUT)/final.odb FORCE
 	@$(STAMP) $@ $(OUT)/final.odb $(OUT)/final.spef $(SDC_FUNC) flow/common/stage_abstract.tcl flow/common/load.tcl \
-	  flow/common/clock_output_arc.py flow/common/input_slew_limit.py -- "$(CLOCK_OUTPUTS)" "$(INPUT_SLEW_LIMIT_PS)"
+	  flow/common/clock_output_arc.py flow/common/input_slew_limit.py $(PARTITION_VIEWS) $(wildcard flow/$(LEVEL)/views.mk) \
+	  -- "$(CLOCK_OUTPUTS)" "$(INPUT_SLEW_LIMIT_PS)"
 
 $(OUT)/$(DESIGN).lef: $(OUT)/abstract.stamp
 	CORNERS=slow VIEW=lef $(OPENROAD) flow/common/stage_abstract.tcl > $(OUT)/abstract_lef.log 2>&1 \

@@ -20,6 +20,17 @@ foreach path [list $slow_table $fast_table] corner {ss ff} {
       exit 1
     }
     lassign $fields -> port lane setup hold early late
+    # Tcl takes Inf and NaN for numbers, and an unconstrained slack is huge.
+    foreach value [list $setup $hold $early $late] {
+      if {![string is double -strict $value] || [catch {expr {abs($value) < 1e6}} finite] || !$finite} {
+        puts "HANDOFF FAIL: line not understood in $path: $line"
+        exit 1
+      }
+    }
+    if {[dict exists $figures $port $lane $corner]} {
+      puts "HANDOFF FAIL: port $port lane $lane appears twice in $path"
+      exit 1
+    }
     dict set figures $port $lane $corner [list $setup $hold $early $late]
     lappend lanes [list $port $lane]
   }
@@ -28,6 +39,18 @@ foreach path [list $slow_table $fast_table] corner {ss ff} {
 if {$lanes eq ""} {
   puts "HANDOFF FAIL: the tables hold no lane"
   exit 1
+}
+
+# Every lane of every port must be there, as handoff.tcl counts them.
+set ports [expr {[info exists ::env(PORTS)] ? $::env(PORTS) : "0 1 2 3"}]
+set lane_count [expr {[info exists ::env(LANES)] ? $::env(LANES) : 10}]
+foreach port $ports {
+  for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {[list $port $lane] ni $lanes} {
+      puts "HANDOFF FAIL: port $port lane $lane is in neither table"
+      exit 1
+    }
+  }
 }
 
 # TABLE
