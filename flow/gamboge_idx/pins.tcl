@@ -13,14 +13,32 @@ for {set p 0} {$p < 4} {incr p} {
 }
 
 # CORE EDGE, NORTH
-# Above column p: ingress slot p, then the egress lanes k with k mod 4 = p.
-set column_pitch 0.384
+# The register port and its clock at the north-west end, clear of the
+# supply pins, and scan at the north-east end, on a 0.192 um pitch, since
+# the four columns' data pins fill most of the 432 um edge.
+set end_pitch 0.192
+set register_names [concat reg_clk reg_rst_n csr_req csr_write csr_ack \
+  [bus_bits csr_addr 16] [bus_bits csr_wdata 32] [bus_bits csr_rdata 32]]
+set register_x 8.0
+place_edge_pins $register_names north $register_x $end_pitch M5
+set register_end [expr {$register_x + [llength $register_names] * $end_pitch}]
+set scan_names [concat scan_en test_mode [bus_bits scan_in 10] [bus_bits scan_out 10]]
+set scan_x [expr {$width - 2.0 - [llength $scan_names] * $end_pitch}]
+place_edge_pins $scan_names north $scan_x $end_pitch M5
+
+# Above column p: ingress slot p, then the egress lanes k with k mod 4 = p,
+# centred on the column, the outer columns kept clear of the end groups.
+set column_pitch 0.336
 for {set p 0} {$p < 4} {incr p} {
   set names [lrange [bus_bits sp_in_data 512] [expr {128 * $p}] [expr {128 * $p + 127}]]
   foreach k [list $p [expr {$p + 4}] [expr {$p + 8}] [expr {$p + 12}]] {
     set names [concat $names [lrange [bus_bits sp_out_data 512] [expr {32 * $k}] [expr {32 * $k + 31}]]]
   }
-  place_edge_pins $names north [expr {[lindex $partition_x $p] + 1.0}] $column_pitch M5
+  set span [expr {[llength $names] * $column_pitch}]
+  set x [expr {[lindex $partition_x $p] + ($partition_width - $span) / 2}]
+  set x [expr {max($x, $register_end + 1.0)}]
+  set x [expr {min($x, $scan_x - 1.0 - $span)}]
+  place_edge_pins $names north $x $column_pitch M5
 }
 
 # core_clk at the centre, in the channel between columns 1 and 2, with the
@@ -28,10 +46,3 @@ for {set p 0} {$p < 4} {incr p} {
 set centre [expr {$width / 2}]
 set control_names {sp_in_valid sp_in_ready core_rst_n core_clk sp_out_valid sp_out_ready}
 place_edge_pins $control_names north [expr {$centre - 3 * 0.576}] 0.576 M5
-
-# Register port and its clock at the north-west end, scan at the north-east.
-set register_names [concat reg_clk reg_rst_n csr_req csr_write csr_ack \
-  [bus_bits csr_addr 16] [bus_bits csr_wdata 32] [bus_bits csr_rdata 32]]
-place_edge_pins $register_names north 8.0 0.576 M5
-set scan_names [concat scan_en test_mode [bus_bits scan_in 10] [bus_bits scan_out 10]]
-place_edge_pins $scan_names north [expr {$width - 8.0 - [llength $scan_names] * 0.576}] 0.576 M5
