@@ -74,7 +74,7 @@
       "+test=workload +seed=1",
       "+test=galois +seed=2",
       "+test=link_errors +seed=3",
-      "+test=link_errors +seed=11",
+      "+test=far_errors +seed=13",
       "+test=skew +seed=4",
       "+test=skew +seed=10",
       "+test=resets +seed=5",

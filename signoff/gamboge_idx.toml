@@ -113,6 +113,15 @@ scheme = "other"
 from = ["rx_rst_n*"]
 reason = "receive resets go straight to the partitions, whose own reset synchronizers are checked at that level"
 
+# SECOND SEED
+# The design's bench lists twelve runs, the most it may have, so the second
+# link_errors seed stands here for coverage and mutants.
+[[extra_bench]]
+top = "gamboge_idx_tb"
+files = ["tb/gamboge_idx_ref.sv", "tb/gamboge_idx_tb_pkg.sv", "tb/far_die.sv", "tb/scratchpad_model.sv",
+         "tb/csr_driver.sv", "tb/egress_scoreboard.sv", "tb/gamboge_idx_tb.sv"]
+plusargs = ["+test=link_errors +seed=11"]
+
 # POWER
 # The replay SRAMs sit inside the partitions, whose power is their own run's.
 # The top is fed at its bumps, each rail's on a 43.2 um grid, through the M9

@@ -146,6 +146,18 @@ from = ["core_rst_n", "rx_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers during scan shift"
 
+# SECOND SEED
+# The design's bench lists twelve runs, the most it may have, so the second
+# link_errors seed stands here for coverage and mutants.
+[[extra_bench]]
+top = "gamboge_idx_tb"
+files = ["rtl/csr_bridge.sv", "rtl/descriptor_queue.sv", "rtl/drain_control.sv", "rtl/link_scheduler.sv",
+         "rtl/egress_buffer.sv", "rtl/read_rotator.sv", "rtl/register_file.sv", "rtl/reorder_ram.sv", "rtl/reorder_buffer.sv",
+         "rtl/slot_control.sv", "rtl/write_crossbar_group.sv", "rtl/write_crossbar_sort.sv", "rtl/gamboge_idx.sv",
+         "tb/gamboge_idx_ref.sv", "tb/gamboge_idx_tb_pkg.sv", "tb/far_die.sv", "tb/scratchpad_model.sv",
+         "tb/csr_driver.sv", "tb/egress_scoreboard.sv", "tb/gamboge_idx_tb.sv"]
+plusargs = ["+test=link_errors +seed=11"]
+
 # POWER
 [power]
 macro_mw.fakeregfile_64x64 = 1.0

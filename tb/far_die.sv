@@ -111,6 +111,9 @@ module far_die #(
   int  gap_left;
   int  delay_left;
   int  burst_left;
+  int  probe_step;
+  int      relabel_nak_ack;
+  realtime relabel_nak_time;
 
   // LANE SKEW
   logic [15:0] lane_prev1 [10];
@@ -120,6 +123,10 @@ module far_die #(
   initial begin
     far_status[PORT] = '{default: 0};
     far_status[PORT].resend_seq = -1;
+    far_status[PORT].cut_seq = -1;
+    far_status[PORT].relabel_seq = -1;
+    far_status[PORT].probe_oldest = -1;
+    far_status[PORT].probe_first_resend = -1;
     rx_data = '0;
     locked = 0;
     retrain_wait = 0;
@@ -135,6 +142,9 @@ module far_die #(
     gap_left = 0;
     delay_left = 0;
     burst_left = 0;
+    probe_step = 0;
+    relabel_nak_ack = -1;
+    relabel_nak_time = 0.0;
     peer_tx_tile = 0;
     peer_rx_tile = 0;
     reset_left = 0;
@@ -246,6 +256,8 @@ module far_die #(
   function automatic void record_send(input replay_entry_t entry, input bit fresh, input bit clean);
     int           key;
     tile_record_t record;
+    if (entry.tile < 0)
+      return;
     key = record_key(PORT, entry.tile);
     if (tile_records.exists(key))
       record = tile_records[key];
@@ -271,6 +283,8 @@ module far_die #(
 
   function automatic void record_ack(input replay_entry_t entry);
     int key;
+    if (entry.tile < 0)
+      return;
     key = record_key(PORT, entry.tile);
     if (tile_records.exists(key))
       tile_records[key].acked[entry.flit] = 1'b1;
@@ -432,6 +446,10 @@ module far_die #(
       acknowledged = int'(header[5:0]);
       span = (next_seq - oldest) & 63;
       if (((acknowledged - oldest) & 63) < span) begin
+        if (far_status[PORT].cut_seq >= 0 && !far_status[PORT].cut_nak_seen &&
+            ((far_status[PORT].cut_seq - oldest) & 63) <= ((acknowledged - oldest) & 63))
+          fail($sformatf("%s: design acknowledged flit %0d, the tile start sent inside an open tile, before any NAK for it",
+                         port_text(), far_status[PORT].cut_seq));
         for (int s = oldest; s != ((acknowledged + 1) & 63); s = (s + 1) & 63)
           record_ack(replay_buffer[s]);
         oldest = (acknowledged + 1) & 63;
@@ -451,6 +469,29 @@ module far_die #(
         note($sformatf("%s: NAK from the design, ack %0d valid %0d, oldest %0d next %0d", port_text(),
                        header[5:0], header[7], oldest, next_seq));
       far_status[PORT].naks_received++;
+      // A NAK for an earlier flit, such as a refused tile start, hides the relabelled flit,
+      // which is then relabelled again.
+      if (far_status[PORT].relabel_seq >= 0) begin
+        if (header[7] && int'(header[5:0]) == ((far_status[PORT].relabel_seq - 1) & 63)) begin
+          far_status[PORT].relabel_naks++;
+          relabel_nak_ack = int'(header[5:0]);
+          relabel_nak_time = $realtime;
+        end else if (header[7] && ((int'(header[5:0]) - far_status[PORT].relabel_seq) & 63) < 32) begin
+          fail($sformatf("%s: NAK with ack_seq %0d after a flit sent with a wrong sequence number in place of %0d, which must not move E",
+                         port_text(), header[5:0], far_status[PORT].relabel_seq));
+        end else begin
+          far_status[PORT].relabel_events--;
+          far_knobs[PORT].relabel_count = 1;
+        end
+        far_status[PORT].relabel_seq = -1;
+      end else if (header[7] && int'(header[5:0]) == relabel_nak_ack &&
+                   $realtime - relabel_nak_time < 5.0 * period_ns) begin
+        fail($sformatf("%s: second NAK with ack_seq %0d %0.1f cycles after the first, while one was outstanding",
+                       port_text(), header[5:0], ($realtime - relabel_nak_time) / period_ns));
+      end
+      if (far_status[PORT].cut_seq >= 0 && !far_status[PORT].cut_nak_seen && header[7] &&
+          int'(header[5:0]) == ((far_status[PORT].cut_seq - 1) & 63))
+        far_status[PORT].cut_nak_seen = 1;
       replay_ptr = oldest;
       replaying = (oldest != next_seq);
       timeout_count = 0;
@@ -533,6 +574,8 @@ module far_die #(
       end
     end
 
+    if (seq != expect_seq && far_status[PORT].probe_oldest >= 0 && far_status[PORT].probe_first_resend < 0)
+      far_status[PORT].probe_first_resend = seq;
     if (seq != expect_seq) begin
       if (((expect_seq - seq) & 63) <= 32) begin
         far_status[PORT].dut_duplicates++;
@@ -736,14 +779,42 @@ module far_die #(
     bit            carries_data;
     bit            fresh;
     bit            corrupted;
+    bit            bogus_ack;
+    bit            relabelled;
     header = '0;
     carries_data = 0;
     fresh = 0;
+    bogus_ack = 0;
+    relabelled = 0;
 
     // acknowledgement fields
     if (far_knobs[PORT].hold_acks) begin
       header[7] = held_ack_valid;
       header[5:0] = 6'(held_ack_seq);
+
+      // Ahead of the design's S, then behind its O with a NAK, both outside its window once
+      // 16 or more of its flits wait for our acknowledgement. The replay must start at O.
+      if (far_knobs[PORT].window_probe && held_ack_valid && ((expect_seq - 1 - held_ack_seq) & 63) >= 16) begin
+        bogus_ack = 1;
+        if (probe_step == 0) begin
+          header[5:0] = 6'(held_ack_seq + 45);
+          probe_step = 1;
+        end else begin
+          header[5:0] = 6'(held_ack_seq - 8);
+          header[6] = 1'b1;
+          far_status[PORT].probe_oldest = (held_ack_seq + 1) & 63;
+          far_status[PORT].probe_first_resend = -1;
+          far_knobs[PORT].window_probe = 0;
+          probe_step = 0;
+        end
+      end
+    end else if (far_knobs[PORT].ack_noise > 0 && nak_pending == 0) begin
+      far_knobs[PORT].ack_noise--;
+      header[7] = 1'b1;
+      header[6] = (far_knobs[PORT].ack_noise == 0);
+      header[5:0] = 6'(rand_below(64));
+      bogus_ack = 1;
+      far_status[PORT].noise_sent++;
     end else begin
       header[7] = ack_valid;
       header[5:0] = 6'(expect_seq - 1);
@@ -758,6 +829,8 @@ module far_die #(
     // data: replay first, then new flits inside the window
     if (replaying) begin
       entry = replay_buffer[replay_ptr];
+      if (replay_ptr == far_status[PORT].cut_seq && far_status[PORT].cut_nak_seen)
+        far_status[PORT].cut_replayed = 1;
       header[15] = 1'b1;
       header[14] = (entry.flit == 0);
       header[13:8] = 6'(replay_ptr);
@@ -765,7 +838,33 @@ module far_die #(
       if (replay_ptr == next_seq)
         replaying = 0;
       carries_data = 1;
+    end else if (((next_seq - oldest) & 63) < WINDOW && far_knobs[PORT].stray_flits > 0 &&
+                 src_flit == 0 && !source_ready()) begin
+      entry.tile = -1;
+      entry.flit = -1;
+      entry.data = far_flit(seed ^ 32'h57A7, far_status[PORT].strays_sent, 0, PORT, q_min);
+      replay_buffer[next_seq] = entry;
+      header[15] = 1'b1;
+      header[13:8] = 6'(next_seq);
+      next_seq = (next_seq + 1) & 63;
+      far_knobs[PORT].stray_flits--;
+      far_status[PORT].strays_sent++;
+      carries_data = 1;
+      fresh = 1;
     end else if (((next_seq - oldest) & 63) < WINDOW && source_ready()) begin
+      // The rest of the tile is left out and the next tile starts in its place.
+      if (src_tile == far_knobs[PORT].cut_tile && src_flit == far_knobs[PORT].cut_flit) begin
+        record_drop(src_tile);
+        src_tile++;
+        src_flit = 0;
+        far_knobs[PORT].cut_tile = -1;
+        far_status[PORT].cut_seq = next_seq;
+        far_status[PORT].cut_nak_seen = 0;
+        far_status[PORT].cut_replayed = 0;
+        if (verbose)
+          note($sformatf("%s: tile %0d starts at sequence %0d inside tile %0d", port_text(), src_tile,
+                         next_seq, src_tile - 1));
+      end
       entry.tile = src_tile;
       entry.flit = src_flit;
       entry.data = far_flit(seed, src_tile, src_flit, PORT, q_min);
@@ -773,6 +872,19 @@ module far_die #(
       header[15] = 1'b1;
       header[14] = (src_flit == 0);
       header[13:8] = 6'(next_seq);
+      if (far_knobs[PORT].relabel_count > 0 && (!far_knobs[PORT].relabel_start || src_flit == 0)) begin
+        header[13:8] = 6'(next_seq + far_knobs[PORT].relabel_offset);
+        if (far_status[PORT].relabel_seq < 0) begin
+          far_status[PORT].relabel_seq = next_seq;
+          far_status[PORT].relabel_events++;
+        end
+        far_knobs[PORT].relabel_count--;
+        far_knobs[PORT].relabel_start = 0;
+        relabelled = 1;
+        if (verbose)
+          note($sformatf("%s: flit %0d of tile %0d sent as sequence %0d in place of %0d", port_text(),
+                         src_flit, src_tile, header[13:8], next_seq));
+      end
       next_seq = (next_seq + 1) & 63;
       if (src_tile == far_knobs[PORT].burst_tile && src_flit == far_knobs[PORT].burst_flit) begin
         burst_left = far_knobs[PORT].burst_length;
@@ -815,6 +927,9 @@ module far_die #(
 
     if (corrupted) begin
       far_status[PORT].injected_errors++;
+    end else if (bogus_ack) begin
+      if (header[6] && far_knobs[PORT].hold_acks)
+        far_status[PORT].naks_sent++;
     end else begin
       if (header[7])
         last_ack_delivered = int'(header[5:0]);
@@ -827,7 +942,7 @@ module far_die #(
     last_ack_sent = int'(header[5:0]);
     if (carries_data) begin
       data_sent_since_up = 1;
-      record_send(entry, fresh, !corrupted);
+      record_send(entry, fresh, !corrupted && !relabelled);
     end
   endfunction
 

@@ -132,6 +132,7 @@ module gamboge_idx_tb;
   real reg_phase;
   int  rx_drift [4];       // cycles left of a phase drift, fast for the first half
   int  rx_drift_half [4];
+  int  rx_slip [4];        // ps still to add to the low phases, so the clock falls behind
 
   initial begin
     core_clk = 0;
@@ -141,6 +142,7 @@ module gamboge_idx_tb;
       rx_clk[p] = 0;
       rx_drift[p] = 0;
       rx_drift_half[p] = 0;
+      rx_slip[p] = 0;
     end
   end
 
@@ -158,6 +160,7 @@ module gamboge_idx_tb;
   // phase is back where it started once both halves have run.
   task automatic run_rx_clock(input int port);
     real half;
+    int  slip;
     #(core_t0 + rx_phase[port] * period_ns);
     forever begin
       half = 0.5 * period_ns;
@@ -165,11 +168,25 @@ module gamboge_idx_tb;
         half = half + ((rx_drift[port] > rx_drift_half[port]) ? -0.003 : 0.003) * period_ns;
         rx_drift[port]--;
       end
+      slip = (rx_slip[port] > 6) ? 6 : rx_slip[port];
+      rx_slip[port] -= slip;
       rx_clk[port] = 1;
       #(half);
       rx_clk[port] = 0;
-      #(half);
+      #(half + 0.001 * slip);
+      if (slip > 0) begin
+        rx_phase[port] = rx_phase[port] + 0.001 * slip / period_ns;
+        rx_phase[port] = rx_phase[port] - $floor(rx_phase[port]);
+      end
     end
+  endtask
+
+  // The clock only falls behind, 6 ps in each cycle, so the crossing FIFO never fills.
+  task automatic move_rx_phase(input int port, input real phase);
+    real step;
+    step = phase - rx_phase[port];
+    step = step - $floor(step);
+    rx_slip[port] = int'(step * period_ns * 1000.0);
   endtask
 
   task automatic run_reg_clock();
@@ -637,6 +654,7 @@ module gamboge_idx_tb;
       far_knobs[p] = '{default: 0};
       far_knobs[p].error_lanes = '1;
       far_knobs[p].burst_tile = -1;
+      far_knobs[p].cut_tile = -1;
       far_knobs[p].timeout = 300;
       for (int lane = 0; lane < 10; lane++)
         far_knobs[p].skew[lane] = 6'(rand_below(8));
@@ -701,7 +719,49 @@ module gamboge_idx_tb;
     $display("FIGURE turnaround_cycles %0d", worst);
     $display("FIGURE traffic_start_ns %0d", int'(start));
     $display("FIGURE traffic_end_ns %0d", int'(last_beat_time[last]));
+    check_no_replay("in the sustained workload");
+
+    // rx_clk phases a few ps after and before core_clk, and between
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < 4; p++)
+        move_rx_phase(p, phase_rounds[round][p]);
+      while (rx_slip[0] + rx_slip[1] + rx_slip[2] + rx_slip[3] > 0)
+        cycles(10);
+      cycles(2);
+      note($sformatf("rx phases %0.3f %0.3f %0.3f %0.3f", rx_phase[0], rx_phase[1], rx_phase[2], rx_phase[3]));
+      first = tile_target;
+      for (int p = 0; p < 4; p++)
+        far_knobs[p].pause = 1;
+      send_tiles(4);
+      cycles(100);
+      for (int p = 0; p < 4; p++)
+        far_knobs[p].pause = 0;
+      wait_traffic_done(20000);
+      check_no_replay($sformatf("with rx phases %0.3f %0.3f %0.3f %0.3f", rx_phase[0], rx_phase[1],
+                                rx_phase[2], rx_phase[3]));
+      check_turnaround(first, tile_target, 3);
+    end
     finish_run(1);
+  endtask
+
+  real phase_rounds [3][4] = '{'{0.003, 0.997, 0.004, 0.996}, '{0.998, 0.002, 0.5, 0.25},
+                               '{0.001, 0.75, 0.999, 0.005}};
+
+  // The crossing FIFO never refuses a word while both clocks keep one frequency, so with no
+  // error injected no flit is NAKed or replayed either way.
+  task automatic check_no_replay(input string what);
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      if (far_status[p].naks_received != 0 || far_status[p].dut_duplicates != 0)
+        fail($sformatf("port %0d: %0d NAKs and %0d resent flits from the design %s, none expected", p,
+                       far_status[p].naks_received, far_status[p].dut_duplicates, what));
+      if (far_status[p].naks_sent != 0)
+        fail($sformatf("port %0d: the far die NAKed %0d flits of the design %s, none expected", p,
+                       far_status[p].naks_sent, what));
+      reg_read(ADDR_PORT_STATUS + p, value);
+      if (value[23:16] != 0 || value[31:24] != 0)
+        fail($sformatf("PORT_STATUS%0d is %h %s: replay and CRC error counts of 0 expected", p, value, what));
+    end
   endtask
 
   // TEST: GALOIS SCATTERS
@@ -1686,6 +1746,7 @@ module gamboge_idx_tb;
   // TEST: DRAIN ORDER AND EGRESS BACK-PRESSURE
   task automatic test_drain();
     logic [31:0] value;
+    int          waits;
     int          q0;
     int          count;
     q_min = 32'hFFFF_FFC5;
@@ -1711,6 +1772,27 @@ module gamboge_idx_tb;
     start_feeder(4);
     send_tiles(count);
     wait_traffic_done(40000);
+
+    // sp_out_ready low for 1 to 5 cycles and for long runs at random beats, then toggled
+    sink_ready_percent = 100;
+    waits = sink_waits;
+    for (int round = 0; round < 3; round++)
+      for (int length = 1; length <= 5; length++)
+        sink_stalls.push_back(length);
+    sink_stalls.push_back(40);
+    sink_stalls.push_back(300);
+    sink_stalls.push_back(2);
+    send_tiles(4);
+    wait_traffic_done(40000);
+    if (sink_stalls.size() != 0)
+      fail($sformatf("%0d egress stalls were not applied", sink_stalls.size()));
+    sink_toggle = 1;
+    send_tiles(3);
+    wait_traffic_done(40000);
+    sink_toggle = 0;
+    note($sformatf("%0d cycles with an egress beat held by sp_out_ready", sink_waits - waits));
+    if (sink_waits - waits < 300 + 40 + 3 * 15 + 128)
+      fail($sformatf("only %0d cycles with an egress beat held by sp_out_ready", sink_waits - waits));
 
     // neither slot drains, so tile starts are refused until the sink takes beats again
     sink_hold = 1;
@@ -1911,6 +1993,176 @@ module gamboge_idx_tb;
     send_tiles(2);
   endtask
 
+  // TEST: FAR DIE PROTOCOL ERRORS
+  // The far dies wait until every descriptor is queued, so that no tile start is refused.
+  task automatic send_tiles_ready(input int count);
+    int waited;
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].pause = 1;
+    send_tiles(count);
+    waited = 0;
+    while (descriptors.size() < tile_target || feeder_busy) begin
+      @(negedge core_clk);
+      if (++waited > 5000)
+        fail("descriptors were not pushed ahead of the far dies");
+    end
+    cycles(10);
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].pause = 0;
+  endtask
+
+  // A tile start in order inside an open tile aborts that tile and is NAKed, and its replay
+  // starts the next tile. The other ports go on writing the aborted tile's slot.
+  task automatic tile_start_in_tile(input int port, input int flit);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int          lost_before;
+    reg_read(ADDR_TILE_STATUS, status_before);
+    lost_before = lost_low;
+    send_tiles(2);
+    far_knobs[port].cut_tile = tile_target - 2;
+    far_knobs[port].cut_flit = flit;
+    wait_traffic_done(20000);
+    cycles(20);
+    if (far_knobs[port].cut_tile >= 0)
+      fail($sformatf("port %0d never reached flit %0d of tile %0d", port, flit, tile_target - 2));
+    if (!far_status[port].cut_nak_seen)
+      fail($sformatf("port %0d: no NAK for the tile start sent after %0d flits of tile %0d", port, flit,
+                     tile_target - 2));
+    if (!far_status[port].cut_replayed)
+      fail($sformatf("port %0d: the tile start sent inside tile %0d was never replayed", port, tile_target - 2));
+    far_status[port].cut_seq = -1;
+    if (lost_low != lost_before + 1)
+      fail($sformatf("port %0d: %0d tiles lost after a tile start inside tile %0d, one expected", port,
+                     lost_low - lost_before, tile_target - 2));
+    reg_read(ADDR_TILE_STATUS, status_after);
+    if (status_after[31:16] != status_before[31:16] + 16'd1 || status_after[15:0] != status_before[15:0] + 16'd2)
+      fail($sformatf("TILE_STATUS went from %h to %h over two tiles, one aborted by port %0d after %0d flits",
+                     status_before, status_after, port, flit));
+    note($sformatf("port %0d: tile start after %0d flits of tile %0d NAKed, replayed and taken, TILE_STATUS %h",
+                   port, flit, tile_target - 2, status_after));
+  endtask
+
+  // A flit sent with a sequence number other than E is dropped and NAKed once, with E unchanged.
+  task automatic wrong_sequence(input int port, input int offset, input int count, input bit start);
+    int events;
+    int waited;
+    events = far_status[port].relabel_events;
+    far_knobs[port].relabel_offset = offset;
+    far_knobs[port].relabel_start = start;
+    far_knobs[port].relabel_count = count;
+    waited = 0;
+    while (far_status[port].relabel_events == events || far_status[port].relabel_seq >= 0) begin
+      @(negedge core_clk);
+      if (++waited > 3000)
+        fail($sformatf("port %0d: no NAK for a flit sent as sequence E + %0d", port, offset));
+    end
+    cycles(60);
+  endtask
+
+  task automatic test_far_errors();
+    int naks [4];
+    int duplicates [4];
+    int offsets [10] = '{1, 2, 5, 31, 32, 33, 40, 48, 62, 63};
+    int waited;
+    q_min = 32'hFFFF_FFFB;
+    plan_transpose(3);
+    plan[5] = make_descriptor(3, q_min, 5, 3);
+    power_up();
+    stay_up(1);
+    start_feeder(4);
+    send_tiles(2);
+    wait_traffic_done(10000);
+
+    // tile start inside an open tile, from right after the tile's start to its last flit
+    tile_start_in_tile(0, 1);
+    tile_start_in_tile(1, 64);
+    tile_start_in_tile(2, 127);
+    tile_start_in_tile(3, 2);
+    tile_start_in_tile(0, 100);
+    check_quiet_status(1);
+
+    // sequence numbers other than E, one NAK for each, a pair that shares one
+    for (int p = 0; p < 4; p++)
+      naks[p] = far_status[p].naks_received;
+    send_tiles(12);
+    foreach (offsets[i])
+      wrong_sequence(i & 3, offsets[i], 1, i == 4);
+    wrong_sequence(1, 17, 2, 0);
+    wrong_sequence(2, 40, 1, 1);
+    wait_traffic_done(20000);
+    for (int p = 0; p < 4; p++)
+      note($sformatf("port %0d: %0d flits sent with a wrong sequence number, each dropped and NAKed once", p,
+                     far_status[p].relabel_events));
+    for (int p = 0; p < 4; p++)
+      if (far_status[p].relabel_naks != far_status[p].relabel_events)
+        fail($sformatf("port %0d: %0d NAKs for %0d flits sent with a wrong sequence number", p,
+                       far_status[p].relabel_naks, far_status[p].relabel_events));
+    check_quiet_status(1);
+
+    // acknowledgements outside the window with nothing outstanding, the last with a NAK
+    for (int p = 0; p < 4; p++) begin
+      duplicates[p] = far_status[p].dut_duplicates;
+      far_knobs[p].ack_noise = 12;
+    end
+    cycles(400);
+    for (int p = 0; p < 4; p++)
+      if (far_status[p].dut_duplicates != duplicates[p] || far_status[p].noise_sent < 12)
+        fail($sformatf("port %0d resent %0d flits after %0d acknowledgements outside its empty window",
+                       p, far_status[p].dut_duplicates - duplicates[p], far_status[p].noise_sent));
+    for (int p = 0; p < 4; p++)
+      clear_port_counters(p);
+    send_tiles(2);
+    wait_traffic_done(20000);
+
+    // acknowledgements outside the window with flits outstanding, then a NAK replays from O
+    send_tiles(4);
+    for (int p = 0; p < 4; p++) begin
+      wait_source_at(p, 20 + 10 * p, 4000);
+      far_knobs[p].hold_acks = 1;
+      far_knobs[p].window_probe = 1;
+      waited = 0;
+      while (far_status[p].probe_oldest < 0 || far_status[p].probe_first_resend < 0) begin
+        @(negedge core_clk);
+        if (++waited > 2000)
+          fail($sformatf("port %0d did not replay after a NAK with an acknowledgement outside its window", p));
+      end
+      far_knobs[p].hold_acks = 0;
+      note($sformatf("port %0d: NAK with an acknowledgement outside the window, replay from %0d, oldest unacknowledged %0d",
+                     p, far_status[p].probe_first_resend, far_status[p].probe_oldest));
+      if (far_status[p].probe_first_resend != far_status[p].probe_oldest)
+        fail($sformatf("port %0d replayed from %0d after a NAK with an acknowledgement outside its window, %0d is the oldest unacknowledged",
+                       p, far_status[p].probe_first_resend, far_status[p].probe_oldest));
+      far_status[p].probe_oldest = -1;
+    end
+    wait_traffic_done(20000);
+
+    // The far die's own NAK for the resent flits may find the replay over, so it is not counted.
+    for (int p = 0; p < 4; p++)
+      clear_port_counters(p);
+    check_quiet_status(1);
+
+    // data flits without a tile start before, between and after tiles
+    for (int p = 0; p < 4; p++) begin
+      naks[p] = far_status[p].naks_received;
+      far_knobs[p].gap = 6;
+      far_knobs[p].stray_flits = 2;
+    end
+    send_tiles_ready(2);
+    wait_traffic_done(20000);
+    for (int p = 0; p < 4; p++)
+      far_knobs[p].stray_flits = 3;
+    cycles(100);
+    send_tiles_ready(2);
+    wait_traffic_done(20000);
+    for (int p = 0; p < 4; p++) begin
+      far_knobs[p].gap = 0;
+      if (far_status[p].strays_sent != 5 || far_status[p].naks_received != naks[p])
+        fail($sformatf("port %0d: %0d NAKs for %0d data flits sent outside a tile, none expected", p,
+                       far_status[p].naks_received - naks[p], far_status[p].strays_sent));
+    end
+  endtask
+
   // TEST SELECTION
   initial begin
     string text;
@@ -1960,6 +2212,7 @@ module gamboge_idx_tb;
       "registers":   test_registers();
       "drain":       test_drain();
       "link_drop":   test_link_drop();
+      "far_errors":  test_far_errors();
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run(0);

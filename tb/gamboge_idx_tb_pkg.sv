@@ -64,6 +64,16 @@ package gamboge_idx_tb_pkg;
     bit              tiles_after_code;   // count tile words only after a LOCKED or SEE_LOCK code
     int              late_rx_tile;   // periods after those resets before the receive tile word is sent again
     bit              blank;          // lanes held low, as by a PHY whose clock is not yet stable
+
+    // protocol errors of a faulty far die
+    int              cut_tile;       // this tile ends early with the next tile's start
+    int              cut_flit;
+    int              relabel_count;  // new flits sent with a wrong sequence number
+    int              relabel_offset;
+    bit              relabel_start;  // wait for a tile start before relabelling
+    int              stray_flits;    // data flits without a tile start, sent between tiles
+    int              ack_noise;      // idle flits with random acknowledgements, the last with a NAK
+    bit              window_probe;   // acknowledgements outside the window while acks are held
   } far_knobs_t;
 
   // FAR DIE STATUS
@@ -112,6 +122,19 @@ package gamboge_idx_tb_pkg;
     int      resend_follower;       // next data flit after that replay
     int      resend_idles;          // idle flits between the two
     realtime marker_time;           // latest step that sent the marker
+
+    // protocol errors of a faulty far die
+    int      cut_seq;               // sequence number of the tile start sent inside a tile
+    bit      cut_nak_seen;
+    bit      cut_replayed;
+    int      relabel_seq;           // real sequence number of the latest relabelled flit, while unanswered
+    int      relabel_events;
+    int      relabel_naks;
+    int      strays_sent;
+    int      noise_sent;
+    int      probe_oldest;          // design's oldest unacknowledged flit at the probe's NAK
+    int      probe_first_resend;
+    bit      probe_done;
   } far_status_t;
 
   far_knobs_t  far_knobs [4];
@@ -166,6 +189,9 @@ package gamboge_idx_tb_pkg;
   int jobs_pending = 0;
   int sink_ready_percent = 100;
   bit sink_hold = 0;
+  int sink_stalls [$];             // runs of sp_out_ready low, each begun at a random beat
+  bit sink_toggle = 0;             // sp_out_ready toggled every cycle
+  int sink_waits = 0;              // cycles with a beat held by sp_out_ready
   int egress_beats = 0;
   int egress_tiles_done = 0;
   int tiles_checked = 0;

@@ -22,6 +22,8 @@ module scratchpad_model (
   int           gap_cycles;
   bit           out_waiting;
   logic [511:0] out_held;
+  int           stall_left;
+  bit           toggle_phase;
 
   initial begin
     sp_in_valid = 0;
@@ -33,6 +35,8 @@ module scratchpad_model (
     gap_armed = 0;
     gap_cycles = 0;
     out_waiting = 0;
+    stall_left = 0;
+    toggle_phase = 0;
   end
 
   function automatic logic [511:0] ingress_beat(input int beat);
@@ -125,8 +129,22 @@ module scratchpad_model (
         out_waiting = (sp_out_valid === 1'b1);
         out_held = sp_out_data;
       end
+      if (out_waiting)
+        sink_waits++;
     end
-    sp_out_ready <= !sink_hold && (rand_below(100) < sink_ready_percent);
+
+    // READY
+    if (stall_left == 0 && sink_stalls.size() > 0 && sp_out_valid === 1'b1 && rand_below(8) == 0)
+      stall_left = sink_stalls.pop_front();
+    if (stall_left > 0) begin
+      stall_left--;
+      sp_out_ready <= 0;
+    end else if (sink_toggle) begin
+      toggle_phase = !toggle_phase;
+      sp_out_ready <= !sink_hold && toggle_phase;
+    end else begin
+      sp_out_ready <= !sink_hold && (rand_below(100) < sink_ready_percent);
+    end
 
     if (in_reset_now)
       reset_edges++;

@@ -106,6 +106,9 @@ if {$rerouting} {
   # as many as in the first routing; run final_gamboge_idx_2).
   set top_layer $::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  if {[file exists flow/$::env(LEVEL)/route.tcl]} {
+    source flow/$::env(LEVEL)/route.tcl
+  }
   if {[info exists route_layer_adjustments]} {
     foreach {layers adjustment} $route_layer_adjustments {
       set_global_routing_layer_adjustment $layers $adjustment

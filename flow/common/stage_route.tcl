@@ -20,6 +20,9 @@ set_false_path -to [get_ports -quiet tx_data*]
 # abstracts block M1 to M6, so only M7 crosses them.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {[file exists flow/$::env(LEVEL)/route.tcl]} {
+  source flow/$::env(LEVEL)/route.tcl
+}
 if {[info exists route_layer_adjustments]} {
   foreach {layers adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment

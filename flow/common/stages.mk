@@ -43,8 +43,8 @@ COMMON_INPUTS = $(SDC_FUNC) flow/common/load.tcl flow/common/settings.tcl flow/c
   flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/clock_checks.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
 CTS_INPUTS = $(OUT)/place.odb flow/common/stage_cts.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/cts.tcl $(COMMON_INPUTS) \
   $(if $(SHIFT_HOLD_MARGIN),flow/common/stage_shift_hold.tcl $(SDC_SHIFT))
-ROUTE_INPUTS = $(OUT)/cts.odb flow/common/stage_route.tcl $(COMMON_INPUTS)
-ECO_INPUTS = $(OUT)/route.odb flow/common/stage_eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl) $(COMMON_INPUTS)
+ROUTE_INPUTS = $(OUT)/cts.odb flow/common/stage_route.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON_INPUTS)
+ECO_INPUTS = $(OUT)/route.odb flow/common/stage_eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl) $(COMMON_INPUTS)
 FINAL_INPUTS = $(OUT)/eco.odb flow/common/stage_final.tcl flow/common/write_gds.py $(COMMON_INPUTS) $(PARTITION_GDS)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)

@@ -9,11 +9,6 @@ set tx_clock_cells {}
 # partition's run times; its views carry no arc for them.
 set asynchronous_block_pins {u_port*/core_rst_n u_port*/rx_rst_n}
 
-# GLOBAL ROUTE
-# Over the SRAMs only M4 and M6 run east-west, so they keep most of their
-# tracks; the stock 0.25 on every layer left the band overflowing.
-set route_layer_adjustments {M2-M3 0.25 M4-M5 0.10 M6-M7 0.05}
-
 # REPAIR AFTER GLOBAL ROUTE
 # One round. A second round stopped with GRT-0229 (an edge usage of 65535
 # against 3400, in the hold repair's incremental routing; run
