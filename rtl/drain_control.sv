@@ -47,7 +47,11 @@ module drain_control (
                        & ((rotation == 4'd0) | (slot_pairs[drain_slot] > {1'b0, row_low[6:1]}));
   assign drain_issue   = reading & complete & beat_space;
   assign drain_release = drain_issue & (beat == 7'd127);
-  assign read_enable   = drain_issue;
+
+  // The banks read the current rows in every cycle of a tile, issued or not,
+  // so that the issue decision reaches only the drain's own registers and
+  // not the read enables across the band. Only an issued read makes a beat.
+  assign read_enable   = reading;
 
   // NEXT TILE
   // The next tile's rows are set up while the last beat issues, so that a
@@ -109,10 +113,8 @@ module drain_control (
   end
 
   always_ff @(posedge clk) begin
-    if (drain_issue) begin
-      read_half     <= half_next;
-      read_rotation <= rotation;
-    end
+    read_half     <= half_next;
+    read_rotation <= rotation;
   end
 
 endmodule

@@ -17,7 +17,7 @@ module read_rotator (
 
   // STAGE B
   // Each bank's half is selected and held beside the bank. The register loads
-  // in every cycle, since the banks and read_half keep their last read.
+  // in every cycle and follows the banks' reads, which the drain qualifies.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 16; bank++)
       stage_b[bank] <= read_half[bank] ? read_data[bank][63:32] : read_data[bank][31:0];
