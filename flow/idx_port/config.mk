@@ -3,6 +3,13 @@ BLACKBOXES =
 # SLVT is left to timing repair, since the specification allows it on at most
 # 32% of the cells and ABC takes it for four in ten when offered.
 SYNTH_VT = LVT RVT
+
+# The partition's own modules only. With every RTL file read, a change in a
+# top module alone changed the partition's synthesized netlist (3,376 um2
+# in one run and 3,396 in the next, from the same partition RTL).
+RTL_FILES = $(sort $(addprefix rtl/,cdc_sync.sv clock_gate.sv crc16_flit.sv idx_port.sv index_unit.sv \
+  link_control.sv replay_ram.sv reset_sync.sv rx_check.sv rx_deskew.sv rx_fifo_read.sv rx_fifo_write.sv \
+  rx_lane.sv rx_retry.sv tx_framer.sv tx_queue.sv tx_retry.sv))
 VT = LVT RVT SLVT
 CLOCK_PERIOD_PS = 1000
 
