@@ -158,6 +158,15 @@ files = ["rtl/csr_bridge.sv", "rtl/descriptor_queue.sv", "rtl/drain_control.sv",
          "tb/csr_driver.sv", "tb/egress_scoreboard.sv", "tb/gamboge_idx_tb.sv"]
 plusargs = ["+test=link_errors +seed=11"]
 
+# PARTITION BENCH
+# Drives the core-side ports as a faulty top would (rx_tile_ok held high or
+# toggled, descriptors changing while it is low). The top's slot control
+# never does this, so only here does the partition space its pulses alone.
+[[extra_bench]]
+top = "idx_port_tb"
+files = ["tb/gamboge_idx_ref.sv", "tb/gamboge_idx_tb_pkg.sv", "tb/far_die.sv", "tb/idx_port_tb.sv"]
+plusargs = ["+test=tiles +seed=1", "+test=tiles +seed=2"]
+
 # POWER
 [power]
 macro_mw.fakeregfile_64x64 = 1.0
