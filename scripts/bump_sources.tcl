@@ -5,7 +5,9 @@ set scale [$block getDbUnitsPerMicron]
 # BUMPS
 # Each rail's bumps stand on a 43.2 um grid, VSS offset by half a pitch in
 # both directions. A bump's 16 um pad feeds the M9 straps of its net under
-# it at four points.
+# it at four points. The rows are centred on the die's height, so that on
+# the 133.92 um die each rail gets three rows (from the bottom edge VSS got
+# only two).
 set pitch 43.2
 set pad 16.0
 
@@ -24,9 +26,11 @@ proc straps {net} {
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $scale}]
 set height [expr {double([$die yMax]) / $scale}]
-foreach {net offset} [list VDD [expr {$pitch / 2}] VSS $pitch] {
+set half_rows [expr {int(($height - $pad) / ($pitch / 2))}]
+set first_row [expr {($height - $half_rows * $pitch / 2) / 2}]
+foreach {net offset row} [list VDD [expr {$pitch / 2}] $first_row VSS $pitch [expr {$first_row + $pitch / 2}]] {
   set points {}
-  for {set y $offset} {$y < $height - $pad / 2} {set y [expr {$y + $pitch}]} {
+  for {set y $row} {$y < $height - $pad / 2} {set y [expr {$y + $pitch}]} {
     for {set x $offset} {$x < $width - $pad / 2} {set x [expr {$x + $pitch}]} {
       foreach strap [straps $net] {
         lassign $strap x0 x1 y0 y1

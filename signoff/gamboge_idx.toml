@@ -126,235 +126,181 @@ plusargs = ["+test=link_errors +seed=11"]
 # The replay SRAMs sit inside the partitions, whose power is their own run's.
 # The top is fed at its bumps, each rail's on a 43.2 um grid, through the M9
 # straps under each 16 um pad. Points written by scripts/bump_sources.tcl
-# from the floorplan (run again for the M9 straps at 5.4 um).
+# from the floorplan of the 432 x 133.92 um die, three rows of each rail.
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 sources.VDD = [
-  ["M9", 29.080, 15.600], ["M9", 29.080, 19.600], ["M9", 29.080, 23.600], ["M9", 29.080, 27.600],
-  ["M9", 23.680, 15.600], ["M9", 23.680, 19.600], ["M9", 23.680, 23.600], ["M9", 23.680, 27.600],
-  ["M9", 18.280, 15.600], ["M9", 18.280, 19.600], ["M9", 18.280, 23.600], ["M9", 18.280, 27.600],
-  ["M9", 72.280, 15.600], ["M9", 72.280, 19.600], ["M9", 72.280, 23.600], ["M9", 72.280, 27.600],
-  ["M9", 66.880, 15.600], ["M9", 66.880, 19.600], ["M9", 66.880, 23.600], ["M9", 66.880, 27.600],
-  ["M9", 61.480, 15.600], ["M9", 61.480, 19.600], ["M9", 61.480, 23.600], ["M9", 61.480, 27.600],
-  ["M9", 115.480, 15.600], ["M9", 115.480, 19.600], ["M9", 115.480, 23.600], ["M9", 115.480, 27.600],
-  ["M9", 110.080, 15.600], ["M9", 110.080, 19.600], ["M9", 110.080, 23.600], ["M9", 110.080, 27.600],
-  ["M9", 104.680, 15.600], ["M9", 104.680, 19.600], ["M9", 104.680, 23.600], ["M9", 104.680, 27.600],
-  ["M9", 158.680, 15.600], ["M9", 158.680, 19.600], ["M9", 158.680, 23.600], ["M9", 158.680, 27.600],
-  ["M9", 153.280, 15.600], ["M9", 153.280, 19.600], ["M9", 153.280, 23.600], ["M9", 153.280, 27.600],
-  ["M9", 147.880, 15.600], ["M9", 147.880, 19.600], ["M9", 147.880, 23.600], ["M9", 147.880, 27.600],
-  ["M9", 201.880, 15.600], ["M9", 201.880, 19.600], ["M9", 201.880, 23.600], ["M9", 201.880, 27.600],
-  ["M9", 196.480, 15.600], ["M9", 196.480, 19.600], ["M9", 196.480, 23.600], ["M9", 196.480, 27.600],
-  ["M9", 191.080, 15.600], ["M9", 191.080, 19.600], ["M9", 191.080, 23.600], ["M9", 191.080, 27.600],
-  ["M9", 245.080, 15.600], ["M9", 245.080, 19.600], ["M9", 245.080, 23.600], ["M9", 245.080, 27.600],
-  ["M9", 239.680, 15.600], ["M9", 239.680, 19.600], ["M9", 239.680, 23.600], ["M9", 239.680, 27.600],
-  ["M9", 234.280, 15.600], ["M9", 234.280, 19.600], ["M9", 234.280, 23.600], ["M9", 234.280, 27.600],
-  ["M9", 288.280, 15.600], ["M9", 288.280, 19.600], ["M9", 288.280, 23.600], ["M9", 288.280, 27.600],
-  ["M9", 282.880, 15.600], ["M9", 282.880, 19.600], ["M9", 282.880, 23.600], ["M9", 282.880, 27.600],
-  ["M9", 277.480, 15.600], ["M9", 277.480, 19.600], ["M9", 277.480, 23.600], ["M9", 277.480, 27.600],
-  ["M9", 331.480, 15.600], ["M9", 331.480, 19.600], ["M9", 331.480, 23.600], ["M9", 331.480, 27.600],
-  ["M9", 326.080, 15.600], ["M9", 326.080, 19.600], ["M9", 326.080, 23.600], ["M9", 326.080, 27.600],
-  ["M9", 320.680, 15.600], ["M9", 320.680, 19.600], ["M9", 320.680, 23.600], ["M9", 320.680, 27.600],
-  ["M9", 374.680, 15.600], ["M9", 374.680, 19.600], ["M9", 374.680, 23.600], ["M9", 374.680, 27.600],
-  ["M9", 369.280, 15.600], ["M9", 369.280, 19.600], ["M9", 369.280, 23.600], ["M9", 369.280, 27.600],
-  ["M9", 363.880, 15.600], ["M9", 363.880, 19.600], ["M9", 363.880, 23.600], ["M9", 363.880, 27.600],
-  ["M9", 417.880, 15.600], ["M9", 417.880, 19.600], ["M9", 417.880, 23.600], ["M9", 417.880, 27.600],
-  ["M9", 412.480, 15.600], ["M9", 412.480, 19.600], ["M9", 412.480, 23.600], ["M9", 412.480, 27.600],
-  ["M9", 407.080, 15.600], ["M9", 407.080, 19.600], ["M9", 407.080, 23.600], ["M9", 407.080, 27.600],
-  ["M9", 461.080, 15.600], ["M9", 461.080, 19.600], ["M9", 461.080, 23.600], ["M9", 461.080, 27.600],
-  ["M9", 455.680, 15.600], ["M9", 455.680, 19.600], ["M9", 455.680, 23.600], ["M9", 455.680, 27.600],
-  ["M9", 450.280, 15.600], ["M9", 450.280, 19.600], ["M9", 450.280, 23.600], ["M9", 450.280, 27.600],
-  ["M9", 504.280, 15.600], ["M9", 504.280, 19.600], ["M9", 504.280, 23.600], ["M9", 504.280, 27.600],
-  ["M9", 498.880, 15.600], ["M9", 498.880, 19.600], ["M9", 498.880, 23.600], ["M9", 498.880, 27.600],
-  ["M9", 493.480, 15.600], ["M9", 493.480, 19.600], ["M9", 493.480, 23.600], ["M9", 493.480, 27.600],
-  ["M9", 547.480, 15.600], ["M9", 547.480, 19.600], ["M9", 547.480, 23.600], ["M9", 547.480, 27.600],
-  ["M9", 542.080, 15.600], ["M9", 542.080, 19.600], ["M9", 542.080, 23.600], ["M9", 542.080, 27.600],
-  ["M9", 536.680, 15.600], ["M9", 536.680, 19.600], ["M9", 536.680, 23.600], ["M9", 536.680, 27.600],
-  ["M9", 29.080, 58.800], ["M9", 29.080, 62.800], ["M9", 29.080, 66.800], ["M9", 29.080, 70.800],
-  ["M9", 23.680, 58.800], ["M9", 23.680, 62.800], ["M9", 23.680, 66.800], ["M9", 23.680, 70.800],
-  ["M9", 18.280, 58.800], ["M9", 18.280, 62.800], ["M9", 18.280, 66.800], ["M9", 18.280, 70.800],
-  ["M9", 72.280, 58.800], ["M9", 72.280, 62.800], ["M9", 72.280, 66.800], ["M9", 72.280, 70.800],
-  ["M9", 66.880, 58.800], ["M9", 66.880, 62.800], ["M9", 66.880, 66.800], ["M9", 66.880, 70.800],
-  ["M9", 61.480, 58.800], ["M9", 61.480, 62.800], ["M9", 61.480, 66.800], ["M9", 61.480, 70.800],
-  ["M9", 115.480, 58.800], ["M9", 115.480, 62.800], ["M9", 115.480, 66.800], ["M9", 115.480, 70.800],
-  ["M9", 110.080, 58.800], ["M9", 110.080, 62.800], ["M9", 110.080, 66.800], ["M9", 110.080, 70.800],
-  ["M9", 104.680, 58.800], ["M9", 104.680, 62.800], ["M9", 104.680, 66.800], ["M9", 104.680, 70.800],
-  ["M9", 158.680, 58.800], ["M9", 158.680, 62.800], ["M9", 158.680, 66.800], ["M9", 158.680, 70.800],
-  ["M9", 153.280, 58.800], ["M9", 153.280, 62.800], ["M9", 153.280, 66.800], ["M9", 153.280, 70.800],
-  ["M9", 147.880, 58.800], ["M9", 147.880, 62.800], ["M9", 147.880, 66.800], ["M9", 147.880, 70.800],
-  ["M9", 201.880, 58.800], ["M9", 201.880, 62.800], ["M9", 201.880, 66.800], ["M9", 201.880, 70.800],
-  ["M9", 196.480, 58.800], ["M9", 196.480, 62.800], ["M9", 196.480, 66.800], ["M9", 196.480, 70.800],
-  ["M9", 191.080, 58.800], ["M9", 191.080, 62.800], ["M9", 191.080, 66.800], ["M9", 191.080, 70.800],
-  ["M9", 245.080, 58.800], ["M9", 245.080, 62.800], ["M9", 245.080, 66.800], ["M9", 245.080, 70.800],
-  ["M9", 239.680, 58.800], ["M9", 239.680, 62.800], ["M9", 239.680, 66.800], ["M9", 239.680, 70.800],
-  ["M9", 234.280, 58.800], ["M9", 234.280, 62.800], ["M9", 234.280, 66.800], ["M9", 234.280, 70.800],
-  ["M9", 288.280, 58.800], ["M9", 288.280, 62.800], ["M9", 288.280, 66.800], ["M9", 288.280, 70.800],
-  ["M9", 282.880, 58.800], ["M9", 282.880, 62.800], ["M9", 282.880, 66.800], ["M9", 282.880, 70.800],
-  ["M9", 277.480, 58.800], ["M9", 277.480, 62.800], ["M9", 277.480, 66.800], ["M9", 277.480, 70.800],
-  ["M9", 331.480, 58.800], ["M9", 331.480, 62.800], ["M9", 331.480, 66.800], ["M9", 331.480, 70.800],
-  ["M9", 326.080, 58.800], ["M9", 326.080, 62.800], ["M9", 326.080, 66.800], ["M9", 326.080, 70.800],
-  ["M9", 320.680, 58.800], ["M9", 320.680, 62.800], ["M9", 320.680, 66.800], ["M9", 320.680, 70.800],
-  ["M9", 374.680, 58.800], ["M9", 374.680, 62.800], ["M9", 374.680, 66.800], ["M9", 374.680, 70.800],
-  ["M9", 369.280, 58.800], ["M9", 369.280, 62.800], ["M9", 369.280, 66.800], ["M9", 369.280, 70.800],
-  ["M9", 363.880, 58.800], ["M9", 363.880, 62.800], ["M9", 363.880, 66.800], ["M9", 363.880, 70.800],
-  ["M9", 417.880, 58.800], ["M9", 417.880, 62.800], ["M9", 417.880, 66.800], ["M9", 417.880, 70.800],
-  ["M9", 412.480, 58.800], ["M9", 412.480, 62.800], ["M9", 412.480, 66.800], ["M9", 412.480, 70.800],
-  ["M9", 407.080, 58.800], ["M9", 407.080, 62.800], ["M9", 407.080, 66.800], ["M9", 407.080, 70.800],
-  ["M9", 461.080, 58.800], ["M9", 461.080, 62.800], ["M9", 461.080, 66.800], ["M9", 461.080, 70.800],
-  ["M9", 455.680, 58.800], ["M9", 455.680, 62.800], ["M9", 455.680, 66.800], ["M9", 455.680, 70.800],
-  ["M9", 450.280, 58.800], ["M9", 450.280, 62.800], ["M9", 450.280, 66.800], ["M9", 450.280, 70.800],
-  ["M9", 504.280, 58.800], ["M9", 504.280, 62.800], ["M9", 504.280, 66.800], ["M9", 504.280, 70.800],
-  ["M9", 498.880, 58.800], ["M9", 498.880, 62.800], ["M9", 498.880, 66.800], ["M9", 498.880, 70.800],
-  ["M9", 493.480, 58.800], ["M9", 493.480, 62.800], ["M9", 493.480, 66.800], ["M9", 493.480, 70.800],
-  ["M9", 547.480, 58.800], ["M9", 547.480, 62.800], ["M9", 547.480, 66.800], ["M9", 547.480, 70.800],
-  ["M9", 542.080, 58.800], ["M9", 542.080, 62.800], ["M9", 542.080, 66.800], ["M9", 542.080, 70.800],
-  ["M9", 536.680, 58.800], ["M9", 536.680, 62.800], ["M9", 536.680, 66.800], ["M9", 536.680, 70.800],
-  ["M9", 29.080, 102.000], ["M9", 29.080, 106.000], ["M9", 29.080, 110.000], ["M9", 29.080, 114.000],
-  ["M9", 23.680, 102.000], ["M9", 23.680, 106.000], ["M9", 23.680, 110.000], ["M9", 23.680, 114.000],
-  ["M9", 18.280, 102.000], ["M9", 18.280, 106.000], ["M9", 18.280, 110.000], ["M9", 18.280, 114.000],
-  ["M9", 72.280, 102.000], ["M9", 72.280, 106.000], ["M9", 72.280, 110.000], ["M9", 72.280, 114.000],
-  ["M9", 66.880, 102.000], ["M9", 66.880, 106.000], ["M9", 66.880, 110.000], ["M9", 66.880, 114.000],
-  ["M9", 61.480, 102.000], ["M9", 61.480, 106.000], ["M9", 61.480, 110.000], ["M9", 61.480, 114.000],
-  ["M9", 115.480, 102.000], ["M9", 115.480, 106.000], ["M9", 115.480, 110.000], ["M9", 115.480, 114.000],
-  ["M9", 110.080, 102.000], ["M9", 110.080, 106.000], ["M9", 110.080, 110.000], ["M9", 110.080, 114.000],
-  ["M9", 104.680, 102.000], ["M9", 104.680, 106.000], ["M9", 104.680, 110.000], ["M9", 104.680, 114.000],
-  ["M9", 158.680, 102.000], ["M9", 158.680, 106.000], ["M9", 158.680, 110.000], ["M9", 158.680, 114.000],
-  ["M9", 153.280, 102.000], ["M9", 153.280, 106.000], ["M9", 153.280, 110.000], ["M9", 153.280, 114.000],
-  ["M9", 147.880, 102.000], ["M9", 147.880, 106.000], ["M9", 147.880, 110.000], ["M9", 147.880, 114.000],
-  ["M9", 201.880, 102.000], ["M9", 201.880, 106.000], ["M9", 201.880, 110.000], ["M9", 201.880, 114.000],
-  ["M9", 196.480, 102.000], ["M9", 196.480, 106.000], ["M9", 196.480, 110.000], ["M9", 196.480, 114.000],
-  ["M9", 191.080, 102.000], ["M9", 191.080, 106.000], ["M9", 191.080, 110.000], ["M9", 191.080, 114.000],
-  ["M9", 245.080, 102.000], ["M9", 245.080, 106.000], ["M9", 245.080, 110.000], ["M9", 245.080, 114.000],
-  ["M9", 239.680, 102.000], ["M9", 239.680, 106.000], ["M9", 239.680, 110.000], ["M9", 239.680, 114.000],
-  ["M9", 234.280, 102.000], ["M9", 234.280, 106.000], ["M9", 234.280, 110.000], ["M9", 234.280, 114.000],
-  ["M9", 288.280, 102.000], ["M9", 288.280, 106.000], ["M9", 288.280, 110.000], ["M9", 288.280, 114.000],
-  ["M9", 282.880, 102.000], ["M9", 282.880, 106.000], ["M9", 282.880, 110.000], ["M9", 282.880, 114.000],
-  ["M9", 277.480, 102.000], ["M9", 277.480, 106.000], ["M9", 277.480, 110.000], ["M9", 277.480, 114.000],
-  ["M9", 331.480, 102.000], ["M9", 331.480, 106.000], ["M9", 331.480, 110.000], ["M9", 331.480, 114.000],
-  ["M9", 326.080, 102.000], ["M9", 326.080, 106.000], ["M9", 326.080, 110.000], ["M9", 326.080, 114.000],
-  ["M9", 320.680, 102.000], ["M9", 320.680, 106.000], ["M9", 320.680, 110.000], ["M9", 320.680, 114.000],
-  ["M9", 374.680, 102.000], ["M9", 374.680, 106.000], ["M9", 374.680, 110.000], ["M9", 374.680, 114.000],
-  ["M9", 369.280, 102.000], ["M9", 369.280, 106.000], ["M9", 369.280, 110.000], ["M9", 369.280, 114.000],
-  ["M9", 363.880, 102.000], ["M9", 363.880, 106.000], ["M9", 363.880, 110.000], ["M9", 363.880, 114.000],
-  ["M9", 417.880, 102.000], ["M9", 417.880, 106.000], ["M9", 417.880, 110.000], ["M9", 417.880, 114.000],
-  ["M9", 412.480, 102.000], ["M9", 412.480, 106.000], ["M9", 412.480, 110.000], ["M9", 412.480, 114.000],
-  ["M9", 407.080, 102.000], ["M9", 407.080, 106.000], ["M9", 407.080, 110.000], ["M9", 407.080, 114.000],
-  ["M9", 461.080, 102.000], ["M9", 461.080, 106.000], ["M9", 461.080, 110.000], ["M9", 461.080, 114.000],
-  ["M9", 455.680, 102.000], ["M9", 455.680, 106.000], ["M9", 455.680, 110.000], ["M9", 455.680, 114.000],
-  ["M9", 450.280, 102.000], ["M9", 450.280, 106.000], ["M9", 450.280, 110.000], ["M9", 450.280, 114.000],
-  ["M9", 504.280, 102.000], ["M9", 504.280, 106.000], ["M9", 504.280, 110.000], ["M9", 504.280, 114.000],
-  ["M9", 498.880, 102.000], ["M9", 498.880, 106.000], ["M9", 498.880, 110.000], ["M9", 498.880, 114.000],
-  ["M9", 493.480, 102.000], ["M9", 493.480, 106.000], ["M9", 493.480, 110.000], ["M9", 493.480, 114.000],
-  ["M9", 547.480, 102.000], ["M9", 547.480, 106.000], ["M9", 547.480, 110.000], ["M9", 547.480, 114.000],
-  ["M9", 542.080, 102.000], ["M9", 542.080, 106.000], ["M9", 542.080, 110.000], ["M9", 542.080, 114.000],
-  ["M9", 536.680, 102.000], ["M9", 536.680, 106.000], ["M9", 536.680, 110.000], ["M9", 536.680, 114.000],
+  ["M9", 29.080, 6.960], ["M9", 29.080, 10.960], ["M9", 29.080, 14.960], ["M9", 29.080, 18.960],
+  ["M9", 23.680, 6.960], ["M9", 23.680, 10.960], ["M9", 23.680, 14.960], ["M9", 23.680, 18.960],
+  ["M9", 18.280, 6.960], ["M9", 18.280, 10.960], ["M9", 18.280, 14.960], ["M9", 18.280, 18.960],
+  ["M9", 72.280, 6.960], ["M9", 72.280, 10.960], ["M9", 72.280, 14.960], ["M9", 72.280, 18.960],
+  ["M9", 66.880, 6.960], ["M9", 66.880, 10.960], ["M9", 66.880, 14.960], ["M9", 66.880, 18.960],
+  ["M9", 61.480, 6.960], ["M9", 61.480, 10.960], ["M9", 61.480, 14.960], ["M9", 61.480, 18.960],
+  ["M9", 115.480, 6.960], ["M9", 115.480, 10.960], ["M9", 115.480, 14.960], ["M9", 115.480, 18.960],
+  ["M9", 110.080, 6.960], ["M9", 110.080, 10.960], ["M9", 110.080, 14.960], ["M9", 110.080, 18.960],
+  ["M9", 104.680, 6.960], ["M9", 104.680, 10.960], ["M9", 104.680, 14.960], ["M9", 104.680, 18.960],
+  ["M9", 158.680, 6.960], ["M9", 158.680, 10.960], ["M9", 158.680, 14.960], ["M9", 158.680, 18.960],
+  ["M9", 153.280, 6.960], ["M9", 153.280, 10.960], ["M9", 153.280, 14.960], ["M9", 153.280, 18.960],
+  ["M9", 147.880, 6.960], ["M9", 147.880, 10.960], ["M9", 147.880, 14.960], ["M9", 147.880, 18.960],
+  ["M9", 201.880, 6.960], ["M9", 201.880, 10.960], ["M9", 201.880, 14.960], ["M9", 201.880, 18.960],
+  ["M9", 196.480, 6.960], ["M9", 196.480, 10.960], ["M9", 196.480, 14.960], ["M9", 196.480, 18.960],
+  ["M9", 191.080, 6.960], ["M9", 191.080, 10.960], ["M9", 191.080, 14.960], ["M9", 191.080, 18.960],
+  ["M9", 245.080, 6.960], ["M9", 245.080, 10.960], ["M9", 245.080, 14.960], ["M9", 245.080, 18.960],
+  ["M9", 239.680, 6.960], ["M9", 239.680, 10.960], ["M9", 239.680, 14.960], ["M9", 239.680, 18.960],
+  ["M9", 234.280, 6.960], ["M9", 234.280, 10.960], ["M9", 234.280, 14.960], ["M9", 234.280, 18.960],
+  ["M9", 288.280, 6.960], ["M9", 288.280, 10.960], ["M9", 288.280, 14.960], ["M9", 288.280, 18.960],
+  ["M9", 282.880, 6.960], ["M9", 282.880, 10.960], ["M9", 282.880, 14.960], ["M9", 282.880, 18.960],
+  ["M9", 277.480, 6.960], ["M9", 277.480, 10.960], ["M9", 277.480, 14.960], ["M9", 277.480, 18.960],
+  ["M9", 331.480, 6.960], ["M9", 331.480, 10.960], ["M9", 331.480, 14.960], ["M9", 331.480, 18.960],
+  ["M9", 326.080, 6.960], ["M9", 326.080, 10.960], ["M9", 326.080, 14.960], ["M9", 326.080, 18.960],
+  ["M9", 320.680, 6.960], ["M9", 320.680, 10.960], ["M9", 320.680, 14.960], ["M9", 320.680, 18.960],
+  ["M9", 374.680, 6.960], ["M9", 374.680, 10.960], ["M9", 374.680, 14.960], ["M9", 374.680, 18.960],
+  ["M9", 369.280, 6.960], ["M9", 369.280, 10.960], ["M9", 369.280, 14.960], ["M9", 369.280, 18.960],
+  ["M9", 363.880, 6.960], ["M9", 363.880, 10.960], ["M9", 363.880, 14.960], ["M9", 363.880, 18.960],
+  ["M9", 417.880, 6.960], ["M9", 417.880, 10.960], ["M9", 417.880, 14.960], ["M9", 417.880, 18.960],
+  ["M9", 412.480, 6.960], ["M9", 412.480, 10.960], ["M9", 412.480, 14.960], ["M9", 412.480, 18.960],
+  ["M9", 407.080, 6.960], ["M9", 407.080, 10.960], ["M9", 407.080, 14.960], ["M9", 407.080, 18.960],
+  ["M9", 29.080, 50.160], ["M9", 29.080, 54.160], ["M9", 29.080, 58.160], ["M9", 29.080, 62.160],
+  ["M9", 23.680, 50.160], ["M9", 23.680, 54.160], ["M9", 23.680, 58.160], ["M9", 23.680, 62.160],
+  ["M9", 18.280, 50.160], ["M9", 18.280, 54.160], ["M9", 18.280, 58.160], ["M9", 18.280, 62.160],
+  ["M9", 72.280, 50.160], ["M9", 72.280, 54.160], ["M9", 72.280, 58.160], ["M9", 72.280, 62.160],
+  ["M9", 66.880, 50.160], ["M9", 66.880, 54.160], ["M9", 66.880, 58.160], ["M9", 66.880, 62.160],
+  ["M9", 61.480, 50.160], ["M9", 61.480, 54.160], ["M9", 61.480, 58.160], ["M9", 61.480, 62.160],
+  ["M9", 115.480, 50.160], ["M9", 115.480, 54.160], ["M9", 115.480, 58.160], ["M9", 115.480, 62.160],
+  ["M9", 110.080, 50.160], ["M9", 110.080, 54.160], ["M9", 110.080, 58.160], ["M9", 110.080, 62.160],
+  ["M9", 104.680, 50.160], ["M9", 104.680, 54.160], ["M9", 104.680, 58.160], ["M9", 104.680, 62.160],
+  ["M9", 158.680, 50.160], ["M9", 158.680, 54.160], ["M9", 158.680, 58.160], ["M9", 158.680, 62.160],
+  ["M9", 153.280, 50.160], ["M9", 153.280, 54.160], ["M9", 153.280, 58.160], ["M9", 153.280, 62.160],
+  ["M9", 147.880, 50.160], ["M9", 147.880, 54.160], ["M9", 147.880, 62.160], ["M9", 201.880, 50.160],
+  ["M9", 201.880, 54.160], ["M9", 201.880, 58.160], ["M9", 201.880, 62.160], ["M9", 196.480, 50.160],
+  ["M9", 196.480, 54.160], ["M9", 196.480, 58.160], ["M9", 196.480, 62.160], ["M9", 191.080, 50.160],
+  ["M9", 191.080, 54.160], ["M9", 191.080, 58.160], ["M9", 191.080, 62.160], ["M9", 245.080, 50.160],
+  ["M9", 245.080, 54.160], ["M9", 245.080, 58.160], ["M9", 245.080, 62.160], ["M9", 239.680, 50.160],
+  ["M9", 239.680, 54.160], ["M9", 239.680, 58.160], ["M9", 239.680, 62.160], ["M9", 234.280, 50.160],
+  ["M9", 234.280, 54.160], ["M9", 234.280, 58.160], ["M9", 234.280, 62.160], ["M9", 288.280, 50.160],
+  ["M9", 288.280, 54.160], ["M9", 288.280, 58.160], ["M9", 288.280, 62.160], ["M9", 282.880, 50.160],
+  ["M9", 282.880, 54.160], ["M9", 282.880, 58.160], ["M9", 282.880, 62.160], ["M9", 277.480, 50.160],
+  ["M9", 277.480, 54.160], ["M9", 277.480, 58.160], ["M9", 277.480, 62.160], ["M9", 331.480, 50.160],
+  ["M9", 331.480, 54.160], ["M9", 331.480, 58.160], ["M9", 331.480, 62.160], ["M9", 326.080, 50.160],
+  ["M9", 326.080, 54.160], ["M9", 326.080, 58.160], ["M9", 326.080, 62.160], ["M9", 320.680, 50.160],
+  ["M9", 320.680, 54.160], ["M9", 320.680, 58.160], ["M9", 320.680, 62.160], ["M9", 374.680, 50.160],
+  ["M9", 374.680, 54.160], ["M9", 374.680, 58.160], ["M9", 374.680, 62.160], ["M9", 369.280, 50.160],
+  ["M9", 369.280, 54.160], ["M9", 369.280, 58.160], ["M9", 369.280, 62.160], ["M9", 363.880, 50.160],
+  ["M9", 363.880, 54.160], ["M9", 363.880, 58.160], ["M9", 363.880, 62.160], ["M9", 417.880, 50.160],
+  ["M9", 417.880, 54.160], ["M9", 417.880, 58.160], ["M9", 417.880, 62.160], ["M9", 412.480, 50.160],
+  ["M9", 412.480, 54.160], ["M9", 412.480, 58.160], ["M9", 412.480, 62.160], ["M9", 407.080, 50.160],
+  ["M9", 407.080, 54.160], ["M9", 407.080, 58.160], ["M9", 407.080, 62.160], ["M9", 29.080, 93.360],
+  ["M9", 29.080, 97.360], ["M9", 29.080, 101.360], ["M9", 29.080, 105.360], ["M9", 23.680, 93.360],
+  ["M9", 23.680, 97.360], ["M9", 23.680, 101.360], ["M9", 23.680, 105.360], ["M9", 18.280, 93.360],
+  ["M9", 18.280, 97.360], ["M9", 18.280, 101.360], ["M9", 18.280, 105.360], ["M9", 72.280, 93.360],
+  ["M9", 72.280, 97.360], ["M9", 72.280, 101.360], ["M9", 72.280, 105.360], ["M9", 66.880, 93.360],
+  ["M9", 66.880, 97.360], ["M9", 66.880, 101.360], ["M9", 66.880, 105.360], ["M9", 61.480, 93.360],
+  ["M9", 61.480, 97.360], ["M9", 61.480, 101.360], ["M9", 61.480, 105.360], ["M9", 115.480, 93.360],
+  ["M9", 115.480, 97.360], ["M9", 115.480, 101.360], ["M9", 115.480, 105.360], ["M9", 110.080, 93.360],
+  ["M9", 110.080, 97.360], ["M9", 110.080, 101.360], ["M9", 110.080, 105.360], ["M9", 104.680, 93.360],
+  ["M9", 104.680, 97.360], ["M9", 104.680, 101.360], ["M9", 104.680, 105.360], ["M9", 158.680, 93.360],
+  ["M9", 158.680, 97.360], ["M9", 158.680, 101.360], ["M9", 158.680, 105.360], ["M9", 153.280, 93.360],
+  ["M9", 153.280, 97.360], ["M9", 153.280, 101.360], ["M9", 153.280, 105.360], ["M9", 147.880, 93.360],
+  ["M9", 147.880, 97.360], ["M9", 147.880, 101.360], ["M9", 147.880, 105.360], ["M9", 201.880, 93.360],
+  ["M9", 201.880, 97.360], ["M9", 201.880, 101.360], ["M9", 201.880, 105.360], ["M9", 196.480, 93.360],
+  ["M9", 196.480, 97.360], ["M9", 196.480, 101.360], ["M9", 196.480, 105.360], ["M9", 191.080, 93.360],
+  ["M9", 191.080, 97.360], ["M9", 191.080, 101.360], ["M9", 191.080, 105.360], ["M9", 245.080, 93.360],
+  ["M9", 245.080, 97.360], ["M9", 245.080, 101.360], ["M9", 245.080, 105.360], ["M9", 239.680, 93.360],
+  ["M9", 239.680, 97.360], ["M9", 239.680, 101.360], ["M9", 239.680, 105.360], ["M9", 234.280, 93.360],
+  ["M9", 234.280, 97.360], ["M9", 234.280, 101.360], ["M9", 234.280, 105.360], ["M9", 288.280, 93.360],
+  ["M9", 288.280, 97.360], ["M9", 288.280, 101.360], ["M9", 288.280, 105.360], ["M9", 282.880, 93.360],
+  ["M9", 282.880, 97.360], ["M9", 282.880, 101.360], ["M9", 282.880, 105.360], ["M9", 277.480, 93.360],
+  ["M9", 277.480, 97.360], ["M9", 277.480, 101.360], ["M9", 277.480, 105.360], ["M9", 331.480, 93.360],
+  ["M9", 331.480, 97.360], ["M9", 331.480, 101.360], ["M9", 331.480, 105.360], ["M9", 326.080, 93.360],
+  ["M9", 326.080, 101.360], ["M9", 326.080, 105.360], ["M9", 320.680, 93.360], ["M9", 320.680, 97.360],
+  ["M9", 320.680, 101.360], ["M9", 320.680, 105.360], ["M9", 374.680, 93.360], ["M9", 374.680, 97.360],
+  ["M9", 374.680, 101.360], ["M9", 374.680, 105.360], ["M9", 369.280, 93.360], ["M9", 369.280, 97.360],
+  ["M9", 369.280, 101.360], ["M9", 369.280, 105.360], ["M9", 363.880, 93.360], ["M9", 363.880, 97.360],
+  ["M9", 363.880, 101.360], ["M9", 363.880, 105.360], ["M9", 417.880, 93.360], ["M9", 417.880, 97.360],
+  ["M9", 417.880, 101.360], ["M9", 417.880, 105.360], ["M9", 412.480, 93.360], ["M9", 412.480, 97.360],
+  ["M9", 412.480, 101.360], ["M9", 412.480, 105.360], ["M9", 407.080, 93.360], ["M9", 407.080, 97.360],
+  ["M9", 407.080, 101.360], ["M9", 407.080, 105.360]
 ]
 sources.VSS = [
-  ["M9", 48.280, 37.200], ["M9", 48.280, 41.200], ["M9", 48.280, 45.200], ["M9", 48.280, 49.200],
-  ["M9", 42.880, 37.200], ["M9", 42.880, 41.200], ["M9", 42.880, 45.200], ["M9", 42.880, 49.200],
-  ["M9", 37.480, 37.200], ["M9", 37.480, 41.200], ["M9", 37.480, 45.200], ["M9", 37.480, 49.200],
-  ["M9", 91.480, 37.200], ["M9", 91.480, 41.200], ["M9", 91.480, 45.200], ["M9", 91.480, 49.200],
-  ["M9", 86.080, 37.200], ["M9", 86.080, 41.200], ["M9", 86.080, 45.200], ["M9", 86.080, 49.200],
-  ["M9", 80.680, 37.200], ["M9", 80.680, 41.200], ["M9", 80.680, 45.200], ["M9", 80.680, 49.200],
-  ["M9", 134.680, 37.200], ["M9", 134.680, 41.200], ["M9", 134.680, 45.200], ["M9", 134.680, 49.200],
-  ["M9", 129.280, 37.200], ["M9", 129.280, 41.200], ["M9", 129.280, 45.200], ["M9", 129.280, 49.200],
-  ["M9", 123.880, 37.200], ["M9", 123.880, 41.200], ["M9", 123.880, 45.200], ["M9", 123.880, 49.200],
-  ["M9", 177.880, 37.200], ["M9", 177.880, 41.200], ["M9", 177.880, 45.200], ["M9", 177.880, 49.200],
-  ["M9", 172.480, 37.200], ["M9", 172.480, 41.200], ["M9", 172.480, 45.200], ["M9", 172.480, 49.200],
-  ["M9", 167.080, 37.200], ["M9", 167.080, 41.200], ["M9", 167.080, 45.200], ["M9", 167.080, 49.200],
-  ["M9", 221.080, 37.200], ["M9", 221.080, 41.200], ["M9", 221.080, 45.200], ["M9", 221.080, 49.200],
-  ["M9", 215.680, 37.200], ["M9", 215.680, 41.200], ["M9", 215.680, 45.200], ["M9", 215.680, 49.200],
-  ["M9", 210.280, 37.200], ["M9", 210.280, 41.200], ["M9", 210.280, 45.200], ["M9", 210.280, 49.200],
-  ["M9", 264.280, 37.200], ["M9", 264.280, 41.200], ["M9", 264.280, 45.200], ["M9", 264.280, 49.200],
-  ["M9", 258.880, 37.200], ["M9", 258.880, 41.200], ["M9", 258.880, 45.200], ["M9", 258.880, 49.200],
-  ["M9", 253.480, 37.200], ["M9", 253.480, 41.200], ["M9", 253.480, 45.200], ["M9", 253.480, 49.200],
-  ["M9", 307.480, 37.200], ["M9", 307.480, 41.200], ["M9", 307.480, 45.200], ["M9", 307.480, 49.200],
-  ["M9", 302.080, 37.200], ["M9", 302.080, 41.200], ["M9", 302.080, 45.200], ["M9", 302.080, 49.200],
-  ["M9", 296.680, 37.200], ["M9", 296.680, 41.200], ["M9", 296.680, 45.200], ["M9", 296.680, 49.200],
-  ["M9", 350.680, 37.200], ["M9", 350.680, 41.200], ["M9", 350.680, 45.200], ["M9", 350.680, 49.200],
-  ["M9", 345.280, 37.200], ["M9", 345.280, 41.200], ["M9", 345.280, 45.200], ["M9", 345.280, 49.200],
-  ["M9", 339.880, 37.200], ["M9", 339.880, 41.200], ["M9", 339.880, 45.200], ["M9", 339.880, 49.200],
-  ["M9", 393.880, 37.200], ["M9", 393.880, 41.200], ["M9", 393.880, 45.200], ["M9", 393.880, 49.200],
-  ["M9", 388.480, 37.200], ["M9", 388.480, 41.200], ["M9", 388.480, 45.200], ["M9", 388.480, 49.200],
-  ["M9", 383.080, 37.200], ["M9", 383.080, 41.200], ["M9", 383.080, 45.200], ["M9", 383.080, 49.200],
-  ["M9", 437.080, 37.200], ["M9", 437.080, 41.200], ["M9", 437.080, 45.200], ["M9", 437.080, 49.200],
-  ["M9", 431.680, 37.200], ["M9", 431.680, 41.200], ["M9", 431.680, 45.200], ["M9", 431.680, 49.200],
-  ["M9", 426.280, 37.200], ["M9", 426.280, 41.200], ["M9", 426.280, 45.200], ["M9", 426.280, 49.200],
-  ["M9", 480.280, 37.200], ["M9", 480.280, 41.200], ["M9", 480.280, 45.200], ["M9", 480.280, 49.200],
-  ["M9", 474.880, 37.200], ["M9", 474.880, 41.200], ["M9", 474.880, 45.200], ["M9", 474.880, 49.200],
-  ["M9", 469.480, 37.200], ["M9", 469.480, 41.200], ["M9", 469.480, 45.200], ["M9", 469.480, 49.200],
-  ["M9", 523.480, 37.200], ["M9", 523.480, 41.200], ["M9", 523.480, 45.200], ["M9", 523.480, 49.200],
-  ["M9", 518.080, 37.200], ["M9", 518.080, 41.200], ["M9", 518.080, 45.200], ["M9", 518.080, 49.200],
-  ["M9", 512.680, 37.200], ["M9", 512.680, 41.200], ["M9", 512.680, 45.200], ["M9", 512.680, 49.200],
-  ["M9", 48.280, 80.400], ["M9", 48.280, 84.400], ["M9", 48.280, 88.400], ["M9", 48.280, 92.400],
-  ["M9", 42.880, 80.400], ["M9", 42.880, 84.400], ["M9", 42.880, 88.400], ["M9", 42.880, 92.400],
-  ["M9", 37.480, 80.400], ["M9", 37.480, 84.400], ["M9", 37.480, 88.400], ["M9", 37.480, 92.400],
-  ["M9", 91.480, 80.400], ["M9", 91.480, 84.400], ["M9", 91.480, 88.400], ["M9", 91.480, 92.400],
-  ["M9", 86.080, 80.400], ["M9", 86.080, 84.400], ["M9", 86.080, 88.400], ["M9", 86.080, 92.400],
-  ["M9", 80.680, 80.400], ["M9", 80.680, 88.400], ["M9", 80.680, 92.400], ["M9", 134.680, 80.400],
-  ["M9", 134.680, 84.400], ["M9", 134.680, 88.400], ["M9", 134.680, 92.400], ["M9", 129.280, 80.400],
-  ["M9", 129.280, 84.400], ["M9", 129.280, 88.400], ["M9", 129.280, 92.400], ["M9", 123.880, 80.400],
-  ["M9", 123.880, 84.400], ["M9", 123.880, 88.400], ["M9", 123.880, 92.400], ["M9", 177.880, 80.400],
-  ["M9", 177.880, 84.400], ["M9", 177.880, 88.400], ["M9", 177.880, 92.400], ["M9", 172.480, 80.400],
-  ["M9", 172.480, 84.400], ["M9", 172.480, 88.400], ["M9", 172.480, 92.400], ["M9", 167.080, 80.400],
-  ["M9", 167.080, 84.400], ["M9", 167.080, 88.400], ["M9", 167.080, 92.400], ["M9", 221.080, 80.400],
-  ["M9", 221.080, 84.400], ["M9", 221.080, 88.400], ["M9", 221.080, 92.400], ["M9", 215.680, 80.400],
-  ["M9", 215.680, 84.400], ["M9", 215.680, 88.400], ["M9", 215.680, 92.400], ["M9", 210.280, 80.400],
-  ["M9", 210.280, 84.400], ["M9", 210.280, 88.400], ["M9", 210.280, 92.400], ["M9", 264.280, 80.400],
-  ["M9", 264.280, 84.400], ["M9", 264.280, 88.400], ["M9", 264.280, 92.400], ["M9", 258.880, 80.400],
-  ["M9", 258.880, 84.400], ["M9", 258.880, 88.400], ["M9", 258.880, 92.400], ["M9", 253.480, 80.400],
-  ["M9", 253.480, 84.400], ["M9", 253.480, 88.400], ["M9", 253.480, 92.400], ["M9", 307.480, 80.400],
-  ["M9", 307.480, 84.400], ["M9", 307.480, 88.400], ["M9", 307.480, 92.400], ["M9", 302.080, 80.400],
-  ["M9", 302.080, 84.400], ["M9", 302.080, 88.400], ["M9", 302.080, 92.400], ["M9", 296.680, 80.400],
-  ["M9", 296.680, 84.400], ["M9", 296.680, 88.400], ["M9", 296.680, 92.400], ["M9", 350.680, 80.400],
-  ["M9", 350.680, 84.400], ["M9", 350.680, 88.400], ["M9", 350.680, 92.400], ["M9", 345.280, 80.400],
-  ["M9", 345.280, 84.400], ["M9", 345.280, 88.400], ["M9", 345.280, 92.400], ["M9", 339.880, 80.400],
-  ["M9", 339.880, 84.400], ["M9", 339.880, 88.400], ["M9", 339.880, 92.400], ["M9", 393.880, 80.400],
-  ["M9", 393.880, 84.400], ["M9", 393.880, 88.400], ["M9", 393.880, 92.400], ["M9", 388.480, 80.400],
-  ["M9", 388.480, 84.400], ["M9", 388.480, 88.400], ["M9", 388.480, 92.400], ["M9", 383.080, 80.400],
-  ["M9", 383.080, 84.400], ["M9", 383.080, 88.400], ["M9", 383.080, 92.400], ["M9", 437.080, 80.400],
-  ["M9", 437.080, 84.400], ["M9", 437.080, 88.400], ["M9", 437.080, 92.400], ["M9", 431.680, 80.400],
-  ["M9", 431.680, 84.400], ["M9", 431.680, 88.400], ["M9", 431.680, 92.400], ["M9", 426.280, 80.400],
-  ["M9", 426.280, 84.400], ["M9", 426.280, 88.400], ["M9", 426.280, 92.400], ["M9", 480.280, 80.400],
-  ["M9", 480.280, 84.400], ["M9", 480.280, 88.400], ["M9", 480.280, 92.400], ["M9", 474.880, 80.400],
-  ["M9", 474.880, 84.400], ["M9", 474.880, 88.400], ["M9", 474.880, 92.400], ["M9", 469.480, 80.400],
-  ["M9", 469.480, 84.400], ["M9", 469.480, 88.400], ["M9", 469.480, 92.400], ["M9", 523.480, 80.400],
-  ["M9", 523.480, 84.400], ["M9", 523.480, 88.400], ["M9", 523.480, 92.400], ["M9", 518.080, 80.400],
-  ["M9", 518.080, 84.400], ["M9", 518.080, 88.400], ["M9", 518.080, 92.400], ["M9", 512.680, 80.400],
-  ["M9", 512.680, 84.400], ["M9", 512.680, 88.400], ["M9", 512.680, 92.400], ["M9", 48.280, 123.600],
-  ["M9", 48.280, 127.600], ["M9", 48.280, 131.600], ["M9", 48.280, 135.600], ["M9", 42.880, 123.600],
-  ["M9", 42.880, 127.600], ["M9", 42.880, 131.600], ["M9", 42.880, 135.600], ["M9", 37.480, 123.600],
-  ["M9", 37.480, 127.600], ["M9", 37.480, 131.600], ["M9", 37.480, 135.600], ["M9", 91.480, 123.600],
-  ["M9", 91.480, 127.600], ["M9", 91.480, 131.600], ["M9", 91.480, 135.600], ["M9", 86.080, 123.600],
-  ["M9", 86.080, 127.600], ["M9", 86.080, 131.600], ["M9", 86.080, 135.600], ["M9", 80.680, 123.600],
-  ["M9", 80.680, 127.600], ["M9", 80.680, 131.600], ["M9", 80.680, 135.600], ["M9", 134.680, 123.600],
-  ["M9", 134.680, 127.600], ["M9", 134.680, 131.600], ["M9", 134.680, 135.600], ["M9", 129.280, 123.600],
-  ["M9", 129.280, 127.600], ["M9", 129.280, 131.600], ["M9", 129.280, 135.600], ["M9", 123.880, 123.600],
-  ["M9", 123.880, 127.600], ["M9", 123.880, 131.600], ["M9", 123.880, 135.600], ["M9", 177.880, 123.600],
-  ["M9", 177.880, 127.600], ["M9", 177.880, 131.600], ["M9", 177.880, 135.600], ["M9", 172.480, 127.600],
-  ["M9", 172.480, 131.600], ["M9", 172.480, 135.600], ["M9", 167.080, 123.600], ["M9", 167.080, 127.600],
-  ["M9", 167.080, 131.600], ["M9", 167.080, 135.600], ["M9", 221.080, 123.600], ["M9", 221.080, 127.600],
-  ["M9", 221.080, 131.600], ["M9", 221.080, 135.600], ["M9", 215.680, 123.600], ["M9", 215.680, 127.600],
-  ["M9", 215.680, 131.600], ["M9", 215.680, 135.600], ["M9", 210.280, 123.600], ["M9", 210.280, 127.600],
-  ["M9", 210.280, 131.600], ["M9", 210.280, 135.600], ["M9", 264.280, 123.600], ["M9", 264.280, 127.600],
-  ["M9", 264.280, 131.600], ["M9", 264.280, 135.600], ["M9", 258.880, 123.600], ["M9", 258.880, 127.600],
-  ["M9", 258.880, 131.600], ["M9", 258.880, 135.600], ["M9", 253.480, 123.600], ["M9", 253.480, 127.600],
-  ["M9", 253.480, 131.600], ["M9", 253.480, 135.600], ["M9", 307.480, 123.600], ["M9", 307.480, 127.600],
-  ["M9", 307.480, 131.600], ["M9", 307.480, 135.600], ["M9", 302.080, 123.600], ["M9", 302.080, 127.600],
-  ["M9", 302.080, 131.600], ["M9", 302.080, 135.600], ["M9", 296.680, 123.600], ["M9", 296.680, 127.600],
-  ["M9", 296.680, 131.600], ["M9", 296.680, 135.600], ["M9", 350.680, 123.600], ["M9", 350.680, 127.600],
-  ["M9", 350.680, 131.600], ["M9", 350.680, 135.600], ["M9", 345.280, 123.600], ["M9", 345.280, 127.600],
-  ["M9", 345.280, 131.600], ["M9", 345.280, 135.600], ["M9", 339.880, 123.600], ["M9", 339.880, 127.600],
-  ["M9", 339.880, 131.600], ["M9", 339.880, 135.600], ["M9", 393.880, 123.600], ["M9", 393.880, 127.600],
-  ["M9", 393.880, 131.600], ["M9", 393.880, 135.600], ["M9", 388.480, 123.600], ["M9", 388.480, 127.600],
-  ["M9", 388.480, 131.600], ["M9", 388.480, 135.600], ["M9", 383.080, 123.600], ["M9", 383.080, 127.600],
-  ["M9", 383.080, 131.600], ["M9", 383.080, 135.600], ["M9", 437.080, 123.600], ["M9", 437.080, 127.600],
-  ["M9", 437.080, 131.600], ["M9", 437.080, 135.600], ["M9", 431.680, 123.600], ["M9", 431.680, 127.600],
-  ["M9", 431.680, 131.600], ["M9", 431.680, 135.600], ["M9", 426.280, 123.600], ["M9", 426.280, 127.600],
-  ["M9", 426.280, 131.600], ["M9", 426.280, 135.600], ["M9", 480.280, 123.600], ["M9", 480.280, 127.600],
-  ["M9", 480.280, 131.600], ["M9", 480.280, 135.600], ["M9", 474.880, 123.600], ["M9", 474.880, 127.600],
-  ["M9", 474.880, 131.600], ["M9", 474.880, 135.600], ["M9", 469.480, 123.600], ["M9", 469.480, 127.600],
-  ["M9", 469.480, 131.600], ["M9", 469.480, 135.600], ["M9", 523.480, 123.600], ["M9", 523.480, 127.600],
-  ["M9", 523.480, 131.600], ["M9", 523.480, 135.600], ["M9", 518.080, 123.600], ["M9", 518.080, 127.600],
-  ["M9", 518.080, 131.600], ["M9", 518.080, 135.600], ["M9", 512.680, 123.600], ["M9", 512.680, 127.600],
-  ["M9", 512.680, 131.600], ["M9", 512.680, 135.600],
+  ["M9", 48.280, 28.560], ["M9", 48.280, 32.560], ["M9", 48.280, 36.560], ["M9", 48.280, 40.560],
+  ["M9", 42.880, 28.560], ["M9", 42.880, 32.560], ["M9", 42.880, 36.560], ["M9", 42.880, 40.560],
+  ["M9", 37.480, 28.560], ["M9", 37.480, 32.560], ["M9", 37.480, 36.560], ["M9", 37.480, 40.560],
+  ["M9", 91.480, 28.560], ["M9", 91.480, 32.560], ["M9", 91.480, 36.560], ["M9", 91.480, 40.560],
+  ["M9", 86.080, 28.560], ["M9", 86.080, 32.560], ["M9", 86.080, 36.560], ["M9", 86.080, 40.560],
+  ["M9", 80.680, 28.560], ["M9", 80.680, 32.560], ["M9", 80.680, 36.560], ["M9", 80.680, 40.560],
+  ["M9", 134.680, 28.560], ["M9", 134.680, 32.560], ["M9", 134.680, 36.560], ["M9", 134.680, 40.560],
+  ["M9", 129.280, 28.560], ["M9", 129.280, 32.560], ["M9", 129.280, 36.560], ["M9", 129.280, 40.560],
+  ["M9", 123.880, 28.560], ["M9", 123.880, 32.560], ["M9", 123.880, 36.560], ["M9", 123.880, 40.560],
+  ["M9", 177.880, 28.560], ["M9", 177.880, 32.560], ["M9", 177.880, 36.560], ["M9", 177.880, 40.560],
+  ["M9", 172.480, 28.560], ["M9", 172.480, 32.560], ["M9", 172.480, 36.560], ["M9", 172.480, 40.560],
+  ["M9", 167.080, 28.560], ["M9", 167.080, 32.560], ["M9", 167.080, 36.560], ["M9", 167.080, 40.560],
+  ["M9", 221.080, 28.560], ["M9", 221.080, 32.560], ["M9", 221.080, 36.560], ["M9", 221.080, 40.560],
+  ["M9", 215.680, 28.560], ["M9", 215.680, 32.560], ["M9", 215.680, 36.560], ["M9", 215.680, 40.560],
+  ["M9", 210.280, 28.560], ["M9", 210.280, 32.560], ["M9", 210.280, 36.560], ["M9", 210.280, 40.560],
+  ["M9", 264.280, 28.560], ["M9", 264.280, 32.560], ["M9", 264.280, 36.560], ["M9", 264.280, 40.560],
+  ["M9", 258.880, 28.560], ["M9", 258.880, 32.560], ["M9", 258.880, 36.560], ["M9", 258.880, 40.560],
+  ["M9", 253.480, 28.560], ["M9", 253.480, 32.560], ["M9", 253.480, 36.560], ["M9", 253.480, 40.560],
+  ["M9", 307.480, 28.560], ["M9", 307.480, 32.560], ["M9", 307.480, 36.560], ["M9", 307.480, 40.560],
+  ["M9", 302.080, 28.560], ["M9", 302.080, 32.560], ["M9", 302.080, 36.560], ["M9", 302.080, 40.560],
+  ["M9", 296.680, 28.560], ["M9", 296.680, 32.560], ["M9", 296.680, 36.560], ["M9", 296.680, 40.560],
+  ["M9", 350.680, 28.560], ["M9", 350.680, 32.560], ["M9", 350.680, 36.560], ["M9", 350.680, 40.560],
+  ["M9", 345.280, 28.560], ["M9", 345.280, 32.560], ["M9", 345.280, 36.560], ["M9", 345.280, 40.560],
+  ["M9", 339.880, 28.560], ["M9", 339.880, 32.560], ["M9", 339.880, 36.560], ["M9", 339.880, 40.560],
+  ["M9", 393.880, 28.560], ["M9", 393.880, 32.560], ["M9", 393.880, 36.560], ["M9", 393.880, 40.560],
+  ["M9", 388.480, 28.560], ["M9", 388.480, 32.560], ["M9", 388.480, 36.560], ["M9", 388.480, 40.560],
+  ["M9", 383.080, 28.560], ["M9", 383.080, 32.560], ["M9", 383.080, 36.560], ["M9", 383.080, 40.560],
+  ["M9", 48.280, 71.760], ["M9", 48.280, 75.760], ["M9", 48.280, 79.760], ["M9", 48.280, 83.760],
+  ["M9", 42.880, 71.760], ["M9", 42.880, 75.760], ["M9", 42.880, 79.760], ["M9", 42.880, 83.760],
+  ["M9", 37.480, 71.760], ["M9", 37.480, 75.760], ["M9", 37.480, 79.760], ["M9", 37.480, 83.760],
+  ["M9", 91.480, 71.760], ["M9", 91.480, 75.760], ["M9", 91.480, 79.760], ["M9", 91.480, 83.760],
+  ["M9", 86.080, 71.760], ["M9", 86.080, 75.760], ["M9", 86.080, 79.760], ["M9", 86.080, 83.760],
+  ["M9", 80.680, 71.760], ["M9", 80.680, 75.760], ["M9", 80.680, 79.760], ["M9", 80.680, 83.760],
+  ["M9", 134.680, 71.760], ["M9", 134.680, 75.760], ["M9", 134.680, 79.760], ["M9", 134.680, 83.760],
+  ["M9", 129.280, 71.760], ["M9", 129.280, 75.760], ["M9", 129.280, 79.760], ["M9", 129.280, 83.760],
+  ["M9", 123.880, 71.760], ["M9", 123.880, 75.760], ["M9", 123.880, 79.760], ["M9", 123.880, 83.760],
+  ["M9", 177.880, 71.760], ["M9", 177.880, 75.760], ["M9", 177.880, 79.760], ["M9", 177.880, 83.760],
+  ["M9", 172.480, 71.760], ["M9", 172.480, 75.760], ["M9", 172.480, 79.760], ["M9", 172.480, 83.760],
+  ["M9", 167.080, 71.760], ["M9", 167.080, 75.760], ["M9", 167.080, 79.760], ["M9", 167.080, 83.760],
+  ["M9", 221.080, 71.760], ["M9", 221.080, 75.760], ["M9", 221.080, 79.760], ["M9", 221.080, 83.760],
+  ["M9", 215.680, 71.760], ["M9", 215.680, 75.760], ["M9", 215.680, 79.760], ["M9", 215.680, 83.760],
+  ["M9", 210.280, 71.760], ["M9", 210.280, 79.760], ["M9", 210.280, 83.760], ["M9", 264.280, 71.760],
+  ["M9", 264.280, 75.760], ["M9", 264.280, 79.760], ["M9", 264.280, 83.760], ["M9", 258.880, 71.760],
+  ["M9", 258.880, 75.760], ["M9", 258.880, 79.760], ["M9", 258.880, 83.760], ["M9", 253.480, 71.760],
+  ["M9", 253.480, 75.760], ["M9", 253.480, 79.760], ["M9", 253.480, 83.760], ["M9", 307.480, 71.760],
+  ["M9", 307.480, 75.760], ["M9", 307.480, 79.760], ["M9", 307.480, 83.760], ["M9", 302.080, 71.760],
+  ["M9", 302.080, 75.760], ["M9", 302.080, 79.760], ["M9", 302.080, 83.760], ["M9", 296.680, 71.760],
+  ["M9", 296.680, 75.760], ["M9", 296.680, 79.760], ["M9", 296.680, 83.760], ["M9", 350.680, 71.760],
+  ["M9", 350.680, 75.760], ["M9", 350.680, 79.760], ["M9", 350.680, 83.760], ["M9", 345.280, 71.760],
+  ["M9", 345.280, 75.760], ["M9", 345.280, 79.760], ["M9", 345.280, 83.760], ["M9", 339.880, 71.760],
+  ["M9", 339.880, 75.760], ["M9", 339.880, 79.760], ["M9", 339.880, 83.760], ["M9", 393.880, 71.760],
+  ["M9", 393.880, 75.760], ["M9", 393.880, 79.760], ["M9", 393.880, 83.760], ["M9", 388.480, 71.760],
+  ["M9", 388.480, 75.760], ["M9", 388.480, 79.760], ["M9", 388.480, 83.760], ["M9", 383.080, 71.760],
+  ["M9", 383.080, 75.760], ["M9", 383.080, 79.760], ["M9", 383.080, 83.760], ["M9", 48.280, 114.960],
+  ["M9", 48.280, 118.960], ["M9", 48.280, 122.960], ["M9", 48.280, 126.960], ["M9", 42.880, 114.960],
+  ["M9", 42.880, 118.960], ["M9", 42.880, 122.960], ["M9", 42.880, 126.960], ["M9", 37.480, 114.960],
+  ["M9", 37.480, 118.960], ["M9", 37.480, 122.960], ["M9", 37.480, 126.960], ["M9", 91.480, 114.960],
+  ["M9", 91.480, 118.960], ["M9", 91.480, 122.960], ["M9", 91.480, 126.960], ["M9", 86.080, 114.960],
+  ["M9", 86.080, 118.960], ["M9", 86.080, 122.960], ["M9", 86.080, 126.960], ["M9", 80.680, 114.960],
+  ["M9", 80.680, 118.960], ["M9", 80.680, 122.960], ["M9", 80.680, 126.960], ["M9", 134.680, 114.960],
+  ["M9", 134.680, 118.960], ["M9", 134.680, 122.960], ["M9", 134.680, 126.960], ["M9", 129.280, 114.960],
+  ["M9", 129.280, 118.960], ["M9", 129.280, 122.960], ["M9", 129.280, 126.960], ["M9", 123.880, 114.960],
+  ["M9", 123.880, 118.960], ["M9", 123.880, 122.960], ["M9", 123.880, 126.960], ["M9", 177.880, 114.960],
+  ["M9", 177.880, 118.960], ["M9", 177.880, 122.960], ["M9", 177.880, 126.960], ["M9", 172.480, 114.960],
+  ["M9", 172.480, 118.960], ["M9", 172.480, 122.960], ["M9", 172.480, 126.960], ["M9", 167.080, 114.960],
+  ["M9", 167.080, 118.960], ["M9", 167.080, 122.960], ["M9", 167.080, 126.960], ["M9", 221.080, 114.960],
+  ["M9", 221.080, 118.960], ["M9", 221.080, 122.960], ["M9", 221.080, 126.960], ["M9", 215.680, 114.960],
+  ["M9", 215.680, 118.960], ["M9", 215.680, 122.960], ["M9", 215.680, 126.960], ["M9", 210.280, 114.960],
+  ["M9", 210.280, 118.960], ["M9", 210.280, 122.960], ["M9", 210.280, 126.960], ["M9", 264.280, 114.960],
+  ["M9", 264.280, 118.960], ["M9", 264.280, 122.960], ["M9", 264.280, 126.960], ["M9", 258.880, 114.960],
+  ["M9", 258.880, 118.960], ["M9", 258.880, 122.960], ["M9", 258.880, 126.960], ["M9", 253.480, 114.960],
+  ["M9", 253.480, 118.960], ["M9", 253.480, 122.960], ["M9", 253.480, 126.960], ["M9", 307.480, 114.960],
+  ["M9", 307.480, 118.960], ["M9", 307.480, 122.960], ["M9", 307.480, 126.960], ["M9", 302.080, 114.960],
+  ["M9", 302.080, 118.960], ["M9", 302.080, 122.960], ["M9", 302.080, 126.960], ["M9", 296.680, 114.960],
+  ["M9", 296.680, 118.960], ["M9", 296.680, 122.960], ["M9", 296.680, 126.960], ["M9", 350.680, 114.960],
+  ["M9", 350.680, 118.960], ["M9", 350.680, 122.960], ["M9", 350.680, 126.960], ["M9", 345.280, 114.960],
+  ["M9", 345.280, 118.960], ["M9", 345.280, 122.960], ["M9", 345.280, 126.960], ["M9", 339.880, 114.960],
+  ["M9", 339.880, 118.960], ["M9", 339.880, 122.960], ["M9", 339.880, 126.960], ["M9", 393.880, 114.960],
+  ["M9", 393.880, 118.960], ["M9", 393.880, 122.960], ["M9", 393.880, 126.960], ["M9", 388.480, 114.960],
+  ["M9", 388.480, 118.960], ["M9", 388.480, 122.960], ["M9", 388.480, 126.960], ["M9", 383.080, 114.960],
+  ["M9", 383.080, 118.960], ["M9", 383.080, 122.960], ["M9", 383.080, 126.960]
 ]
