@@ -82,8 +82,6 @@ module drain_control (
       row_high <= 7'd0 - next_offset[10:4];
       row_low  <= ~next_offset[10:4];
       rotation <= next_offset[3:0];
-      for (int bank = 0; bank < 16; bank++)
-        low_banks[bank] <= 5'(bank) + {1'b0, next_offset[3:0]} >= 5'd16;
     end else if (drain_issue) begin
       row_high <= row_high + 7'd1;
       row_low  <= row_low + 7'd1;
@@ -91,8 +89,12 @@ module drain_control (
   end
 
   // BANK ADDRESSES
+  // Bank m serves lane m + r0, which reads the lower row where that wraps
+  // past lane 15. Worked out from the rotation register beside each bank,
+  // not at the tile start, whose offset comes from the slot control.
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
+      low_banks[bank]    = 5'(bank) + {1'b0, rotation} >= 5'd16;
       bank_row[bank]     = low_banks[bank] ? row_low : row_high;
       read_address[bank] = {drain_slot, bank_row[bank][6:1]};
       half_next[bank]    = bank_row[bank][0];
