@@ -126,8 +126,12 @@ if {$rerouting} {
   if {$electrical_before > 0} {
     repair_design
   }
-  if {$setup_before < 0} {
-    repair_timing -setup -repair_tns 100
+  # A net whose global route reaches only some of its pins stops the moves
+  # that rebuffer (RSZ-0074 on a FIFO storage net of the partition), while
+  # sizing and threshold swaps need no route tree.
+  if {$setup_before < 0 && [catch {repair_timing -setup -repair_tns 100} message]} {
+    puts "eco: setup repair stopped ($message), sizing only"
+    repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   repair_timing -hold -hold_margin $eco_hold_margin
 
