@@ -179,6 +179,46 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0 (sign-off's drc passes)
      - 36,421 placed (own count of the final DEF)
      - 4,493
+   * - route_gamboge_idx_trial_3
+     - 553c39e
+     - global route, repair (stopped in detailed route)
+     - -16.2 (-187.9 before repair)
+     - -22.0
+     - not judged
+     - 0 (19 with M6 at 0.05)
+     - not routed
+     - 39,105
+     - see the record
+   * - route_gamboge_idx_trial_4
+     - 1790b86
+     - global route, repair (stopped in detailed route)
+     - -94.7 (-591.5 before repair)
+     - -3,114.6
+     - not judged
+     - 0
+     - not routed
+     - 39,247
+     - see the record
+   * - final_idx_port_6
+     - 553c39e
+     - GDS, extracted, SIGNOFF PASS
+     - +1.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 22,620 (sign-off's count)
+     - 3,518
+   * - route_gamboge_idx_trial_5
+     - 6f82d35
+     - global route, repair (stopped in hold repair)
+     - -216.9 (-669.5 before repair)
+     - -77,591.9
+     - not judged
+     - 0
+     - not routed
+     - 37,886
+     - see the record
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.

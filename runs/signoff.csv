@@ -4,17 +4,17 @@ idx_port,bench_tile_interval,128
 idx_port,bench_traffic_end_ns,3226
 idx_port,bench_traffic_start_ns,651
 idx_port,bench_turnaround_cycles,15
-idx_port,cell_area_um2,3721.03
-idx_port,core_area_um2,7630.87
-idx_port,die_area_um2,8019
-idx_port,excepted_endpoints,1770
-idx_port,exceptions,16
-idx_port,hold_slack_ns,0.004531
+idx_port,cell_area_um2,3517.92
+idx_port,core_area_um2,7287.61
+idx_port,die_area_um2,7668
+idx_port,excepted_endpoints,1934
+idx_port,exceptions,17
+idx_port,hold_slack_ns,0.008969
 idx_port,max_delays_ns,11
 idx_port,multicycles,-1
 idx_port,period_ns,1
-idx_port,power_mw,33.7685
-idx_port,setup_slack_ns,0.008766
-idx_port,synth_cells,24144
-idx_port,timed_endpoints,19124
-idx_port,wire_length_um,127774
+idx_port,power_mw,32.4655
+idx_port,setup_slack_ns,0.00148
+idx_port,synth_cells,22620
+idx_port,timed_endpoints,17888
+idx_port,wire_length_um,119580
