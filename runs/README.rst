@@ -219,6 +219,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 37,886
      - see the record
+   * - route_gamboge_idx_trial_6
+     - 6f82d35
+     - global route, design repair; stopped by GRT-0228 in the setup repair
+     - -331.6 after design repair (-878.4 before)
+     - -57,830.8
+     - not judged
+     - 0
+     - not routed
+     - 38,032 before repair
+     - see the record
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.
