@@ -146,27 +146,27 @@ run yet. The status of each is kept in the README's table of open items.
      - The partitions' input pins had no slew limit in their views, so neither repair nor sign-off looked at them: 34 of 1,484 over 320 ps, 651 ps at u_port0/scan_in[1] (run final_gamboge_idx_3).
      - serious
      - The views carry a 320 ps max_transition on every input pin, so the top's repair and sign-off's electrical check see them.
-     - planned: top sign-off electrical
+     - views of run final_idx_port_6 carry the limit on all 379 input pins and buses; planned: top sign-off electrical
    * - C5
      - The shift-mode hold repair on rx_data (inputs at min 0 against the capture clock) added delay at the top, leaving receive setup slack of 22.7 to 38.2 ps at SS against 322 to 347 ps of hold.
      - minor
      - rx_data is out of shift-mode timing, because the capture flops load their scan input while scan_en is high. The port buffers stay, since sign-off's electrical check wants a buffer at every switching port.
-     - scan shift with rx_data toggling; planned: per-lane receive report at SS and FF
+     - partition scan shift with rx_data toggling every cycle: PASS on both chains (run final_idx_port_6); planned: per-lane receive report of the new top at SS and FF
    * - C6
      - The FIFO depth was set to 8 as the only power of two in 6 to 12, but Gray pointers need only an even length, and the partition synthesized 22,662 cells against 20,000.
      - minor
      - Six entries with a mod-12 Gray code. The crossing analysis in the specification shows that 6 never refuse a word at a steady phase.
-     - bench runs at fixed rx_clk phases with no replay at full rate; ``test=link_errors`` phase drift
+     - bench ``test=workload`` at three sets of fixed rx_clk phases (near 0, near a full period, mixed) with no replay and no NAK at full rate; ``test=link_errors`` phase drift
    * - C7
      - Detailed routing of the top took 30 iterations and about three hours on violations whose place was not recorded.
      - minor
      - The router writes a report every iteration and the flow prints the three densest 10 um squares of each.
-     - planned: top routing run
+     - partition routing of run final_idx_port_6 (six iterations, report per iteration); planned: top routing run
    * - C8
      - Three mutant survivors were argued away because a far die that keeps the protocol never sends the distinguishing input.
      - minor
      - The specification gives the answer to a tile start inside an open tile, an out-of-window sequence number and acknowledgement, and a flit outside a tile.
-     - bench run ``test=far_errors``; mutants
+     - bench run ``test=far_errors``; partition bench ``idx_port_tb`` kills the guard-bit mutant (partition mutants 28 of 30 and 19 of 20, run final_idx_port_6); the remaining survivors and their reasons are in the README
    * - R17
      - As the plan stated the pipeline (a beat entering the buffer three edges after its read), four egress entries would make the drain skip every fifth cycle with sp_out_ready always high, and a tile would drain in 160 cycles.
      - serious

@@ -647,8 +647,10 @@ the specification's "about 98,000". Synthesis alone already gives 114,000,
 because each partition has 4,517 flops where about 3,500 were estimated, and
 the top's layout adds clock, repair and hold buffers (the run records count
 them by class). The FIFO of 6 entries removes 320 rx_clk flops from the partition, and the
-egress buffer adds about 1,550 flops to the top. The run records give the
-figures of the rebuilt levels.
+egress buffer adds about 1,550 flops to the top. The rebuilt partition
+synthesizes to 22,620 cells and 3,367 um2 (run final_idx_port_6), and the
+top of commit 6f82d35 to 31,999 cells and 4,480 um2, 38,032 placed after
+its clock trees (run route_gamboge_idx_trial_6).
 
 
 The partition is 100 um wide along the PHY edge. Its south edge carries the
@@ -686,7 +688,9 @@ partition, the corridor and the SRAMs (33.6 um). The partition's core is
 97.84 um wide, and its height is the synthesized cell and SRAM area at 56%
 over that width plus its own margins. With the 8-entry FIFO that was
 (3,566 + 702) um2 / 0.56 / 97.84 um = 78 um of core and an 80.19 um die
-(run final_idx_port_5), and the 6-entry FIFO takes about 2 um off. The corridor is sized by the
+(run final_idx_port_5). With 6 entries it is (3,367 + 702) um2 / 0.56 /
+97.84 um, 276 rows or 74.52 um of core, and a 76.68 um die (run
+final_idx_port_6). The corridor is sized by the
 east-west wires that cross a column boundary:
 
 .. list-table::
@@ -712,8 +716,8 @@ the rotator's crossing bits brings the estimate to about 13 um. We start with
 18 um and set the final figure from the global route's congestion on this
 outline.
 
-That gives about 432 x 135 um, 58,300 um2 against the specification's limit
-of 60,000 um2. The aspect ratio is about 3.2:1, not the specification's
+That gives 432 x 133.92 um, 57,853 um2 against the specification's limit
+of 60,000 um2 (floorplan of run route_gamboge_idx_trial_3 and later). The aspect ratio is about 3.2:1, not the specification's
 about 5:1. At 432 um a 5:1 outline is 86 um high, which holds the partition
 but not the band of corridor and SRAMs (51.6 um) above it, and a wider die
 only adds empty band beside the partition row. The band could stand beside

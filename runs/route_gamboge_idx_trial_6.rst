@@ -40,3 +40,14 @@ up to 260 ps. Not yet tried: regions that keep each column's stage 1,
 scheduler slice and stage 2 above their partition, as the floorplan plans,
 and timing after global routing with the clock nets' parasitics from
 placement. The run ended with the error above.
+
+A query of the clock-tree database with placement parasitics (the sign-off's
+SS libraries and constraints, estimate_parasitics -placement, own script)
+gave quite another picture: the same path into u_group2.bank_data[86] met
+setup by +231.9 ps with its launch clock at 424.7 ps, and the worst core_clk
+endpoint was an egress head flop at -10.0 ps. The global route, not the
+placement, made the long nets: a net that placement estimated at a few fF
+came out at 57.5 fF, and a clock leaf at 681 ps. The next run is to compare
+each worst net's routed length with its bounding box, and to find which
+nets the global router takes over the partitions on M7 (GRT-0228 fired at
+a GCell over u_port3).

@@ -12,195 +12,158 @@ The design has two levels: the port partition `idx_port`, hardened once and
 placed four times, and the top `gamboge_idx` with the write crossbar, the
 reorder buffer, the read rotator, the link scheduler and the register port.
 
-![Routed top level: four partitions along the south edge, the reorder SRAMs in the band above](runs/final_gamboge_idx_4/final.png)
+![Routed partition idx_port of run final_idx_port_6: receive lanes along the south edge on the west, the replay SRAMs above the transmit lanes on the east](runs/final_idx_port_6/final.png)
 
 **Status: the partition is signed off; the top is not.** The partition
-`idx_port` reaches SIGNOFF PASS (27 checks) on the layout of run
-final_idx_port_5 (flow of commit b52f8c5, bench of commit b5aad16), which is
-the partition that the top places. The top was taken again from its
-placement through a rebuilt core_clk trunk, routing and the timing ECO (run
-final_gamboge_idx_3, flow of commit dfd6765), and its ECO was then run again
-with top-level steps of its own on that routed database (run
-final_gamboge_idx_4, ECO of commit a30722e, final stage of commit 5dca87a).
-Its clock skew and hold meet their targets, and its slew misses fell from
-142 pins to 10, but setup still misses on the scratchpad's sp_out_ready
-input (below). The RTL is the frozen RTL of commit 5eb8ebe throughout.
+`idx_port` reaches SIGNOFF PASS (28 checks) on the layout of run
+final_idx_port_6, rebuilt from the RTL of commit 553c39e with
+a 6-entry crossing FIFO and registers on its configuration and
+slot-control inputs (figures recorded in runs/signoff.csv). The top was
+given a new outline of 432 x 133.92 um (57,853 um2, 3.2:1) with the
+read rotator's crossing bits halved, an egress buffer that keeps
+sp_out_ready away from the SRAM read enables, and the tile-pulse logic
+placed in the band's middle. It has been placed and globally routed on
+that outline (runs route_gamboge_idx_trial_3 to _6) but not yet routed to
+sign-off, so the last signed-off top layout is still run
+final_gamboge_idx_4 on the old 560 x 145.8 um outline, with the frozen RTL.
+`make signoff` has not run end to end from a clean build.
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit 5eb8ebe. From there on an RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit.
-Figures of the freeze commit, from the flow's synthesis at SS with every flop
-a scan flop:
+The RTL was frozen at commit 5eb8ebe. Every change since names its reason
+in its commit: a report, a review finding (doc/design_review.rst, rows C1
+to C8 and R17 to R24) or a failing test.
 
-| level | cells | flops | cell area | SRAMs | core at 56% starting utilization |
+| commit | change | reason |
+|---|---|---|
+| 553c39e | crossing FIFO of 6 entries on a mod-12 Gray code; configuration and slot-control inputs registered at the partition boundary; stage B of the read rotator holds each bank's selected half by its bank; egress buffer of four beats | review rows C1, C2, C3, C6 |
+| 1790b86 | the banks read the current rows in every cycle of a tile, so the drain's issue decision reaches no read enable | -187.9 ps into the read enables at global route (route_gamboge_idx_trial_3) |
+| 6f82d35 | sp_out_data from a head register; stage A selects from per-column registers; low_banks decoded beside the banks | -94.7 ps on sp_out_data after repair at global route (route_gamboge_idx_trial_4) |
+
+Figures of the flow's synthesis at SS, every flop a scan flop:
+
+| level | RTL | cells | cell area | SRAMs | die |
 |---|---|---|---|---|---|
-| idx_port | 22,662 | 4,517 | 3,541 um2 | 3 x 64x64, 702 um2 | 97.84 x 77.49 um (die 100 x 79.65 um) |
-| gamboge_idx | 23,523 | 4,014 | 3,467 um2 | 16 x 128x64, 4,494 um2 | 560 x 130.95 um die, partitions as blocks |
+| idx_port | 553c39e | 22,620 (sign-off's count) | 3,367 um2 | 3 x 64x64, 702 um2 | 100 x 76.68 um at 56% starting utilization |
+| gamboge_idx | 6f82d35 | 31,999 | 4,480 um2 | 16 x 128x64, 4,494 um2 | 432 x 133.92 um |
 
 ## Targets
 
-Partition figures are from the signed-off run final_idx_port_5. Top figures
-are from the sign-off of run final_gamboge_idx_4 where that run is named,
-and otherwise from run final_gamboge_idx_3 (flow of commit dfd6765), whose
-own checks (flat clocks, hand-off, flat timing, scan shift, four-state)
-were not run again on run 4 (its ECO sized the SRAM clock taps, split data
-nets and added buffers; the flops' clock trees and the order of the scan
-chains are as in run 3). Times at SS unless stated.
+Partition figures are from its sign-off of run final_idx_port_6 (RTL
+553c39e, flow of commit 5811bb6). Top figures are from the sign-off of run
+final_gamboge_idx_4 (frozen RTL, old outline) where that run is named, from
+its run 3 for the own checks, and from the global routes of trials 3 to 6
+for the new outline (trial 6: RTL 6f82d35, flow of commit 3756df9). Times
+at SS unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +8.8 ps; top -47.7 ps in func on 8 endpoints: the read enables of four eastern reorder SRAMs from the scratchpad input sp_out_ready (-47.7 to -31.5 ps) and REPLAY_TIMEOUT into u_port3 (-13.7 ps) (open); shift met | final_idx_port_5, final_gamboge_idx_4 |
-| hold at SS and FF | slack >= 0 in func and shift | idx_port +4.5 ps at FF; top met in both modes at every corner (worst +3.9 ps at FF) | final_idx_port_5, final_gamboge_idx_4 |
-| tile interval (transpose) | 128 cycles | 128 | bench `test=workload` |
-| turnaround | at most 15 core cycles | 15 | bench `test=workload` |
-| Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` |
-| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat, at SS: insertion 468.7 ps; 48.4 ps in each partition; 72.7 ps across the hierarchy; sign-off's port skew passes | final_gamboge_idx_3 |
-| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port | final_gamboge_idx_3 |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: window margins 38.2/27.6 ps at SS, 46.1/46.2 ps at FF; at the top pins every lane passes at SS, 2.6 to 20.6 ps ahead of its clock | final_idx_port_5, final_gamboge_idx_3 |
-| SLVT share | at most 32% | 0.3% of all 137,094 placed cells (top 0.5% of 36,382, partition 0.2% of 25,178), own count | final_gamboge_idx_3 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.33% (VSS); top 2.02% (VDD), 2.15% (VSS) | final_idx_port_5, final_gamboge_idx_4 |
-| slew | 320 ps on every pin | idx_port met (worst 264 ps); top 10 pins over at SS (worst 362 ps, mostly driver outputs of long nets), none at FF (open; run 3: 142 at SS, 188 at FF); the partitions' input pins, which carry no limit in their views, up to 651 ps in run 3 (open, own query) | final_idx_port_5, final_gamboge_idx_4 |
-| DRC, LVS | clean | idx_port clean; top LVS clean; top DRC clean (sign-off's drc) | final_idx_port_5, final_gamboge_idx_4 |
-| partition starting utilization | 56% | 56% (100 x 79.65 um) | final_idx_port_5 |
-| channels between partitions | at most 10 um | 8 um | final_gamboge_idx_3 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | sign-off's size count, buffers and ties aside: partition 22,447; top 22,622 (placed, with taps and buffers: 36,382 at the top and 25,178 in each partition, 137,094 in all) | final_idx_port_5, final_gamboge_idx_3 |
-| outline | about 5:1 | 560 x 145.80 um, 3.8:1 (the corridor was widened for routing) | final_gamboge_idx_3 |
+| setup at SS | slack >= 0 in func and shift | idx_port +1.5 ps; top -47.7 ps in func on the old outline (open); on the new outline -331.6 ps after design repair at global route (run 6; trial 3 reached -16.2 ps), and -10.0 ps on the clock-tree database with placement parasitics (own query of run 6) | final_idx_port_6, final_gamboge_idx_4, route_gamboge_idx_trial_3 and _6 |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port +9.0 ps at FF, +36.9 ps in shift at SS; top +3.9 ps at FF on the old outline | final_idx_port_6, final_gamboge_idx_4 |
+| tile interval (transpose) | 128 cycles | 128 | bench `test=workload`, RTL 6f82d35 |
+| turnaround | at most 15 core cycles | 15 | bench `test=workload`, RTL 6f82d35 |
+| Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois`, RTL 6f82d35 |
+| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat, at SS: insertion 468.7 ps; 48.4 ps in each partition; 72.7 ps across the hierarchy (old outline); partition port skew 17.8 ps | final_gamboge_idx_3, final_idx_port_6 |
+| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port (old outline) | final_gamboge_idx_3 |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: output setup +25.5 ps at SS, output hold +35.5 ps at FF; at the top pins every lane 2.6 to 20.6 ps ahead of its clock at SS, 5.2 to 13.8 ps at FF (old outline) | final_idx_port_6, final_gamboge_idx_4 (`make -f scripts/checks.mk lane-report`) |
+| SLVT share | at most 32% | partition 0.1%; top 0.5% (old outline) | final_idx_port_6, final_gamboge_idx_3 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.31% (VDD), 0.32% (VSS); top 2.02% (VDD), 2.15% (VSS) on the old outline | final_idx_port_6, final_gamboge_idx_4 |
+| slew | 320 ps on every pin | idx_port met (worst 309 ps at FF); its views now carry 320 ps on every input pin, so the top's repair and sign-off see them; top 10 pins over at SS on the old outline (open) | final_idx_port_6, final_gamboge_idx_4 |
+| DRC, LVS | clean | idx_port clean; top clean on the old outline | final_idx_port_6, final_gamboge_idx_4 |
+| partition starting utilization | 56% | 56% (100 x 76.68 um) | final_idx_port_6 |
+| partition die area | at most 8,200 um2 | 7,668 um2 | final_idx_port_6 |
+| top die area | at most 60,000 um2 | 57,853 um2 on the new outline (not signed off); 81,950 um2 on the old | route_gamboge_idx_trial_3 to _6, final_gamboge_idx_4 |
+| channels between partitions | at most 10 um | 8 um | route_gamboge_idx_trial_3 to _6 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,620 synthesized (sign-off's count); top 31,999 synthesized and 38,032 placed after the clock trees and global route; with four partitions of about 23,000 placed cells, about 130,000 in all | final_idx_port_6, route_gamboge_idx_trial_6 |
+| outline | about 5:1 | 432 x 133.92 um, 3.2:1 (unmet: the partition and the band of corridor and SRAMs above it need about 130 um of height at any width, so 5:1 would take about 650 um and 85,000 um2, see the specification's Outline) | route_gamboge_idx_trial_3 to _6 |
 
 ## Closed and open
 
 Closed:
 - Specification, interface note, review table, protocol-model note and
-  integration notes (doc/).
-- RTL of both levels at full size, frozen. All twelve testbench runs pass on
-  it; coverage 99.5% of lines at both levels.
-- Murphi models of the link retry and bring-up (`make model`).
-- Partition `idx_port`: SIGNOFF PASS, 27 checks, on the layout of run
-  final_idx_port_5, which the top places (`signoff run
-  signoff/idx_port.toml`, figures in runs/signoff.csv).
-- Top layout of the flow, to GDS (run final_gamboge_idx_3): routed with 0
-  violations, timing ECO finished, fill and GDS. Its sign-off passes every
-  check except slack and electrical (below): drc, lvs, clocks, ir, hold in
-  both modes at every corner, crossings, equivalence, gate-level simulation
-  and mutants among them.
-- Top-level ECO steps (flow/gamboge_idx/eco.tcl, run by the ECO stage before
-  its repair): nets with a pin over the slew limit and more than 16 loads get
-  their loads split into clusters behind buffers, and each column's SRAM tap
-  is sized toward the plan's 50 ps lead. On run 3's routed database (run
-  final_gamboge_idx_4) the sign-off's slew misses fell from 142 pins to 10
-  at SS and to none at FF, the read rotator's stage_b misses cleared, and
-  setup went from -57.7 to -47.7 ps; the SRAM clock pins now lead their
-  columns' flops by 46.9 to 56.6 ps at SS (58 to 77 before). The final
-  stage ties the supply pins of cells that global_connect passes over
-  (dont_touch), which the first sign-off of run 4 found on the 43 new
-  buffers.
-- Top core_clk tree: the trunk's nets now run point to point. The flat
-  clock report gives 72.7 ps of skew across the hierarchy at SS against
-  100 (138.2 ps in run final_gamboge_idx_2), 48.4 ps in each partition, and
-  468.7 ps of insertion. Sign-off's port skew passes.
-- Top DRC: the markers of M4.S.2, GCUT.AUX.1, M4.W.5 and M2.A.1 that the
-  last top run's drc windows held are not in the GDS. Three of the rules
-  fire only where a sampled window cuts a polygon at its border, and M4.S.2
-  only between the pin stubs and rails of the SRAM's abstract, which stands
-  in for its empty layout. The drc check counted none of them, and it
-  passes on this layout.
-- Top grid and bumps: static IR within 2.5% (run final_gamboge_idx_3).
-- ECO stage: when the router stops with DRT-1231 on a pin that the ECO did
-  not touch, the recipe routes that pin's net again from the repaired
-  database (the top's ECO needed it once).
-- Own checks on the layout netlists of run final_gamboge_idx_3 and partition
-  run final_idx_port_5: flat core_clk skew and insertion PASS at SS and FF
-  (72.7 and 50.7 ps across the hierarchy), rx_clk PASS at SS and FF, and
-  the hand-off report PASS at SS and FF. Flat timing in shift mode at SS
-  passes, and so does every flat run at FF (func setup +36.3 ps, hold
-  +5.2 ps). SLVT is 0.3% of the 137,094 cells of all five placed levels.
-  Scan shift passes through the top's ten chains (22,082 flops) and the
-  partition's two, and the four-state run on the layout netlists passes.
+  integration notes (doc/). The revised specification (outline, egress
+  buffer, boundary registers, 6-entry FIFO, far-die errors) was reviewed
+  by a reader with no part in it, who worked cases through it; its eight
+  findings are rows R17 to R24 of the review table, each with its fix.
+- Bench: far-die protocol errors (`test=far_errors`: a tile start inside an
+  open tile, sequence numbers E + 1 to E + 63, acknowledgements outside the
+  window, data flits outside a tile); no replay and no NAK at full rate at
+  fixed rx_clk phases near 0 and a full period; egress ready held low 1 to
+  300 cycles and toggled. A partition bench (`idx_port_tb`, an extra bench
+  of the partition's sign-off) drives the core-side ports as a faulty top
+  would and kills the retry-guard mutant that the design's bench could not
+  reach.
+- Partition `idx_port`: SIGNOFF PASS, 28 checks, run final_idx_port_6.
+  Scan shift passes through its two chains (4,248 flops) with rx_data
+  toggling every cycle, which shows the shift-mode exception on rx_data
+  (the capture flops load their scan input while scan_en is high).
+- Partition timing views carry a 320 ps slew limit on every input pin
+  (flow/common/input_slew_limit.py), and the partition's core-side input
+  budgets come from the arrivals measured at the top (run
+  final_gamboge_idx_4).
+- Hand-off: `make handoff` and `make -f scripts/checks.mk lane-report` are
+  written and were run on the layouts of runs final_gamboge_idx_4 and
+  final_idx_port_5: every lane passes at both corners.
+- Detailed routing writes a report each iteration and the flow prints the
+  three densest 10 um squares of each (route_drc_iterations.txt); the
+  partition routed in six iterations.
+- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 8.2 min
+  (commit 8871bf4).
 
 Open:
-- Top setup: -47.7 ps at SS in func on 8 endpoints (sign-off of run
-  final_gamboge_idx_4; run 3: -57.7 ps on 69): the read enables of the
-  reorder SRAMs u_bank11, u_bank7, u_bank15 and u_bank3 (-47.7 to -31.5 ps)
-  from the scratchpad input sp_out_ready, and REPLAY_TIMEOUT from the
-  register file into u_port3 at the far end of the die (-13.7 ps). The input arrives 400 ps after the clock; its
-  read-enable decode stands about 85 um west of the input buffer and of the
-  buffer that takes the enables east, so the path runs out and back before
-  the broadcast. Two ECO trials did not help (run final_gamboge_idx_4's
-  record): moving the decode toward the straight way lengthened its side
-  inputs from weak gates (-166.9 ps), and repeaters half way on long stages
-  stood off the straight way after legalization (-85.6 ps). A register on
-  sp_out_ready ahead of the broadcast (an RTL change, with this report as
-  its reason), or placement that keeps the decode by the input, are the
-  candidate fixes.
-- Flat timing across the hierarchy, func mode at SS (run
-  final_gamboge_idx_3): setup -94.8 ps on
-  272 endpoints (hold met), on paths from the top's register file
-  (replay_timeout) and slot control into u_port3's retry and index logic.
-  The top's sign-off, which reads the partition through its timing views,
-  does not see them, and no exception covers them yet.
-- Slew at the partitions' input pins at the top: the partition's timing
-  views give these pins no slew limit, so sign-off's electrical check and
-  the flow's repair do not look at them. On the extracted layout of run
-  final_gamboge_idx_3 (own query of the sign-off's parasitics at SS), 245 of
-  the 1,484 partition input pins see more than 150 ps and 34 more than
-  320 ps, the worst 651 ps (u_port0/scan_in[1]), 629 ps (u_port3/tx_flit_start)
-  and 585 ps (u_port3/rx_desc_q[16]). The flat timing misses into u_port3
-  start on such nets.
-- Top slew: 10 pins over 320 ps at SS in both modes, worst 362 ps on
-  _37291_/Y, most of them driver outputs of long nets (sign-off of run
-  final_gamboge_idx_4); none at FF. The ECO's split step takes only nets
-  with more than 16 loads, and repair_design does not see these on its own
-  estimates (run 3: 142 at SS and 188 at FF, worst 462 ps).
-- Receive window at the top: the shift-mode hold buffers on rx_data leave
-  22.7 to 38.2 ps (hold 322.2 to 347.7 ps) of receive setup slack at SS per lane. It passes, but off
-  centre. A smaller shift margin at FF, or a shift constraint that names
-  the partitions' capture clock, would re-centre it.
-- Top detailed routing took 30 iterations (about three hours) on a cluster
-  of violations whose place was not recorded.
-- The top has no row in runs/signoff.csv, since it does not pass. `make
-  signoff` and `make handoff` have not run end to end from a clean build.
-- The RTL change that would halve the rotator's crossing read bits (the
-  cause of the wide corridor) is not made.
+- The top on the new outline does not yet reach detailed routing with its
+  timing nearly met. Over trials 3 to 6 the worst setup slack after repair
+  at global route went from -16.2 to -331.6 ps with small RTL changes, and
+  the worst paths moved between units (the read enables, the egress pins,
+  the descriptor queue, the write crossbar). On the clock-tree database of
+  trial 6, timed with placement parasitics, the worst core_clk path is
+  -10.0 ps: the global route, not the placement, made the long nets (a
+  clock leaf at 681 ps, a data net at 57.5 fF), and its incremental route
+  then stopped with GRT-0228 at a GCell over u_port3. Next: compare the
+  worst nets' routed lengths with their bounding boxes, find the nets that
+  the global router takes over the partitions on M7, and keep each
+  column's stage 1, scheduler slice and stage 2 above their partition as
+  the floorplan plans.
+- The top's sign-off, flat timing, clock and lane reports, scan shift and
+  four-state run on the new outline have not run. The figures of the old
+  outline (run final_gamboge_idx_4: setup -47.7 ps at SS on the read
+  enables and REPLAY_TIMEOUT into u_port3, 10 slew misses; run 3's flat
+  timing -94.8 ps into u_port3) are what the new RTL and outline address.
+- `make signoff` and `make handoff` end to end from a clean build, and the
+  top's row in runs/signoff.csv.
+- Synthesis by ABC gave different netlists for the same RTL in different
+  build folders (3,367 and 3,387 um2 for the partition), so a rebuild in
+  another folder reproduces a level's function and constraints but not its
+  exact layout.
+- The aspect ratio of about 5:1 is not met (3.2:1, cause above).
 
 Known weaknesses, kept as listed:
-- A FIFO-overflow mutant (`rx_fifo_write`, the full check stuck at 1) survives.
-  An overflow loses whole words either way, and retry resends them, so no legal
-  stimulus tells the two apart.
 - The clock-gate enable and the third replay SRAM's write enable survive as
-  mutants: the enable is tied high, and extra writes reach only the entry
-  that the next new flit rewrites before any replay reads it.
-- Survivors of the latest mutant samples (``--only bench,coverage,mutants``
-  on the bench of commit b5aad16 at both levels: top 28 of 30 and 18 of 20,
-  partition 27 of 30 and 18 of 20). The rx reset synchronizer's first stage
-  never reset and `rx_rst_n` stuck at 1 in the FIFO reset are now killed by
-  `test=skew` (lanes held low through an rx reset) and `test=resets` (an rx
-  reset with the last flit of a tile in the crossing). Hand-made copies of
-  the others pass all twelve runs, for these reasons:
-  - deskew ARMED stuck at 0 in the logic of `offset` (`rx_deskew.sv` line
-    101): one lane's delay comes out wrong after a retrain when that lane
-    is among the first to show the marker, the first search fails and the
-    next locks, about 16 rx cycles later. Lock stays inside its 64-cycle
-    bound, so no test tells the two apart.
-  - the partition's retry guard stuck at 0 or reset to 1 (`rx_retry.sv`
-    lines 123 and 124): the top already holds `rx_tile_ok` low for the
-    cycle that the guard covers, except after a tile start inside an open
-    tile, which a far die that keeps the protocol never sends. The reset
-    value is held equivalent by the two-cycle reset of `tile_ok_delay` (a
-    bounded check found no difference in 12 cycles; induction did not
-    close).
-  - the crossbar group's bank match stuck at 0 for port 0 (`write_crossbar_group.sv`
-    line 34): for odd g, port 0 never sends group 0 to the affected bank;
-    only an even g, which the specification rules out, reaches it. The same
-    fault on port 1 fails four runs.
-  - `read_valid` stuck at 1 for `word_header` (`rx_check.sv` line 54):
-    the header register then differs only while `word_valid` is low, and
-    every reader is qualified by a valid strobe.
-  - bit 4 of the slot's flit count reload (`slot_control.sv` line 142):
-    144 still has bit 7 set and its row-pair value is above every row the
-    drain asks for, and no write follows a skip or abort before the slot is
-    claimed again.
-  - the partition's FIFO full check, clock-gate enable latch and third
-    replay SRAM's write enable, as listed above.
+  mutants at the partition: the enable is tied high, and extra writes
+  reach only the entry that the next new flit rewrites before any replay
+  reads it.
+- The retry guard's reset value (`rx_retry.sv` line 125, bit 0 inverted):
+  it differs only in the first cycle after a core reset, when no pulse is
+  possible in either design (the link is down, and a start needs
+  rx_tile_ok high for three cycles, a history that the same reset clears).
+- At the top (28 of 30 and 18 of 20 in the latest samples), hand-made
+  copies of these survivors pass every run:
+  - the crossbar group's bank match stuck at 0 for port 0
+    (`write_crossbar_group.sv` line 34): it hits only port 0's term for bank
+    3 of group 0, and port 0's only group-0 coefficient (k = 0, stored at
+    16 g t) always lands in bank 0; only an even g, which the
+    specification rules out, reaches the affected bank.
+  - deskew ARMED stuck at 0 (`rx_deskew.sv` line 101): one lane's delay
+    comes out wrong after a retrain when that lane is among the first to
+    show the marker; the next search locks about 16 rx cycles later, inside
+    the 64-cycle lock bound.
+  - `read_valid` stuck at 1 for `word_header` (`rx_check.sv` line 54): the
+    header register differs only while the word is not valid, and every
+    reader is qualified by a valid strobe.
+  - bit 4 of the slot's flit-count reload (`slot_control.sv` line 142):
+    144 still reads as all 128 flits counted, and no write of a tile comes
+    after its port's next pulse, so no count follows the reload before the
+    slot is claimed again.
 
 ## Using it
 
