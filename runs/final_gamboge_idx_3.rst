@@ -211,3 +211,27 @@ of run final_idx_port_5 (excerpt in final_gamboge_idx_3/clock_reports.txt):
   csr_ack and tx_clk0..3 are known in all 777 core cycles after reset;
   unknown samples stay on data buses only (tx_data0..3, sp_out_data,
   csr_rdata).
+
+Cells by class
+--------------
+
+The 36,382 cells placed at the top, taps aside, against 23,523 from
+synthesis, counted by instance name on the final database (own query)::
+
+  synthesized             22,626   (synthesis buffers removed at the floorplan)
+  hold buffers             7,895
+  placement repair         2,702   (place*)
+  port buffers             2,419   (input*, output*)
+  clock tree                 526   (clkbuf*, clkload*, core_clk_*)
+  other repair               197   (wire*, rebuffer*, load_slew*)
+  tie cells                   17
+  taps                    10,085   (not in the 36,382)
+
+The hold buffers sit, by the first cell that they feed: 4,939 in chains of
+about four ahead of the input port buffers of the scratchpad and register
+ports, whose minimum input delay is 0 against the mean register clock;
+1,920 in chains of three ahead of the partitions' rx_data pins, added by
+the shift-mode hold repair (shift inputs at 0 against the capture clock);
+657 ahead of top flops, most in the link scheduler (416); and 379 ahead of
+SRAM inputs. The rx_data chains go with the shift-mode exception on rx_data
+(commit 6c90438), which leaves those pins out of shift timing.
