@@ -227,11 +227,12 @@ synthesis, counted by instance name on the final database (own query)::
   tie cells                   17
   taps                    10,085   (not in the 36,382)
 
-The hold buffers sit, by the first cell that they feed: 4,939 in chains of
-about four ahead of the input port buffers of the scratchpad and register
-ports, whose minimum input delay is 0 against the mean register clock;
-1,920 in chains of three ahead of the partitions' rx_data pins, added by
-the shift-mode hold repair (shift inputs at 0 against the capture clock);
-657 ahead of top flops, most in the link scheduler (416); and 379 ahead of
-SRAM inputs. The rx_data chains go with the shift-mode exception on rx_data
-(commit 6c90438), which leaves those pins out of shift timing.
+Walking each hold buffer back to the port or cell that drives its chain:
+4,440 stand on the chains from the 640 rx_data pins (about seven a pin,
+before and after the port buffer), added by the shift-mode hold repair,
+which took the shift inputs at 0 against the capture clock; 1,588 on the
+sp_in_data inputs and 51 on the register-port inputs, whose minimum input
+delay is 0 against the mean register clock; and the rest behind top flops
+(read rotator 85, slot control 55, crossbar stage 1 20, and others) and
+ahead of SRAM inputs. The rx_data chains go with the shift-mode exception
+on rx_data (commit 6c90438), which leaves those pins out of shift timing.
