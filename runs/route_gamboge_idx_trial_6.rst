@@ -47,7 +47,23 @@ gave quite another picture: the same path into u_group2.bank_data[86] met
 setup by +231.9 ps with its launch clock at 424.7 ps, and the worst core_clk
 endpoint was an egress head flop at -10.0 ps. The global route, not the
 placement, made the long nets: a net that placement estimated at a few fF
-came out at 57.5 fF, and a clock leaf at 681 ps. The next run is to compare
-each worst net's routed length with its bounding box, and to find which
-nets the global router takes over the partitions on M7 (GRT-0228 fired at
-a GCell over u_port3).
+came out at 57.5 fF, and a clock leaf at 681 ps.
+
+A global route of the same clock-tree database in a session of its own
+(with -allow_congestion, database kept) was then read guide by guide (own
+script): for each net, the length of its route guides on every layer
+against its pins' bounding box. Hundreds of nets carried 400 to 600 um of
+guides for boxes of 50 to 150 um. Among the worst, net790 runs from the
+sp_in_data[176] port buffer at the north edge (135, 132 um), above column
+1's SRAMs, to the link scheduler's flit_data[176] flop in the corridor (183,
+82 um): a 98 um box with 647 um of guides spread over M2 to M7. Crossbar
+stage 1 nets of port 1 (u_sort1.position_next[25], 52 um box, 569 um)
+detour the same way. The ingress and egress pins of each column stand
+above its SRAMs, where only M5, M6 and M7 are open and the SRAM grid's M5
+straps take part of M5, so the vertical traffic between the north edge and
+the corridor squeezes through the channels between the SRAMs, and the
+global router's extra iterations resolve the overflow with long detours.
+Trial 3 had the same floorplan and escaped it, which is why the results
+swing from run to run. The next floorplan is to give that vertical traffic
+room: the pins over each column's SRAM-free part or on two layers, and the
+channels between the SRAM pairs sized for the 256 signals of a column.

@@ -119,11 +119,12 @@ Open:
   trial 6, timed with placement parasitics, the worst core_clk path is
   -10.0 ps: the global route, not the placement, made the long nets (a
   clock leaf at 681 ps, a data net at 57.5 fF), and its incremental route
-  then stopped with GRT-0228 at a GCell over u_port3. Next: compare the
-  worst nets' routed lengths with their bounding boxes, find the nets that
-  the global router takes over the partitions on M7, and keep each
-  column's stage 1, scheduler slice and stage 2 above their partition as
-  the floorplan plans.
+  then stopped with GRT-0228 at a GCell over u_port3. Read guide by
+  guide, hundreds of nets carry 400 to 600 um of route for 50 to 150 um
+  boxes, most between the north-edge pins above the SRAMs and the corridor
+  (run route_gamboge_idx_trial_6). Next: room for that vertical traffic
+  (pins over each column's SRAM-free part or on two layers, channels sized
+  for a column's 256 signals), then judge again at global route.
 - The top's sign-off, flat timing, clock and lane reports, scan shift and
   four-state run on the new outline have not run. The figures of the old
   outline (run final_gamboge_idx_4: setup -47.7 ps at SS on the read
