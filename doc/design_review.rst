@@ -131,17 +131,17 @@ run yet. The status of each is kept in the README's table of open items.
      - The top was 562 x 145.8 um (81,950 um2) with about 68 um of empty die beside the partition row and a 27 um corridor, because the read rotator took the 1,024 raw read bits across the columns. The band's cells sat near 20% utilization and every east-west wire was longer than needed.
      - serious
      - The die is 432 um wide from the partition row, stage B selects each bank's half by its bank, so 512 bits cross, and the corridor is sized from the global route on the new outline. The aspect ratio (about 3.2:1) and its cause are stated in the specification.
-     - planned: top placement and global route on the new outline; goal die_area_um2
+     - top placed and globally routed on the 432 x 133.92 um outline (57,853 um2) with no overflow, runs route_gamboge_idx_trial_3 to _6; planned: top sign-off goal die_area_um2
    * - C2
      - sp_out_ready arrives 400 ps into the cycle and reached the read enables of the reorder SRAMs across the die through the drain's decode: setup -47.7 ps at SS (run final_gamboge_idx_4).
      - serious
      - An egress buffer of four beats. sp_out_ready moves only the buffer's read pointer and count, and the drain issues from the registered count.
-     - bench runs ``test=workload`` (tile interval 128, turnaround 15) and ``test=drain`` with back-pressure; planned: top sign-off setup
+     - bench runs ``test=workload`` (tile interval 128, turnaround 15) and ``test=drain`` with back-pressure; the read enables and sp_out_data left the worst paths at global route (trials 4 to 6); planned: top sign-off setup
    * - C3
      - Flat timing at SS missed by -94.8 ps on 272 endpoints from the top's register file and slot control into u_port3, which the top's sign-off through the partition's views does not see (run final_gamboge_idx_3).
      - serious
      - Configuration and slot-control inputs are registered at the partition's pins, and the partition's input budgets come from the arrivals measured at the top (run final_gamboge_idx_4).
-     - planned: flat timing in both modes at SS and FF
+     - partition sign-off with the new budgets (run final_idx_port_6); planned: flat timing in both modes at SS and FF
    * - C4
      - The partitions' input pins had no slew limit in their views, so neither repair nor sign-off looked at them: 34 of 1,484 over 320 ps, 651 ps at u_port0/scan_in[1] (run final_gamboge_idx_3).
      - serious
