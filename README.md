@@ -107,8 +107,8 @@ Closed:
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt); the
   partition routed in six iterations.
-- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 8.2 min
-  (commit 8871bf4).
+- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 6.4 min
+  (commit 943e7f8).
 
 Open:
 - The top on the new outline does not yet reach detailed routing with its
