@@ -229,6 +229,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 38,032 before repair
      - see the record
+   * - route_gamboge_idx_trial_7
+     - 6f82d35
+     - global route, repair; detailed routing started
+     - -18.1 (-99.5 before repair)
+     - -424.4
+     - not judged
+     - 0
+     - not routed
+     - 38,544
+     - see the record
 
 The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.

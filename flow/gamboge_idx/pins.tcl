@@ -27,17 +27,18 @@ set scan_x [expr {$width - 2.0 - [llength $scan_names] * $end_pitch}]
 place_edge_pins $scan_names north $scan_x $end_pitch M5
 
 # Above column p: ingress slot p, then the egress lanes k with k mod 4 = p,
-# centred on the column, the outer columns kept clear of the end groups.
-set column_pitch 0.336
+# over the part of the column that its SRAMs leave free (east in columns 0
+# and 1, west in 2 and 3). Over the SRAMs only M5 to M7 are open, and with
+# the pins spread over the whole column their nets to the corridor took
+# 400 to 600 um detours at global route (run route_gamboge_idx_trial_6).
+set column_pitch 0.192
 for {set p 0} {$p < 4} {incr p} {
   set names [lrange [bus_bits sp_in_data 512] [expr {128 * $p}] [expr {128 * $p + 127}]]
   foreach k [list $p [expr {$p + 4}] [expr {$p + 8}] [expr {$p + 12}]] {
     set names [concat $names [lrange [bus_bits sp_out_data 512] [expr {32 * $k}] [expr {32 * $k + 31}]]]
   }
   set span [expr {[llength $names] * $column_pitch}]
-  set x [expr {[lindex $partition_x $p] + ($partition_width - $span) / 2}]
-  set x [expr {max($x, $register_end + 1.0)}]
-  set x [expr {min($x, $scan_x - 1.0 - $span)}]
+  set x [expr {$p < 2 ? [lindex $partition_x $p] + $partition_width - $span : [lindex $partition_x $p]}]
   place_edge_pins $names north $x $column_pitch M5
 }
 
