@@ -673,7 +673,9 @@ north of the band, leaving a corridor above the partitions for the
 horizontal buses. Columns 0 and 1 keep their SRAMs to the west of the column
 and columns 2 and 3 to the east, so the band's middle is free of macros.
 Ingress pins for slot p and egress pins for lanes k with k mod 4 = p lie on
-the north edge above column p. The register port lies at the north-west end.
+the north edge above column p, over the part of the column that its SRAMs
+leave free, so that their nets reach the corridor without crossing the
+SRAMs, over which only M5 to M7 are open. The register port lies at the north-west end.
 The top routes on M1 to M7, over the partitions on M7 only.
 
 Outline

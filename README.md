@@ -23,7 +23,8 @@ given a new outline of 432 x 133.92 um (57,853 um2, 3.2:1) with the
 read rotator's crossing bits halved, an egress buffer that keeps
 sp_out_ready away from the SRAM read enables, and the tile-pulse logic
 placed in the band's middle. It has been placed and globally routed on
-that outline (runs route_gamboge_idx_trial_3 to _6) but not yet routed to
+that outline (runs route_gamboge_idx_trial_3 to _7; trial 7 reached
+-18.1 ps of setup after repair at global route) but not yet routed to
 sign-off, so the last signed-off top layout is still run
 final_gamboge_idx_4 on the old 560 x 145.8 um outline, with the frozen RTL.
 `make signoff` has not run end to end from a clean build.
@@ -53,12 +54,12 @@ Partition figures are from its sign-off of run final_idx_port_6 (RTL
 553c39e, flow of commit 5811bb6). Top figures are from the sign-off of run
 final_gamboge_idx_4 (frozen RTL, old outline) where that run is named, from
 its run 3 for the own checks, and from the global routes of trials 3 to 6
-for the new outline (trial 6: RTL 6f82d35, flow of commit 3756df9). Times
+for the new outline (trial 7: RTL 6f82d35, flow of commit 3d9855b). Times
 at SS unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +1.5 ps; top -47.7 ps in func on the old outline (open); on the new outline -331.6 ps after design repair at global route (run 6; trial 3 reached -16.2 ps), and -10.0 ps on the clock-tree database with placement parasitics (own query of run 6) | final_idx_port_6, final_gamboge_idx_4, route_gamboge_idx_trial_3 and _6 |
+| setup at SS | slack >= 0 in func and shift | idx_port +1.5 ps; top -47.7 ps in func on the old outline (open); on the new outline -18.1 ps after repair at global route with the pins over the SRAM-free parts (trial 7; trial 6 -331.6 ps with the pins over the SRAMs) | final_idx_port_6, final_gamboge_idx_4, route_gamboge_idx_trial_6 and _7 |
 | hold at SS and FF | slack >= 0 in func and shift | idx_port +9.0 ps at FF, +36.9 ps in shift at SS; top +3.9 ps at FF on the old outline | final_idx_port_6, final_gamboge_idx_4 |
 | tile interval (transpose) | 128 cycles | 128 | bench `test=workload`, RTL 6f82d35 |
 | turnaround | at most 15 core cycles | 15 | bench `test=workload`, RTL 6f82d35 |
@@ -122,9 +123,12 @@ Open:
   then stopped with GRT-0228 at a GCell over u_port3. Read guide by
   guide, hundreds of nets carry 400 to 600 um of route for 50 to 150 um
   boxes, most between the north-edge pins above the SRAMs and the corridor
-  (run route_gamboge_idx_trial_6). Next: room for that vertical traffic
-  (pins over each column's SRAM-free part or on two layers, channels sized
-  for a column's 256 signals), then judge again at global route.
+  (run route_gamboge_idx_trial_6). With each column's pins moved over
+  the part of the column that its SRAMs leave free (run
+  route_gamboge_idx_trial_7), the detours are gone and setup after repair
+  at global route is -18.1 ps (TNS -424 ps), close enough to route; its
+  detailed routing was started and not finished. Next: that run through
+  detailed routing, ECO, fill and sign-off, then the own checks.
 - The top's sign-off, flat timing, clock and lane reports, scan shift and
   four-state run on the new outline have not run. The figures of the old
   outline (run final_gamboge_idx_4: setup -47.7 ps at SS on the read
