@@ -108,8 +108,9 @@ Closed:
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt); the
   partition routed in six iterations.
-- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 6.4 min
-  (commit 943e7f8).
+- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 11.4 min
+  (commit e9e72c3, beside a detailed route at 12 threads; 6.4 min alone at
+  commit 943e7f8).
 
 Open:
 - The top on the new outline does not yet reach detailed routing with its
