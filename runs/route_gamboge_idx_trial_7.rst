@@ -34,6 +34,7 @@ The worst paths after repair end on the egress head flops::
   u_egress_buffer.sp_out_data[309]/D (SDFHx1_ASAP7_75t_R) 1329.45 1347.54  -18.09 (VIOLATED)
   u_egress_buffer.sp_out_data[294]/D (SDFHx1_ASAP7_75t_R) 1331.28 1348.70  -17.42 (VIOLATED)
 
-Detailed routing then started. The run was stopped when the work of this
-record landed, before detailed routing ended; its per-iteration
-violation report is the next run's to read.
+Detailed routing then started, and its first pass left 34,974 violations
+(DRT-0199, 21 GB of memory at 12 threads). The run was stopped in the
+second iteration, so no per-iteration report of it was written; routing
+this floorplan to the end is the next run.
