@@ -56,15 +56,18 @@ handoff: final-gamboge_idx $(addprefix abstract-,$(LEVELS))
 # SIGN-OFF
 # Every level from a clean build to GDS, then signoff at each level and the
 # project's own checks on the layout netlists. Each check runs even when an
-# earlier one fails; the target fails if any did.
-SIGNOFF_CHECKS := scan-shift clock-reports xcheck-netlist
+# earlier one fails; the target fails if any did. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_CHECKS := scan-shift clock-reports lane-report xcheck-netlist
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 4
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) final-gamboge_idx
 	@failed=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) -f scripts/checks.mk BUILD=$(BUILD) $$check || failed="$$failed $$check"; \

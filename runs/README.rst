@@ -231,13 +231,33 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - see the record
    * - route_gamboge_idx_trial_7
      - 6f82d35
-     - global route, repair; detailed routing started
+     - global route, repair; detailed routing stopped after three passes
      - -18.1 (-99.5 before repair)
      - -424.4
      - not judged
      - 0
-     - not routed
+     - 12,502 after pass 2
      - 38,544
+     - see the record
+   * - route_gamboge_idx_trial_8
+     - 6f82d35
+     - global route, repair, detailed routing
+     - -5.2 (-86.0 before repair)
+     - -5.2
+     - not judged
+     - 0
+     - see the record
+     - 37,902
+     - see the record
+   * - route_gamboge_idx_trial_9
+     - 6f82d35
+     - global route, repair
+     - -44.3 (-73.1 before repair)
+     - -619.7
+     - not judged
+     - 0
+     - not routed
+     - 37,952
      - see the record
 
 The records of these runs are in the .rst file of each run's name, each

@@ -126,181 +126,181 @@ plusargs = ["+test=link_errors +seed=11"]
 # The replay SRAMs sit inside the partitions, whose power is their own run's.
 # The top is fed at its bumps, each rail's on a 43.2 um grid, through the M9
 # straps under each 16 um pad. Points written by scripts/bump_sources.tcl
-# from the floorplan of the 432 x 133.92 um die, three rows of each rail.
+# from the floorplan of the 432 x 138.24 um die, three rows of each rail.
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 sources.VDD = [
-  ["M9", 29.080, 6.960], ["M9", 29.080, 10.960], ["M9", 29.080, 14.960], ["M9", 29.080, 18.960],
-  ["M9", 23.680, 6.960], ["M9", 23.680, 10.960], ["M9", 23.680, 14.960], ["M9", 23.680, 18.960],
-  ["M9", 18.280, 6.960], ["M9", 18.280, 10.960], ["M9", 18.280, 14.960], ["M9", 18.280, 18.960],
-  ["M9", 72.280, 6.960], ["M9", 72.280, 10.960], ["M9", 72.280, 14.960], ["M9", 72.280, 18.960],
-  ["M9", 66.880, 6.960], ["M9", 66.880, 10.960], ["M9", 66.880, 14.960], ["M9", 66.880, 18.960],
-  ["M9", 61.480, 6.960], ["M9", 61.480, 10.960], ["M9", 61.480, 14.960], ["M9", 61.480, 18.960],
-  ["M9", 115.480, 6.960], ["M9", 115.480, 10.960], ["M9", 115.480, 14.960], ["M9", 115.480, 18.960],
-  ["M9", 110.080, 6.960], ["M9", 110.080, 10.960], ["M9", 110.080, 14.960], ["M9", 110.080, 18.960],
-  ["M9", 104.680, 6.960], ["M9", 104.680, 10.960], ["M9", 104.680, 14.960], ["M9", 104.680, 18.960],
-  ["M9", 158.680, 6.960], ["M9", 158.680, 10.960], ["M9", 158.680, 14.960], ["M9", 158.680, 18.960],
-  ["M9", 153.280, 6.960], ["M9", 153.280, 10.960], ["M9", 153.280, 14.960], ["M9", 153.280, 18.960],
-  ["M9", 147.880, 6.960], ["M9", 147.880, 10.960], ["M9", 147.880, 14.960], ["M9", 147.880, 18.960],
-  ["M9", 201.880, 6.960], ["M9", 201.880, 10.960], ["M9", 201.880, 14.960], ["M9", 201.880, 18.960],
-  ["M9", 196.480, 6.960], ["M9", 196.480, 10.960], ["M9", 196.480, 14.960], ["M9", 196.480, 18.960],
-  ["M9", 191.080, 6.960], ["M9", 191.080, 10.960], ["M9", 191.080, 14.960], ["M9", 191.080, 18.960],
-  ["M9", 245.080, 6.960], ["M9", 245.080, 10.960], ["M9", 245.080, 14.960], ["M9", 245.080, 18.960],
-  ["M9", 239.680, 6.960], ["M9", 239.680, 10.960], ["M9", 239.680, 14.960], ["M9", 239.680, 18.960],
-  ["M9", 234.280, 6.960], ["M9", 234.280, 10.960], ["M9", 234.280, 14.960], ["M9", 234.280, 18.960],
-  ["M9", 288.280, 6.960], ["M9", 288.280, 10.960], ["M9", 288.280, 14.960], ["M9", 288.280, 18.960],
-  ["M9", 282.880, 6.960], ["M9", 282.880, 10.960], ["M9", 282.880, 14.960], ["M9", 282.880, 18.960],
-  ["M9", 277.480, 6.960], ["M9", 277.480, 10.960], ["M9", 277.480, 14.960], ["M9", 277.480, 18.960],
-  ["M9", 331.480, 6.960], ["M9", 331.480, 10.960], ["M9", 331.480, 14.960], ["M9", 331.480, 18.960],
-  ["M9", 326.080, 6.960], ["M9", 326.080, 10.960], ["M9", 326.080, 14.960], ["M9", 326.080, 18.960],
-  ["M9", 320.680, 6.960], ["M9", 320.680, 10.960], ["M9", 320.680, 14.960], ["M9", 320.680, 18.960],
-  ["M9", 374.680, 6.960], ["M9", 374.680, 10.960], ["M9", 374.680, 14.960], ["M9", 374.680, 18.960],
-  ["M9", 369.280, 6.960], ["M9", 369.280, 10.960], ["M9", 369.280, 14.960], ["M9", 369.280, 18.960],
-  ["M9", 363.880, 6.960], ["M9", 363.880, 10.960], ["M9", 363.880, 14.960], ["M9", 363.880, 18.960],
-  ["M9", 417.880, 6.960], ["M9", 417.880, 10.960], ["M9", 417.880, 14.960], ["M9", 417.880, 18.960],
-  ["M9", 412.480, 6.960], ["M9", 412.480, 10.960], ["M9", 412.480, 14.960], ["M9", 412.480, 18.960],
-  ["M9", 407.080, 6.960], ["M9", 407.080, 10.960], ["M9", 407.080, 14.960], ["M9", 407.080, 18.960],
-  ["M9", 29.080, 50.160], ["M9", 29.080, 54.160], ["M9", 29.080, 58.160], ["M9", 29.080, 62.160],
-  ["M9", 23.680, 50.160], ["M9", 23.680, 54.160], ["M9", 23.680, 58.160], ["M9", 23.680, 62.160],
-  ["M9", 18.280, 50.160], ["M9", 18.280, 54.160], ["M9", 18.280, 58.160], ["M9", 18.280, 62.160],
-  ["M9", 72.280, 50.160], ["M9", 72.280, 54.160], ["M9", 72.280, 58.160], ["M9", 72.280, 62.160],
-  ["M9", 66.880, 50.160], ["M9", 66.880, 54.160], ["M9", 66.880, 58.160], ["M9", 66.880, 62.160],
-  ["M9", 61.480, 50.160], ["M9", 61.480, 54.160], ["M9", 61.480, 58.160], ["M9", 61.480, 62.160],
-  ["M9", 115.480, 50.160], ["M9", 115.480, 54.160], ["M9", 115.480, 58.160], ["M9", 115.480, 62.160],
-  ["M9", 110.080, 50.160], ["M9", 110.080, 54.160], ["M9", 110.080, 58.160], ["M9", 110.080, 62.160],
-  ["M9", 104.680, 50.160], ["M9", 104.680, 54.160], ["M9", 104.680, 58.160], ["M9", 104.680, 62.160],
-  ["M9", 158.680, 50.160], ["M9", 158.680, 54.160], ["M9", 158.680, 58.160], ["M9", 158.680, 62.160],
-  ["M9", 153.280, 50.160], ["M9", 153.280, 54.160], ["M9", 153.280, 58.160], ["M9", 153.280, 62.160],
-  ["M9", 147.880, 50.160], ["M9", 147.880, 54.160], ["M9", 147.880, 62.160], ["M9", 201.880, 50.160],
-  ["M9", 201.880, 54.160], ["M9", 201.880, 58.160], ["M9", 201.880, 62.160], ["M9", 196.480, 50.160],
-  ["M9", 196.480, 54.160], ["M9", 196.480, 58.160], ["M9", 196.480, 62.160], ["M9", 191.080, 50.160],
-  ["M9", 191.080, 54.160], ["M9", 191.080, 58.160], ["M9", 191.080, 62.160], ["M9", 245.080, 50.160],
-  ["M9", 245.080, 54.160], ["M9", 245.080, 58.160], ["M9", 245.080, 62.160], ["M9", 239.680, 50.160],
-  ["M9", 239.680, 54.160], ["M9", 239.680, 58.160], ["M9", 239.680, 62.160], ["M9", 234.280, 50.160],
-  ["M9", 234.280, 54.160], ["M9", 234.280, 58.160], ["M9", 234.280, 62.160], ["M9", 288.280, 50.160],
-  ["M9", 288.280, 54.160], ["M9", 288.280, 58.160], ["M9", 288.280, 62.160], ["M9", 282.880, 50.160],
-  ["M9", 282.880, 54.160], ["M9", 282.880, 58.160], ["M9", 282.880, 62.160], ["M9", 277.480, 50.160],
-  ["M9", 277.480, 54.160], ["M9", 277.480, 58.160], ["M9", 277.480, 62.160], ["M9", 331.480, 50.160],
-  ["M9", 331.480, 54.160], ["M9", 331.480, 58.160], ["M9", 331.480, 62.160], ["M9", 326.080, 50.160],
-  ["M9", 326.080, 54.160], ["M9", 326.080, 58.160], ["M9", 326.080, 62.160], ["M9", 320.680, 50.160],
-  ["M9", 320.680, 54.160], ["M9", 320.680, 58.160], ["M9", 320.680, 62.160], ["M9", 374.680, 50.160],
-  ["M9", 374.680, 54.160], ["M9", 374.680, 58.160], ["M9", 374.680, 62.160], ["M9", 369.280, 50.160],
-  ["M9", 369.280, 54.160], ["M9", 369.280, 58.160], ["M9", 369.280, 62.160], ["M9", 363.880, 50.160],
-  ["M9", 363.880, 54.160], ["M9", 363.880, 58.160], ["M9", 363.880, 62.160], ["M9", 417.880, 50.160],
-  ["M9", 417.880, 54.160], ["M9", 417.880, 58.160], ["M9", 417.880, 62.160], ["M9", 412.480, 50.160],
-  ["M9", 412.480, 54.160], ["M9", 412.480, 58.160], ["M9", 412.480, 62.160], ["M9", 407.080, 50.160],
-  ["M9", 407.080, 54.160], ["M9", 407.080, 58.160], ["M9", 407.080, 62.160], ["M9", 29.080, 93.360],
-  ["M9", 29.080, 97.360], ["M9", 29.080, 101.360], ["M9", 29.080, 105.360], ["M9", 23.680, 93.360],
-  ["M9", 23.680, 97.360], ["M9", 23.680, 101.360], ["M9", 23.680, 105.360], ["M9", 18.280, 93.360],
-  ["M9", 18.280, 97.360], ["M9", 18.280, 101.360], ["M9", 18.280, 105.360], ["M9", 72.280, 93.360],
-  ["M9", 72.280, 97.360], ["M9", 72.280, 101.360], ["M9", 72.280, 105.360], ["M9", 66.880, 93.360],
-  ["M9", 66.880, 97.360], ["M9", 66.880, 101.360], ["M9", 66.880, 105.360], ["M9", 61.480, 93.360],
-  ["M9", 61.480, 97.360], ["M9", 61.480, 101.360], ["M9", 61.480, 105.360], ["M9", 115.480, 93.360],
-  ["M9", 115.480, 97.360], ["M9", 115.480, 101.360], ["M9", 115.480, 105.360], ["M9", 110.080, 93.360],
-  ["M9", 110.080, 97.360], ["M9", 110.080, 101.360], ["M9", 110.080, 105.360], ["M9", 104.680, 93.360],
-  ["M9", 104.680, 97.360], ["M9", 104.680, 101.360], ["M9", 104.680, 105.360], ["M9", 158.680, 93.360],
-  ["M9", 158.680, 97.360], ["M9", 158.680, 101.360], ["M9", 158.680, 105.360], ["M9", 153.280, 93.360],
-  ["M9", 153.280, 97.360], ["M9", 153.280, 101.360], ["M9", 153.280, 105.360], ["M9", 147.880, 93.360],
-  ["M9", 147.880, 97.360], ["M9", 147.880, 101.360], ["M9", 147.880, 105.360], ["M9", 201.880, 93.360],
-  ["M9", 201.880, 97.360], ["M9", 201.880, 101.360], ["M9", 201.880, 105.360], ["M9", 196.480, 93.360],
-  ["M9", 196.480, 97.360], ["M9", 196.480, 101.360], ["M9", 196.480, 105.360], ["M9", 191.080, 93.360],
-  ["M9", 191.080, 97.360], ["M9", 191.080, 101.360], ["M9", 191.080, 105.360], ["M9", 245.080, 93.360],
-  ["M9", 245.080, 97.360], ["M9", 245.080, 101.360], ["M9", 245.080, 105.360], ["M9", 239.680, 93.360],
-  ["M9", 239.680, 97.360], ["M9", 239.680, 101.360], ["M9", 239.680, 105.360], ["M9", 234.280, 93.360],
-  ["M9", 234.280, 97.360], ["M9", 234.280, 101.360], ["M9", 234.280, 105.360], ["M9", 288.280, 93.360],
-  ["M9", 288.280, 97.360], ["M9", 288.280, 101.360], ["M9", 288.280, 105.360], ["M9", 282.880, 93.360],
-  ["M9", 282.880, 97.360], ["M9", 282.880, 101.360], ["M9", 282.880, 105.360], ["M9", 277.480, 93.360],
-  ["M9", 277.480, 97.360], ["M9", 277.480, 101.360], ["M9", 277.480, 105.360], ["M9", 331.480, 93.360],
-  ["M9", 331.480, 97.360], ["M9", 331.480, 101.360], ["M9", 331.480, 105.360], ["M9", 326.080, 93.360],
-  ["M9", 326.080, 101.360], ["M9", 326.080, 105.360], ["M9", 320.680, 93.360], ["M9", 320.680, 97.360],
-  ["M9", 320.680, 101.360], ["M9", 320.680, 105.360], ["M9", 374.680, 93.360], ["M9", 374.680, 97.360],
-  ["M9", 374.680, 101.360], ["M9", 374.680, 105.360], ["M9", 369.280, 93.360], ["M9", 369.280, 97.360],
-  ["M9", 369.280, 101.360], ["M9", 369.280, 105.360], ["M9", 363.880, 93.360], ["M9", 363.880, 97.360],
-  ["M9", 363.880, 101.360], ["M9", 363.880, 105.360], ["M9", 417.880, 93.360], ["M9", 417.880, 97.360],
-  ["M9", 417.880, 101.360], ["M9", 417.880, 105.360], ["M9", 412.480, 93.360], ["M9", 412.480, 97.360],
-  ["M9", 412.480, 101.360], ["M9", 412.480, 105.360], ["M9", 407.080, 93.360], ["M9", 407.080, 97.360],
-  ["M9", 407.080, 101.360], ["M9", 407.080, 105.360]
+  ["M9", 29.080, 9.120], ["M9", 29.080, 13.120], ["M9", 29.080, 17.120], ["M9", 29.080, 21.120],
+  ["M9", 23.680, 9.120], ["M9", 23.680, 13.120], ["M9", 23.680, 17.120], ["M9", 23.680, 21.120],
+  ["M9", 18.280, 9.120], ["M9", 18.280, 13.120], ["M9", 18.280, 17.120], ["M9", 18.280, 21.120],
+  ["M9", 72.280, 9.120], ["M9", 72.280, 13.120], ["M9", 72.280, 17.120], ["M9", 72.280, 21.120],
+  ["M9", 66.880, 9.120], ["M9", 66.880, 13.120], ["M9", 66.880, 17.120], ["M9", 66.880, 21.120],
+  ["M9", 61.480, 9.120], ["M9", 61.480, 13.120], ["M9", 61.480, 17.120], ["M9", 61.480, 21.120],
+  ["M9", 115.480, 9.120], ["M9", 115.480, 13.120], ["M9", 115.480, 17.120], ["M9", 115.480, 21.120],
+  ["M9", 110.080, 9.120], ["M9", 110.080, 13.120], ["M9", 110.080, 17.120], ["M9", 110.080, 21.120],
+  ["M9", 104.680, 9.120], ["M9", 104.680, 13.120], ["M9", 104.680, 17.120], ["M9", 104.680, 21.120],
+  ["M9", 158.680, 9.120], ["M9", 158.680, 13.120], ["M9", 158.680, 17.120], ["M9", 158.680, 21.120],
+  ["M9", 153.280, 9.120], ["M9", 153.280, 13.120], ["M9", 153.280, 17.120], ["M9", 153.280, 21.120],
+  ["M9", 147.880, 9.120], ["M9", 147.880, 13.120], ["M9", 147.880, 17.120], ["M9", 147.880, 21.120],
+  ["M9", 201.880, 9.120], ["M9", 201.880, 13.120], ["M9", 201.880, 17.120], ["M9", 201.880, 21.120],
+  ["M9", 196.480, 9.120], ["M9", 196.480, 13.120], ["M9", 196.480, 17.120], ["M9", 196.480, 21.120],
+  ["M9", 191.080, 9.120], ["M9", 191.080, 13.120], ["M9", 191.080, 17.120], ["M9", 191.080, 21.120],
+  ["M9", 245.080, 9.120], ["M9", 245.080, 13.120], ["M9", 245.080, 17.120], ["M9", 245.080, 21.120],
+  ["M9", 239.680, 9.120], ["M9", 239.680, 13.120], ["M9", 239.680, 17.120], ["M9", 239.680, 21.120],
+  ["M9", 234.280, 9.120], ["M9", 234.280, 13.120], ["M9", 234.280, 17.120], ["M9", 234.280, 21.120],
+  ["M9", 288.280, 9.120], ["M9", 288.280, 13.120], ["M9", 288.280, 17.120], ["M9", 288.280, 21.120],
+  ["M9", 282.880, 9.120], ["M9", 282.880, 13.120], ["M9", 282.880, 17.120], ["M9", 282.880, 21.120],
+  ["M9", 277.480, 9.120], ["M9", 277.480, 13.120], ["M9", 277.480, 17.120], ["M9", 277.480, 21.120],
+  ["M9", 331.480, 9.120], ["M9", 331.480, 13.120], ["M9", 331.480, 17.120], ["M9", 331.480, 21.120],
+  ["M9", 326.080, 9.120], ["M9", 326.080, 13.120], ["M9", 326.080, 17.120], ["M9", 326.080, 21.120],
+  ["M9", 320.680, 9.120], ["M9", 320.680, 13.120], ["M9", 320.680, 17.120], ["M9", 320.680, 21.120],
+  ["M9", 374.680, 9.120], ["M9", 374.680, 13.120], ["M9", 374.680, 17.120], ["M9", 374.680, 21.120],
+  ["M9", 369.280, 9.120], ["M9", 369.280, 13.120], ["M9", 369.280, 17.120], ["M9", 369.280, 21.120],
+  ["M9", 363.880, 9.120], ["M9", 363.880, 13.120], ["M9", 363.880, 17.120], ["M9", 363.880, 21.120],
+  ["M9", 417.880, 9.120], ["M9", 417.880, 13.120], ["M9", 417.880, 17.120], ["M9", 417.880, 21.120],
+  ["M9", 412.480, 9.120], ["M9", 412.480, 13.120], ["M9", 412.480, 17.120], ["M9", 412.480, 21.120],
+  ["M9", 407.080, 9.120], ["M9", 407.080, 13.120], ["M9", 407.080, 17.120], ["M9", 407.080, 21.120],
+  ["M9", 29.080, 52.320], ["M9", 29.080, 56.320], ["M9", 29.080, 60.320], ["M9", 29.080, 64.320],
+  ["M9", 23.680, 52.320], ["M9", 23.680, 56.320], ["M9", 23.680, 60.320], ["M9", 23.680, 64.320],
+  ["M9", 18.280, 52.320], ["M9", 18.280, 56.320], ["M9", 18.280, 60.320], ["M9", 18.280, 64.320],
+  ["M9", 72.280, 52.320], ["M9", 72.280, 56.320], ["M9", 72.280, 60.320], ["M9", 72.280, 64.320],
+  ["M9", 66.880, 52.320], ["M9", 66.880, 56.320], ["M9", 66.880, 60.320], ["M9", 66.880, 64.320],
+  ["M9", 61.480, 52.320], ["M9", 61.480, 56.320], ["M9", 61.480, 60.320], ["M9", 61.480, 64.320],
+  ["M9", 115.480, 52.320], ["M9", 115.480, 56.320], ["M9", 115.480, 60.320], ["M9", 115.480, 64.320],
+  ["M9", 110.080, 52.320], ["M9", 110.080, 56.320], ["M9", 110.080, 60.320], ["M9", 110.080, 64.320],
+  ["M9", 104.680, 52.320], ["M9", 104.680, 56.320], ["M9", 104.680, 60.320], ["M9", 104.680, 64.320],
+  ["M9", 158.680, 52.320], ["M9", 158.680, 56.320], ["M9", 158.680, 60.320], ["M9", 158.680, 64.320],
+  ["M9", 153.280, 52.320], ["M9", 153.280, 56.320], ["M9", 153.280, 60.320], ["M9", 153.280, 64.320],
+  ["M9", 147.880, 52.320], ["M9", 147.880, 56.320], ["M9", 147.880, 64.320], ["M9", 201.880, 52.320],
+  ["M9", 201.880, 56.320], ["M9", 201.880, 60.320], ["M9", 201.880, 64.320], ["M9", 196.480, 52.320],
+  ["M9", 196.480, 56.320], ["M9", 196.480, 60.320], ["M9", 196.480, 64.320], ["M9", 191.080, 52.320],
+  ["M9", 191.080, 56.320], ["M9", 191.080, 60.320], ["M9", 191.080, 64.320], ["M9", 245.080, 52.320],
+  ["M9", 245.080, 56.320], ["M9", 245.080, 60.320], ["M9", 245.080, 64.320], ["M9", 239.680, 52.320],
+  ["M9", 239.680, 56.320], ["M9", 239.680, 60.320], ["M9", 239.680, 64.320], ["M9", 234.280, 52.320],
+  ["M9", 234.280, 56.320], ["M9", 234.280, 60.320], ["M9", 234.280, 64.320], ["M9", 288.280, 52.320],
+  ["M9", 288.280, 56.320], ["M9", 288.280, 60.320], ["M9", 288.280, 64.320], ["M9", 282.880, 52.320],
+  ["M9", 282.880, 56.320], ["M9", 282.880, 60.320], ["M9", 282.880, 64.320], ["M9", 277.480, 52.320],
+  ["M9", 277.480, 56.320], ["M9", 277.480, 60.320], ["M9", 277.480, 64.320], ["M9", 331.480, 52.320],
+  ["M9", 331.480, 56.320], ["M9", 331.480, 60.320], ["M9", 331.480, 64.320], ["M9", 326.080, 52.320],
+  ["M9", 326.080, 56.320], ["M9", 326.080, 60.320], ["M9", 326.080, 64.320], ["M9", 320.680, 52.320],
+  ["M9", 320.680, 56.320], ["M9", 320.680, 60.320], ["M9", 320.680, 64.320], ["M9", 374.680, 52.320],
+  ["M9", 374.680, 56.320], ["M9", 374.680, 60.320], ["M9", 374.680, 64.320], ["M9", 369.280, 52.320],
+  ["M9", 369.280, 56.320], ["M9", 369.280, 60.320], ["M9", 369.280, 64.320], ["M9", 363.880, 52.320],
+  ["M9", 363.880, 56.320], ["M9", 363.880, 60.320], ["M9", 363.880, 64.320], ["M9", 417.880, 52.320],
+  ["M9", 417.880, 56.320], ["M9", 417.880, 60.320], ["M9", 417.880, 64.320], ["M9", 412.480, 52.320],
+  ["M9", 412.480, 56.320], ["M9", 412.480, 60.320], ["M9", 412.480, 64.320], ["M9", 407.080, 52.320],
+  ["M9", 407.080, 56.320], ["M9", 407.080, 60.320], ["M9", 407.080, 64.320], ["M9", 29.080, 95.520],
+  ["M9", 29.080, 99.520], ["M9", 29.080, 103.520], ["M9", 29.080, 107.520], ["M9", 23.680, 95.520],
+  ["M9", 23.680, 99.520], ["M9", 23.680, 103.520], ["M9", 23.680, 107.520], ["M9", 18.280, 95.520],
+  ["M9", 18.280, 99.520], ["M9", 18.280, 103.520], ["M9", 18.280, 107.520], ["M9", 72.280, 95.520],
+  ["M9", 72.280, 99.520], ["M9", 72.280, 103.520], ["M9", 72.280, 107.520], ["M9", 66.880, 95.520],
+  ["M9", 66.880, 99.520], ["M9", 66.880, 103.520], ["M9", 66.880, 107.520], ["M9", 61.480, 95.520],
+  ["M9", 61.480, 99.520], ["M9", 61.480, 103.520], ["M9", 61.480, 107.520], ["M9", 115.480, 95.520],
+  ["M9", 115.480, 99.520], ["M9", 115.480, 103.520], ["M9", 115.480, 107.520], ["M9", 110.080, 95.520],
+  ["M9", 110.080, 99.520], ["M9", 110.080, 103.520], ["M9", 110.080, 107.520], ["M9", 104.680, 95.520],
+  ["M9", 104.680, 99.520], ["M9", 104.680, 103.520], ["M9", 104.680, 107.520], ["M9", 158.680, 95.520],
+  ["M9", 158.680, 99.520], ["M9", 158.680, 103.520], ["M9", 158.680, 107.520], ["M9", 153.280, 95.520],
+  ["M9", 153.280, 99.520], ["M9", 153.280, 103.520], ["M9", 153.280, 107.520], ["M9", 147.880, 95.520],
+  ["M9", 147.880, 99.520], ["M9", 147.880, 103.520], ["M9", 147.880, 107.520], ["M9", 201.880, 95.520],
+  ["M9", 201.880, 99.520], ["M9", 201.880, 103.520], ["M9", 201.880, 107.520], ["M9", 196.480, 95.520],
+  ["M9", 196.480, 99.520], ["M9", 196.480, 103.520], ["M9", 196.480, 107.520], ["M9", 191.080, 95.520],
+  ["M9", 191.080, 99.520], ["M9", 191.080, 103.520], ["M9", 191.080, 107.520], ["M9", 245.080, 95.520],
+  ["M9", 245.080, 99.520], ["M9", 245.080, 103.520], ["M9", 245.080, 107.520], ["M9", 239.680, 95.520],
+  ["M9", 239.680, 99.520], ["M9", 239.680, 103.520], ["M9", 239.680, 107.520], ["M9", 234.280, 95.520],
+  ["M9", 234.280, 99.520], ["M9", 234.280, 103.520], ["M9", 234.280, 107.520], ["M9", 288.280, 95.520],
+  ["M9", 288.280, 99.520], ["M9", 288.280, 103.520], ["M9", 288.280, 107.520], ["M9", 282.880, 95.520],
+  ["M9", 282.880, 99.520], ["M9", 282.880, 103.520], ["M9", 282.880, 107.520], ["M9", 277.480, 95.520],
+  ["M9", 277.480, 99.520], ["M9", 277.480, 103.520], ["M9", 277.480, 107.520], ["M9", 331.480, 95.520],
+  ["M9", 331.480, 99.520], ["M9", 331.480, 103.520], ["M9", 331.480, 107.520], ["M9", 326.080, 95.520],
+  ["M9", 326.080, 103.520], ["M9", 326.080, 107.520], ["M9", 320.680, 95.520], ["M9", 320.680, 99.520],
+  ["M9", 320.680, 103.520], ["M9", 320.680, 107.520], ["M9", 374.680, 95.520], ["M9", 374.680, 99.520],
+  ["M9", 374.680, 103.520], ["M9", 374.680, 107.520], ["M9", 369.280, 95.520], ["M9", 369.280, 99.520],
+  ["M9", 369.280, 103.520], ["M9", 369.280, 107.520], ["M9", 363.880, 95.520], ["M9", 363.880, 99.520],
+  ["M9", 363.880, 103.520], ["M9", 363.880, 107.520], ["M9", 417.880, 95.520], ["M9", 417.880, 99.520],
+  ["M9", 417.880, 103.520], ["M9", 417.880, 107.520], ["M9", 412.480, 95.520], ["M9", 412.480, 99.520],
+  ["M9", 412.480, 103.520], ["M9", 412.480, 107.520], ["M9", 407.080, 95.520], ["M9", 407.080, 99.520],
+  ["M9", 407.080, 103.520], ["M9", 407.080, 107.520]
 ]
 sources.VSS = [
-  ["M9", 48.280, 28.560], ["M9", 48.280, 32.560], ["M9", 48.280, 36.560], ["M9", 48.280, 40.560],
-  ["M9", 42.880, 28.560], ["M9", 42.880, 32.560], ["M9", 42.880, 36.560], ["M9", 42.880, 40.560],
-  ["M9", 37.480, 28.560], ["M9", 37.480, 32.560], ["M9", 37.480, 36.560], ["M9", 37.480, 40.560],
-  ["M9", 91.480, 28.560], ["M9", 91.480, 32.560], ["M9", 91.480, 36.560], ["M9", 91.480, 40.560],
-  ["M9", 86.080, 28.560], ["M9", 86.080, 32.560], ["M9", 86.080, 36.560], ["M9", 86.080, 40.560],
-  ["M9", 80.680, 28.560], ["M9", 80.680, 32.560], ["M9", 80.680, 36.560], ["M9", 80.680, 40.560],
-  ["M9", 134.680, 28.560], ["M9", 134.680, 32.560], ["M9", 134.680, 36.560], ["M9", 134.680, 40.560],
-  ["M9", 129.280, 28.560], ["M9", 129.280, 32.560], ["M9", 129.280, 36.560], ["M9", 129.280, 40.560],
-  ["M9", 123.880, 28.560], ["M9", 123.880, 32.560], ["M9", 123.880, 36.560], ["M9", 123.880, 40.560],
-  ["M9", 177.880, 28.560], ["M9", 177.880, 32.560], ["M9", 177.880, 36.560], ["M9", 177.880, 40.560],
-  ["M9", 172.480, 28.560], ["M9", 172.480, 32.560], ["M9", 172.480, 36.560], ["M9", 172.480, 40.560],
-  ["M9", 167.080, 28.560], ["M9", 167.080, 32.560], ["M9", 167.080, 36.560], ["M9", 167.080, 40.560],
-  ["M9", 221.080, 28.560], ["M9", 221.080, 32.560], ["M9", 221.080, 36.560], ["M9", 221.080, 40.560],
-  ["M9", 215.680, 28.560], ["M9", 215.680, 32.560], ["M9", 215.680, 36.560], ["M9", 215.680, 40.560],
-  ["M9", 210.280, 28.560], ["M9", 210.280, 32.560], ["M9", 210.280, 36.560], ["M9", 210.280, 40.560],
-  ["M9", 264.280, 28.560], ["M9", 264.280, 32.560], ["M9", 264.280, 36.560], ["M9", 264.280, 40.560],
-  ["M9", 258.880, 28.560], ["M9", 258.880, 32.560], ["M9", 258.880, 36.560], ["M9", 258.880, 40.560],
-  ["M9", 253.480, 28.560], ["M9", 253.480, 32.560], ["M9", 253.480, 36.560], ["M9", 253.480, 40.560],
-  ["M9", 307.480, 28.560], ["M9", 307.480, 32.560], ["M9", 307.480, 36.560], ["M9", 307.480, 40.560],
-  ["M9", 302.080, 28.560], ["M9", 302.080, 32.560], ["M9", 302.080, 36.560], ["M9", 302.080, 40.560],
-  ["M9", 296.680, 28.560], ["M9", 296.680, 32.560], ["M9", 296.680, 36.560], ["M9", 296.680, 40.560],
-  ["M9", 350.680, 28.560], ["M9", 350.680, 32.560], ["M9", 350.680, 36.560], ["M9", 350.680, 40.560],
-  ["M9", 345.280, 28.560], ["M9", 345.280, 32.560], ["M9", 345.280, 36.560], ["M9", 345.280, 40.560],
-  ["M9", 339.880, 28.560], ["M9", 339.880, 32.560], ["M9", 339.880, 36.560], ["M9", 339.880, 40.560],
-  ["M9", 393.880, 28.560], ["M9", 393.880, 32.560], ["M9", 393.880, 36.560], ["M9", 393.880, 40.560],
-  ["M9", 388.480, 28.560], ["M9", 388.480, 32.560], ["M9", 388.480, 36.560], ["M9", 388.480, 40.560],
-  ["M9", 383.080, 28.560], ["M9", 383.080, 32.560], ["M9", 383.080, 36.560], ["M9", 383.080, 40.560],
-  ["M9", 48.280, 71.760], ["M9", 48.280, 75.760], ["M9", 48.280, 79.760], ["M9", 48.280, 83.760],
-  ["M9", 42.880, 71.760], ["M9", 42.880, 75.760], ["M9", 42.880, 79.760], ["M9", 42.880, 83.760],
-  ["M9", 37.480, 71.760], ["M9", 37.480, 75.760], ["M9", 37.480, 79.760], ["M9", 37.480, 83.760],
-  ["M9", 91.480, 71.760], ["M9", 91.480, 75.760], ["M9", 91.480, 79.760], ["M9", 91.480, 83.760],
-  ["M9", 86.080, 71.760], ["M9", 86.080, 75.760], ["M9", 86.080, 79.760], ["M9", 86.080, 83.760],
-  ["M9", 80.680, 71.760], ["M9", 80.680, 75.760], ["M9", 80.680, 79.760], ["M9", 80.680, 83.760],
-  ["M9", 134.680, 71.760], ["M9", 134.680, 75.760], ["M9", 134.680, 79.760], ["M9", 134.680, 83.760],
-  ["M9", 129.280, 71.760], ["M9", 129.280, 75.760], ["M9", 129.280, 79.760], ["M9", 129.280, 83.760],
-  ["M9", 123.880, 71.760], ["M9", 123.880, 75.760], ["M9", 123.880, 79.760], ["M9", 123.880, 83.760],
-  ["M9", 177.880, 71.760], ["M9", 177.880, 75.760], ["M9", 177.880, 79.760], ["M9", 177.880, 83.760],
-  ["M9", 172.480, 71.760], ["M9", 172.480, 75.760], ["M9", 172.480, 79.760], ["M9", 172.480, 83.760],
-  ["M9", 167.080, 71.760], ["M9", 167.080, 75.760], ["M9", 167.080, 79.760], ["M9", 167.080, 83.760],
-  ["M9", 221.080, 71.760], ["M9", 221.080, 75.760], ["M9", 221.080, 79.760], ["M9", 221.080, 83.760],
-  ["M9", 215.680, 71.760], ["M9", 215.680, 75.760], ["M9", 215.680, 79.760], ["M9", 215.680, 83.760],
-  ["M9", 210.280, 71.760], ["M9", 210.280, 79.760], ["M9", 210.280, 83.760], ["M9", 264.280, 71.760],
-  ["M9", 264.280, 75.760], ["M9", 264.280, 79.760], ["M9", 264.280, 83.760], ["M9", 258.880, 71.760],
-  ["M9", 258.880, 75.760], ["M9", 258.880, 79.760], ["M9", 258.880, 83.760], ["M9", 253.480, 71.760],
-  ["M9", 253.480, 75.760], ["M9", 253.480, 79.760], ["M9", 253.480, 83.760], ["M9", 307.480, 71.760],
-  ["M9", 307.480, 75.760], ["M9", 307.480, 79.760], ["M9", 307.480, 83.760], ["M9", 302.080, 71.760],
-  ["M9", 302.080, 75.760], ["M9", 302.080, 79.760], ["M9", 302.080, 83.760], ["M9", 296.680, 71.760],
-  ["M9", 296.680, 75.760], ["M9", 296.680, 79.760], ["M9", 296.680, 83.760], ["M9", 350.680, 71.760],
-  ["M9", 350.680, 75.760], ["M9", 350.680, 79.760], ["M9", 350.680, 83.760], ["M9", 345.280, 71.760],
-  ["M9", 345.280, 75.760], ["M9", 345.280, 79.760], ["M9", 345.280, 83.760], ["M9", 339.880, 71.760],
-  ["M9", 339.880, 75.760], ["M9", 339.880, 79.760], ["M9", 339.880, 83.760], ["M9", 393.880, 71.760],
-  ["M9", 393.880, 75.760], ["M9", 393.880, 79.760], ["M9", 393.880, 83.760], ["M9", 388.480, 71.760],
-  ["M9", 388.480, 75.760], ["M9", 388.480, 79.760], ["M9", 388.480, 83.760], ["M9", 383.080, 71.760],
-  ["M9", 383.080, 75.760], ["M9", 383.080, 79.760], ["M9", 383.080, 83.760], ["M9", 48.280, 114.960],
-  ["M9", 48.280, 118.960], ["M9", 48.280, 122.960], ["M9", 48.280, 126.960], ["M9", 42.880, 114.960],
-  ["M9", 42.880, 118.960], ["M9", 42.880, 122.960], ["M9", 42.880, 126.960], ["M9", 37.480, 114.960],
-  ["M9", 37.480, 118.960], ["M9", 37.480, 122.960], ["M9", 37.480, 126.960], ["M9", 91.480, 114.960],
-  ["M9", 91.480, 118.960], ["M9", 91.480, 122.960], ["M9", 91.480, 126.960], ["M9", 86.080, 114.960],
-  ["M9", 86.080, 118.960], ["M9", 86.080, 122.960], ["M9", 86.080, 126.960], ["M9", 80.680, 114.960],
-  ["M9", 80.680, 118.960], ["M9", 80.680, 122.960], ["M9", 80.680, 126.960], ["M9", 134.680, 114.960],
-  ["M9", 134.680, 118.960], ["M9", 134.680, 122.960], ["M9", 134.680, 126.960], ["M9", 129.280, 114.960],
-  ["M9", 129.280, 118.960], ["M9", 129.280, 122.960], ["M9", 129.280, 126.960], ["M9", 123.880, 114.960],
-  ["M9", 123.880, 118.960], ["M9", 123.880, 122.960], ["M9", 123.880, 126.960], ["M9", 177.880, 114.960],
-  ["M9", 177.880, 118.960], ["M9", 177.880, 122.960], ["M9", 177.880, 126.960], ["M9", 172.480, 114.960],
-  ["M9", 172.480, 118.960], ["M9", 172.480, 122.960], ["M9", 172.480, 126.960], ["M9", 167.080, 114.960],
-  ["M9", 167.080, 118.960], ["M9", 167.080, 122.960], ["M9", 167.080, 126.960], ["M9", 221.080, 114.960],
-  ["M9", 221.080, 118.960], ["M9", 221.080, 122.960], ["M9", 221.080, 126.960], ["M9", 215.680, 114.960],
-  ["M9", 215.680, 118.960], ["M9", 215.680, 122.960], ["M9", 215.680, 126.960], ["M9", 210.280, 114.960],
-  ["M9", 210.280, 118.960], ["M9", 210.280, 122.960], ["M9", 210.280, 126.960], ["M9", 264.280, 114.960],
-  ["M9", 264.280, 118.960], ["M9", 264.280, 122.960], ["M9", 264.280, 126.960], ["M9", 258.880, 114.960],
-  ["M9", 258.880, 118.960], ["M9", 258.880, 122.960], ["M9", 258.880, 126.960], ["M9", 253.480, 114.960],
-  ["M9", 253.480, 118.960], ["M9", 253.480, 122.960], ["M9", 253.480, 126.960], ["M9", 307.480, 114.960],
-  ["M9", 307.480, 118.960], ["M9", 307.480, 122.960], ["M9", 307.480, 126.960], ["M9", 302.080, 114.960],
-  ["M9", 302.080, 118.960], ["M9", 302.080, 122.960], ["M9", 302.080, 126.960], ["M9", 296.680, 114.960],
-  ["M9", 296.680, 118.960], ["M9", 296.680, 122.960], ["M9", 296.680, 126.960], ["M9", 350.680, 114.960],
-  ["M9", 350.680, 118.960], ["M9", 350.680, 122.960], ["M9", 350.680, 126.960], ["M9", 345.280, 114.960],
-  ["M9", 345.280, 118.960], ["M9", 345.280, 122.960], ["M9", 345.280, 126.960], ["M9", 339.880, 114.960],
-  ["M9", 339.880, 118.960], ["M9", 339.880, 122.960], ["M9", 339.880, 126.960], ["M9", 393.880, 114.960],
-  ["M9", 393.880, 118.960], ["M9", 393.880, 122.960], ["M9", 393.880, 126.960], ["M9", 388.480, 114.960],
-  ["M9", 388.480, 118.960], ["M9", 388.480, 122.960], ["M9", 388.480, 126.960], ["M9", 383.080, 114.960],
-  ["M9", 383.080, 118.960], ["M9", 383.080, 122.960], ["M9", 383.080, 126.960]
+  ["M9", 48.280, 30.720], ["M9", 48.280, 34.720], ["M9", 48.280, 38.720], ["M9", 48.280, 42.720],
+  ["M9", 42.880, 30.720], ["M9", 42.880, 34.720], ["M9", 42.880, 38.720], ["M9", 42.880, 42.720],
+  ["M9", 37.480, 30.720], ["M9", 37.480, 34.720], ["M9", 37.480, 38.720], ["M9", 37.480, 42.720],
+  ["M9", 91.480, 30.720], ["M9", 91.480, 34.720], ["M9", 91.480, 38.720], ["M9", 91.480, 42.720],
+  ["M9", 86.080, 30.720], ["M9", 86.080, 34.720], ["M9", 86.080, 38.720], ["M9", 86.080, 42.720],
+  ["M9", 80.680, 30.720], ["M9", 80.680, 34.720], ["M9", 80.680, 38.720], ["M9", 80.680, 42.720],
+  ["M9", 134.680, 30.720], ["M9", 134.680, 34.720], ["M9", 134.680, 38.720], ["M9", 134.680, 42.720],
+  ["M9", 129.280, 30.720], ["M9", 129.280, 34.720], ["M9", 129.280, 38.720], ["M9", 129.280, 42.720],
+  ["M9", 123.880, 30.720], ["M9", 123.880, 34.720], ["M9", 123.880, 38.720], ["M9", 123.880, 42.720],
+  ["M9", 177.880, 30.720], ["M9", 177.880, 34.720], ["M9", 177.880, 38.720], ["M9", 177.880, 42.720],
+  ["M9", 172.480, 30.720], ["M9", 172.480, 34.720], ["M9", 172.480, 38.720], ["M9", 172.480, 42.720],
+  ["M9", 167.080, 30.720], ["M9", 167.080, 34.720], ["M9", 167.080, 38.720], ["M9", 167.080, 42.720],
+  ["M9", 221.080, 30.720], ["M9", 221.080, 34.720], ["M9", 221.080, 38.720], ["M9", 221.080, 42.720],
+  ["M9", 215.680, 30.720], ["M9", 215.680, 34.720], ["M9", 215.680, 38.720], ["M9", 215.680, 42.720],
+  ["M9", 210.280, 30.720], ["M9", 210.280, 34.720], ["M9", 210.280, 38.720], ["M9", 210.280, 42.720],
+  ["M9", 264.280, 30.720], ["M9", 264.280, 34.720], ["M9", 264.280, 38.720], ["M9", 264.280, 42.720],
+  ["M9", 258.880, 30.720], ["M9", 258.880, 34.720], ["M9", 258.880, 38.720], ["M9", 258.880, 42.720],
+  ["M9", 253.480, 30.720], ["M9", 253.480, 34.720], ["M9", 253.480, 38.720], ["M9", 253.480, 42.720],
+  ["M9", 307.480, 30.720], ["M9", 307.480, 34.720], ["M9", 307.480, 38.720], ["M9", 307.480, 42.720],
+  ["M9", 302.080, 30.720], ["M9", 302.080, 34.720], ["M9", 302.080, 38.720], ["M9", 302.080, 42.720],
+  ["M9", 296.680, 30.720], ["M9", 296.680, 34.720], ["M9", 296.680, 38.720], ["M9", 296.680, 42.720],
+  ["M9", 350.680, 30.720], ["M9", 350.680, 34.720], ["M9", 350.680, 38.720], ["M9", 350.680, 42.720],
+  ["M9", 345.280, 30.720], ["M9", 345.280, 34.720], ["M9", 345.280, 38.720], ["M9", 345.280, 42.720],
+  ["M9", 339.880, 30.720], ["M9", 339.880, 34.720], ["M9", 339.880, 38.720], ["M9", 339.880, 42.720],
+  ["M9", 393.880, 30.720], ["M9", 393.880, 34.720], ["M9", 393.880, 38.720], ["M9", 393.880, 42.720],
+  ["M9", 388.480, 30.720], ["M9", 388.480, 34.720], ["M9", 388.480, 38.720], ["M9", 388.480, 42.720],
+  ["M9", 383.080, 30.720], ["M9", 383.080, 34.720], ["M9", 383.080, 38.720], ["M9", 383.080, 42.720],
+  ["M9", 48.280, 73.920], ["M9", 48.280, 77.920], ["M9", 48.280, 81.920], ["M9", 48.280, 85.920],
+  ["M9", 42.880, 73.920], ["M9", 42.880, 77.920], ["M9", 42.880, 81.920], ["M9", 42.880, 85.920],
+  ["M9", 37.480, 73.920], ["M9", 37.480, 77.920], ["M9", 37.480, 81.920], ["M9", 37.480, 85.920],
+  ["M9", 91.480, 73.920], ["M9", 91.480, 77.920], ["M9", 91.480, 81.920], ["M9", 91.480, 85.920],
+  ["M9", 86.080, 73.920], ["M9", 86.080, 77.920], ["M9", 86.080, 81.920], ["M9", 86.080, 85.920],
+  ["M9", 80.680, 73.920], ["M9", 80.680, 77.920], ["M9", 80.680, 81.920], ["M9", 80.680, 85.920],
+  ["M9", 134.680, 73.920], ["M9", 134.680, 77.920], ["M9", 134.680, 81.920], ["M9", 134.680, 85.920],
+  ["M9", 129.280, 73.920], ["M9", 129.280, 77.920], ["M9", 129.280, 81.920], ["M9", 129.280, 85.920],
+  ["M9", 123.880, 73.920], ["M9", 123.880, 77.920], ["M9", 123.880, 81.920], ["M9", 123.880, 85.920],
+  ["M9", 177.880, 73.920], ["M9", 177.880, 77.920], ["M9", 177.880, 81.920], ["M9", 177.880, 85.920],
+  ["M9", 172.480, 73.920], ["M9", 172.480, 77.920], ["M9", 172.480, 81.920], ["M9", 172.480, 85.920],
+  ["M9", 167.080, 73.920], ["M9", 167.080, 77.920], ["M9", 167.080, 81.920], ["M9", 167.080, 85.920],
+  ["M9", 221.080, 73.920], ["M9", 221.080, 77.920], ["M9", 221.080, 81.920], ["M9", 221.080, 85.920],
+  ["M9", 215.680, 73.920], ["M9", 215.680, 77.920], ["M9", 215.680, 81.920], ["M9", 215.680, 85.920],
+  ["M9", 210.280, 73.920], ["M9", 210.280, 81.920], ["M9", 210.280, 85.920], ["M9", 264.280, 73.920],
+  ["M9", 264.280, 77.920], ["M9", 264.280, 81.920], ["M9", 264.280, 85.920], ["M9", 258.880, 73.920],
+  ["M9", 258.880, 77.920], ["M9", 258.880, 81.920], ["M9", 258.880, 85.920], ["M9", 253.480, 73.920],
+  ["M9", 253.480, 77.920], ["M9", 253.480, 81.920], ["M9", 253.480, 85.920], ["M9", 307.480, 73.920],
+  ["M9", 307.480, 77.920], ["M9", 307.480, 81.920], ["M9", 307.480, 85.920], ["M9", 302.080, 73.920],
+  ["M9", 302.080, 77.920], ["M9", 302.080, 81.920], ["M9", 302.080, 85.920], ["M9", 296.680, 73.920],
+  ["M9", 296.680, 77.920], ["M9", 296.680, 81.920], ["M9", 296.680, 85.920], ["M9", 350.680, 73.920],
+  ["M9", 350.680, 77.920], ["M9", 350.680, 81.920], ["M9", 350.680, 85.920], ["M9", 345.280, 73.920],
+  ["M9", 345.280, 77.920], ["M9", 345.280, 81.920], ["M9", 345.280, 85.920], ["M9", 339.880, 73.920],
+  ["M9", 339.880, 77.920], ["M9", 339.880, 81.920], ["M9", 339.880, 85.920], ["M9", 393.880, 73.920],
+  ["M9", 393.880, 77.920], ["M9", 393.880, 81.920], ["M9", 393.880, 85.920], ["M9", 388.480, 73.920],
+  ["M9", 388.480, 77.920], ["M9", 388.480, 81.920], ["M9", 388.480, 85.920], ["M9", 383.080, 73.920],
+  ["M9", 383.080, 77.920], ["M9", 383.080, 81.920], ["M9", 383.080, 85.920], ["M9", 48.280, 117.120],
+  ["M9", 48.280, 121.120], ["M9", 48.280, 125.120], ["M9", 48.280, 129.120], ["M9", 42.880, 117.120],
+  ["M9", 42.880, 121.120], ["M9", 42.880, 125.120], ["M9", 42.880, 129.120], ["M9", 37.480, 117.120],
+  ["M9", 37.480, 121.120], ["M9", 37.480, 125.120], ["M9", 37.480, 129.120], ["M9", 91.480, 117.120],
+  ["M9", 91.480, 121.120], ["M9", 91.480, 125.120], ["M9", 91.480, 129.120], ["M9", 86.080, 117.120],
+  ["M9", 86.080, 121.120], ["M9", 86.080, 125.120], ["M9", 86.080, 129.120], ["M9", 80.680, 117.120],
+  ["M9", 80.680, 121.120], ["M9", 80.680, 125.120], ["M9", 80.680, 129.120], ["M9", 134.680, 117.120],
+  ["M9", 134.680, 121.120], ["M9", 134.680, 125.120], ["M9", 134.680, 129.120], ["M9", 129.280, 117.120],
+  ["M9", 129.280, 121.120], ["M9", 129.280, 125.120], ["M9", 129.280, 129.120], ["M9", 123.880, 117.120],
+  ["M9", 123.880, 121.120], ["M9", 123.880, 125.120], ["M9", 123.880, 129.120], ["M9", 177.880, 117.120],
+  ["M9", 177.880, 121.120], ["M9", 177.880, 125.120], ["M9", 177.880, 129.120], ["M9", 172.480, 117.120],
+  ["M9", 172.480, 121.120], ["M9", 172.480, 125.120], ["M9", 172.480, 129.120], ["M9", 167.080, 117.120],
+  ["M9", 167.080, 121.120], ["M9", 167.080, 125.120], ["M9", 167.080, 129.120], ["M9", 221.080, 117.120],
+  ["M9", 221.080, 121.120], ["M9", 221.080, 125.120], ["M9", 221.080, 129.120], ["M9", 215.680, 117.120],
+  ["M9", 215.680, 121.120], ["M9", 215.680, 125.120], ["M9", 215.680, 129.120], ["M9", 210.280, 117.120],
+  ["M9", 210.280, 121.120], ["M9", 210.280, 125.120], ["M9", 210.280, 129.120], ["M9", 264.280, 117.120],
+  ["M9", 264.280, 121.120], ["M9", 264.280, 125.120], ["M9", 264.280, 129.120], ["M9", 258.880, 117.120],
+  ["M9", 258.880, 121.120], ["M9", 258.880, 125.120], ["M9", 258.880, 129.120], ["M9", 253.480, 117.120],
+  ["M9", 253.480, 121.120], ["M9", 253.480, 125.120], ["M9", 253.480, 129.120], ["M9", 307.480, 117.120],
+  ["M9", 307.480, 121.120], ["M9", 307.480, 125.120], ["M9", 307.480, 129.120], ["M9", 302.080, 117.120],
+  ["M9", 302.080, 121.120], ["M9", 302.080, 125.120], ["M9", 302.080, 129.120], ["M9", 296.680, 117.120],
+  ["M9", 296.680, 121.120], ["M9", 296.680, 125.120], ["M9", 296.680, 129.120], ["M9", 350.680, 117.120],
+  ["M9", 350.680, 121.120], ["M9", 350.680, 125.120], ["M9", 350.680, 129.120], ["M9", 345.280, 117.120],
+  ["M9", 345.280, 121.120], ["M9", 345.280, 125.120], ["M9", 345.280, 129.120], ["M9", 339.880, 117.120],
+  ["M9", 339.880, 121.120], ["M9", 339.880, 125.120], ["M9", 339.880, 129.120], ["M9", 393.880, 117.120],
+  ["M9", 393.880, 121.120], ["M9", 393.880, 125.120], ["M9", 393.880, 129.120], ["M9", 388.480, 117.120],
+  ["M9", 388.480, 121.120], ["M9", 388.480, 125.120], ["M9", 388.480, 129.120], ["M9", 383.080, 117.120],
+  ["M9", 383.080, 121.120], ["M9", 383.080, 125.120], ["M9", 383.080, 129.120]
 ]

@@ -7,8 +7,12 @@ set strip 4.32
 # The corridor carries about 830 east-west nets past the column 1 and 2
 # SRAMs, where only M6 runs east-west over the macros. With 1,340 nets
 # (the raw 64-bit reads) 12.42 um left global routing with 54,000 overflows
-# and 27 um cleared it; the selected halves need about 13 um.
-set corridor 18.0
+# and 27 um cleared it. At 18 um global routing had no overflow, but the
+# corridor's M2, M4 and M6 were about 80% full and detailed routing still
+# held 12,502 violations after three passes, most of them there
+# (route_gamboge_idx_trial_7). 22.32 um is what the die-area goal of
+# 60,000 um2 leaves.
+set corridor 22.32
 set partition_height [microns [[[ord::get_db] findMaster idx_port] getHeight]]
 set sram_height [microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
 set rows [expr {int(ceil(($strip - $margin + $partition_height + $corridor + $sram_height) / $row_height))}]
