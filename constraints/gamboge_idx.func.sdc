@@ -41,7 +41,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because write_timing_model
+# adds a clock port's driver to every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set core [at_mean_arrival core_clk]
@@ -96,7 +100,9 @@ if {$shift} {
   }
 
   # Data and forwarded clock leave on the same core_clk edge, so setup and
-  # hold are both checked against that edge.
+  # hold are both checked against that edge. This tightens the default
+  # checks to the +/-80 ps window and removes none. The lane report
+  # measures the same window bit by bit at SS and FF.
   set_multicycle_path -setup 0 -to [get_ports tx_data*]
   set_multicycle_path -hold -1 -to [get_ports tx_data*]
 

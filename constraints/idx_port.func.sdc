@@ -75,7 +75,9 @@ if {$shift} {
   set_output_delay -clock tx_clk -min 80 [get_ports tx_data*]
 
   # Data and forwarded clock leave on the same core_clk edge, so setup and
-  # hold are both checked against that edge.
+  # hold are both checked against that edge. This tightens the default
+  # checks to the +/-80 ps window and removes none. The lane report
+  # measures the same window bit by bit at SS and FF.
   set_multicycle_path -setup 0 -to [get_ports tx_data*]
   set_multicycle_path -hold -1 -to [get_ports tx_data*]
 

@@ -714,12 +714,16 @@ per um (M2, M4 and M6), of which the global router's layer adjustments leave
 a little over half, and over an SRAM only M6 runs east-west, about 420 tracks
 across the 33.6 um. With the raw reads (1,024 bits) about 1,340 nets crossed,
 and a corridor of 27 um was needed (run route_gamboge_idx_trial_1). Halving
-the rotator's crossing bits brings the estimate to about 13 um. We start with
-18 um and set the final figure from the global route's congestion on this
-outline.
+the rotator's crossing bits brings the estimate to about 13 um. We started
+with 18 um. Global routing then had no overflow, but the corridor's
+horizontal layers were about 80% full in the band's middle, and detailed
+routing still held 12,502 violations after three passes, most of them
+there (run route_gamboge_idx_trial_7). The corridor is therefore 22.32 um,
+what the die-area limit leaves, and the top then routed clean in 17 passes
+(run route_gamboge_idx_trial_8).
 
-That gives 432 x 133.92 um, 57,853 um2 against the specification's limit
-of 60,000 um2 (floorplan of run route_gamboge_idx_trial_3 and later). The aspect ratio is about 3.2:1, not the specification's
+That gives 432 x 138.24 um, 59,720 um2 against the specification's limit
+of 60,000 um2. The aspect ratio is about 3.1:1, not the specification's
 about 5:1. At 432 um a 5:1 outline is 86 um high, which holds the partition
 but not the band of corridor and SRAMs (51.6 um) above it, and a wider die
 only adds empty band beside the partition row. The band could stand beside

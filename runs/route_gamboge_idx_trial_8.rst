@@ -64,6 +64,20 @@ Detailed routing, violations after each pass (DRT-0199):
    * - 7
      -
      - 47
+   * - 8 to 12
+     -
+     - 43, 43, 33, 21, 21
+   * - 13 to 16
+     -
+     - 1, 1, 1, 0
+
+Detailed routing ended clean after 17 passes in 61 minutes with 12
+threads (545,519 um of wire), where the top of run final_gamboge_idx_3
+took 30 passes and about three hours. It ran from the global-route
+database by a script with the routing stage's own detailed_route command,
+since the stage had been stopped after global routing to judge it. The
+last violations sat at x = 229.5 um in the corridor, on the slot control's
+nets by the east edge of its box.
 
 The router changes its strategy from the third pass on, and trial 7 was
 stopped before it, so how far the taller corridor alone shortened routing

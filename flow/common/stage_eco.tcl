@@ -129,9 +129,11 @@ if {$rerouting} {
   # A net whose global route reaches only some of its pins stops the moves
   # that rebuffer (RSZ-0074 on a FIFO storage net of the partition), while
   # sizing and threshold swaps need no route tree.
-  if {$setup_before < 0 && [catch {repair_timing -setup -repair_tns 100} message]} {
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+  if {$setup_before < 0 && [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
     puts "eco: setup repair stopped ($message), sizing only"
-    repair_timing -setup -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   repair_timing -hold -hold_margin $eco_hold_margin
 

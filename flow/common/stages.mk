@@ -128,20 +128,39 @@ $(OUT)/route.odb: $(OUT)/route.stamp
 $(OUT)/eco.stamp: $(OUT)/route.odb FORCE
 	@$(STAMP) $@ $(ECO_INPUTS) -- "$(THREADS)"
 
+# One round in folder $(1), with settings $(2): extraction, then repair.
+# When the router stops on DRT-1231, the round runs again with that pin's
+# net routed afresh.
+define eco_round
+	ECO_STEP=extract OUT_DIR=$(1) $(OPENROAD) flow/common/stage_eco.tcl > $(1)/eco_extract.log 2>&1 \
+	  || { tail -20 $(1)/eco_extract.log; exit 1; }
+	@rm -f $(1)/eco_reroute.txt $(1)/eco_groute.odb $(1)/eco_attempt*.log
+	@for attempt in 1 2 3 4 5 6; do \
+	  if $(2) OUT_DIR=$(1) $(OPENROAD) flow/common/stage_eco.tcl > $(1)/eco.log 2>&1; then exit 0; fi; \
+	  cp $(1)/eco.log $(1)/eco_attempt$$attempt.log; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(1)/eco.log | head -1); \
+	  if [ -z "$$pin" ] || [ ! -f $(1)/eco_groute.odb ]; then tail -20 $(1)/eco.log; exit 1; fi; \
+	  echo "eco: attempt $$attempt stopped on DRT-1231 at $$pin, whose net is routed again"; \
+	  echo "$$pin" >> $(1)/eco_reroute.txt; \
+	done; echo "eco: six attempts stopped on DRT-1231"; exit 1
+	@grep -h '^eco:' $$(ls $(1)/eco_attempt*.log 2>/dev/null) $(1)/eco.log
+endef
+
 $(OUT)/eco.odb: $(OUT)/eco.stamp
 	@echo "timing ECO of $(LEVEL), log $(OUT)/eco.log"
-	ECO_STEP=extract $(OPENROAD) flow/common/stage_eco.tcl > $(OUT)/eco_extract.log 2>&1 \
-	  || { tail -20 $(OUT)/eco_extract.log; exit 1; }
-	@rm -f $(OUT)/eco_reroute.txt $(OUT)/eco_groute.odb $(OUT)/eco_attempt*.log
-	@for attempt in 1 2 3 4 5 6; do \
-	  if $(OPENROAD) flow/common/stage_eco.tcl > $(OUT)/eco.log 2>&1; then exit 0; fi; \
-	  cp $(OUT)/eco.log $(OUT)/eco_attempt$$attempt.log; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(OUT)/eco.log | head -1); \
-	  if [ -z "$$pin" ] || [ ! -f $(OUT)/eco_groute.odb ]; then tail -20 $(OUT)/eco.log; exit 1; fi; \
-	  echo "eco: attempt $$attempt stopped on DRT-1231 at $$pin, whose net is routed again"; \
-	  echo "$$pin" >> $(OUT)/eco_reroute.txt; \
-	done; echo "eco: six attempts stopped on DRT-1231"; exit 1
-	@grep -h '^eco:' $$(ls $(OUT)/eco_attempt*.log 2>/dev/null) $(OUT)/eco.log
+	$(call eco_round,$(OUT),)
+	$(if $(filter 2,$(ECO_ROUNDS)),$(MAKE) --no-print-directory -f flow/common/stages.mk eco-round2)
+
+# A second round on the first round's routed result, in a folder of its own
+# and aiming at ECO_SETUP_MARGIN ps of setup slack. Its result replaces
+# eco.odb.
+.PHONY: eco-round2
+eco-round2:
+	@echo "timing ECO of $(LEVEL), second round, log $(OUT)/eco2/eco.log"
+	mkdir -p $(OUT)/eco2
+	cp $(OUT)/eco.odb $(OUT)/eco2/route.odb
+	$(call eco_round,$(OUT)/eco2,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	cp $(OUT)/eco2/eco.odb $(OUT)/eco.odb
 
 # FILL, NETLIST AND GDS
 # The GDS is the routed DEF merged with the cells' GDS (and a partition's

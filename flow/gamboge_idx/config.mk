@@ -33,3 +33,10 @@ SHIFT_HOLD_MARGIN = 20
 # placement (462 ps against the 320 ps limit in run final_gamboge_idx_3), so
 # its repair keeps 20% of slew in hand.
 REPAIR_SLEW_MARGIN = 20
+
+# A second ECO round on the routed result of the first. The first round's
+# repair saw +0.5 ps, but with its changed nets routed and extracted the
+# top missed by 18.9 ps (final_gamboge_idx_5), since the repair times
+# new nets without wire. The second round aims at 25 ps.
+ECO_ROUNDS = 2
+ECO_SETUP_MARGIN = 25

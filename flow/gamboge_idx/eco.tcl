@@ -30,9 +30,38 @@ set eco_sram_masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # The cells that these steps insert are kept from the repair that follows,
 # which times their new nets without wires and would take them out again.
+# FAST DRIVERS
+# After two rounds one pin of the top stayed at 320.3 ps, on a net with too
+# few loads to split, where repair_design found nothing on its estimate.
+# Repair with a 20% slew margin added 118 buffers and the detailed placer
+# then crashed (signal 11, final_gamboge_idx_5). The driver of each net that
+# still has a pin over the limit takes the SLVT cell of the same size
+# instead, which keeps its footprint, pins and routing.
+proc eco_fast_drivers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach name [eco_slow_nets] {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL" || [eco_on_clock [[$driver getInst] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast]} {
+      continue
+    }
+    set fast_master [$db findMaster $fast]
+    if {$fast_master ne "NULL"} {
+      $inst swapMaster $fast_master
+      puts "eco: [$inst getName] $master -> $fast for the slew of net $name"
+    }
+  }
+}
+
 proc eco_level_steps {} {
   eco_sram_clocks $::eco_sram_lead $::eco_sram_masters
   eco_split_slow_nets $::eco_split_loads $::eco_split_buffer
+  eco_fast_drivers
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match eco_* [$inst getName]]} {
       $inst setDoNotTouch 1
