@@ -130,28 +130,28 @@ run yet. The status of each is kept in the README's table of open items.
    * - C1
      - The top was 562 x 145.8 um (81,950 um2) with about 68 um of empty die beside the partition row and a 27 um corridor, because the read rotator took the 1,024 raw read bits across the columns. The band's cells sat near 20% utilization and every east-west wire was longer than needed.
      - serious
-     - The die is 432 um wide from the partition row, stage B selects each bank's half by its bank, so 512 bits cross, and the corridor is sized from the global route on the new outline. The aspect ratio (about 3.2:1) and its cause are stated in the specification.
-     - top placed and globally routed on the 432 x 133.92 um outline (57,853 um2) with no overflow, runs route_gamboge_idx_trial_3 to _6; planned: top sign-off goal die_area_um2
+     - The die is 432 um wide from the partition row, stage B selects each bank's half by its bank, so 512 bits cross, and the corridor is sized from the global route on the new outline. The aspect ratio (about 3.1:1) and its cause are stated in the specification.
+     - top sign-off goal die_area_um2: 59,720 um2 on 432 x 138.24 um, the corridor raised to 22.32 um for detailed routing (runs route_gamboge_idx_trial_7 and _8, final_gamboge_idx_5)
    * - C2
      - sp_out_ready arrives 400 ps into the cycle and reached the read enables of the reorder SRAMs across the die through the drain's decode: setup -47.7 ps at SS (run final_gamboge_idx_4).
      - serious
      - An egress buffer of four beats. sp_out_ready moves only the buffer's read pointer and count, and the drain issues from the registered count.
-     - bench runs ``test=workload`` (tile interval 128, turnaround 15) and ``test=drain`` with back-pressure; the read enables and sp_out_data left the worst paths at global route (trials 4 to 6); planned: top sign-off setup
+     - bench runs ``test=workload`` (tile interval 128, turnaround 15) and ``test=drain`` with back-pressure; top sign-off setup +21.3 ps at SS with no read enable or sp_out_data among the worst paths (run final_gamboge_idx_5)
    * - C3
      - Flat timing at SS missed by -94.8 ps on 272 endpoints from the top's register file and slot control into u_port3, which the top's sign-off through the partition's views does not see (run final_gamboge_idx_3).
      - serious
      - Configuration and slot-control inputs are registered at the partition's pins, and the partition's input budgets come from the arrivals measured at the top (run final_gamboge_idx_4).
-     - partition sign-off with the new budgets (run final_idx_port_6); planned: flat timing in both modes at SS and FF
+     - partition sign-off with the new budgets (run final_idx_port_6); flat timing in both modes at SS and FF (own check, run final_gamboge_idx_5)
    * - C4
      - The partitions' input pins had no slew limit in their views, so neither repair nor sign-off looked at them: 34 of 1,484 over 320 ps, 651 ps at u_port0/scan_in[1] (run final_gamboge_idx_3).
      - serious
      - The views carry a 320 ps max_transition on every input pin, so the top's repair and sign-off's electrical check see them.
-     - views of run final_idx_port_6 carry the limit on all 379 input pins and buses; planned: top sign-off electrical
+     - views of run final_idx_port_6 carry the limit on all 379 input pins and buses; top sign-off electrical passes at SS and FF (run final_gamboge_idx_5)
    * - C5
      - The shift-mode hold repair on rx_data (inputs at min 0 against the capture clock) added delay at the top, leaving receive setup slack of 22.7 to 38.2 ps at SS against 322 to 347 ps of hold.
      - minor
      - rx_data is out of shift-mode timing, because the capture flops load their scan input while scan_en is high. The port buffers stay, since sign-off's electrical check wants a buffer at every switching port.
-     - partition scan shift with rx_data toggling every cycle: PASS on both chains (run final_idx_port_6); planned: per-lane receive report of the new top at SS and FF
+     - partition scan shift with rx_data toggling every cycle: PASS on both chains (run final_idx_port_6); per-lane report of the new top: receive setup 219.8 to 222.2 ps and hold 199.8 to 203.0 ps at SS (run final_gamboge_idx_5, lane report)
    * - C6
      - The FIFO depth was set to 8 as the only power of two in 6 to 12, but Gray pointers need only an even length, and the partition synthesized 22,662 cells against 20,000.
      - minor
@@ -160,8 +160,8 @@ run yet. The status of each is kept in the README's table of open items.
    * - C7
      - Detailed routing of the top took 30 iterations and about three hours on violations whose place was not recorded.
      - minor
-     - The router writes a report every iteration and the flow prints the three densest 10 um squares of each.
-     - partition routing of run final_idx_port_6 (six iterations, report per iteration); planned: top routing run
+     - The router writes a report every iteration and the flow prints the three densest 10 um squares of each. On the 18 um corridor the reports put 9,000 of 13,735 violations in the corridor's middle, on five- and six-input cells, with the corridor's horizontal layers about 80% full; the corridor is now 22.32 um.
+     - partition routing of run final_idx_port_6 (six iterations); top routing of run route_gamboge_idx_trial_8: 17 passes in 61 minutes, 0 violations (trial 7: 12,502 left after its third pass)
    * - C8
      - Three mutant survivors were argued away because a far die that keeps the protocol never sends the distinguishing input.
      - minor

@@ -649,8 +649,9 @@ the top's layout adds clock, repair and hold buffers (the run records count
 them by class). The FIFO of 6 entries removes 320 rx_clk flops from the partition, and the
 egress buffer adds about 1,550 flops to the top. The rebuilt partition
 synthesizes to 22,620 cells and 3,367 um2 (run final_idx_port_6), and the
-top of commit 6f82d35 to 31,999 cells and 4,480 um2, 38,032 placed after
-its clock trees (run route_gamboge_idx_trial_6).
+top of commit 6f82d35 to 31,979 cells and 4,480 um2. As built, each
+partition holds 23,739 placed cells and the top 37,923, 132,879 in all
+(run final_gamboge_idx_5, the project's cell report).
 
 
 The partition is 100 um wide along the PHY edge. Its south edge carries the

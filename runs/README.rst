@@ -249,6 +249,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - see the record
      - 37,902
      - see the record
+   * - final_gamboge_idx_5
+     - 6f82d35
+     - GDS, extracted, ECO in three rounds; SIGNOFF PASS
+     - +21.3 (sign-off)
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - see the record
+     - 5,097
    * - route_gamboge_idx_trial_9
      - 6f82d35
      - global route, repair
@@ -264,5 +274,6 @@ The records of these runs are in the .rst file of each run's name, each
 beside a folder with the report excerpts and the layout picture.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
-the partition's routed layouts of runs final_idx_port_4 and final_idx_port_5.
+the partition's layout of run final_idx_port_6 and the top's of run
+final_gamboge_idx_5.
 The sign-off check ``record`` compares later runs with them.

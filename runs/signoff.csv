@@ -1,4 +1,23 @@
 name,figure,value
+gamboge_idx,bench_galois_tile_interval,154
+gamboge_idx,bench_tile_interval,128
+gamboge_idx,bench_traffic_end_ns,3226
+gamboge_idx,bench_traffic_start_ns,651
+gamboge_idx,bench_turnaround_cycles,15
+gamboge_idx,cell_area_um2,5097.05
+gamboge_idx,core_area_um2,58492.6
+gamboge_idx,die_area_um2,59719.7
+gamboge_idx,excepted_endpoints,3714
+gamboge_idx,exceptions,15
+gamboge_idx,hold_slack_ns,0.004658
+gamboge_idx,max_delays_ns,11
+gamboge_idx,multicycles,-1
+gamboge_idx,period_ns,1
+gamboge_idx,power_mw,275.003
+gamboge_idx,setup_slack_ns,0.021323
+gamboge_idx,synth_cells,31979
+gamboge_idx,timed_endpoints,31527
+gamboge_idx,wire_length_um,545669
 idx_port,bench_galois_tile_interval,154
 idx_port,bench_tile_interval,128
 idx_port,bench_traffic_end_ns,3226

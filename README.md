@@ -12,22 +12,18 @@ The design has two levels: the port partition `idx_port`, hardened once and
 placed four times, and the top `gamboge_idx` with the write crossbar, the
 reorder buffer, the read rotator, the link scheduler and the register port.
 
-![Routed partition idx_port of run final_idx_port_6: receive lanes along the south edge on the west, the replay SRAMs above the transmit lanes on the east](runs/final_idx_port_6/final.png)
+![Routed top gamboge_idx of run final_gamboge_idx_5: the four partitions along the south edge, the corridor above them and the sixteen reorder SRAMs along the north edge](runs/final_gamboge_idx_5/final.png)
 
-**Status: the partition is signed off; the top is not.** The partition
-`idx_port` reaches SIGNOFF PASS (28 checks) on the layout of run
-final_idx_port_6, rebuilt from the RTL of commit 553c39e with
-a 6-entry crossing FIFO and registers on its configuration and
-slot-control inputs (figures recorded in runs/signoff.csv). The top was
-given a new outline of 432 x 133.92 um (57,853 um2, 3.2:1) with the
-read rotator's crossing bits halved, an egress buffer that keeps
-sp_out_ready away from the SRAM read enables, and the tile-pulse logic
-placed in the band's middle. It has been placed and globally routed on
-that outline (runs route_gamboge_idx_trial_3 to _7; trial 7 reached
--18.1 ps of setup after repair at global route) but not yet routed to
-sign-off, so the last signed-off top layout is still run
-final_gamboge_idx_4 on the old 560 x 145.8 um outline, with the frozen RTL.
-`make signoff` has not run end to end from a clean build.
+**Status: both levels reach SIGNOFF PASS; the release is not made.** The
+partition `idx_port` passes sign-off (28 checks) on the layout of run
+final_idx_port_6 (RTL 553c39e, flow of commit 5811bb6). The top
+`gamboge_idx` passes on the layout of run final_gamboge_idx_5 (RTL
+6f82d35, partition of run final_idx_port_6): 432 x 138.24 um (59,720 um2),
+setup +22.9 ps at SS, routed clean in 17 passes. Both rows are in
+runs/signoff.csv. Each level was built stage by stage in its own folder,
+and the top's ECO took three rounds where the committed flow runs two (see
+the run record), so `make signoff` has not yet run end to end from a clean
+build, and `signoff run --release` has not run.
 
 ## RTL
 
@@ -46,37 +42,40 @@ Figures of the flow's synthesis at SS, every flop a scan flop:
 | level | RTL | cells | cell area | SRAMs | die |
 |---|---|---|---|---|---|
 | idx_port | 553c39e | 22,620 (sign-off's count) | 3,367 um2 | 3 x 64x64, 702 um2 | 100 x 76.68 um at 56% starting utilization |
-| gamboge_idx | 6f82d35 | 31,999 | 4,480 um2 | 16 x 128x64, 4,494 um2 | 432 x 133.92 um |
+| gamboge_idx | 6f82d35 | 31,979 (sign-off's count) | 4,480 um2 | 16 x 128x64, 4,494 um2 | 432 x 138.24 um |
 
 ## Targets
 
 Partition figures are from its sign-off of run final_idx_port_6 (RTL
-553c39e, flow of commit 5811bb6). Top figures are from the sign-off of run
-final_gamboge_idx_4 (frozen RTL, old outline) where that run is named, from
-its run 3 for the own checks, and from the global routes of trials 3 to 6
-for the new outline (trial 7: RTL 6f82d35, flow of commit 3d9855b). Times
-at SS unless stated.
+553c39e, flow of commit 5811bb6). Top figures are from the sign-off and the
+own checks of run final_gamboge_idx_5 (RTL 6f82d35, partition of run
+final_idx_port_6, flow of commit 45b5a74 to global route and of commit
+e321a5b for the ECO rounds as described in its record). Times at SS unless
+stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +1.5 ps; top -47.7 ps in func on the old outline (open); on the new outline -18.1 ps after repair at global route with the pins over the SRAM-free parts (trial 7; trial 6 -331.6 ps with the pins over the SRAMs) | final_idx_port_6, final_gamboge_idx_4, route_gamboge_idx_trial_6 and _7 |
-| hold at SS and FF | slack >= 0 in func and shift | idx_port +9.0 ps at FF, +36.9 ps in shift at SS; top +3.9 ps at FF on the old outline | final_idx_port_6, final_gamboge_idx_4 |
+| setup at SS | slack >= 0 in func and shift | idx_port +1.5 ps; top +21.3 ps | final_idx_port_6, final_gamboge_idx_5 |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port +9.0 ps; top +4.7 ps | final_idx_port_6, final_gamboge_idx_5 |
+| flat timing (own check, both netlists, each partition's parasitics) | slack >= 0 in func and shift at SS and FF | func: setup +1.5 ps, hold +8.8 ps at SS; setup +39.7 ps, hold +5.5 ps at FF; shift: hold +26.1 ps at SS, +5.5 ps at FF | final_gamboge_idx_5 |
 | tile interval (transpose) | 128 cycles | 128 | bench `test=workload`, RTL 6f82d35 |
 | turnaround | at most 15 core cycles | 15 | bench `test=workload`, RTL 6f82d35 |
 | Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois`, RTL 6f82d35 |
-| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat, at SS: insertion 468.7 ps; 48.4 ps in each partition; 72.7 ps across the hierarchy (old outline); partition port skew 17.8 ps | final_gamboge_idx_3, final_idx_port_6 |
-| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 138.3 ps, 1.8 ps in a lane, 4.5 ps across a port (old outline) | final_gamboge_idx_3 |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | partition: output setup +25.5 ps at SS, output hold +35.5 ps at FF; at the top pins every lane 2.6 to 20.6 ps ahead of its clock at SS, 5.2 to 13.8 ps at FF (old outline) | final_idx_port_6, final_gamboge_idx_4 (`make -f scripts/checks.mk lane-report`) |
-| SLVT share | at most 32% | partition 0.1%; top 0.5% (old outline) | final_idx_port_6, final_gamboge_idx_3 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.31% (VDD), 0.32% (VSS); top 2.02% (VDD), 2.15% (VSS) on the old outline | final_idx_port_6, final_gamboge_idx_4 |
-| slew | 320 ps on every pin | idx_port met (worst 309 ps at FF); its views now carry 320 ps on every input pin, so the top's repair and sign-off see them; top 10 pins over at SS on the old outline (open) | final_idx_port_6, final_gamboge_idx_4 |
-| DRC, LVS | clean | idx_port clean; top clean on the old outline | final_idx_port_6, final_gamboge_idx_4 |
+| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 442.8 ps at SS; skew 58.1 ps across the hierarchy and 38.5 ps in each partition at SS; insertion 278.0 ps, skew 42.8 and 25.0 ps at FF | final_gamboge_idx_5 |
+| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin at SS: at most 119.0 ps, 1.9 ps in a lane, 3.8 ps across a port; at FF 66.6, 2.0 and 4.1 ps | final_gamboge_idx_5 |
+| receive window at the pins | 260 ps each side of the rx_clk edge | capture setup 219.8 to 222.2 ps and hold 199.8 to 203.0 ps a lane at SS; 230.4 to 233.0 and 213.0 to 216.6 ps at FF | final_gamboge_idx_5 (lane report) |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | every bit -20.8 to -4.6 ps from its clock at SS, -15.5 to -7.8 ps at FF | final_gamboge_idx_5 (lane report) |
+| SLVT share | at most 32% | 0.2% of the 132,879 placed cells of all five levels (top 0.3%, partition 0.2%) | final_gamboge_idx_5 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.31% (VDD), 0.32% (VSS); top 2.01% (VDD), 2.15% (VSS) | final_idx_port_6, final_gamboge_idx_5 |
+| slew | 320 ps on every pin | met at both levels, SS and FF | final_idx_port_6, final_gamboge_idx_5 |
+| DRC, LVS | clean | clean at both levels | final_idx_port_6, final_gamboge_idx_5 |
 | partition starting utilization | 56% | 56% (100 x 76.68 um) | final_idx_port_6 |
 | partition die area | at most 8,200 um2 | 7,668 um2 | final_idx_port_6 |
-| top die area | at most 60,000 um2 | 57,853 um2 on the new outline (not signed off); 81,950 um2 on the old | route_gamboge_idx_trial_3 to _6, final_gamboge_idx_4 |
-| channels between partitions | at most 10 um | 8 um | route_gamboge_idx_trial_3 to _6 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,620 synthesized (sign-off's count); top 31,999 synthesized and 38,032 placed after the clock trees and global route; with four partitions of about 23,000 placed cells, about 130,000 in all | final_idx_port_6, route_gamboge_idx_trial_6 |
-| outline | about 5:1 | 432 x 133.92 um, 3.2:1 (unmet: the partition and the band of corridor and SRAMs above it need about 130 um of height at any width, so 5:1 would take about 650 um and 85,000 um2, see the specification's Outline) | route_gamboge_idx_trial_3 to _6 |
+| top die area | at most 60,000 um2 | 59,720 um2 (432 x 138.24 um) | final_gamboge_idx_5 |
+| channels between partitions | at most 10 um | 8 um | final_gamboge_idx_5 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,620 synthesized; top 31,979 synthesized; placed 23,739 a partition and 37,923 at the top, 132,879 in all (a third over the estimate, see the specification's Sizes) | final_idx_port_6, final_gamboge_idx_5 |
+| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: the partition and the band of corridor and SRAMs above it need about 135 um of height at any width, so 5:1 would take about 690 um and 95,000 um2, see the specification's Outline) | final_gamboge_idx_5 |
+| top power | reported | 275 mW at sign-off's corner, each partition at 32.5 mW | final_gamboge_idx_5 |
 
 ## Closed and open
 
@@ -86,6 +85,7 @@ Closed:
   buffer, boundary registers, 6-entry FIFO, far-die errors) was reviewed
   by a reader with no part in it, who worked cases through it; its eight
   findings are rows R17 to R24 of the review table, each with its fix.
+  Rows C1 to C8 name the run or test that covers each closure finding.
 - Bench: far-die protocol errors (`test=far_errors`: a tile start inside an
   open tile, sequence numbers E + 1 to E + 63, acknowledgements outside the
   window, data flits outside a tile); no replay and no NAK at full rate at
@@ -98,50 +98,43 @@ Closed:
   Scan shift passes through its two chains (4,248 flops) with rx_data
   toggling every cycle, which shows the shift-mode exception on rx_data
   (the capture flops load their scan input while scan_en is high).
+- Top `gamboge_idx`: SIGNOFF PASS, 29 checks, run final_gamboge_idx_5, on
+  the 432 x 138.24 um outline. The corridor went from 18 to 22.32 um after
+  detailed routing on 18 um held 12,502 violations after three passes, most
+  of them in the corridor's middle (run route_gamboge_idx_trial_7); the
+  top then routed clean in 17 passes and 61 minutes (trial 8). The ECO
+  runs a second round on the first round's routed result, since the
+  repair's own figure came out 19.4 ps optimistic once its nets were
+  routed.
+- Own checks on that layout, all PASS: flat core_clk and rx_clk, flat
+  timing in both modes at SS and FF, lane report (every lane at SS and FF;
+  the receive window now has 220 ps of setup and 200 ps of hold at SS),
+  SLVT share, scan shift through all ten chains (22,552 flops) with rx_data
+  toggling, and the four-state run on the layout netlists. The hand-off
+  files of both levels were collected from the signed-off layouts by
+  scripts/handoff.
 - Partition timing views carry a 320 ps slew limit on every input pin
   (flow/common/input_slew_limit.py), and the partition's core-side input
-  budgets come from the arrivals measured at the top (run
-  final_gamboge_idx_4).
-- Hand-off: `make handoff` and `make -f scripts/checks.mk lane-report` are
-  written and were run on the layouts of runs final_gamboge_idx_4 and
-  final_idx_port_5: every lane passes at both corners.
+  budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
-  three densest 10 um squares of each (route_drc_iterations.txt); the
-  partition routed in six iterations.
-- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 11.4 min
-  (commit e9e72c3, beside a detailed route at 12 threads; 6.4 min alone at
-  commit 943e7f8).
+  three densest 10 um squares of each (route_drc_iterations.txt).
+- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 8.5 min
+  (commit e321a5b, beside the top's sign-off and own checks).
 
 Open:
-- The top on the new outline does not yet reach detailed routing with its
-  timing nearly met. Over trials 3 to 6 the worst setup slack after repair
-  at global route went from -16.2 to -331.6 ps with small RTL changes, and
-  the worst paths moved between units (the read enables, the egress pins,
-  the descriptor queue, the write crossbar). On the clock-tree database of
-  trial 6, timed with placement parasitics, the worst core_clk path is
-  -10.0 ps: the global route, not the placement, made the long nets (a
-  clock leaf at 681 ps, a data net at 57.5 fF), and its incremental route
-  then stopped with GRT-0228 at a GCell over u_port3. Read guide by
-  guide, hundreds of nets carry 400 to 600 um of route for 50 to 150 um
-  boxes, most between the north-edge pins above the SRAMs and the corridor
-  (run route_gamboge_idx_trial_6). With each column's pins moved over
-  the part of the column that its SRAMs leave free (run
-  route_gamboge_idx_trial_7), the detours are gone and setup after repair
-  at global route is -18.1 ps (TNS -424 ps), close enough to route; its
-  detailed routing was started and not finished. Next: that run through
-  detailed routing, ECO, fill and sign-off, then the own checks.
-- The top's sign-off, flat timing, clock and lane reports, scan shift and
-  four-state run on the new outline have not run. The figures of the old
-  outline (run final_gamboge_idx_4: setup -47.7 ps at SS on the read
-  enables and REPLAY_TIMEOUT into u_port3, 10 slew misses; run 3's flat
-  timing -94.8 ps into u_port3) are what the new RTL and outline address.
-- `make signoff` and `make handoff` end to end from a clean build, and the
-  top's row in runs/signoff.csv.
+- `make signoff` from a clean checkout has not run end to end. Each level
+  was built stage by stage, the top in a scratch folder, and the top's ECO
+  took three rounds (the third by the flow's second-round target after a
+  fix to the slew step) where the committed flow runs two. A clean build
+  therefore will not reproduce run final_gamboge_idx_5 cell for cell.
+- `signoff run --release` on each level and release 1.0.
+- `make handoff` end to end (the hand-off was collected by scripts/handoff
+  from the folders of the signed-off runs).
 - Synthesis by ABC gave different netlists for the same RTL in different
   build folders (3,367 and 3,387 um2 for the partition), so a rebuild in
   another folder reproduces a level's function and constraints but not its
   exact layout.
-- The aspect ratio of about 5:1 is not met (3.2:1, cause above).
+- The aspect ratio of about 5:1 is not met (3.1:1, cause above).
 
 Known weaknesses, kept as listed:
 - The clock-gate enable and the third replay SRAM's write enable survive as
