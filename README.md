@@ -19,7 +19,7 @@ partition `idx_port` passes sign-off (28 checks) on the layout of run
 final_idx_port_6 (RTL 553c39e, flow of commit 5811bb6). The top
 `gamboge_idx` passes on the layout of run final_gamboge_idx_5 (RTL
 6f82d35, partition of run final_idx_port_6): 432 x 138.24 um (59,720 um2),
-setup +22.9 ps at SS, routed clean in 17 passes. Both rows are in
+setup +21.3 ps at SS in sign-off, routed clean in 17 passes. Both rows are in
 runs/signoff.csv. Each level was built stage by stage in its own folder,
 and the top's ECO took three rounds where the committed flow runs two (see
 the run record), so `make signoff` has not yet run end to end from a clean
@@ -118,8 +118,8 @@ Closed:
   budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt).
-- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 8.5 min
-  (commit e321a5b, beside the top's sign-off and own checks).
+- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 7.5 min
+  (commit ffe7ce9; 8.5 min at commit e321a5b beside the top's sign-off).
 
 Open:
 - `make signoff` from a clean checkout has not run end to end. Each level
@@ -137,6 +137,14 @@ Open:
 - The aspect ratio of about 5:1 is not met (3.1:1, cause above).
 
 Known weaknesses, kept as listed:
+- The ECO's timing repair times the nets it adds or changes without wire
+  (EST-0027), so its own figure is optimistic (by 19.4 ps on the top's first
+  round); the second round and its 25 ps aim make up for it rather than
+  remove the cause.
+- On the top, repair_design at a 20% slew margin in the ECO added 118
+  buffers and the detailed placer then crashed (signal 11); the ECO keeps
+  the plain limit and swaps slow drivers to SLVT instead (run
+  final_gamboge_idx_5).
 - The clock-gate enable and the third replay SRAM's write enable survive as
   mutants at the partition: the enable is tied high, and extra writes
   reach only the entry that the next new flit rewrites before any replay
