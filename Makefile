@@ -55,23 +55,39 @@ handoff: final-gamboge_idx $(addprefix abstract-,$(LEVELS))
 
 # SIGN-OFF
 # Every level from a clean build to GDS, then signoff at each level and the
-# project's own checks on the layout netlists. Each check runs even when an
-# earlier one fails; the target fails if any did. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# project's own checks on the layout netlists. The partition's sign-off runs
+# beside the top's build on PARTITION_SIGNOFF_CORES, and the own checks side
+# by side, one log each in $(BUILD)/checks. Each runs even when another
+# fails; the target fails if any did. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
 SIGNOFF_CHECKS := scan-shift clock-reports lane-report xcheck-netlist
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 4
+PARTITION_SIGNOFF_CORES ?= 3
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) final-gamboge_idx
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) -f scripts/checks.mk BUILD=$(BUILD) $$check || failed="$$failed $$check"; \
-	done; \
+	$(MAKE) abstract-idx_port
+	@rm -rf $(BUILD)/checks; mkdir -p $(BUILD)/checks; failed=""; built=1; \
+	signoff run signoff/idx_port.toml -j $(PARTITION_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/idx_port \
+	  > $(BUILD)/checks/signoff_idx_port.log 2>&1 & partition=$$!; \
+	$(MAKE) final-gamboge_idx || { built=0; failed="$$failed build-gamboge_idx"; }; \
+	wait $$partition || failed="$$failed idx_port"; \
+	tail -1 $(BUILD)/checks/signoff_idx_port.log; \
+	if [ $$built = 1 ]; then \
+	  signoff run signoff/gamboge_idx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gamboge_idx \
+	    || failed="$$failed gamboge_idx"; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    { $(MAKE) --no-print-directory -f scripts/checks.mk BUILD=$(BUILD) $$check > $(BUILD)/checks/$$check.log 2>&1; \
+	      echo $$? > $(BUILD)/checks/$$check.rc; } & \
+	  done; \
+	  wait; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    echo "$$check: exit $$(cat $(BUILD)/checks/$$check.rc 2>/dev/null || echo none), last lines of $(BUILD)/checks/$$check.log"; \
+	    tail -3 $(BUILD)/checks/$$check.log; \
+	    [ "$$(cat $(BUILD)/checks/$$check.rc 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
+	  done; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGNOFF PASS"
 
