@@ -10,9 +10,6 @@ and rows P1 onwards from the project's own work. Rows C1 to C8 come from a
 reading of the implemented design and its runs, and rows R17 to R24 from a
 reading of the plan as revised for them.
 
-"Planned" in the last column means that the test or run is named but has not
-run yet. The status of each is kept in the README's table of open items.
-
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 28 20
@@ -26,7 +23,7 @@ run yet. The status of each is kept in the README's table of open items.
      - Acknowledgements taken from flits that fail CRC. With flits 8 to 50 unacknowledged and the far end at 10, a bit error turns ack 10 into 42 and flits 11 to 42 are released without being delivered.
      - serious
      - Ack and NAK are taken only from flits whose CRC passes, including flits whose data are dropped. An ack outside the window is ignored.
-     - Murphi message model with corrupted words; bench run ``test=errors`` with bit errors on lanes 8 and 9
+     - Murphi message model with corrupted words; bench run ``test=link_errors`` with bit errors on lanes 8 and 9
    * - R2
      - Deskew could never train, because rx_rst_n was held while the link was down, which is when the pattern arrives.
      - serious
@@ -36,7 +33,7 @@ run yet. The status of each is kept in the README's table of open items.
      - A core reset on one die let the two retry states disagree, so the far die accepted a new flit under an old number.
      - serious
      - A core reset forces the TRAIN pattern from its first edge, so the link drops at both ends and both retry states restart at 0.
-     - Murphi message model with a reset event; bench run ``test=linkdrop`` with a far core reset in mid-traffic, ``test=resets`` with core_rst_n
+     - Murphi message model with a reset event; bench run ``test=link_drop`` with a far core reset in mid-traffic, ``test=resets`` with core_rst_n
    * - R4
      - Positions taken from d[10:0] lost the destination tile. N = 65,536, g = 3 mixed three destination blocks in one slot.
      - serious
@@ -81,12 +78,12 @@ run yet. The status of each is kept in the README's table of open items.
      - A link that drops in mid-tile left the shared slot stuck, or filled it from the wrong tile, because the header has no tile number.
      - serious
      - Tile numbers are exchanged in the training pattern and both ends resume at the later one. Lost shares are counted as written, the tile is drained whole and counted in ``TILE_STATUS``.
-     - bench run ``test=linkdrop`` (CRC burst after 64 flits of one port)
+     - bench run ``test=link_drop`` (CRC burst after 64 flits of one port)
    * - R13
      - The link came up on the same pattern that took it down. A side that went up on LOCKED could leave the far side down, or be dropped again by pattern words in flight.
      - serious
      - A third code, SEE_LOCK. The link goes up on SEE_LOCK, or on a good flit after sending it. Once up only TRAIN and LOCKED take it down.
-     - Murphi message model with bring-up; bench run ``test=linkdrop`` with a lost SEE_LOCK word
+     - Murphi message model with bring-up; bench run ``test=link_drop`` with a lost SEE_LOCK word
    * - R14
      - The drain could read a word in the cycle that the fill wrote its other half. Rows 2m and 2m+1 share a word, and the SRAM does not promise the read.
      - serious
@@ -98,27 +95,27 @@ run yet. The status of each is kept in the README's table of open items.
      - The descriptor is frozen per slot when the first port starts the tile. Every port and the drain use that entry.
      - bench run ``test=registers`` with one far die starting 40 cycles late
    * - R16
-     - The short clock branch to the launch row broke the core_clk skew targets: launch flops 70 to 130 ps ahead within a partition.
+     - The short clock branch to the launch row broke the core_clk skew targets, with launch flops 70 to 130 ps ahead within a partition.
      - serious
      - The whole partition tree, launch row included, is built to 170 +/- 30 ps, the top trunk is lengthened, and the transmit budget is recomputed.
      - flat-timing skew script: 48.4 ps inside each partition copy, launch row included, and 72.7 ps across the hierarchy at SS (run final_gamboge_idx_3)
    * - P1
-     - A two-word deskew history cannot align a 31-bit spread when the latest lane's bit phase is 15: the earliest lane then needs 46 bits of delay.
+     - A two-word deskew history cannot align a 31-bit spread when the latest lane's bit phase is 15, because the earliest lane then needs 46 bits of delay.
      - serious
      - Three words of history and a delay of 0 to 47 bits.
      - bench run ``test=skew`` with spreads of 31 bits at every bit phase
    * - P2
      - Training pattern words could be taken for flits when the link is down, or flits for pattern words when it is up.
      - minor
-     - Pattern words carry the same value on all ten lanes and none has a valid CRC (all 8,195 values checked when the format was chosen).
-     - bench runs ``test=skew`` and ``test=errors``
+     - Pattern words carry the same value on all ten lanes and none has a valid CRC (none of the 8,196 values has one).
+     - bench runs ``test=skew`` and ``test=link_errors``
    * - P3
-     - Deskew took a false alignment one pattern period off for spreads of 17 bits or more (lanes at 0 and 31 bit times): data flits failed CRC after lock and the link dropped.
+     - Deskew took a false alignment one pattern period off for spreads of 17 bits or more (lanes at 0 and 31 bit times). Data flits failed CRC after lock and the link dropped.
      - serious
      - The delays must span at most 31 bits. The search starts only at a marker that follows 33 marker-free bit times, which is the earliest lane's.
      - bench runs ``test=skew`` (both seeds failed before the fix and pass after it)
    * - P4
-     - Far code and tile numbers kept across a reset: a side recorded pattern words during its own retrain, or kept the far die's numbers across its TRAIN or a corrupted TRAIN, and the two dies resumed at different tiles.
+     - Far code and tile numbers were kept across a reset. A side recorded pattern words during its own retrain, or kept the far die's numbers across its TRAIN or a corrupted TRAIN, and the two dies resumed at different tiles.
      - serious
      - Far values are recorded only while sending LOCKED or SEE_LOCK and cleared by a TRAIN code or a CRC error while down. The pattern starts with the marker and a TRAIN word after a drop or reset.
      - Murphi message model (the three traces reproduce with the old rules); bench runs ``test=link_drop`` (far core reset while down after the numbers were exchanged, with and without corrupted TRAIN and tile words) and ``test=resets`` (core reset while the far SEE_LOCK pattern arrives)
@@ -133,7 +130,7 @@ run yet. The status of each is kept in the README's table of open items.
      - The die is 432 um wide from the partition row, stage B selects each bank's half by its bank, so 512 bits cross, and the corridor is sized from the global route on the new outline. The aspect ratio (about 3.1:1) and its cause are stated in the specification.
      - top sign-off goal die_area_um2: 59,720 um2 on 432 x 138.24 um, the corridor raised to 22.32 um for detailed routing (runs route_gamboge_idx_trial_7 and _8, final_gamboge_idx_5)
    * - C2
-     - sp_out_ready arrives 400 ps into the cycle and reached the read enables of the reorder SRAMs across the die through the drain's decode: setup -47.7 ps at SS (run final_gamboge_idx_4).
+     - sp_out_ready arrives 400 ps into the cycle and reached the read enables of the reorder SRAMs across the die through the drain's decode, with setup -47.7 ps at SS (run final_gamboge_idx_4).
      - serious
      - An egress buffer of four beats. sp_out_ready moves only the buffer's read pointer and count, and the drain issues from the registered count.
      - bench runs ``test=workload`` (tile interval 128, turnaround 15) and ``test=drain`` with back-pressure; top sign-off setup +21.3 ps at SS with no read enable or sp_out_data among the worst paths (run final_gamboge_idx_5)
@@ -160,7 +157,7 @@ run yet. The status of each is kept in the README's table of open items.
    * - C7
      - Detailed routing of the top took 30 iterations and about three hours on violations whose place was not recorded.
      - minor
-     - The router writes a report every iteration and the flow prints the three densest 10 um squares of each. On the 18 um corridor the reports put 9,000 of 13,735 violations in the corridor's middle, on five- and six-input cells, with the corridor's horizontal layers about 80% full; the corridor is now 22.32 um.
+     - The router writes a report every iteration and the flow prints the three densest 10 um squares of each. On the 18 um corridor the reports put 9,000 of 13,735 violations in the corridor's middle, on five- and six-input cells, with the corridor's horizontal layers about 80% full. The corridor is now 22.32 um.
      - partition routing of run final_idx_port_6 (six iterations); top routing of run route_gamboge_idx_trial_8: 17 passes in 61 minutes, 0 violations (trial 7: 12,502 left after its third pass)
    * - C8
      - Three mutant survivors were argued away because a far die that keeps the protocol never sends the distinguishing input.
@@ -170,12 +167,12 @@ run yet. The status of each is kept in the README's table of open items.
    * - R17
      - As the plan stated the pipeline (a beat entering the buffer three edges after its read), four egress entries would make the drain skip every fifth cycle with sp_out_ready always high, and a tile would drain in 160 cycles.
      - serious
-     - The plan's timing was a cycle off: the bank read is the first of the three steps, so a beat enters the buffer two edges after its read is issued and the count holds three beats. Four entries issue every cycle, and the text now says so.
+     - The plan's timing was a cycle off. The bank read is the first of the three steps, so a beat enters the buffer two edges after its read is issued and the count holds three beats. Four entries issue every cycle, and the text now says so.
      - bench run ``test=workload``: tile interval 128 and every egress beat at the same cycle and with the same data as before the buffer
    * - R18
      - The top's strip of port buffers puts a cell between each PHY pin and the partition pin, which the requirements' rule of no logic between pins and flops forbids.
      - serious
-     - No change: a buffer is not logic, and sign-off's electrical check wants a buffer at every switching port. The transmit budget keeps its 15 ps for the buffers and wire.
+     - No change, because a buffer is not logic and sign-off's electrical check wants a buffer at every switching port. The transmit budget keeps its 15 ps for the buffers and wire.
      - sign-off electrical; per-lane transmit report
    * - R19
      - The FIFO analysis covered a steady phase only. A link that locks with the core synchronizer late and whose phase then moves by 0.95 ns refuses a word at 6 entries.
@@ -190,7 +187,7 @@ run yet. The status of each is kept in the README's table of open items.
    * - R21
      - The Galois gap bound G >= 8 predates the boundary register and the four-cycle rule: the start of tile i+2 is refused for G below 11.
      - minor
-     - The bound is recomputed with the boundary register: G >= 10, and G = 16 leaves 12 cycles for phase differences. rx_tile_ok needs three cycles high, not four, since the boundary register delays the descriptor alike.
+     - Recomputed with the boundary register, the bound is G >= 10, and G = 16 leaves 12 cycles for phase differences. rx_tile_ok needs three cycles high, not four, since the boundary register delays the descriptor alike.
      - bench run ``test=galois``
    * - R22
      - The receive rules did not list an open tile among the refusals, so a start inside an open tile could be read as taken, with the dies one tile apart afterwards.

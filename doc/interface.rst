@@ -4,8 +4,7 @@ Gamboge-IDX interface
 This note defines what is seen at the ports and registers of the top
 ``gamboge_idx`` and of the port partition ``idx_port``. It is written so that
 a testbench can be built from it alone. The function behind the ports (index
-law, retry rules, tile slots) is specified in the plan, section by section as
-named below.
+law, retry rules, tile slots) is given in the Gamboge-IDX specification.
 
 Top-level ports
 ---------------
@@ -137,7 +136,7 @@ The egress stream is a sequence of tiles of exactly 128 beats in the order in
 which their descriptors were pushed, each beat carrying output positions 16b to
 16b+15 of that tile. ``sp_out_valid`` stays high until the beat is taken, and
 the data do not change meanwhile. A tile that lost flits on a link drop is
-still drained whole; the lost positions carry undefined data, and the tile is
+still drained whole. The lost positions carry undefined data, and the tile is
 counted in ``TILE_STATUS``.
 
 Register port
@@ -236,15 +235,15 @@ Outcomes where requests meet
    * - A write to ``DESC_G``, ``DESC_Q`` or ``DESC_TILE`` during traffic
      - Changes only descriptors pushed later. A tile in flight keeps the descriptor frozen for it.
    * - ``DESC_PUSH`` in the cycle that a tile takes the queue head
-     - Both happen; the count is unchanged. The pushed descriptor goes to the tail.
+     - Both happen and the count is unchanged. The pushed descriptor goes to the tail.
    * - ``DESC_PUSH`` with four descriptors queued and none taken that cycle
      - The push is dropped and the overflow bit is set.
    * - A tile start with the queue empty
      - The tile start is refused (the flit is dropped and NAKed) until a descriptor is pushed.
    * - A write to ``PORT_STATUS{p}`` or ``TILE_STATUS`` in a cycle with a counted event
-     - The clear wins; that event is not counted.
+     - The clear wins, and that event is not counted.
    * - A write to ``TX_GAP`` during a gap
-     - The gap in progress keeps its length; the next gap uses the new value.
+     - The gap in progress keeps its length, and the next gap uses the new value.
    * - A write to ``REPLAY_TIMEOUT`` with a time-out counting
      - The new value applies two cycles after the write, compared with the count so far, since each port registers it again at its boundary.
    * - Egress back-pressure (``sp_out_ready`` low)
@@ -294,7 +293,7 @@ While the link is up every cycle carries a flit:
      - Sequence number of a data flit. Ignored in an idle flit.
    * - 7
      - ``ack_valid``
-     - ``ack_seq`` is valid: at least one data flit has been taken in order since the link came up.
+     - ``ack_seq`` is valid, because at least one data flit has been taken in order since the link came up.
    * - 6
      - ``nak``
      - Resend from the flit after ``ack_seq``.
@@ -331,10 +330,10 @@ on all ten lanes, repeating every four cycles:
 
 Every word but the marker has bits 15 and 0 low, so the 16 ones of the marker
 are found at exactly one bit position in a lane. No pattern word has a valid
-CRC when read as a flit (all 8,195 values were checked), so a receiver tells
+CRC when read as a flit (none of the 8,196 values has one), so a receiver tells
 flits from pattern words by the CRC alone.
 
-Receive timing at the pins is center aligned: every lane is valid from 260 ps
+Receive timing at the pins is center aligned, with every lane valid from 260 ps
 before to 260 ps after each rising edge of ``rx_clk{p}``. Transmit lanes change
 within 80 ps of each rising edge of ``tx_clk{p}`` at SS and at FF.
 
@@ -438,13 +437,13 @@ Resets
      - effect of this reset alone
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - Clears every core register, the descriptor queue, both tile slots (their data are lost) and the retry state of every port. Every port sends the TRAIN pattern from the first cycle of the reset, so every link goes down at both ends. The crossing FIFOs are emptied on both sides; lane lock and deskew settings are kept. ``sp_in_ready``, ``sp_out_valid`` and ``csr_ack`` are low from the first core clock edge of the reset until it ends.
+     - Clears every core register, the descriptor queue, both tile slots (their data are lost) and the retry state of every port. Every port sends the TRAIN pattern from the first cycle of the reset, so every link goes down at both ends. The crossing FIFOs are emptied on both sides, and lane lock and deskew settings are kept. ``sp_in_ready``, ``sp_out_valid`` and ``csr_ack`` are low from the first core clock edge of the reset until it ends.
    * - ``rx_rst_n{p}``
      - 16 ``rx_clk{p}`` cycles
      - Clears port p's lane capture, deskew and lock, and empties its crossing FIFO on both sides. Port p's link goes down, its partial receive tile is aborted, and it sends TRAIN until its lanes lock again. Other ports go on.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
-     - Clears the register port handshake. An access in progress is abandoned; a write already acknowledged has taken effect, one not yet acknowledged may or may not have. No register changes.
+     - Clears the register port handshake. An access in progress is abandoned. A write already acknowledged has taken effect, and one not yet acknowledged may or may not have. No register changes.
 
 The resets are asserted asynchronously and released synchronously in their own
 domains. A reset shorter than its minimum has no specified effect. After any

@@ -679,6 +679,84 @@ leave free, so that their nets reach the corridor without crossing the
 SRAMs, over which only M5 to M7 are open. The register port lies at the north-west end.
 The top routes on M1 to M7, over the partitions on M7 only.
 
+Pins and macros as built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of both levels is on M5 at the die edge, on an M5 track.
+The pin positions of the top are listed in the integration notes, section
+Pins. The supply pins are the M9 straps of the top and the M6 straps of the
+partition.
+
+.. list-table:: Pin plan by interface (run final_gamboge_idx_5)
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - edge and place
+   * - PHY port p
+     - ``rx_clk{p}``, ``rx_rst_n{p}``, ``rx_data{p}``, ``tx_clk{p}``,
+       ``tx_data{p}``, 323 a port
+     - south, each directly under the partition pin that it feeds, 0.288 um
+       pitch
+   * - scratchpad, column p
+     - ``sp_in_data`` slot p (128) and ``sp_out_data`` lanes p, p+4, p+8,
+       p+12 (128)
+     - north, over the part of column p that its SRAMs leave free, 0.192 um
+       pitch
+   * - scratchpad control and core clock
+     - ``sp_in_valid``, ``sp_in_ready``, ``core_rst_n``, ``core_clk``,
+       ``sp_out_valid``, ``sp_out_ready``
+     - north, at the centre, 0.576 um pitch
+   * - register port
+     - ``reg_clk``, ``reg_rst_n``, ``csr_*``, 85 pins
+     - north, from x = 8 um, 0.192 um pitch
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, 22 pins
+     - north, ending 2 um from the east corner, 0.192 um pitch
+   * - partition, PHY side
+     - receive lanes with ``rx_clk`` and ``rx_rst_n`` in their middle,
+       transmit lanes with ``tx_clk`` in their middle
+     - south, receive in the west half, transmit in the east half
+   * - partition, core side
+     - 393 pins to and from the top, with ``core_clk`` and the scan ports
+     - north, above the units that use them
+
+.. list-table:: Macros (run final_gamboge_idx_5, lower left corner in um)
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - place
+     - orientation
+   * - ``u_port0`` to ``u_port3``
+     - idx_port, 100 x 76.68 um
+     - x = 3.888 + 108p, y = 4.32
+     - R0
+   * - reorder banks p and p+8, columns 0 and 1
+     - fakeregfile_128x64, 8.36 x 33.6 um
+     - x = 3.888 + 108p and 38.608 + 108p, y = 101.52
+     - MY
+   * - reorder banks p+4 and p+12, columns 0 and 1
+     - fakeregfile_128x64
+     - x = 24.248 + 108p and 58.968 + 108p, y = 101.52
+     - R0
+   * - reorder banks p and p+8, columns 2 and 3
+     - fakeregfile_128x64
+     - x = 40.448 + 108p and 75.168 + 108p, y = 101.52
+     - MY
+   * - reorder banks p+4 and p+12, columns 2 and 3
+     - fakeregfile_128x64
+     - x = 60.808 + 108p and 95.528 + 108p, y = 101.52
+     - R0
+   * - replay SRAMs of each partition
+     - fakeregfile_64x64, 8.36 x 28 um
+     - x = 53.794, 72.154 and 90.514, y = 12.96 (partition coordinates)
+     - R0
+
+Each mirrored pair faces its pins (on the SRAM's west edge in R0) into the
+12 um logic channel between its two banks. The replay SRAMs face west, to
+the transmit logic.
+
 Outline
 ~~~~~~~
 
@@ -761,6 +839,45 @@ rx_clk insertion from the top pin to the capture flops is at most 250 ps, with
 15 ps of skew within a lane and 40 ps across a port, built as a balanced spine
 along the capture row.
 
+The clock reports time both netlists flat with each level's extracted
+parasitics. As built:
+
+.. list-table:: Clock trees (run final_gamboge_idx_5 with partition final_idx_port_6)
+   :header-rows: 1
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+     - limit (ps)
+   * - core_clk insertion, pin to register
+     - 384.7 to 442.8
+     - 235.2 to 278.0
+     - 600
+   * - core_clk skew across the hierarchy
+     - 58.1
+     - 42.8
+     - 100
+   * - core_clk skew within a partition
+     - 38.5
+     - 25.0
+     - 80
+   * - rx_clk insertion
+     - 115.2 to 119.0
+     - 62.4 to 66.6
+     - 250
+   * - rx_clk skew within a lane, within a port
+     - 1.9, 3.8
+     - 2.0, 4.1
+     - 15, 40
+   * - transmit bits against their tx_clk
+     - -20.8 to -4.6
+     - -15.5 to -7.8
+     - +/-80
+   * - receive capture slack per lane, setup and hold
+     - 219.8 to 222.2, 199.8 to 203.0
+     - 230.4 to 233.0, 213.0 to 216.6
+     - 0
+
 Power
 -----
 
@@ -769,6 +886,14 @@ straps and M8/M9 supply straps, with macro grids over the SRAMs. The static IR
 drop budget of 3% per rail is split 0.5% inside the partition and 2.5% at the
 top, which is fed at bump-sized source areas. For IR we take 2 mW per 128x64
 SRAM and 1 mW per 64x64 SRAM.
+
+The bumps assumed for IR stand on a 43.2 um grid for each rail, VSS offset
+by half a pitch in both directions, each 16 um pad feeding the M9 straps
+under it. The straps and bump positions are listed in the integration notes,
+section Power. As built, the partition drops 0.31% on VDD and 0.32% on VSS
+(run final_idx_port_6), and the top 2.01% and 2.15% with the partitions' own
+drop excluded (run final_gamboge_idx_5), 2.47% at most in all against the 3%
+budget. Sign-off gives 275 mW for the block.
 
 Scan
 ----
@@ -785,3 +910,35 @@ while ``scan_en`` is high, so ``rx_data`` is not sampled and its pins have no
 timed path in that mode. The shift-mode constraints therefore leave rx_data
 out, and no hold buffer is added for it. A scan-shift run with rx_data
 toggling shows that the chains shift unchanged.
+
+As built there are ten chains, 22,552 flops in all (run
+final_gamboge_idx_5): the top's core_clk chain of 5,475 flops and reg_clk
+chain of 85, and in each partition a core_clk chain of 2,367 and an rx_clk
+chain of 1,881. The 38 reset synchronizer flops are on no chain.
+
+Margins
+-------
+
+.. list-table:: Timing margins as built (sign-off and flat clock reports)
+   :header-rows: 1
+
+   * - figure
+     - setup at SS (ps)
+     - hold (ps)
+     - run
+   * - partition alone, sign-off
+     - +1.5
+     - +9.0, worst of SS and FF
+     - final_idx_port_6
+   * - top with the partitions by their views, sign-off
+     - +21.3
+     - +4.7, worst of SS and FF
+     - final_gamboge_idx_5
+   * - flat func, both netlists
+     - +1.5 (+39.7 at FF)
+     - +8.8 at SS, +5.5 at FF
+     - final_gamboge_idx_5
+   * - flat shift, both netlists
+     - +7,314.5 (10 ns period)
+     - +26.1 at SS, +5.5 at FF
+     - final_gamboge_idx_5

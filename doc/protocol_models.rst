@@ -125,7 +125,7 @@ Findings
 --------
 
 With the rules of the specification, the checks found that R1 and R3 of the
-design review are caught: believing the acknowledgement of a corrupted flit
+design review are caught. Believing the acknowledgement of a corrupted flit
 releases a flit that B refused (B NAKs flit 0 for back-pressure, and a
 corrupted idle flit from B read as ack 0 releases it), and restarting the
 retry state on a core reset without a drop misaligns the tiles. Both rules
@@ -190,7 +190,7 @@ The first four belong in "Link bring-up", the rest in the retry sections.
    to LOCKED, which takes the far side down again if it has already come up.
 4. "Sending SEE_LOCK" means that the side's code is SEE_LOCK before the word
    is received. A SEE_LOCK word that completes the side's own conditions does
-   not also bring the link up, the next SEE_LOCK or flit does.
+   not also bring the link up. The next SEE_LOCK or flit does.
 5. A replay is in progress from the NAK or time-out until its last flit has
    been sent, including the cycle in which the last read's data leaves the
    SRAM. New flits wait for it.

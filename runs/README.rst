@@ -270,8 +270,9 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 37,952
      - see the record
 
-The records of these runs are in the .rst file of each run's name, each
-beside a folder with the report excerpts and the layout picture.
+The record of each run is the .rst file of its name. Where a run kept
+report excerpts or a layout picture, they are in the folder of the same
+name.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
 the partition's layout of run final_idx_port_6 and the top's of run

@@ -5,9 +5,9 @@ set scale [$block getDbUnitsPerMicron]
 # BUMPS
 # Each rail's bumps stand on a 43.2 um grid, VSS offset by half a pitch in
 # both directions. A bump's 16 um pad feeds the M9 straps of its net under
-# it at four points. The rows are centred on the die's height: counted
-# from the bottom edge VSS got only two rows on the 133.92 um die. On the
-# 138.24 um die each rail gets three.
+# it at four points. The rows are centred on the die's height, because
+# counted from the bottom edge VSS got only two rows on the 133.92 um die.
+# On the 138.24 um die each rail gets three.
 set pitch 43.2
 set pad 16.0
 

@@ -38,9 +38,9 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # UTILIZATION
-# The partition is sized for the specification's 56% of synthesized cells
-# and SRAMs over the core. Cells, taps and SRAMs after placement come within
-# two points below, since ABC's buffers give way to fewer repair buffers, and
+# The partition is sized for 56% of synthesized cells and SRAMs over the
+# core. After placement, cells, taps and SRAMs may come up to two points
+# below, because ABC's buffers give way to fewer repair buffers, or up to
 # fifteen above.
 set cell_area 0.0
 foreach inst [$block getInsts] {

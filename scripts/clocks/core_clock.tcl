@@ -6,7 +6,7 @@ set partition_skew_limit [setting CORE_PARTITION_SKEW_LIMIT 80]
 set insertion_limit [setting CORE_INSERTION_LIMIT 600]
 
 # REGISTER CLOCK PINS
-# Only the kit's flops count. Clock gates are no sinks of the tree, and the
+# Only the kit's flops count. Clock gates are not sinks of the tree, and the
 # SRAM clock pins are tapped early on purpose.
 set clock [port_clock core_clk]
 set latencies [dict create]

@@ -71,8 +71,8 @@ class Netlist:
     def cell_type(self, cell):
         return self.cells[cell]["type"]
 
-    # Chain successors of a net, through buffers and inverters only: SI pins
-    # and output port bits, each with the inversions on the way.
+    # Chain successors of a net (SI pins and output port bits) through buffers
+    # and inverters only, each with the inversions on the way.
     def successors(self, bit):
         found = []
         stack = [(bit, 0)]
@@ -258,8 +258,8 @@ def write_testbench(netlist, top, clocks, chains, out):
         elif name in ("scan_en", "test_mode") or re.search(r"rst_n", name):
             value = f"{{{size}{{1'b1}}}}"
         elif name.startswith("rx_data"):
-            # Shift timing leaves rx_data out, since the capture flops
-            # take their scan input then, so the lanes toggle every cycle.
+            # The lanes toggle every cycle. Shift timing leaves rx_data out,
+            # because the capture flops take their scan input then.
             value = f"{name}_toggle"
             words = ", ".join(["$urandom"] * ((size + 31) // 32))
             toggles.append(f"  logic [{size - 1}:0] {name}_toggle = '0;")
