@@ -48,7 +48,7 @@ reading of the plan as revised for them.
      - The read rotator dropped the carry. With R = 1 lanes 3, 7, 11 and 15 took the wrong positions.
      - serious
      - Lane k reads bank (k - q0) mod 16, and the in-group rotation includes the carry from the low two bits.
-     - bench run ``test=backpressure`` with drains at every q0 mod 16
+     - bench run ``test=drain`` with drains at every q0 mod 16
    * - R7
      - The sustained rate was below 16 coefficients per cycle and the figure did not show it.
      - serious
