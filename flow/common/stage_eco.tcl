@@ -66,7 +66,8 @@ if {$rerouting} {
   set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew or capacitance misses (extracted)" \
     $setup_before $hold_before $electrical_before]
-  set clean [expr {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $electrical_before == 0}]
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+  set clean [expr {$setup_before >= $setup_margin && $hold_before >= $eco_hold_margin && $electrical_before == 0}]
 }
 
 if {$rerouting} {
@@ -129,8 +130,10 @@ if {$rerouting} {
   # A net whose global route reaches only some of its pins stops the moves
   # that rebuffer (RSZ-0074 on a FIFO storage net of the partition), while
   # sizing and threshold swaps need no route tree.
-  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-  if {$setup_before < 0 && [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
+  # A round with a margin repairs up to it also where it starts without a
+  # miss, because flat timing read 4.5 ps less than the partition views on a
+  # path out of u_port0 (run clean_build_1).
+  if {$setup_before < $setup_margin && [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
     puts "eco: setup repair stopped ($message), sizing only"
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
