@@ -138,7 +138,7 @@ reading of the plan as revised for them.
      - Flat timing at SS missed by -94.8 ps on 272 endpoints from the top's register file and slot control into u_port3, which the top's sign-off through the partition's views does not see (run final_gamboge_idx_3).
      - serious
      - Configuration and slot-control inputs are registered at the partition's pins, and the partition's input budgets come from the arrivals measured at the top (run final_gamboge_idx_4).
-     - partition sign-off with the new budgets (run final_idx_port_6); flat timing in both modes at SS and FF (own check, run final_gamboge_idx_5)
+     - partition sign-off with the new budgets (run final_idx_port_6); flat timing in both modes at SS and FF (own check, run final_gamboge_idx_5). The first clean ``make signoff`` (run clean_build_1) missed flat func setup by 3.3 ps at SS on two paths out of u_port0, read at +1.2 ps through the views, because the ECO's second round repaired only a miss. It now repairs up to its 25 ps margin (run clean_build_1_eco).
    * - C4
      - The partitions' input pins had no slew limit in their views, so neither repair nor sign-off looked at them: 34 of 1,484 over 320 ps, 651 ps at u_port0/scan_in[1] (run final_gamboge_idx_3).
      - serious

@@ -300,6 +300,7 @@ serves SS and FF, so the two SPEF files of a level are the same.
 
 ``make -f scripts/checks.mk lane-report`` gives the receive capture slack and
 transmit skew of every lane at SS and FF from the same files. Both ran on the
-layouts of runs final_gamboge_idx_5 and final_idx_port_6 (the hand-off by
-scripts/handoff from the folders in which those runs were built), where every
-lane passes at both corners. Neither has run end to end from a clean build.
+layouts of runs final_gamboge_idx_5 and final_idx_port_6, where every lane
+passes at both corners. On the clean build of run clean_build_1 the lane
+report ran inside ``make signoff`` and passed, and ``make handoff
+THREADS=12`` ran end to end (on a copy of that build, 3.5 minutes).

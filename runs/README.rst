@@ -270,11 +270,44 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 37,952
      - see the record
 
-The record of each run is the .rst file of its name. Where a run kept
+   * - clean_build_1, idx_port
+     - 6f82d35
+     - ``make signoff`` from a clean clone, GDS, SIGNOFF PASS
+     - +8.3 (sign-off)
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 22,629 (sign-off's count)
+     - 3,513
+   * - clean_build_1, gamboge_idx
+     - 6f82d35
+     - ``make signoff`` from a clean clone, ECO in two rounds, GDS, SIGNOFF PASS; own flat timing FAIL (-3.3 at SS)
+     - +1.2 (sign-off)
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 31,344 (sign-off's count)
+     - 5,102
+
+   * - clean_build_1_eco, gamboge_idx
+     - 6f82d35
+     - second ECO round of clean_build_1 again with its margin, GDS, SIGNOFF PASS
+     - +16.0 (sign-off)
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 31,344 (sign-off's count)
+     - 5,102
+
+The record of each run is the .rst file of its name. Run clean_build_1_eco
+is recorded in clean_build_1.rst. Where a run kept
 report excerpts or a layout picture, they are in the folder of the same
 name.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
-the partition's layout of run final_idx_port_6 and the top's of run
-final_gamboge_idx_5.
+the partition in the ``make signoff`` of run clean_build_1 and for the
+top in run clean_build_1_eco.
 The sign-off check ``record`` compares later runs with them.

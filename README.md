@@ -12,18 +12,19 @@ The design has two levels: the port partition `idx_port`, hardened once and
 placed four times, and the top `gamboge_idx` with the write crossbar, the
 reorder buffer, the read rotator, the link scheduler and the register port.
 
-![Routed top gamboge_idx of run final_gamboge_idx_5: the four partitions along the south edge, the corridor above them and the sixteen reorder SRAMs along the north edge](runs/final_gamboge_idx_5/final.png)
+![Routed top gamboge_idx of run clean_build_1: the four partitions along the south edge, the corridor above them and the sixteen reorder SRAMs along the north edge](runs/clean_build_1/final.png)
 
-**Status: both levels reach SIGNOFF PASS; the release is not made.** The
-partition `idx_port` passes sign-off (28 checks) on the layout of run
-final_idx_port_6 (RTL 553c39e, flow of commit 5811bb6). The top
-`gamboge_idx` passes on the layout of run final_gamboge_idx_5 (RTL
-6f82d35, partition of run final_idx_port_6): 432 x 138.24 um (59,720 um2),
-setup +21.3 ps at SS in sign-off, routed clean in 17 passes. Both rows are in
-runs/signoff.csv. Each level was built stage by stage in its own folder,
-and the top's ECO took three rounds where the committed flow runs two (see
-the run record), so `make signoff` has not yet run end to end from a clean
-build, and `signoff run --release` has not run.
+**Status: both levels reach SIGNOFF PASS; release 1.0 is not made.** One
+`make signoff` from a clean clone of commit 3d61b94 (run clean_build_1,
+4 h 3 min) built both levels to GDS with the timing ECO and gave SIGNOFF
+PASS at the partition `idx_port` and at the top `gamboge_idx`, and
+`signoff run --release` passed on both afterwards. The own flat timing
+check failed on that layout, with setup -3.3 ps at SS on two paths from
+`u_port0` into the descriptor queue, so `make signoff` ended with SIGNOFF
+FAIL. The cause was the ECO's second round, which repaired setup only when
+it started with a miss. With that fixed (commit 722f067), the second round
+run again on a copy of that build (run clean_build_1_eco) passed sign-off (29 checks, setup +16.0 ps, hold +2.6 ps) and every own check, with flat func setup +8.4 ps at SS.
+A clean `make signoff` with the fix has not run.
 
 ## RTL
 
@@ -46,45 +47,44 @@ Figures of the flow's synthesis at SS, every flop a scan flop:
 
 ## Targets
 
-Partition figures are from its sign-off of run final_idx_port_6 (RTL
-553c39e, flow of commit 5811bb6). Top figures are from the sign-off and the
-own checks of run final_gamboge_idx_5 (RTL 6f82d35, partition of run
-final_idx_port_6, flow of commit 45b5a74 to global route and of commit
-e321a5b for the ECO rounds as described in its record). Times at SS unless
-stated.
+Partition figures are from run clean_build_1, built by `make signoff` from
+a clean clone of commit 3d61b94 (RTL of commit 6f82d35). Top figures are
+from run clean_build_1_eco, which is that run's top with its second ECO
+round run again at commit 722f067, unless clean_build_1 is named. Times
+at SS unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +1.5 ps; top +21.3 ps | final_idx_port_6, final_gamboge_idx_5 |
-| hold at SS and FF | slack >= 0 in func and shift | idx_port +9.0 ps; top +4.7 ps | final_idx_port_6, final_gamboge_idx_5 |
-| flat timing (own check, both netlists, each partition's parasitics) | slack >= 0 in func and shift at SS and FF | func: setup +1.5 ps, hold +8.8 ps at SS; setup +39.7 ps, hold +5.5 ps at FF; shift: hold +26.1 ps at SS, +5.5 ps at FF | final_gamboge_idx_5 |
-| tile interval (transpose) | 128 cycles | 128 | bench `test=workload`, RTL 6f82d35 |
-| turnaround | at most 15 core cycles | 15 | bench `test=workload`, RTL 6f82d35 |
-| Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois`, RTL 6f82d35 |
-| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 442.8 ps at SS; skew 58.1 ps across the hierarchy and 38.5 ps in each partition at SS; insertion 278.0 ps, skew 42.8 and 25.0 ps at FF | final_gamboge_idx_5 |
-| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin at SS: at most 119.0 ps, 1.9 ps in a lane, 3.8 ps across a port; at FF 66.6, 2.0 and 4.1 ps | final_gamboge_idx_5 |
-| receive window at the pins | 260 ps each side of the rx_clk edge | capture setup 219.8 to 222.2 ps and hold 199.8 to 203.0 ps a lane at SS; 230.4 to 233.0 and 213.0 to 216.6 ps at FF | final_gamboge_idx_5 (lane report) |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | every bit -20.8 to -4.6 ps from its clock at SS, -15.5 to -7.8 ps at FF | final_gamboge_idx_5 (lane report) |
-| SLVT share | at most 32% | 0.2% of the 132,879 placed cells of all five levels (top 0.3%, partition 0.2%) | final_gamboge_idx_5 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.31% (VDD), 0.32% (VSS); top 2.01% (VDD), 2.15% (VSS) | final_idx_port_6, final_gamboge_idx_5 |
-| slew | 320 ps on every pin | met at both levels, SS and FF | final_idx_port_6, final_gamboge_idx_5 |
-| DRC, LVS | clean | clean at both levels | final_idx_port_6, final_gamboge_idx_5 |
-| partition starting utilization | 56% | 56% (100 x 76.68 um) | final_idx_port_6 |
-| partition die area | at most 8,200 um2 | 7,668 um2 | final_idx_port_6 |
-| top die area | at most 60,000 um2 | 59,720 um2 (432 x 138.24 um) | final_gamboge_idx_5 |
-| channels between partitions | at most 10 um | 8 um | final_gamboge_idx_5 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,620 synthesized; top 31,979 synthesized; placed 23,739 a partition and 37,923 at the top, 132,879 in all (a third over the estimate, see the specification's Sizes) | final_idx_port_6, final_gamboge_idx_5 |
-| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: the partition and the band of corridor and SRAMs above it need about 135 um of height at any width, so 5:1 would take about 690 um and 95,000 um2, see the specification's Outline) | final_gamboge_idx_5 |
-| top power | reported | 275 mW at sign-off's corner, each partition at 32.5 mW | final_gamboge_idx_5 |
+| setup at SS | slack >= 0 in func and shift | idx_port +8.3 ps; top +16.0 ps, on the tx_data2[79] output budget, and +25.3 ps on register paths (+1.2 ps in clean_build_1) | clean_build_1, clean_build_1_eco |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port +2.3 ps; top +2.6 ps | clean_build_1, clean_build_1_eco |
+| flat timing (own check, both netlists, each level's parasitics) | slack >= 0 in func and shift at SS and FF | func: setup +8.4 ps, hold +6.0 ps at SS; setup +36.7 ps, hold +2.6 ps at FF; shift: hold +17.3 ps at SS, +2.6 ps at FF | clean_build_1_eco (clean_build_1: func setup -3.3 ps at SS, FAIL) |
+| tile interval (transpose) | 128 cycles | 128 | bench `test=workload` in sign-off, clean_build_1 |
+| turnaround | at most 15 core cycles | 15 | bench `test=workload` in sign-off, clean_build_1 |
+| Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` in sign-off, clean_build_1 |
+| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 449.2 ps, skew 44.8 ps across the hierarchy and 33.5 ps in each partition at SS; 289.1, 36.5 and 25.5 ps at FF | clean_build_1 |
+| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 120.2 ps, 1.6 ps in a lane, 4.6 ps across a port at SS; 67.3, 1.7 and 5.0 ps at FF | clean_build_1 |
+| receive window at the pins | 260 ps each side of the rx_clk edge | capture setup 220.2 to 223.3 ps and hold 198.5 to 202.6 ps a lane at SS; 230.4 to 233.4 and 211.7 to 216.5 ps at FF | clean_build_1 (lane report) |
+| transmit lanes against tx_clk | within +/-80 ps at SS and FF | every bit -21.4 to -1.0 ps from its clock at SS, -15.1 to -5.6 ps at FF | clean_build_1 (lane report) |
+| SLVT share | at most 32% | 0.2% of the 131,543 placed cells of all five levels (top 0.3%, partition 0.2%) | clean_build_1_eco |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.31% (VDD), 0.36% (VSS); top 2.02% (VDD), 2.16% (VSS) | clean_build_1, clean_build_1_eco |
+| slew | 320 ps on every pin | met at both levels, SS and FF (worst 298.4 ps in the partition, 319.6 ps at the top) | clean_build_1, clean_build_1_eco |
+| DRC, LVS | clean | clean at both levels | clean_build_1, clean_build_1_eco |
+| partition starting utilization | 56% | 56% (100 x 76.68 um) | clean_build_1 |
+| partition die area | at most 8,200 um2 | 7,668 um2 | clean_build_1 |
+| top die area | at most 60,000 um2 | 59,720 um2 (432 x 138.24 um) | clean_build_1 |
+| channels between partitions | at most 10 um | 8 um | clean_build_1 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,629 synthesized; top 31,344 synthesized; placed 23,609 a partition and 37,107 at the top, 131,543 in all (a third over the estimate, see the specification's Sizes) | clean_build_1 |
+| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: the partition and the band of corridor and SRAMs above it need about 135 um of height at any width, so 5:1 would take about 690 um and 95,000 um2, see the specification's Outline) | clean_build_1 |
+| top power | reported | 275.2 mW at sign-off's corner, each partition at 32.5 mW | clean_build_1_eco |
 
 ## Closed and open
 
 Closed:
 - Specification, interface note, review table, protocol-model note and
   integration notes (doc/). The revised specification (outline, egress
-  buffer, boundary registers, 6-entry FIFO, far-die errors) was reviewed
-  by a reader with no part in it, who worked cases through it; its eight
-  findings are rows R17 to R24 of the review table, each with its fix.
+  buffer, boundary registers, 6-entry FIFO, far-die errors) had a reading
+  independent of its writing, with concrete cases worked through it. Its
+  eight findings are rows R17 to R24 of the review table, each with its fix.
   Rows C1 to C8 name the run or test that covers each closure finding.
 - Bench: far-die protocol errors (`test=far_errors`: a tile start inside an
   open tile, sequence numbers E + 1 to E + 63, acknowledgements outside the
@@ -94,47 +94,54 @@ Closed:
   of the partition's sign-off) drives the core-side ports as a faulty top
   would and kills the retry-guard mutant that the design's bench could not
   reach.
-- Partition `idx_port`: SIGNOFF PASS, 28 checks, run final_idx_port_6.
-  Scan shift passes through its two chains (4,248 flops) with rx_data
-  toggling every cycle, which shows the shift-mode exception on rx_data
-  (the capture flops load their scan input while scan_en is high).
-- Top `gamboge_idx`: SIGNOFF PASS, 29 checks, run final_gamboge_idx_5, on
-  the 432 x 138.24 um outline. The corridor went from 18 to 22.32 um after
-  detailed routing on 18 um held 12,502 violations after three passes, most
-  of them in the corridor's middle (run route_gamboge_idx_trial_7); the
-  top then routed clean in 17 passes and 61 minutes (trial 8). The ECO
-  runs a second round on the first round's routed result, since the
-  repair's own figure came out 19.4 ps optimistic once its nets were
-  routed.
-- Own checks on that layout, all PASS: flat core_clk and rx_clk, flat
-  timing in both modes at SS and FF, lane report (every lane at SS and FF;
-  the receive window now has 220 ps of setup and 200 ps of hold at SS),
-  SLVT share, scan shift through all ten chains (22,552 flops) with rx_data
-  toggling, and the four-state run on the layout netlists. The hand-off
-  files of both levels were collected from the signed-off layouts by
-  scripts/handoff.
+- `make signoff` from a clean clone (run clean_build_1): the partition and
+  the top built to GDS in one command, the partition's sign-off beside the
+  top's build and the own checks side by side. SIGNOFF PASS at `idx_port`
+  (27 checks; lock N/A, see below) and at `gamboge_idx` (28 checks). The
+  top routed clean in 10 passes and 62 minutes. `signoff run --release`
+  then passed on both levels (29 and 30 checks, lock and record included).
+  Scan shift through all ten chains (22,552 flops) with rx_data toggling,
+  the four-state run, the lane report at SS and FF, flat core_clk and
+  rx_clk, flat timing in shift mode and in func mode at FF, and the SLVT
+  share passed on that layout.
+- `make handoff` ran end to end on that build (on a copy, see the run
+  record) and collected GDS, LEF, SS and FF views, netlist, sign-off's
+  SPEF and both SDC modes of each level with a manifest.
+- Earlier layouts that passed every check: partition run final_idx_port_6
+  (28 checks) and top run final_gamboge_idx_5 (29 checks, own checks all
+  PASS), each built stage by stage. The specification's as-built tables
+  and the integration notes give their figures.
 - Partition timing views carry a 320 ps slew limit on every input pin
   (flow/common/input_slew_limit.py), and the partition's core-side input
   budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt).
-- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 7.5 min
-  (commit ffe7ce9; 8.5 min at commit e321a5b beside the top's sign-off).
+- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 7.4 min
+  (commit 722f067, beside the own checks of run clean_build_1_eco).
 
 Open:
-- `make signoff` from a clean checkout has not run end to end. Each level
-  was built stage by stage, the top in a scratch folder, and the top's ECO
-  took three rounds (the third by the flow's second-round target after a
-  fix to the slew step) where the committed flow runs two. A clean build
-  therefore will not reproduce run final_gamboge_idx_5 cell for cell.
-- `signoff run --release` on each level and release 1.0.
-- `make handoff` end to end (the hand-off was collected by scripts/handoff
-  from the folders of the signed-off runs).
-- Synthesis by ABC gave different netlists for the same RTL in different
-  build folders (3,367 and 3,387 um2 for the partition), so a rebuild in
-  another folder reproduces a level's function and constraints but not its
-  exact layout.
+- Release 1.0. In run clean_build_1 the own flat timing check missed setup
+  by 3.3 ps at SS in func mode (u_port0/u_rx_retry.tile_skip to
+  u_descriptor_queue.entry_g[29]/D and entry_q[18]/D), which the top's
+  sign-off, reading the partition through its views, saw at +1.2 ps. The
+  ECO's second round was skipped because it started without a miss. The
+  fix (commit 722f067) gave flat func setup +8.4 ps at SS and every own check passing in run clean_build_1_eco, but
+  that is a restart from the ECO stage and not one clean `make signoff`.
+  The release needs that command run again from a clean checkout, then
+  `signoff run --release` on each level.
+- In the `make signoff` clone, signoff's lock check found no locked copy
+  of the limits beside the checkout and reported N/A. It passed in the
+  release runs, which ran from a checkout where it could compare.
+- The stages count the thread count among their settings, so `make
+  handoff` must be given the THREADS of the `make signoff` before it, or
+  it rebuilds every stage.
+- Synthesis by ABC gives different netlists for the same RTL in different
+  build folders (22,620 and 22,629 cells for the partition, 31,979 and
+  31,344 for the top), so a rebuild in another folder reproduces a level's
+  function and constraints but not its exact layout.
 - The aspect ratio of about 5:1 is not met (3.1:1, cause above).
+- The specification's as-built tables and the integration notes still give
+  the figures of runs final_gamboge_idx_5 and final_idx_port_6.
 
 Known weaknesses, kept as listed:
 - The ECO's timing repair times the nets it adds or changes without wire
@@ -185,7 +192,7 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make final-idx_port`, `make final-gamboge_idx` | the partition to GDS; the partition and then the top to GDS (routing, timing ECO, fill) |
 | `signoff run signoff/idx_port.toml -D dir=FOLDER`, `signoff run signoff/gamboge_idx.toml -D dir=FOLDER` | each level's sign-off on the build in FOLDER (defaults build/idx_port and build/gamboge_idx) |
 | `make -f scripts/checks.mk clock-reports scan-shift xcheck-netlist` | the own checks on the layout netlists and parasitics that signoff writes: flat clocks, hand-off report and flat timing, scan shift, four-state check (TOP_NETLIST, TOP_SPEF_SS, TOP_SPEF_FF and TOP_ODB point them at another build) |
-| `make signoff`, `make handoff` | every level from a clean build, signoff and the own checks; the hand-off of both levels in build/handoff (GDS, LEF, SS and FF timing views, netlist, signoff's SS and FF parasitics, both SDC modes) with a MANIFEST of the commands that made each file, which stops if signoff has not written the parasitics |
+| `make signoff THREADS=N SIGNOFF_CORES=M`, `make handoff THREADS=N` | every level from a clean build (`make clean` first), the partition's sign-off beside the top's build, the top's sign-off, then the own checks side by side with one log each in build/checks (SIGNOFF_FLAGS=--record writes runs/signoff.csv); the hand-off of both levels in build/handoff (GDS, LEF, SS and FF timing views, netlist, signoff's SS and FF parasitics, both SDC modes) with a MANIFEST of the commands that made each file, which stops if signoff has not written the parasitics. Give `make handoff` the THREADS of the build, since the stages count it among their settings |
 | `make -f scripts/checks.mk lane-report`, `lane-report-selftest` | receive capture slack and transmit pin skew of every lane at SS and FF, with the rx_clk insertion and skew, from signoff's parasitics into build/lane_report; the self-test shows that a missing SPEF, a lane removed from a table, an unreadable figure and a missing lane each fail |
 | `make model` | the Murphi models of the link protocol (outside CI, about six minutes) |
 | `make -f scripts/checks.mk xcheck-rtl` | four-state check that no control output is unknown after reset |
