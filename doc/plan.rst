@@ -687,7 +687,7 @@ The pin positions of the top are listed in the integration notes, section
 Pins. The supply pins are the M9 straps of the top and the M6 straps of the
 partition.
 
-.. list-table:: Pin plan by interface (run final_gamboge_idx_5)
+.. list-table:: Pin plan by interface (runs final_gamboge_idx_5 and clean_build_1, the same)
    :header-rows: 1
 
    * - interface
@@ -721,7 +721,7 @@ partition.
      - 393 pins to and from the top, with ``core_clk`` and the scan ports
      - north, above the units that use them
 
-.. list-table:: Macros (run final_gamboge_idx_5, lower left corner in um)
+.. list-table:: Macros (runs final_gamboge_idx_5 and clean_build_1, the same; lower left corner in um)
    :header-rows: 1
 
    * - instance
@@ -842,7 +842,7 @@ along the capture row.
 The clock reports time both netlists flat with each level's extracted
 parasitics. As built:
 
-.. list-table:: Clock trees (run final_gamboge_idx_5 with partition final_idx_port_6)
+.. list-table:: Clock trees (run clean_build_1_eco, partition of run clean_build_1)
    :header-rows: 1
 
    * - figure
@@ -850,32 +850,32 @@ parasitics. As built:
      - FF (ps)
      - limit (ps)
    * - core_clk insertion, pin to register
-     - 384.7 to 442.8
-     - 235.2 to 278.0
+     - 404.4 to 449.2
+     - 252.7 to 289.1
      - 600
    * - core_clk skew across the hierarchy
-     - 58.1
-     - 42.8
+     - 44.8
+     - 36.5
      - 100
    * - core_clk skew within a partition
-     - 38.5
-     - 25.0
+     - 33.5
+     - 25.5
      - 80
    * - rx_clk insertion
-     - 115.2 to 119.0
-     - 62.4 to 66.6
+     - 115.5 to 120.2
+     - 62.3 to 67.3
      - 250
    * - rx_clk skew within a lane, within a port
-     - 1.9, 3.8
-     - 2.0, 4.1
+     - 1.6, 4.6
+     - 1.7, 5.0
      - 15, 40
    * - transmit bits against their tx_clk
-     - -20.8 to -4.6
-     - -15.5 to -7.8
+     - -21.4 to -1.0
+     - -15.1 to -5.6
      - +/-80
    * - receive capture slack per lane, setup and hold
-     - 219.8 to 222.2, 199.8 to 203.0
-     - 230.4 to 233.0, 213.0 to 216.6
+     - 220.2 to 223.3, 198.5 to 202.6
+     - 230.4 to 233.4, 211.7 to 216.5
      - 0
 
 Power
@@ -890,10 +890,10 @@ SRAM and 1 mW per 64x64 SRAM.
 The bumps assumed for IR stand on a 43.2 um grid for each rail, VSS offset
 by half a pitch in both directions, each 16 um pad feeding the M9 straps
 under it. The straps and bump positions are listed in the integration notes,
-section Power. As built, the partition drops 0.31% on VDD and 0.32% on VSS
-(run final_idx_port_6), and the top 2.01% and 2.15% with the partitions' own
-drop excluded (run final_gamboge_idx_5), 2.47% at most in all against the 3%
-budget. Sign-off gives 275 mW for the block.
+section Power. As built, the partition drops 0.31% on VDD and 0.36% on VSS
+(run clean_build_1), and the top 2.02% and 2.16% with the partitions' own
+drop excluded (run clean_build_1_eco), 2.52% at most in all against the 3%
+budget. Sign-off gives 275.2 mW for the block.
 
 Scan
 ----
@@ -911,8 +911,8 @@ timed path in that mode. The shift-mode constraints therefore leave rx_data
 out, and no hold buffer is added for it. A scan-shift run with rx_data
 toggling shows that the chains shift unchanged.
 
-As built there are ten chains, 22,552 flops in all (run
-final_gamboge_idx_5): the top's core_clk chain of 5,475 flops and reg_clk
+As built there are ten chains, 22,552 flops in all (runs
+final_gamboge_idx_5 and clean_build_1_eco): the top's core_clk chain of 5,475 flops and reg_clk
 chain of 85, and in each partition a core_clk chain of 2,367 and an rx_clk
 chain of 1,881. The 38 reset synchronizer flops are on no chain.
 
@@ -927,18 +927,18 @@ Margins
      - hold (ps)
      - run
    * - partition alone, sign-off
-     - +1.5
-     - +9.0, worst of SS and FF
-     - final_idx_port_6
+     - +8.3
+     - +2.3, worst of SS and FF
+     - clean_build_1
    * - top with the partitions by their views, sign-off
-     - +21.3
-     - +4.7, worst of SS and FF
-     - final_gamboge_idx_5
+     - +16.0 (+25.3 on register paths)
+     - +2.6, worst of SS and FF
+     - clean_build_1_eco
    * - flat func, both netlists
-     - +1.5 (+39.7 at FF)
-     - +8.8 at SS, +5.5 at FF
-     - final_gamboge_idx_5
+     - +8.4 (+36.7 at FF)
+     - +6.0 at SS, +2.6 at FF
+     - clean_build_1_eco
    * - flat shift, both netlists
-     - +7,314.5 (10 ns period)
-     - +26.1 at SS, +5.5 at FF
-     - final_gamboge_idx_5
+     - +7,277.0 (10 ns period)
+     - +17.3 at SS, +2.6 at FF
+     - clean_build_1_eco
