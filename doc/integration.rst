@@ -7,16 +7,17 @@ placed copies of the hardened port partition ``idx_port`` (``u_port0`` to
 sixteen reorder SRAMs. This note gives what the chip integrator needs to place
 and connect the block. Ports and registers are defined in the interface note.
 
-The figures below are those of run final_gamboge_idx_5, the top that passes
-sign-off, with the partition of run final_idx_port_6, unless another run is
-named.
+The figures below are those of run clean_build_1_eco, the top that passes
+sign-off and every own check, with the partition of run clean_build_1,
+unless another run is named. Both came from one ``make signoff`` on a clean
+checkout, the top's second ECO round run again.
 
 Outline
 -------
 
 The die is 432 x 138.24 um (59,720 um2) with a core margin of 1.08 um on every
 side. The partitions stand unrotated at x = 3.888 + 108p um and y = 4.32 um,
-8 um apart, each 100 x 76.68 um (run final_idx_port_6). The height is the
+8 um apart, each 100 x 76.68 um (run clean_build_1). The height is the
 strip of port buffers under the partitions (3.24 um), the partition, a
 22.32 um corridor and the reorder SRAMs (33.6 um), rounded up to 504 rows of
 0.27 um,
@@ -31,7 +32,7 @@ Pins
 
 Every signal pin is a 0.024 x 0.288 um shape on M5 at the die edge, on an M5
 track (0.048 um pitch). The positions below are those of the hand-off LEF
-of run final_gamboge_idx_5. Each PHY
+of run clean_build_1 (the same as run final_gamboge_idx_5). Each PHY
 pin stands directly under the partition pin that it feeds, with its port
 buffer in the strip between them. For port p add 108p um to every x below.
 Lane l is bits [16l+15:16l], and lanes 0 to 4 lie west of each clock.
@@ -89,22 +90,22 @@ The figures below are flat, with both netlists and each level's extracted
 parasitics (the project's clock reports), except ``reg_clk``, which comes
 from the flow's final report on the top's own extraction.
 
-.. table:: Insertion from the pin to the registers, run final_gamboge_idx_5
+.. table:: Insertion from the pin to the registers, run clean_build_1_eco
 
    ===============  ======  ====================  ================  ================
    pin              period  source                SS (ps)           FF (ps)
    ===============  ======  ====================  ================  ================
-   ``core_clk``     1 ns    chip PLL              384.7 to 442.8    235.2 to 278.0
-   ``reg_clk``      4 ns    asynchronous          82.5 to 89.5      46.9 to 52.6
-   ``rx_clk{p}``    1 ns    far die, any phase    115.2 to 119.0    62.4 to 66.6
+   ``core_clk``     1 ns    chip PLL              404.4 to 449.2    252.7 to 289.1
+   ``reg_clk``      4 ns    asynchronous          82.7 to 89.3      47.2 to 53.3
+   ``rx_clk{p}``    1 ns    far die, any phase    115.5 to 120.2    62.3 to 67.3
    ``tx_clk{p}``    1 ns    ``core_clk``          not recorded      not recorded
    ===============  ======  ====================  ================  ================
 
 The chip's clock tree must take ``core_clk`` as a sink with this insertion,
 which the specification holds to 600 ps. Its skew across the hierarchy is
-58.1 ps at SS and 42.8 ps at FF, and 38.5 ps (SS) within each partition.
-The ``rx_clk{p}`` figures are at the capture flops, at most 2.0 ps apart
-within a lane and 4.1 ps across a port. No run records the delay from
+44.8 ps at SS and 36.5 ps at FF, and 33.5 ps (SS) within each partition.
+The ``rx_clk{p}`` figures are at the capture flops, at most 1.7 ps apart
+within a lane and 5.0 ps across a port. No run records the delay from
 ``core_clk`` to ``tx_clk{p}`` on its own, which the views carry as a
 combinational arc. The transmit skew below is what the PHY sees.
 
@@ -132,16 +133,16 @@ The PHY must present every lane of ``rx_data{p}`` valid from 260 ps before to
 260 ps after each rising edge of ``rx_clk{p}``, at the block's pins, at SS and
 FF (the interface note, section PHY lanes). The window is taken at the pins,
 so each PHY must abut the block and reach the pins without repeaters. In run
-final_gamboge_idx_5 every lane meets it with 219.8 to 222.2 ps of setup slack
-and 199.8 to 203.0 ps of hold slack at SS, and 230.4 to 233.0 ps and 213.0 to
-216.6 ps at FF (lane report).
+clean_build_1_eco every lane meets it with 220.2 to 223.3 ps of setup slack
+and 198.5 to 202.6 ps of hold slack at SS, and 230.4 to 233.4 ps and 211.7 to
+216.5 ps at FF (lane report).
 
 ``tx_clk{p}`` is ``core_clk`` through a clock gate in the middle of the
 partition's launch row, followed by a delay matched to the launch flops'
 clock-to-output, and its port buffer stands in the strip beside the lanes'.
 The PHY will see every lane of ``tx_data{p}`` change within 80 ps of each
-rising edge of ``tx_clk{p}``. In run final_gamboge_idx_5 every bit reaches
-its pin 4.6 to 20.8 ps ahead of the clock at SS and 7.8 to 15.5 ps ahead at
+rising edge of ``tx_clk{p}``. In run clean_build_1_eco every bit reaches
+its pin 1.0 to 21.4 ps ahead of the clock at SS and 5.6 to 15.1 ps ahead at
 FF (lane report). The gate's enable is held high in function, and ``tx_clk{p}`` keeps
 running through every reset of the block because the far die needs it.
 
@@ -173,7 +174,7 @@ Every flop except those of the reset synchronizers is a scan flop (SDFHx1,
 which has only QN), and each chain stays in one clock domain. In the
 functional mode ``scan_en`` and ``test_mode`` must be held low.
 
-.. table:: Chains (run final_gamboge_idx_5, scan-shift run on the layout netlists)
+.. table:: Chains (run clean_build_1_eco, scan-shift run on the layout netlists)
 
    ======  ===========  ==============  =====  ========================
    chain   level        clock           flops  ``scan_out`` inverted
@@ -232,12 +233,12 @@ dense.
    ==============================  ============  ============  =====  ===================================
    level                           VDD           VSS           limit  run
    ==============================  ============  ============  =====  ===================================
-   ``idx_port``                    0.31%         0.32%         0.5%   final_idx_port_6
-   ``gamboge_idx``                 2.01%         2.15%         2.5%   final_gamboge_idx_5
+   ``idx_port``                    0.31%         0.36%         0.5%   clean_build_1
+   ``gamboge_idx``                 2.02%         2.16%         2.5%   clean_build_1_eco
    ==============================  ============  ============  =====  ===================================
 
-Sign-off gives 275 mW for the whole block (run final_gamboge_idx_5), each
-partition counted at the 32.5 mW of its own run (final_idx_port_6).
+Sign-off gives 275.2 mW for the whole block (run clean_build_1_eco), each
+partition counted at the 32.5 mW of its own run (clean_build_1).
 
 What was estimated
 ------------------

@@ -109,8 +109,9 @@ Closed:
   SPEF and both SDC modes of each level with a manifest.
 - Earlier layouts that passed every check: partition run final_idx_port_6
   (28 checks) and top run final_gamboge_idx_5 (29 checks, own checks all
-  PASS), each built stage by stage. The integration notes give their
-  figures.
+  PASS), each built stage by stage.
+- The specification's as-built tables and the integration notes give the
+  figures of runs clean_build_1 and clean_build_1_eco.
 - Partition timing views carry a 320 ps slew limit on every input pin
   (flow/common/input_slew_limit.py), and the partition's core-side input
   budgets come from the arrivals measured at the top.
@@ -140,9 +141,6 @@ Open:
   31,344 for the top), so a rebuild in another folder reproduces a level's
   function and constraints but not its exact layout.
 - The aspect ratio of about 5:1 is not met (3.1:1, cause above).
-- The integration notes still give the figures of runs final_gamboge_idx_5
-  and final_idx_port_6 (the specification's as-built tables give those of
-  runs clean_build_1 and clean_build_1_eco).
 
 Known weaknesses, kept as listed:
 - The ECO's timing repair times the nets it adds or changes without wire
