@@ -38,12 +38,12 @@ to C8 and R17 to R24) or a failing test.
 | 1790b86 | the banks read the current rows in every cycle of a tile, so the drain's issue decision reaches no read enable | -187.9 ps into the read enables at global route (route_gamboge_idx_trial_3) |
 | 6f82d35 | sp_out_data from a head register; stage A selects from per-column registers; low_banks decoded beside the banks | -94.7 ps on sp_out_data after repair at global route (route_gamboge_idx_trial_4) |
 
-Figures of the flow's synthesis at SS, every flop a scan flop:
+Figures of the flow's synthesis at SS in run clean_build_1, every flop a scan flop:
 
 | level | RTL | cells | cell area | SRAMs | die |
 |---|---|---|---|---|---|
-| idx_port | 553c39e | 22,620 (sign-off's count) | 3,367 um2 | 3 x 64x64, 702 um2 | 100 x 76.68 um at 56% starting utilization |
-| gamboge_idx | 6f82d35 | 31,979 (sign-off's count) | 4,480 um2 | 16 x 128x64, 4,494 um2 | 432 x 138.24 um |
+| idx_port | 553c39e | 22,629 in sign-off's count (22,620 in run final_idx_port_6) | 3,377 um2 | 3 x 64x64, 702 um2 | 100 x 76.68 um at 56% starting utilization |
+| gamboge_idx | 6f82d35 | 31,344 in sign-off's count (31,979 in run final_gamboge_idx_5) | 4,492 um2 | 16 x 128x64, 4,494 um2 | 432 x 138.24 um |
 
 ## Targets
 
