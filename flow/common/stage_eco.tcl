@@ -132,8 +132,9 @@ if {$rerouting} {
   # sizing and threshold swaps need no route tree.
   # A round with a margin repairs up to it also where it starts without a
   # miss, because flat timing read 4.5 ps less than the partition views on a
-  # path out of u_port0 (run clean_build_1).
-  if {$setup_before < $setup_margin && [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
+  # path out of u_port0 (run clean_build_1). No gate cloning inside an
+  # incremental global route (see stage_route.tcl, GRT-0228).
+  if {$setup_before < $setup_margin && [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning} message]} {
     puts "eco: setup repair stopped ($message), sizing only"
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal

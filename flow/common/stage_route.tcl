@@ -37,13 +37,27 @@ set stage global_route
 source flow/common/reports.tcl
 
 # REPAIR AFTER GLOBAL ROUTE
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
-estimate_parasitics -global_routing
+# Setup and hold are repaired in incremental global routes of their own,
+# without gate cloning: a gate cloned by the setup repair left the
+# incremental route with an edge usage below zero, which stopped the stage
+# with GRT-0228 at the next update (run clean_build_2,
+# and again with the hold repair taken out of that session).
+proc repair_after_global_route {round} {
+  global out repair_slew_margin
+  global_route -start_incremental
+  if {$round == 0} {
+    repair_design -slew_margin $repair_slew_margin
+  }
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_repair${round}_setup.rpt
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_repair${round}_hold.rpt
+  estimate_parasitics -global_routing
+}
 
 # A level may ask for further rounds. Hold repair leaves setup alone, but the
 # incremental global route after it moves wires: at the top a setup miss of
@@ -52,13 +66,8 @@ estimate_parasitics -global_routing
 if {![info exists route_repair_rounds]} {
   set route_repair_rounds 1
 }
-for {set round 1} {$round < $route_repair_rounds} {incr round} {
-  global_route -start_incremental
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 10
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/congestion_repair$round.rpt
-  estimate_parasitics -global_routing
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
+  repair_after_global_route $round
 }
 set stage repair
 source flow/common/reports.tcl

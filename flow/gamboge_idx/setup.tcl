@@ -10,8 +10,10 @@ set tx_clock_cells {}
 set asynchronous_block_pins {u_port*/core_rst_n u_port*/rx_rst_n}
 
 # REPAIR AFTER GLOBAL ROUTE
-# One round. A second round stopped with GRT-0229 (an edge usage of 65535
-# against 3400, in the hold repair's incremental routing; run
-# final_gamboge_idx_2), and the ECO stage repairs setup and hold on the
-# extracted routing anyway.
-set route_repair_rounds 1
+# Two rounds. On the netlist of run clean_build_2 the
+# first round ended at -20.0 ps after the hold repair's routing and the
+# second at +8.0 ps, hold +10.1 ps. A second round had stopped before with
+# GRT-0229 (an edge usage of 65535 against 3400, run final_gamboge_idx_2),
+# the same fault as GRT-0228 from gate cloning, which the rounds now leave
+# out.
+set route_repair_rounds 2
