@@ -302,6 +302,28 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 31,344 (sign-off's count)
      - 5,102
 
+   * - clean_build_2, idx_port
+     - 6f82d35
+     - ``make signoff`` from a clean clone of commit 62d9b98, GDS, SIGNOFF PASS
+     - +8.8 (sign-off)
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 22,686 (sign-off's count)
+     - 3,524
+   * - clean_build_2, gamboge_idx
+     - 6f82d35
+     - the same ``make signoff``; stopped in the repair after global route (GRT-0228)
+     - -67.5 before repair
+     - -6,158
+     - -8.1
+     - 0
+     - not routed
+     - 31,901 (flow's count)
+     - 4,457 (synthesis)
+
+
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst. Where a run kept
 report excerpts or a layout picture, they are in the folder of the same
