@@ -58,10 +58,53 @@ proc eco_fast_drivers {} {
   }
 }
 
+# MIDWAY BUFFERS
+# A net that is still over the limit with its SLVT driver is a long wire:
+# in the clean make signoff of run clean_build_3, three single-load nets of
+# placement's buffer chains ran 110 to 129 um along the corridor and ended
+# at 324 to 343 ps with BUFx2 and BUFx3 drivers. Such a net with at most
+# eco_split_loads loads gets a buffer half way between its driver and the
+# centre of its loads.
+proc eco_midway_buffers {max_loads buffer} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [eco_slow_nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [eco_on_clock [[$driver getInst] getName]]} {
+      continue
+    }
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {![llength $pins] || [llength $pins] > $max_loads} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set x [expr {($dx + $sx / [llength $pins]) / 2}]
+    set y [expr {($dy + $sy / [llength $pins]) / 2}]
+    set index [incr ::eco_split_index]
+    insert_buffer -buffer_cell $buffer -net $name -load_pins [get_pins $pins] \
+      -location [list [microns $x] [microns $y]] -buffer_name eco_mid$index -net_name eco_mid_net$index
+    puts "eco: net $name, buffer half way to its [llength $pins] loads at ([microns $x], [microns $y]) um"
+    incr count
+  }
+  puts "eco: $count midway buffers"
+}
+
 proc eco_level_steps {} {
   eco_sram_clocks $::eco_sram_lead $::eco_sram_masters
   eco_split_slow_nets $::eco_split_loads $::eco_split_buffer
   eco_fast_drivers
+  eco_midway_buffers $::eco_split_loads $::eco_split_buffer
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match eco_* [$inst getName]]} {
       $inst setDoNotTouch 1
