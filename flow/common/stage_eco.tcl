@@ -159,12 +159,28 @@ if {$rerouting} {
       }
     }
   }
-  if {[llength $changed]} {
-    set_placement_padding -instances [get_cells $changed] -left 1 -right 1
+  # A level may name cells that take no padding (eco_unpadded, patterns).
+  if {![info exists eco_unpadded]} {
+    set eco_unpadded {}
+  }
+  set padded {}
+  foreach name $changed {
+    set match 0
+    foreach pattern $eco_unpadded {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      lappend padded $name
+    }
+  }
+  if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
   }
   detailed_placement
-  if {[llength $changed]} {
-    set_placement_padding -instances [get_cells $changed] -left 0 -right 0
+  if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 0 -right 0
   }
   foreach inst $held {
     $inst setPlacementStatus PLACED

@@ -65,6 +65,12 @@ proc eco_fast_drivers {} {
 # at 324 to 343 ps with BUFx2 and BUFx3 drivers. Such a net with at most
 # eco_split_loads loads gets a buffer half way between its driver and the
 # centre of its loads.
+# They take no placement padding: padded, they stopped the detailed placer
+# with signal 11 in its padding check (run clean_build_3_eco, and in a
+# probe with nothing but these four buffers padded), which the same
+# buffers without padding passed.
+set eco_unpadded {eco_mid*}
+
 proc eco_midway_buffers {max_loads buffer} {
   set block [ord::get_db_block]
   set count 0
