@@ -143,7 +143,7 @@ reading of the plan as revised for them.
      - The partitions' input pins had no slew limit in their views, so neither repair nor sign-off looked at them: 34 of 1,484 over 320 ps, 651 ps at u_port0/scan_in[1] (run final_gamboge_idx_3).
      - serious
      - The views carry a 320 ps max_transition on every input pin, so the top's repair and sign-off's electrical check see them.
-     - views of run final_idx_port_6 carry the limit on all 379 input pins and buses; top sign-off electrical passes at SS and FF (run final_gamboge_idx_5)
+     - views of run final_idx_port_6 carry the limit on all 379 input pins and buses; top sign-off electrical passes at SS and FF (run final_gamboge_idx_5). In the clean ``make signoff`` of run clean_build_3 three top pins stayed at 324 to 343 ps, at the ends of 110 to 129 um single-load nets that placement's buffering had made; the top's ECO now buffers such a net half way, and its second round run again with that step passed electrical, worst 314.2 ps (run clean_build_3_eco). A wire length bound in placement's repair, which would not make those nets, has not been tried.
    * - C5
      - The shift-mode hold repair on rx_data (inputs at min 0 against the capture clock) added delay at the top, leaving receive setup slack of 22.7 to 38.2 ps at SS against 322 to 347 ps of hold.
      - minor

@@ -324,8 +324,39 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 4,457 (synthesis)
 
 
-The record of each run is the .rst file of its name. Run clean_build_1_eco
-is recorded in clean_build_1.rst. Where a run kept
+   * - clean_build_3, idx_port
+     - 6f82d35
+     - ``make signoff`` from a clean clone of commit a2ca68a, GDS, SIGNOFF PASS
+     - +8.7 (sign-off)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 22,689 (sign-off's count)
+     - 3,521
+   * - clean_build_3, gamboge_idx
+     - 6f82d35
+     - the same ``make signoff``, ECO in two rounds, GDS; SIGNOFF FAIL on electrical (3 pins at 324 to 343 ps slew)
+     - +18.7 (sign-off)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 31,305 (sign-off's count)
+     - 5,100
+   * - clean_build_3_eco, gamboge_idx
+     - 6f82d35
+     - second ECO round of clean_build_3 again with midway buffers (commit 1aa54f2), GDS, SIGNOFF PASS; own checks all PASS
+     - +18.7 (sign-off)
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 31,305 (sign-off's count)
+     - 5,100
+
+The record of each run is the .rst file of its name. Runs clean_build_1_eco
+and clean_build_3_eco are recorded in clean_build_1.rst and clean_build_3.rst. Where a run kept
 report excerpts or a layout picture, they are in the folder of the same
 name.
 

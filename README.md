@@ -14,17 +14,34 @@ reorder buffer, the read rotator, the link scheduler and the register port.
 
 ![Routed top gamboge_idx of run clean_build_1: the four partitions along the south edge, the corridor above them and the sixteen reorder SRAMs along the north edge](runs/clean_build_1/final.png)
 
-**Status: both levels reach SIGNOFF PASS; release 1.0 is not made.** One
-`make signoff` from a clean clone of commit 3d61b94 (run clean_build_1,
-4 h 3 min) built both levels to GDS with the timing ECO and gave SIGNOFF
-PASS at the partition `idx_port` and at the top `gamboge_idx`, and
-`signoff run --release` passed on both afterwards. The own flat timing
-check failed on that layout, with setup -3.3 ps at SS on two paths from
-`u_port0` into the descriptor queue, so `make signoff` ended with SIGNOFF
-FAIL. The cause was the ECO's second round, which repaired setup only when
-it started with a miss. With that fixed (commit 722f067), the second round
-run again on a copy of that build (run clean_build_1_eco) passed sign-off (29 checks, setup +16.0 ps, hold +2.6 ps) and every own check, with flat func setup +8.4 ps at SS.
-A clean `make signoff` with the fix has not run.
+**Status: both levels reach SIGNOFF PASS; release 1.0 is not made.**
+Three `make signoff` runs from clean clones each stopped short of the
+release on a different fault of the flow, each fixed since:
+
+- Run clean_build_1 (commit 3d61b94, 4 h 3 min): SIGNOFF PASS at the
+  partition `idx_port` and at the top `gamboge_idx`, and `signoff run
+  --release` passed on both afterwards, but the own flat timing check
+  missed setup by 3.3 ps at SS on two paths from `u_port0` into the
+  descriptor queue. The ECO's second round repaired setup only when it
+  started with a miss; it now repairs up to its 25 ps margin (commit
+  722f067). That round run again on a copy of the build (run
+  clean_build_1_eco) passed sign-off (29 checks, setup +16.0 ps, hold
+  +2.6 ps) and every own check.
+- Run clean_build_2 (commit 62d9b98) stopped after 46 minutes in the top's
+  route stage on GRT-0228: a gate cloned by the setup repair inside an
+  incremental global route. The repairs now clone no gate, and setup and
+  hold are repaired in incremental routes of their own (commit a2ca68a).
+- Run clean_build_3 (commit a2ca68a): SIGNOFF PASS at the partition; the
+  top passed every sign-off check but electrical, with three pins at 324
+  to 343 ps against the 320 ps slew limit at SS, at the far ends of long
+  single-load nets in the corridor. The top's ECO now puts a buffer half
+  way along such a net (commits aab66c7 and 1aa54f2). Its second round run
+  again on a copy of that build (run clean_build_3_eco) left no slew
+  miss (worst 314.2 ps), SIGNOFF PASS with 29 checks (setup +18.7 ps, hold
+  +5.2 ps) and every own check passing (flat func setup +8.7 ps and hold
+  +10.6 ps at SS).
+
+A clean `make signoff` with these fixes has not run.
 
 ## RTL
 
@@ -51,7 +68,9 @@ Partition figures are from run clean_build_1, built by `make signoff` from
 a clean clone of commit 3d61b94 (RTL of commit 6f82d35). Top figures are
 from run clean_build_1_eco, which is that run's top with its second ECO
 round run again at commit 722f067, unless clean_build_1 is named. Times
-at SS unless stated.
+at SS unless stated. The later runs clean_build_3 and clean_build_3_eco
+(a new netlist of the same RTL, see below) are in their own record in
+runs/.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -104,7 +123,11 @@ Closed:
   the four-state run, the lane report at SS and FF, flat core_clk and
   rx_clk, flat timing in shift mode and in func mode at FF, and the SLVT
   share passed on that layout.
-- `make handoff` ran end to end on that build (on a copy, see the run
+- Lock: in run clean_build_1, whose clone stood outside the project's
+  folder, signoff's lock check found no locked limits and reported N/A;
+  runs clean_build_2 and clean_build_3 ran from a clone beside the project
+  and lock passed in every sign-off that they reached.
+- `make handoff` ran end to end on the build of run clean_build_1 (on a copy, see the run
   record) and collected GDS, LEF, SS and FF views, netlist, sign-off's
   SPEF and both SDC modes of each level with a manifest.
 - Earlier layouts that passed every check: partition run final_idx_port_6
@@ -122,24 +145,21 @@ Closed:
   clean_build_1_eco).
 
 Open:
-- Release 1.0. In run clean_build_1 the own flat timing check missed setup
-  by 3.3 ps at SS in func mode (u_port0/u_rx_retry.tile_skip to
-  u_descriptor_queue.entry_g[29]/D and entry_q[18]/D), which the top's
-  sign-off, reading the partition through its views, saw at +1.2 ps. The
-  ECO's second round was skipped because it started without a miss. The
-  fix (commit 722f067) gave flat func setup +8.4 ps at SS and every own check passing in run clean_build_1_eco, but
-  that is a restart from the ECO stage and not one clean `make signoff`.
-  The release needs that command run again from a clean checkout, then
-  `signoff run --release` on each level.
-- In the `make signoff` clone, signoff's lock check found no locked copy
-  of the limits beside the checkout and reported N/A. It passed in the
-  release runs, which ran from a checkout where it could compare.
+- Release 1.0. It needs one `make signoff` from a clean checkout with the
+  fixes above (about 4 hours), then `signoff run --release` on each level
+  and `make handoff`. The fixes of runs clean_build_1 and clean_build_3
+  were each shown by running the top's second ECO round again on that
+  run's build, not by a whole clean run.
+- The long nets of run clean_build_3 were made by placement's buffering
+  (110 to 129 um between buffers along the corridor) and are mended in the
+  ECO. A wire length bound in placement's repair would remove them where
+  they are made; it has not been tried.
 - The stages count the thread count among their settings, so `make
   handoff` must be given the THREADS of the `make signoff` before it, or
   it rebuilds every stage.
 - Synthesis by ABC gives different netlists for the same RTL in different
-  build folders (22,620 and 22,629 cells for the partition, 31,979 and
-  31,344 for the top), so a rebuild in another folder reproduces a level's
+  build folders (22,620, 22,629 and 22,689 cells for the partition,
+  31,979, 31,344 and 31,305 for the top in sign-off's count), so a rebuild in another folder reproduces a level's
   function and constraints but not its exact layout.
 - The aspect ratio of about 5:1 is not met (3.1:1, cause above).
 
