@@ -140,9 +140,9 @@ Closed:
   budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt).
-- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 7.5 min
-  (commit d119b20; 7.4 min at commit 722f067 beside the own checks of run
-  clean_build_1_eco).
+- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 8.9 min
+  (commit 5080b20, beside an ECO run; 11.5 min at commit fdada65 beside the
+  top's detailed routing).
 
 Open:
 - Release 1.0. It needs one `make signoff` from a clean checkout with the
