@@ -355,8 +355,20 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 31,305 (sign-off's count)
      - 5,100
 
-The record of each run is the .rst file of its name. Runs clean_build_1_eco
-and clean_build_3_eco are recorded in clean_build_1.rst and clean_build_3.rst. Where a run kept
+   * - clean_build_3_eco_full, gamboge_idx
+     - 6f82d35
+     - both ECO rounds of clean_build_3 again at commit 1aa54f2, GDS; 28 sign-off checks PASS, levels failed on a partition report copied in late and passed alone
+     - +18.7 (sign-off)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 31,305 (sign-off's count)
+     - 5,100
+
+The record of each run is the .rst file of its name. Run clean_build_1_eco
+is recorded in clean_build_1.rst, and runs clean_build_3_eco and
+clean_build_3_eco_full in clean_build_3.rst. Where a run kept
 report excerpts or a layout picture, they are in the folder of the same
 name.
 

@@ -227,6 +227,48 @@ placed cells. Sign-off ran as ``signoff run signoff/gamboge_idx.toml -j 10
 checks as in ``make signoff`` (``make -f scripts/checks.mk`` with each
 check side by side, started once sign-off had written its parasitics).
 
+Both ECO rounds with midway buffers
+-----------------------------------
+
+Run clean_build_3_eco_full took another copy of this build and ran both
+ECO rounds again from the routed database at commit 1aa54f2 (``make -f
+flow/common/stages.mk LEVEL=gamboge_idx THREADS=12 eco``, the partition's
+views held with ``-o``), then the final stage: the ECO as the next clean
+``make signoff`` runs it on this routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - steps
+     - after (flow's extraction)
+   * - first
+     - nine drivers swapped to SLVT; one buffer half way along net10996;
+       setup repair stopped on RSZ-0074 and sized 14 cells; 4 nets routed
+       again
+     - setup -0.3, hold +7.4, 4 slew misses
+   * - second
+     - four buffers half way (net11269, net10867, net10946, net10988); 74
+       cells sized; 15 nets routed again, clean after 7 passes
+     - setup +26.2, hold +7.4, no slew or capacitance miss
+
+Sign-off (``signoff run signoff/gamboge_idx.toml -j 10 --record``) passed
+28 checks, electrical among them (worst slew 313.8 ps at SS), with setup
++18.7 and hold +5.3, and failed levels: the partition's sign-off report
+was copied into the build folder after the run had started. Run again
+alone with the report in place (``--only levels``), levels passed. The
+same omission left the partitions' 4 x 32.5 mW out of the power figure
+(145.2 mW), so that figure is not the block's. The run is therefore not a
+SIGNOFF PASS of this layout; it shows the ECO of commit 1aa54f2 leaving no
+electrical miss on this routing.
+
+The own checks ran on that layout as in ``make signoff`` and all passed:
+flat func setup +8.7 and hold +10.6 at SS, +37.4 and +6.4 at FF; flat
+shift hold +23.2 at SS and +6.4 at FF; clock reports 12 of 12; every lane
+of the lane report at SS and FF (the figures of clean_build_3 above); scan
+shift through ten chains; the four-state run; SLVT 0.2% of 132,465 placed
+cells.
+
 Not run
 -------
 
@@ -240,4 +282,5 @@ Excerpts: signoff_idx_port.txt, signoff_gamboge_idx.txt (verdict lines
 and the slew report), eco.txt (the ECO rounds' own lines),
 route_drc_iterations.txt. Run
 clean_build_3_eco: signoff_gamboge_idx.txt (verdict lines, slew report and
-the second round's own lines) and final.png in clean_build_3_eco/.
+the second round's own lines) and final.png in clean_build_3_eco/. Run
+clean_build_3_eco_full: signoff_gamboge_idx.txt in clean_build_3_eco_full/.

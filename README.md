@@ -39,7 +39,11 @@ release on a different fault of the flow, each fixed since:
   again on a copy of that build (run clean_build_3_eco) left no slew
   miss (worst 314.2 ps), SIGNOFF PASS with 29 checks (setup +18.7 ps, hold
   +5.2 ps) and every own check passing (flat func setup +8.7 ps and hold
-  +10.6 ps at SS).
+  +10.6 ps at SS). Both ECO rounds run again from that routing at commit
+  1aa54f2 (run clean_build_3_eco_full) also left no slew miss (worst
+  313.8 ps); its sign-off failed only levels, for a partition report
+  copied into the folder after the run had started, which passed when run
+  alone.
 
 A clean `make signoff` with these fixes has not run.
 
