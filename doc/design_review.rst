@@ -138,17 +138,17 @@ reading of the plan as revised for them.
      - Flat timing at SS missed by -94.8 ps on 272 endpoints from the top's register file and slot control into u_port3, which the top's sign-off through the partition's views does not see (run final_gamboge_idx_3).
      - serious
      - Configuration and slot-control inputs are registered at the partition's pins, and the partition's input budgets come from the arrivals measured at the top (run final_gamboge_idx_4).
-     - partition sign-off with the new budgets (run final_idx_port_6); flat timing in both modes at SS and FF (own check, run final_gamboge_idx_5). The first clean ``make signoff`` (run clean_build_1) missed flat func setup by 3.3 ps at SS on two paths out of u_port0, read at +1.2 ps through the views, because the ECO's second round repaired only a miss. It now repairs up to its 25 ps margin (run clean_build_1_eco).
+     - partition sign-off with the new budgets (run final_idx_port_6); flat timing in both modes at SS and FF (own check, run final_gamboge_idx_5). The first clean ``make signoff`` (run clean_build_1) missed flat func setup by 3.3 ps at SS on two paths out of u_port0, read at +1.2 ps through the views, because the ECO's second round repaired only a miss. It now repairs up to its 25 ps margin (run clean_build_1_eco). In the release run flat func setup is +9.5 ps at SS and +37.5 ps at FF, hold +12.8 and +4.0 ps (run release_1_0).
    * - C4
      - The partitions' input pins had no slew limit in their views, so neither repair nor sign-off looked at them: 34 of 1,484 over 320 ps, 651 ps at u_port0/scan_in[1] (run final_gamboge_idx_3).
      - serious
      - The views carry a 320 ps max_transition on every input pin, so the top's repair and sign-off's electrical check see them.
-     - views of run final_idx_port_6 carry the limit on all 379 input pins and buses; top sign-off electrical passes at SS and FF (run final_gamboge_idx_5). In the clean ``make signoff`` of run clean_build_3 three top pins stayed at 324 to 343 ps, at the ends of 110 to 129 um single-load nets that placement's buffering had made; the top's ECO now buffers such a net half way, and its second round run again with that step passed electrical, worst 314.2 ps (run clean_build_3_eco). A wire length bound in placement's repair, which would not make those nets, has not been tried.
+     - views of run final_idx_port_6 carry the limit on all 379 input pins and buses; top sign-off electrical passes at SS and FF (run final_gamboge_idx_5). In the clean ``make signoff`` of run clean_build_3 three top pins stayed at 324 to 343 ps, at the ends of 110 to 129 um single-load nets that placement's buffering had made; the top's ECO now buffers such a net half way, and its second round run again with that step passed electrical, worst 314.2 ps (run clean_build_3_eco). In the release run the ECO's first round buffered 11 such nets half way and sign-off's electrical check passed at SS and FF, worst 316.1 ps at the top and 301.2 ps in the partition (run release_1_0). A wire length bound in placement's repair, which would not make those nets, has not been tried.
    * - C5
      - The shift-mode hold repair on rx_data (inputs at min 0 against the capture clock) added delay at the top, leaving receive setup slack of 22.7 to 38.2 ps at SS against 322 to 347 ps of hold.
      - minor
      - rx_data is out of shift-mode timing, because the capture flops load their scan input while scan_en is high. The port buffers stay, since sign-off's electrical check wants a buffer at every switching port.
-     - partition scan shift with rx_data toggling every cycle: PASS on both chains (run final_idx_port_6); per-lane report of the new top: receive setup 219.8 to 222.2 ps and hold 199.8 to 203.0 ps at SS (run final_gamboge_idx_5, lane report)
+     - partition scan shift with rx_data toggling every cycle: PASS on both chains (run final_idx_port_6); per-lane report of the new top: receive setup 219.8 to 222.2 ps and hold 199.8 to 203.0 ps at SS (run final_gamboge_idx_5, lane report); 221.2 to 224.5 ps and 197.3 to 201.0 ps at SS, scan shift through all ten chains with rx_data toggling (run release_1_0)
    * - C6
      - The FIFO depth was set to 8 as the only power of two in 6 to 12, but Gray pointers need only an even length, and the partition synthesized 22,662 cells against 20,000.
      - minor
@@ -158,7 +158,7 @@ reading of the plan as revised for them.
      - Detailed routing of the top took 30 iterations and about three hours on violations whose place was not recorded.
      - minor
      - The router writes a report every iteration and the flow prints the three densest 10 um squares of each. On the 18 um corridor the reports put 9,000 of 13,735 violations in the corridor's middle, on five- and six-input cells, with the corridor's horizontal layers about 80% full. The corridor is now 22.32 um.
-     - partition routing of run final_idx_port_6 (six iterations); top routing of run route_gamboge_idx_trial_8: 17 passes in 61 minutes, 0 violations (trial 7: 12,502 left after its third pass)
+     - partition routing of run final_idx_port_6 (six iterations); top routing of run route_gamboge_idx_trial_8: 17 passes in 61 minutes, 0 violations (trial 7: 12,502 left after its third pass); run release_1_0: 16 passes, 0 violations
    * - C8
      - Three mutant survivors were argued away because a far die that keeps the protocol never sends the distinguishing input.
      - minor

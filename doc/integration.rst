@@ -7,17 +7,16 @@ placed copies of the hardened port partition ``idx_port`` (``u_port0`` to
 sixteen reorder SRAMs. This note gives what the chip integrator needs to place
 and connect the block. Ports and registers are defined in the interface note.
 
-The figures below are those of run clean_build_1_eco, the top that passes
-sign-off and every own check, with the partition of run clean_build_1,
-unless another run is named. Both came from one ``make signoff`` on a clean
-checkout, the top's second ECO round run again.
+The figures below are those of run release_1_0, the release 1.0 layout of
+both levels from one ``make signoff`` on a clean checkout, unless another
+run is named.
 
 Outline
 -------
 
 The die is 432 x 138.24 um (59,720 um2) with a core margin of 1.08 um on every
 side. The partitions stand unrotated at x = 3.888 + 108p um and y = 4.32 um,
-8 um apart, each 100 x 76.68 um (run clean_build_1). The height is the
+8 um apart, each 100 x 76.68 um. The height is the
 strip of port buffers under the partitions (3.24 um), the partition, a
 22.32 um corridor and the reorder SRAMs (33.6 um), rounded up to 504 rows of
 0.27 um,
@@ -31,8 +30,9 @@ Pins
 ----
 
 Every signal pin is a 0.024 x 0.288 um shape on M5 at the die edge, on an M5
-track (0.048 um pitch). The positions below are those of the hand-off LEF
-of run clean_build_1 (the same as run final_gamboge_idx_5). Each PHY
+track (0.048 um pitch). The positions below were read from the final DEF
+of run release_1_0, every south-edge pin and the extent of each north-edge
+group, and match. Each PHY
 pin stands directly under the partition pin that it feeds, with its port
 buffer in the strip between them. For port p add 108p um to every x below.
 Lane l is bits [16l+15:16l], and lanes 0 to 4 lie west of each clock.
@@ -90,22 +90,22 @@ The figures below are flat, with both netlists and each level's extracted
 parasitics (the project's clock reports), except ``reg_clk``, which comes
 from the flow's final report on the top's own extraction.
 
-.. table:: Insertion from the pin to the registers, run clean_build_1_eco
+.. table:: Insertion from the pin to the registers, run release_1_0
 
    ===============  ======  ====================  ================  ================
    pin              period  source                SS (ps)           FF (ps)
    ===============  ======  ====================  ================  ================
-   ``core_clk``     1 ns    chip PLL              404.4 to 449.2    252.7 to 289.1
-   ``reg_clk``      4 ns    asynchronous          82.7 to 89.3      47.2 to 53.3
-   ``rx_clk{p}``    1 ns    far die, any phase    115.5 to 120.2    62.3 to 67.3
+   ``core_clk``     1 ns    chip PLL              387.8 to 449.1    235.8 to 291.2
+   ``reg_clk``      4 ns    asynchronous          81.7 to 91.1      46.1 to 54.1
+   ``rx_clk{p}``    1 ns    far die, any phase    116.6 to 121.6    62.9 to 68.4
    ``tx_clk{p}``    1 ns    ``core_clk``          not recorded      not recorded
    ===============  ======  ====================  ================  ================
 
 The chip's clock tree must take ``core_clk`` as a sink with this insertion,
 which the specification holds to 600 ps. Its skew across the hierarchy is
-44.8 ps at SS and 36.5 ps at FF, and 33.5 ps (SS) within each partition.
-The ``rx_clk{p}`` figures are at the capture flops, at most 1.7 ps apart
-within a lane and 5.0 ps across a port. No run records the delay from
+61.3 ps at SS and 55.4 ps at FF, and 21.0 ps (SS) within each partition.
+The ``rx_clk{p}`` figures are at the capture flops, at most 2.2 ps apart
+within a lane and 5.5 ps across a port. No run records the delay from
 ``core_clk`` to ``tx_clk{p}`` on its own, which the views carry as a
 combinational arc. The transmit skew below is what the PHY sees.
 
@@ -133,16 +133,16 @@ The PHY must present every lane of ``rx_data{p}`` valid from 260 ps before to
 260 ps after each rising edge of ``rx_clk{p}``, at the block's pins, at SS and
 FF (the interface note, section PHY lanes). The window is taken at the pins,
 so each PHY must abut the block and reach the pins without repeaters. In run
-clean_build_1_eco every lane meets it with 220.2 to 223.3 ps of setup slack
-and 198.5 to 202.6 ps of hold slack at SS, and 230.4 to 233.4 ps and 211.7 to
-216.5 ps at FF (lane report).
+release_1_0 every lane meets it with 221.2 to 224.5 ps of setup slack
+and 197.3 to 201.0 ps of hold slack at SS, and 231.0 to 234.6 ps and 211.5 to
+215.6 ps at FF (lane report).
 
 ``tx_clk{p}`` is ``core_clk`` through a clock gate in the middle of the
 partition's launch row, followed by a delay matched to the launch flops'
 clock-to-output, and its port buffer stands in the strip beside the lanes'.
 The PHY will see every lane of ``tx_data{p}`` change within 80 ps of each
-rising edge of ``tx_clk{p}``. In run clean_build_1_eco every bit reaches
-its pin 1.0 to 21.4 ps ahead of the clock at SS and 5.6 to 15.1 ps ahead at
+rising edge of ``tx_clk{p}``. In run release_1_0 every bit reaches
+its pin 1.0 to 17.3 ps ahead of the clock at SS and 5.0 to 12.7 ps ahead at
 FF (lane report). The gate's enable is held high in function, and ``tx_clk{p}`` keeps
 running through every reset of the block because the far die needs it.
 
@@ -174,7 +174,7 @@ Every flop except those of the reset synchronizers is a scan flop (SDFHx1,
 which has only QN), and each chain stays in one clock domain. In the
 functional mode ``scan_en`` and ``test_mode`` must be held low.
 
-.. table:: Chains (run clean_build_1_eco, scan-shift run on the layout netlists)
+.. table:: Chains (run release_1_0, scan-shift run on the layout netlists)
 
    ======  ===========  ==============  =====  ========================
    chain   level        clock           flops  ``scan_out`` inverted
@@ -233,12 +233,12 @@ dense.
    ==============================  ============  ============  =====  ===================================
    level                           VDD           VSS           limit  run
    ==============================  ============  ============  =====  ===================================
-   ``idx_port``                    0.31%         0.36%         0.5%   clean_build_1
-   ``gamboge_idx``                 2.02%         2.16%         2.5%   clean_build_1_eco
+   ``idx_port``                    0.30%         0.36%         0.5%   release_1_0
+   ``gamboge_idx``                 2.01%         2.15%         2.5%   release_1_0
    ==============================  ============  ============  =====  ===================================
 
-Sign-off gives 275.2 mW for the whole block (run clean_build_1_eco), each
-partition counted at the 32.5 mW of its own run (clean_build_1).
+Sign-off gives 274.9 mW for the whole block at TT on the workload, each
+partition counted at the 32.5 mW of its own sign-off (run release_1_0).
 
 What was estimated
 ------------------
@@ -302,6 +302,6 @@ serves SS and FF, so the two SPEF files of a level are the same.
 ``make -f scripts/checks.mk lane-report`` gives the receive capture slack and
 transmit skew of every lane at SS and FF from the same files. Both ran on the
 layouts of runs final_gamboge_idx_5 and final_idx_port_6, where every lane
-passes at both corners. On the clean build of run clean_build_1 the lane
-report ran inside ``make signoff`` and passed, and ``make handoff
-THREADS=12`` ran end to end (on a copy of that build, 3.5 minutes).
+passes at both corners. In run release_1_0 the lane report ran inside
+``make signoff`` and passed, and ``make handoff THREADS=12`` then ran end
+to end on that build in 3.4 minutes, building only the top's abstract views.

@@ -649,9 +649,11 @@ the top's layout adds clock, repair and hold buffers (the run records count
 them by class). The FIFO of 6 entries removes 320 rx_clk flops from the partition, and the
 egress buffer adds about 1,550 flops to the top. The rebuilt partition
 synthesizes to 22,620 cells and 3,367 um2 (run final_idx_port_6), and the
-top of commit 6f82d35 to 31,979 cells and 4,480 um2. As built, each
-partition holds 23,739 placed cells and the top 37,923, 132,879 in all
-(run final_gamboge_idx_5, the project's cell report).
+top of commit 6f82d35 to 31,979 cells and 4,480 um2. In the release 1.0
+layout the partition synthesizes to 22,750 cells and 3,379 um2 and the top
+to 31,881 cells and 4,457 um2 (sign-off's count), and each partition holds
+23,729 placed cells and the top 37,801, 132,717 in all (run release_1_0,
+the project's cell report).
 
 
 The partition is 100 um wide along the PHY edge. Its south edge carries the
@@ -687,7 +689,7 @@ The pin positions of the top are listed in the integration notes, section
 Pins. The supply pins are the M9 straps of the top and the M6 straps of the
 partition.
 
-.. list-table:: Pin plan by interface (runs final_gamboge_idx_5 and clean_build_1, the same)
+.. list-table:: Pin plan by interface (runs final_gamboge_idx_5, clean_build_1 and release_1_0, the same)
    :header-rows: 1
 
    * - interface
@@ -721,7 +723,7 @@ partition.
      - 393 pins to and from the top, with ``core_clk`` and the scan ports
      - north, above the units that use them
 
-.. list-table:: Macros (runs final_gamboge_idx_5 and clean_build_1, the same; lower left corner in um)
+.. list-table:: Macros (runs final_gamboge_idx_5, clean_build_1 and release_1_0, the same; lower left corner in um)
    :header-rows: 1
 
    * - instance
@@ -842,7 +844,7 @@ along the capture row.
 The clock reports time both netlists flat with each level's extracted
 parasitics. As built:
 
-.. list-table:: Clock trees (run clean_build_1_eco, partition of run clean_build_1)
+.. list-table:: Clock trees (run release_1_0)
    :header-rows: 1
 
    * - figure
@@ -850,32 +852,32 @@ parasitics. As built:
      - FF (ps)
      - limit (ps)
    * - core_clk insertion, pin to register
-     - 404.4 to 449.2
-     - 252.7 to 289.1
+     - 387.8 to 449.1
+     - 235.8 to 291.2
      - 600
    * - core_clk skew across the hierarchy
-     - 44.8
-     - 36.5
+     - 61.3
+     - 55.4
      - 100
    * - core_clk skew within a partition
-     - 33.5
-     - 25.5
+     - 21.0
+     - 16.5
      - 80
    * - rx_clk insertion
-     - 115.5 to 120.2
-     - 62.3 to 67.3
+     - 116.6 to 121.6
+     - 62.9 to 68.4
      - 250
    * - rx_clk skew within a lane, within a port
-     - 1.6, 4.6
-     - 1.7, 5.0
+     - 2.0, 4.9
+     - 2.2, 5.5
      - 15, 40
    * - transmit bits against their tx_clk
-     - -21.4 to -1.0
-     - -15.1 to -5.6
+     - -17.3 to -1.0
+     - -12.7 to -5.0
      - +/-80
    * - receive capture slack per lane, setup and hold
-     - 220.2 to 223.3, 198.5 to 202.6
-     - 230.4 to 233.4, 211.7 to 216.5
+     - 221.2 to 224.5, 197.3 to 201.0
+     - 231.0 to 234.6, 211.5 to 215.6
      - 0
 
 Power
@@ -890,10 +892,10 @@ SRAM and 1 mW per 64x64 SRAM.
 The bumps assumed for IR stand on a 43.2 um grid for each rail, VSS offset
 by half a pitch in both directions, each 16 um pad feeding the M9 straps
 under it. The straps and bump positions are listed in the integration notes,
-section Power. As built, the partition drops 0.31% on VDD and 0.36% on VSS
-(run clean_build_1), and the top 2.02% and 2.16% with the partitions' own
-drop excluded (run clean_build_1_eco), 2.52% at most in all against the 3%
-budget. Sign-off gives 275.2 mW for the block.
+section Power. As built, the partition drops 0.30% on VDD and 0.36% on VSS,
+and the top 2.01% and 2.15% with the partitions' own drop excluded, 2.51%
+at most in all against the 3% budget (run release_1_0). Sign-off gives
+274.9 mW for the block.
 
 Scan
 ----
@@ -912,7 +914,7 @@ out, and no hold buffer is added for it. A scan-shift run with rx_data
 toggling shows that the chains shift unchanged.
 
 As built there are ten chains, 22,552 flops in all (runs
-final_gamboge_idx_5 and clean_build_1_eco): the top's core_clk chain of 5,475 flops and reg_clk
+final_gamboge_idx_5 and release_1_0): the top's core_clk chain of 5,475 flops and reg_clk
 chain of 85, and in each partition a core_clk chain of 2,367 and an rx_clk
 chain of 1,881. The 38 reset synchronizer flops are on no chain.
 
@@ -927,18 +929,18 @@ Margins
      - hold (ps)
      - run
    * - partition alone, sign-off
-     - +8.3
-     - +2.3, worst of SS and FF
-     - clean_build_1
+     - +9.5
+     - +8.0, worst of SS and FF
+     - release_1_0
    * - top with the partitions by their views, sign-off
-     - +16.0 (+25.3 on register paths)
-     - +2.6, worst of SS and FF
-     - clean_build_1_eco
+     - +17.4 on the tx_data output budgets (+24.5 on register paths)
+     - +4.6, worst of SS and FF
+     - release_1_0
    * - flat func, both netlists
-     - +8.4 (+36.7 at FF)
-     - +6.0 at SS, +2.6 at FF
-     - clean_build_1_eco
+     - +9.5 (+37.5 at FF)
+     - +12.8 at SS, +4.0 at FF
+     - release_1_0
    * - flat shift, both netlists
-     - +7,277.0 (10 ns period)
-     - +17.3 at SS, +2.6 at FF
-     - clean_build_1_eco
+     - +7,323.0 (10 ns period)
+     - +23.7 at SS, +4.0 at FF
+     - release_1_0

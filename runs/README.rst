@@ -366,6 +366,27 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 31,305 (sign-off's count)
      - 5,100
 
+   * - release_1_0, idx_port
+     - 6f82d35
+     - ``make signoff`` from a clean clone of commit 25a618f, GDS, SIGNOFF PASS; ``--release`` PASS
+     - +9.5 (sign-off)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 22,750 (sign-off's count)
+     - 3,516
+   * - release_1_0, gamboge_idx
+     - 6f82d35
+     - the same ``make signoff``, ECO in two rounds, GDS, SIGNOFF PASS; own checks all PASS; ``--release`` PASS; ``make handoff``
+     - +17.4 (sign-off)
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 31,881 (sign-off's count)
+     - 5,079
+
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst, and runs clean_build_3_eco and
 clean_build_3_eco_full in clean_build_3.rst. Where a run kept
@@ -373,6 +394,5 @@ report excerpts or a layout picture, they are in the folder of the same
 name.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
-the partition in the ``make signoff`` of run clean_build_1 and for the
-top in run clean_build_1_eco.
+both levels in the ``make signoff`` of run release_1_0.
 The sign-off check ``record`` compares later runs with them.
