@@ -651,7 +651,8 @@ egress buffer adds about 1,550 flops to the top. The rebuilt partition
 synthesizes to 22,620 cells and 3,367 um2 (run final_idx_port_6), and the
 top of commit 6f82d35 to 31,979 cells and 4,480 um2. In the release 1.0
 layout the partition synthesizes to 22,750 cells and 3,379 um2 and the top
-to 31,881 cells and 4,457 um2 (sign-off's count), and each partition holds
+to 31,881 cells and 4,457 um2 (cells in sign-off's count, area from the
+flow's synthesis), and each partition holds
 23,729 placed cells and the top 37,801, 132,717 in all (run release_1_0,
 the project's cell report).
 
