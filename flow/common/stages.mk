@@ -12,12 +12,13 @@ ABSTRACT_CORNERS ?= slow typical fast
 
 BUILD ?= build
 THREADS ?= 8
-OUT := $(BUILD)/$(LEVEL)
+OUT := $(BUILD)/$(LEVEL)$(OUT_SUFFIX)
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-PLACEMENT_SCRIPTS = $(addprefix flow/$(LEVEL)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl placement.tcl setup.tcl)
+PLACEMENT_SCRIPTS = $(addprefix flow/$(LEVEL)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl placement.tcl setup.tcl) \
+  $(wildcard $(addprefix flow/$(LEVEL)/$(OUTLINE)/,floorplan.tcl macros.tcl pins.tcl placement.tcl))
 STAMP := scripts/stamp
 
-export DESIGN LEVEL THREADS BLACKBOXES CLOCK_PERIOD_PS VT
+export DESIGN LEVEL OUTLINE THREADS BLACKBOXES CLOCK_PERIOD_PS VT
 export OUT_DIR := $(OUT)
 export RTL_FILES MACRO_LIB_FILES MACRO_LEF_FILES SYNTH_EXTRA_LIB_FILES
 export MACRO_LIB_FAST_FILES := $(foreach lib,$(MACRO_LIB_FILES),$(BUILD)/views/$(basename $(notdir $(lib)))_fast.lib)
@@ -25,14 +26,14 @@ export LIB_FILES := $(SYNTH_LIB_FILES)
 export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SEQ_LIB_FILE TECH_LEF CELL_LEF_FILES
 export DONT_USE_CELLS TIEHI_CELL TIELO_CELL TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
 export ABC_DRIVER_CELL ABC_LOAD_IN_FF ABC_SCRIPT TAP_CELL
-export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION MAX_ROUTING_LAYER
+export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION UTILIZATION_TOLERANCE MAX_ROUTING_LAYER
 export PARTITION_LIB_SLOW PARTITION_LIB_FAST PARTITION_LIB_TYPICAL
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
 export SHIFT_HOLD_MARGIN REPAIR_SLEW_MARGIN
 export TMPDIR := /tmp
 
-SYNTH_INPUTS = $(RTL_FILES) flow/common/synth.tcl flow/common/clock_gate_map.v \
+SYNTH_INPUTS = $(RTL_FILES) flow/common/synth_generic.tcl flow/common/synth.tcl flow/common/clock_gate_map.v \
   flow/common/scan_map.v flow/common/platform.mk flow/$(LEVEL)/config.mk
 FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) flow/common/stage_floorplan.tcl \
   flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(PLACEMENT_SCRIPTS) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
@@ -41,10 +42,12 @@ PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) flow/common/stage_place.tcl flow
 COMMON_INPUTS = $(SDC_FUNC) flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl \
   flow/common/clock_procs.tcl flow/common/reports.tcl flow/common/clock_reports.tcl \
   flow/$(LEVEL)/setup.tcl $(wildcard flow/$(LEVEL)/clock_checks.tcl) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
-CTS_INPUTS = $(OUT)/place.odb flow/common/stage_cts.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/cts.tcl $(COMMON_INPUTS) \
+CTS_INPUTS = $(OUT)/place.odb flow/common/stage_cts.tcl flow/common/scan_stitch.tcl flow/$(LEVEL)/cts.tcl \
+  $(wildcard flow/$(LEVEL)/$(OUTLINE)/cts.tcl) $(COMMON_INPUTS) \
   $(if $(SHIFT_HOLD_MARGIN),flow/common/stage_shift_hold.tcl $(SDC_SHIFT))
-ROUTE_INPUTS = $(OUT)/cts.odb flow/common/stage_route.tcl $(wildcard flow/$(LEVEL)/route.tcl) $(COMMON_INPUTS)
-ECO_INPUTS = $(OUT)/route.odb flow/common/stage_eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl) $(COMMON_INPUTS)
+ROUTE_INPUTS = $(OUT)/cts.odb flow/common/stage_route.tcl $(wildcard flow/$(LEVEL)/route.tcl flow/$(LEVEL)/$(OUTLINE)/route.tcl) $(COMMON_INPUTS)
+ECO_INPUTS = $(OUT)/route.odb flow/common/stage_eco.tcl $(wildcard flow/$(LEVEL)/eco.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/$(OUTLINE)/route.tcl) \
+  $(COMMON_INPUTS)
 FINAL_INPUTS = $(OUT)/eco.odb flow/common/stage_final.tcl flow/common/write_gds.py $(COMMON_INPUTS) $(PARTITION_GDS)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
@@ -76,7 +79,8 @@ $(OUT)/synth.stamp: FORCE | $(OUT)
 
 $(OUT)/synth.v: $(OUT)/synth.stamp
 	@echo "synthesis of $(LEVEL), log $(OUT)/synth.log"
-	yosys -c flow/common/synth.tcl > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	yosys -c flow/common/synth_generic.tcl > $(OUT)/synth.log 2>&1 && yosys -c flow/common/synth.tcl >> $(OUT)/synth.log 2>&1 \
+	  || { tail -20 $(OUT)/synth.log; exit 1; }
 	@grep -A60 "=== $(DESIGN) ===" $(OUT)/synth_stat.txt | grep -E "cells|Chip area" | head -4
 
 # FLOORPLAN
