@@ -3,6 +3,9 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 8
+# The top's outline, band or wings (flow/gamboge_idx/config.mk)
+export OUTLINE ?= band
+TOP := $(BUILD)/gamboge_idx-$(OUTLINE)
 export FLOW_HOME ?= /opt/orfs/flow
 
 LEVELS := idx_port gamboge_idx
@@ -51,7 +54,7 @@ floorplan-gamboge_idx place-gamboge_idx: abstract-idx_port
 # Layout, views, netlist, signoff's parasitics and constraints of each level,
 # with a manifest of the commands that made them
 handoff: final-gamboge_idx $(addprefix abstract-,$(LEVELS))
-	scripts/handoff $(BUILD) $(BUILD)/handoff $(LEVELS)
+	scripts/handoff $(BUILD) $(BUILD)/handoff idx_port=$(BUILD)/idx_port gamboge_idx=$(TOP)
 
 # SIGN-OFF
 # Every level from a clean build to GDS, then signoff at each level and the
@@ -75,10 +78,11 @@ signoff:
 	wait $$partition || failed="$$failed idx_port"; \
 	tail -1 $(BUILD)/checks/signoff_idx_port.log; \
 	if [ $$built = 1 ]; then \
-	  signoff run signoff/gamboge_idx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gamboge_idx \
+	  signoff run signoff/gamboge_idx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D variant=$(OUTLINE) -D dir=$(TOP) \
+	    --out $(BUILD)/signoff/gamboge_idx \
 	    || failed="$$failed gamboge_idx"; \
 	  for check in $(SIGNOFF_CHECKS); do \
-	    { $(MAKE) --no-print-directory -f scripts/checks.mk BUILD=$(BUILD) $$check > $(BUILD)/checks/$$check.log 2>&1; \
+	    { $(MAKE) --no-print-directory -f scripts/checks.mk BUILD=$(BUILD) TOP_ODB=$(TOP)/final.odb $$check > $(BUILD)/checks/$$check.log 2>&1; \
 	      echo $$? > $(BUILD)/checks/$$check.rc; } & \
 	  done; \
 	  wait; \
@@ -100,7 +104,7 @@ flow-ci: place-idx_port
 # The top is judged with the placed partition's timing views.
 early: place-idx_port synth-gamboge_idx
 	signoff run signoff/idx_port.toml --early $(BUILD)/idx_port/place.odb
-	signoff run signoff/gamboge_idx.toml --early $(BUILD)/gamboge_idx/synth.v
+	signoff run signoff/gamboge_idx.toml -D variant=$(OUTLINE) -D dir=$(TOP) --early $(TOP)/synth.v
 
 check-floorplan: place-idx_port
 	LEVEL=idx_port ODB=$(BUILD)/idx_port/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -115,4 +119,4 @@ test:
 	scripts/run_checks
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/views
+	rm -rf $(BUILD)/idx_port $(TOP) $(BUILD)/views

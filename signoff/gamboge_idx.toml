@@ -1,9 +1,11 @@
 include = "signoff/gamboge_idx.limits.toml"
 design = "design.json"
 
-# The top's build folder; another build is judged with -D dir=FOLDER.
+# The top's outline and build folder; the other outline is judged with
+# -D variant=wings, another build with -D dir=FOLDER.
 [vars]
-dir = "build/gamboge_idx"
+variant = "band"
+dir = "build/gamboge_idx-$variant"
 odb = "$dir/final.odb"
 partition = "build/idx_port"
 

@@ -22,7 +22,22 @@ MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_EXTRA_LIB_FILES = $(LIB_DIR)/fakeregfile_64x64.lib
 
 # Floorplan
+# The outline is a make variable. Release 1.0 stands on the band outline,
+# with the reorder SRAMs in a band above the partition row (432 x 138.24
+# um). The wings outline puts them beside the row instead, at about 5:1.
+# Each outline is fixed, derived in the specification (Outline), and builds
+# in a folder of its own.
+OUTLINE ?= band
+OUT_SUFFIX = -$(OUTLINE)
+ifeq ($(OUTLINE),band)
 DIE_WIDTH = 432
+DIE_HEIGHT = 138.24
+else ifeq ($(OUTLINE),wings)
+DIE_WIDTH = 540
+DIE_HEIGHT = 108
+else
+$(error OUTLINE is band or wings, not $(OUTLINE))
+endif
 MAX_ROUTING_LAYER = M7
 
 # Hold is repaired in the shift mode too, with this margin in ps for routing

@@ -17,8 +17,12 @@ MACRO_LEF_FILES = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_64x64.lib
 
 # Floorplan
+# The outline and the utilization that synthesis must keep in it, derived in
+# the specification (Outline)
 DIE_WIDTH = 100
+DIE_HEIGHT = 76.68
 CORE_UTILIZATION = 56
+UTILIZATION_TOLERANCE = 2
 MAX_ROUTING_LAYER = M6
 
 # Forwarded clock outputs, written into the timing views as combinational

@@ -1,0 +1,243 @@
+# SCAN CHAINS
+set scan_chains {0 core_clk 1 reg_clk}
+source flow/common/scan_stitch.tcl
+detailed_placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc clock_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set site [[lindex [$block getRows] 0] getSite]
+  set core [$block getCoreArea]
+  set row [expr {([dbu $y] - [$core yMin]) / [$site getHeight]}]
+  set left [expr {[$core xMin] + ([dbu $x] - [[$inst getMaster] getWidth] / 2 - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
+  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setLocation $left [expr {[$core yMin] + $row * [$site getHeight]}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Nets take the name of their driver with _net, since a netlist can't give
+# a net and an instance the same name.
+proc new_net {name} {
+  lappend ::trunk_nets ${name}_net
+  return [odb::dbNet_create [ord::get_db_block] ${name}_net]
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the reorder SRAMs on the flops' tree as a macro
+# tree of their own, clocked well before the flops. They are taken off the
+# clock net here and get a tap of their own in each column.
+set sram_clock_pins [detach_clock_pins fakeregfile_128x64 {wclk rclk}]
+
+# CORE_CLK TRUNK
+# Built by hand from the pin at the north edge's centre: a root buffer under
+# the pin and a centre buffer in the corridor. From there every net of the
+# trunk runs point to point, its driver at one end and its loads together at
+# the other: an arm driver beside the centre buffer for each side, a repeater
+# half way, a branch buffer between partitions 0 and 1 (2 and 3), and beside
+# it an arm driver for each partition, whose net ends above the partition at
+# the buffer to its core_clk pin and the buffer to its column's tap. Arms of
+# equal length with equal loads keep the four partition pins within a few ps
+# at both corners. In the last top layout the branch net fed its six loads
+# over 126 um as one Steiner tree, and its routed wire to the east end took
+# 110 ps at FF against 40 on the mirror net (run final_gamboge_idx_2).
+set trunk_nets {}
+set trunk_master BUFx12f_ASAP7_75t_L
+set core_clk_net [[$block findBTerm core_clk] getNet]
+set corridor_y [expr {[microns [[[$block findInst u_port0] getBBox] yMax]] + 1.5}]
+set pin_x {}
+for {set p 0} {$p < 4} {incr p} {
+  set partition [$block findInst u_port$p]
+  lappend pin_x [block_pin_x $partition core_clk]
+  [$partition findITerm core_clk] disconnect
+}
+set centre_x [expr {([lindex $pin_x 1] + [lindex $pin_x 2]) / 2}]
+set top_y [expr {[microns [$core yMax]] - 1.0}]
+
+set root_net [new_net core_clk_root]
+clock_buffer core_clk_root $trunk_master $centre_x $top_y $core_clk_net $root_net
+set centre_net [new_net core_clk_centre]
+clock_buffer core_clk_centre $trunk_master $centre_x $corridor_y $root_net $centre_net
+set taps {}
+set sram_taps {}
+foreach side {west east} pair {{0 1} {2 3}} direction {-1 1} {
+  set branch_x [expr {([lindex $pin_x [lindex $pair 0]] + [lindex $pin_x [lindex $pair 1]]) / 2}]
+  set arm_net [new_net core_clk_arm_$side]
+  clock_buffer core_clk_arm_$side $trunk_master [expr {$centre_x + 2.0 * $direction}] \
+    [expr {$corridor_y + 0.27}] $centre_net $arm_net
+  set repeater_net [new_net core_clk_repeat_$side]
+  clock_buffer core_clk_repeat_$side $trunk_master [expr {($centre_x + $branch_x) / 2}] $corridor_y \
+    $arm_net $repeater_net
+  set branch_net [new_net core_clk_$side]
+  clock_buffer core_clk_$side $trunk_master $branch_x $corridor_y $repeater_net $branch_net
+  foreach p $pair offset {-1 1} {
+    set x [lindex $pin_x $p]
+    set partition_arm_net [new_net core_clk_arm$p]
+    clock_buffer core_clk_arm$p $trunk_master [expr {$branch_x + 2.0 * $offset}] \
+      [expr {$corridor_y + 0.27}] $branch_net $partition_arm_net
+    set partition_net [new_net core_clk_port$p]
+    clock_buffer core_clk_port$p $trunk_master $x $corridor_y $partition_arm_net $partition_net
+    [[$block findInst u_port$p] findITerm core_clk] connect $partition_net
+    set tap_net [new_net core_clk_tap$p]
+    clock_buffer core_clk_tap$p $trunk_master [expr {$x + 2.0}] [expr {$corridor_y + 0.27}] \
+      $partition_arm_net $tap_net
+    lappend taps $tap_net
+    # The SRAM tap hangs on the branch net, a buffer and an arm ahead of the
+    # column's flop tap, so that the SRAM clock pins come early (from the
+    # column's arm they came only about 12 ps ahead of the flops).
+    set sram_net [new_net core_clk_sram$p]
+    clock_buffer core_clk_sram$p $trunk_master [expr {$branch_x + 2.0 * $offset}] \
+      [expr {$corridor_y + 0.54}] $branch_net $sram_net
+    lappend sram_taps $sram_net
+  }
+}
+
+# COLUMN TAPS
+# Each core_clk flop of the top goes to the tap of the column it stands in,
+# split at the middles between the partition pins.
+set column_flops {}
+set bounds [list [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}] $centre_x \
+  [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]]
+foreach iterm [$core_clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq [$block findInst core_clk_root]} {
+    continue
+  }
+  set x [microns [lindex [$inst getLocation] 0]]
+  set column 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $taps $column]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend column_flops $column $inst
+  }
+}
+# Each SRAM's clock pins go to the SRAM tap of its column. Hung on the
+# column's flop tree instead, the SRAMs could be brought early only from its
+# root nets, whose load then made column 1's flops up to 50 ps late (510 ps
+# against a mean of 460 at SS, flat skew 112 ps, run final_gamboge_idx_1).
+set column_srams {}
+foreach {inst pin} $sram_clock_pins {
+  set x [microns [lindex [$inst getLocation] 0]]
+  set column 0
+  foreach bound $bounds {
+    if {$x > $bound} {
+      incr column
+    }
+  }
+  [$inst findITerm $pin] connect [lindex $sram_taps $column]
+  dict lappend column_srams $column "[$inst getName]/$pin"
+}
+detailed_placement
+
+# LEAF TREES
+# The SRAM taps get trees of their own. Driven straight from its tap, a
+# column's eight SRAM clock pins arrived at 604 to 726 ps at SS on placement
+# estimates (a trial on the placement of run final_gamboge_idx_1).
+clock_tree_synthesis -clk_nets [concat [lmap net [concat $taps $sram_taps] {$net getName}] reg_clk] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TRUNK AND TAP DELAYS
+# The partition's own tree puts its flops about 145 ps after its core_clk pin
+# at SS in flat timing (398 to 445 ps with the pins at 276 ps, run
+# final_gamboge_idx_1; 170 was assumed before). Delay buffers after the root
+# bring the partition pins to about 280 ps, and ahead of each column's tap so
+# that the top's flops meet the partitions' flops at SS.
+set partition_latency 145
+proc pin_arrival_mean {corner} {
+  set sum 0.0
+  for {set p 0} {$p < 4} {incr p} {
+    set sum [expr {$sum + [clock_arrival u_port$p/core_clk $corner]}]
+  }
+  return [expr {$sum / 4}]
+}
+
+proc insert_delay {driver name} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  set new [new_net $name]
+  [$driver findITerm Y] disconnect
+  [$driver findITerm Y] connect $new
+  lassign [$driver getLocation] x y
+  set inst [odb::dbInst_create $block [$driver getMaster] $name]
+  $inst setLocation $x [expr {$y - [[$driver getMaster] getHeight]}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $new
+  [$inst findITerm Y] connect $net
+}
+
+set delays 0
+while {[pin_arrival_mean slow] < 270 && $delays < 12} {
+  insert_delay [$block findInst core_clk_root] core_clk_root_delay$delays
+  incr delays
+  estimate_parasitics -placement
+}
+puts [format "core_clk trunk: %d delay buffers, partition pins at %.1f ps (SS)" $delays [pin_arrival_mean slow]]
+
+set target [expr {[pin_arrival_mean slow] + $partition_latency}]
+for {set p 0} {$p < 4} {incr p} {
+  set flops [dict get $column_flops $p]
+  set delays 0
+  while {[mean_clock_arrival_at $flops slow] < $target - 10 && $delays < 12} {
+    insert_delay [$block findInst core_clk_tap$p] core_clk_tap${p}_delay$delays
+    incr delays
+    estimate_parasitics -placement
+  }
+  puts [format "column %d: %d flops, %d tap delay buffers, flops at %.1f ps against %.1f (SS)" \
+    $p [llength $flops] $delays [mean_clock_arrival_at $flops slow] $target]
+}
+
+# REORDER SRAM CLOCKS
+# Each column's SRAM tap gets delay buffers until its SRAM clock pins arrive
+# about 50 ps ahead of the flops, which gives the SRAM inputs their hold
+# margin with few buffers. Hung on the branch net they need none: on
+# placement estimates columns 1 and 2 came about 50 ps ahead and the outer
+# columns about 30, but on the routed layout all four came 58 to 77 ps ahead
+# at SS (run final_gamboge_idx_3), which costs the SRAM inputs setup.
+proc mean_pin_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set sram_arrivals {}
+for {set p 0} {$p < 4} {incr p} {
+  if {![dict exists $column_srams $p]} {
+    continue
+  }
+  set pins [dict get $column_srams $p]
+  set delays 0
+  while {[mean_pin_arrival $pins slow] < $target - 60 && $delays < 12} {
+    insert_delay [$block findInst core_clk_sram$p] core_clk_sram${p}_delay$delays
+    incr delays
+    estimate_parasitics -placement
+  }
+  foreach pin $pins {
+    lappend sram_arrivals [clock_arrival $pin slow]
+  }
+  puts [format "column %d: %d SRAM clock pins, %d delay buffers, at %.1f ps against %.1f (SS)" \
+    $p [llength $pins] $delays [mean_pin_arrival $pins slow] [expr {$target - 50}]]
+}
+puts [format "SRAM clock pins at %.1f to %.1f ps against %.1f (SS)" \
+  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] [expr {$target - 50}]]
+
+# PLACEMENT OF THE NEW BUFFERS
+# Supplies first, since global_connect passes over dont_touch cells.
+global_connect
+set_dont_touch [get_cells {core_clk_*}]
+set clock_dont_touch $trunk_nets
+detailed_placement
+estimate_parasitics -placement
