@@ -8,7 +8,8 @@ specification now carries, and the test or run that covers it. Rows R1 to R11
 come from the first reading of the plan, rows R12 to R16 from a second reading,
 and rows P1 onwards from the project's own work. Rows C1 to C8 come from a
 reading of the implemented design and its runs, and rows R17 to R24 from a
-reading of the plan as revised for them.
+reading of the plan as revised for them. Rows W1 to W6 come from a reading
+of the wings outline, given only the requirements and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,33 @@ reading of the plan as revised for them.
      - minor
      - Both columns from one build; the total and its cause are stated.
      - run records of the rebuilt levels
+   * - W1
+     - The corridor's capacity was counted at 53 tracks per um, against the band outline's own "a little over half" of 62. At 33 per um the 25.92 um corridor holds about 850 long nets, and the middle needs 926, with the register file's configuration nets (about 70) left out of the count and the wing mouth taken as 35.5 um where its nets enter the 25.92 um corridor.
+     - serious
+     - The specification counts M4 and M6 for long nets (890 tracks), adds the register file's nets, and names the middle as the outline's main risk. The register port's pins move between slots 0 and 1, so that the configuration nets start near the middle.
+     - global route of the first wings attempt (overflow and the corridor's use)
+   * - W2
+     - The crossbar budget assumed 0.5 ps/um and was not checked against release 1.0, whose worst register slack (+24.5 ps) may itself be a crossbar path. The paths were also understated: about 500 um to a stage 2 register beside the tier 1 write pins, and 385 um from bank 0's stage B to lane 15.
+     - serious
+     - The specification gives release 1.0's measured slacks per path class (crossbar +24.5 to +112.5 ps, stage B selects +36.6 ps, read addresses +107.8 ps), the make-up of the worst crossbar path, and the corrected lengths. Stage 1 registers are left free to move toward their group.
+     - global route of the first wings attempt (worst paths by class)
+   * - W3
+     - A pipeline register on the crossbar was ruled out by the testbench's figure, although the requirement bounds only the time to readability (12 cycles by the budget).
+     - minor
+     - No change. The locked testbench holds its turnaround figure, measured at the tile's last egress beat, at 15, and this design meets it exactly, so one more register on the crossbar or the drain breaks that goal. The specification now says why.
+     - bench run ``test=workload`` (FIGURE turnaround_cycles 15)
+   * - W4
+     - The back-to-back SRAMs abut, and the 0.96 um strip between the tiers is boxed in by macros, with no halo stated.
+     - minor
+     - The specification states that the abutting edges carry no pins and that rows stop 1.08 um from every macro, so the strip holds no cells.
+     - floorplan check of the wings outline; sign-off placement and macros checks
+   * - W5
+     - The 30 ps lead on estimates was calibrated on the band's SRAM taps, and a wing's tree runs about 70 um down its channel.
+     - minor
+     - The first routed wings layout checks the lead, and the clock stage's target follows from it. The ECO only reports the lead.
+     - ECO log of the first routed wings layout
+   * - W6
+     - The east side of the width table was called a mirror image, but takes 61.028 um against the west side's 60.912.
+     - minor
+     - The table says that 0.116 um is left over because the die is a whole number of sites (10,110).
+     - floorplan record of the wings outline

@@ -760,8 +760,26 @@ Each mirrored pair faces its pins (on the SRAM's west edge in R0) into the
 12 um logic channel between its two banks. The replay SRAMs face west, to
 the transmit logic.
 
-Outline
-~~~~~~~
+Fixed outlines
+~~~~~~~~~~~~~~
+
+A hardened partition's outline is its contract with the top, so both
+levels' outlines are numbers in the flow and no longer follow each
+synthesis. The partition's core is 97.84 um wide, and its height was derived
+once from the synthesized cells and SRAMs at the starting utilization of
+56%: (3,367 + 702) um2 / 0.56 / 97.84 um gives 276 rows, 74.52 um of core
+and a 76.68 um die (run final_idx_port_6). The partition is therefore 100 x
+76.68 um. Its floorplan stage fails when synthesis fills that core outside
+56 +/- 2%. The repeatable synthesis gives 3,416.7 um2 of cells, which fills
+56.5%.
+
+The top has two outlines, chosen by the make variable ``OUTLINE``. The band
+outline of release 1.0 is 432 x 138.24 um. The wings outline below is
+545.94 x 108 um. Each builds in a folder of its own, and the top's sign-off
+configuration takes the outline as ``-D variant=band`` or ``wings``.
+
+Band outline (release 1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The width is set by the partition row: four partitions of 100 um, three
 channels of 8 um and 4 um at each end for the core margin and the edge pins,
@@ -813,6 +831,332 @@ the row instead (about 540 x 108 um), but then every crossbar and drain
 path of the outer ports runs along the whole row, and the columns lose the
 short vertical path from each partition to its bank group that the
 turnaround budget's two crossbar cycles rely on.
+
+Wings outline
+~~~~~~~~~~~~~
+
+The specification's outline is about 5:1 with the partitions in a row along
+the south edge. The band outline cannot give that, because the band of
+corridor and SRAMs stands above the row. In the wings outline the sixteen
+reorder SRAMs stand beside the row instead, eight at each end, and the top
+is only as tall as the partition with its strip and corridor. The partition
+row, the strip, the partition pins and every path between partitions and
+the corridor stay as in the band outline, shifted east by 57.024 um.
+
+Height, from the south edge up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um
+   * - core margin
+     - 1.08
+   * - strip of port buffers
+     - 3.24
+   * - partition
+     - 76.68
+   * - corridor
+     - 25.92
+   * - core margin
+     - 1.08
+   * - die
+     - 108.00
+
+Width, from the west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um
+   * - core margin
+     - 1.08
+   * - west wing, four SRAM columns and two 12 um logic channels
+     - 57.44
+   * - space to the row, so that the row starts on the 0.432 um grid
+     - 2.392
+   * - partition row, four partitions and three 8 um channels
+     - 424.00
+   * - space, east wing and core margin, the west side's mirror image and
+       0.116 um over, since the die is a whole number of sites (10,110)
+     - 61.028
+   * - die
+     - 545.94
+
+The die is 545.94 x 108 um, 58,962 um2 against the specification's goal of
+60,000 um2, and its aspect ratio is 5.05:1. The core has 392 rows. The
+height leaves room for a taller corridor than the band outline's 22.32 um.
+We take 25.92 um, since the egress buffer and the middle control now share
+the corridor's middle with about 920 crossing nets (see below), and 108 um
+is still within the area goal at this width.
+
+Banks
+^^^^^
+
+Each wing holds two bank groups, in two tiers of SRAMs. Tier 1 stands at
+y = 2.16 um and tier 2 at y = 36.72 um, 34.56 um apart, so that both lie on
+the 2.16 um grid that the M4 tracks and the rows share. The SRAM's pins are
+on its west edge in R0 and on its east edge in MY, so each group's four
+banks face one 12 um channel from both sides, and the group's crossbar
+stage 2 and its four stage B registers stand in that channel, beside the
+pins that they drive or read.
+
+.. list-table:: Bank places in the wings outline (lower left corner in um)
+   :header-rows: 1
+
+   * - channel, group
+     - west of the channel
+     - east of the channel
+   * - 1, group 0
+     - banks 0 (tier 1) and 8 (tier 2), x = 1.08, MY
+     - banks 4 and 12, x = 21.44, R0
+   * - 2, group 1
+     - banks 1 and 9, x = 29.80, MY
+     - banks 5 and 13, x = 50.16, R0
+   * - 3, group 2
+     - banks 2 and 10, x = 487.304, MY
+     - banks 6 and 14, x = 507.664, R0
+   * - 4, group 3
+     - banks 3 and 11, x = 516.024, MY
+     - banks 7 and 15, x = 536.384, R0
+
+The two middle columns of each wing abut back to back, where neither has
+pins. Rows stop 1.08 um from a macro, so the 0.96 um strip between the
+tiers holds no cells. Above tier 2 (from y = 71.4 um up) each wing is open
+over its whole width, 35.5 um high, and the buses come in from the
+corridor over partition 0 or 3 and enter the channels from there.
+
+Paths
+^^^^^
+
+The partition row keeps every path of the band outline between partitions,
+corridor and pins. What changes are the paths to and from the banks. The
+longest, as Manhattan lengths between register and pin positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - longest
+     - stages
+   * - crossbar stage 1 (above partition p) to stage 2 (channel of group j),
+       from port 3 to group 0 and from port 0 to group 3
+     - about 500 um to a stage 2 register beside the tier 1 write pins
+     - one cycle, register to register
+   * - stage 2 to the SRAM write pins
+     - about 70 um, inside the channel
+     - one cycle
+   * - drain's read address and enable to the farthest bank
+     - about 340 um, read enable fanned out to all sixteen banks
+     - one cycle
+   * - SRAM read data to stage B
+     - about 40 um, inside the channel
+     - one cycle
+   * - stage B through the rotator (stage A) into the egress buffer
+     - about 385 um, from bank 0 to lane 15
+     - one cycle
+   * - egress head to ``sp_out_data``
+     - about 15 um
+     - output budget of 600 ps
+
+These paths are the ones to watch, because release 1.0 already had little
+to spare on them. On its final layout (run release_1_0, the flow's
+parasitics at SS) the crossbar paths into groups 0 to 3 had +61.9, +112.5,
++24.5 and +79.8 ps, the drain's stage B selects into the egress buffer
++36.6 ps and the read addresses +107.8 ps. The worst of them, port 3 into
+group 0 over about 360 um, spent 144 ps in the sorted register's
+clock-to-output, about 190 ps in two buffered wires and about 400 ps in the
+group's decode, whose nets fan out to 15 and 25 loads, with the west
+column clocked 64 ps before port 3's. The wings outline adds 100 to 140 um
+to the crossbar paths, about 60 to 90 ps at the same rate, and the stage 1
+registers are therefore left free to move toward their group. The stage 2
+registers stand in their channel, since the write into the SRAM follows in
+the next cycle.
+
+None of these paths can take a second cycle. The specification bounds the
+turnaround at the tile's readability, 12 cycles by the budget below, but
+the testbench measures it at the tile's last egress beat and holds that
+figure at 15, which this design meets exactly. A pipeline register on the
+crossbar or in the drain would make it 16, so the RTL stays as it is.
+
+Turnaround
+^^^^^^^^^^
+
+The budget of the band outline holds cycle by cycle. The new distances fall
+inside single-cycle steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - where, and the longest wire of the step
+   * - capture and deskew into the FIFO
+     - 2
+     - partition, unchanged
+   * - pointer synchronizer, with up to one cycle of phase
+     - 3
+     - partition, unchanged
+   * - FIFO read, CRC and sequence check
+     - 1
+     - partition, unchanged
+   * - index unit and partition output register
+     - 2
+     - partition, unchanged
+   * - crossbar stage 1
+     - 1
+     - corridor above the partition, about 30 um
+   * - crossbar stage 2
+     - 1
+     - from the corridor to the group's channel, about 460 um
+   * - SRAM write
+     - 1
+     - inside the channel
+   * - tile count and readable flag
+     - 1
+     - middle of the corridor, unchanged
+   * - total
+     - 12
+     -
+
+The drain's three cycles (read, stage B, stage A into the egress buffer)
+follow as before, so the testbench's figure stays at 15.
+
+Corridor
+^^^^^^^^
+
+The horizontal layers give about 62 tracks per um (M2, M4 and M6), and with
+the global router's adjustments about 53 per um. M2 also carries most of
+the wiring of the cells placed in the corridor, so for long nets we count
+M4 and M6, about 34 tracks per um after adjustment, 890 in the corridor's
+25.92 um. Over the partitions the top has only M7, which runs north-south,
+so the corridor is the only east-west path. In the band outline the
+middle also had the macro-free part of the band above the corridor.
+
+.. list-table:: East-west nets crossing a cut
+   :header-rows: 1
+
+   * - source
+     - at a wing's mouth
+     - between partitions
+     - at the middle
+   * - crossbar stage 1 to stage 2, 43 bits for each port and group
+     - 344
+     - 344
+     - 344
+   * - stage B to stage A, 32 bits a bank
+     - 256
+     - 256
+     - 512
+   * - read addresses, halves and enable
+     - 65
+     - 65
+     - 10
+   * - slot control, tile pulses and scheduler
+     - 10
+     - 60
+     - 60
+   * - register file configuration and read-back
+     - 0
+     - up to 70
+     - up to 70
+   * - total
+     - 675
+     - up to 795
+     - up to 996
+
+Every crossbar cut carries 344 nets, since each port sends two slots to
+each wing. At the middle every lane's rotator reads all sixteen banks, so
+the whole 512-bit stage B bus spans the egress buffer. The register port's
+pins stand between slots 0 and 1, so that its configuration nets start
+near the middle and not at the west end. Between the partitions the long
+nets fill about 80% of M4 and M6, and at the middle they need about as
+many tracks as M4 and M6 have, with M2 taking the rest between the cells.
+The middle also holds the egress buffer's 2,064 flops under its pins. This
+is the outline's main risk, and the first global route decides it.
+
+Pins
+^^^^
+
+.. list-table:: Pin plan by interface, wings outline
+   :header-rows: 1
+
+   * - interface
+     - edge and place
+   * - PHY port p
+     - south, each pin directly under the partition pin that it feeds, as in
+       the band outline
+   * - ``sp_out_data``
+     - north, centred on the die, lanes 0 to 7 west of the control pins and
+       8 to 15 east, 0.192 um pitch (98.3 um)
+   * - scratchpad control and ``core_clk``
+     - north, at the centre, 0.576 um pitch
+   * - ``sp_in_data`` slot p
+     - north, above partition p, 0.192 um pitch. Slots 0 and 3 are centred
+       on their partitions, slot 1 ends 2 um west of the egress pins and slot
+       2 starts 2 um east of them
+   * - register port
+     - north, between slots 0 and 1 (about x = 151 to 167 um), 0.192 um
+       pitch
+   * - scan
+     - north, ending 2 um from the east corner, 0.192 um pitch
+
+The egress buffer, the rotator, the drain, the slot control, the descriptor
+queue and the scheduler's shared part stand in the middle of the corridor
+under the egress and control pins. Each port's ingress registers and its
+crossbar stage 1 stand in the corridor above the port, and the register
+file stands at the west end near its pins.
+
+Power and clock
+^^^^^^^^^^^^^^^
+
+The grid is the band outline's: kit rails on M1 and M2, M5 and M6 straps,
+M7 straps, M8 and M9 supply straps, and a macro grid of M5 straps over
+each SRAM that reaches its M4 rails. The bumps stand on the same 43.2 um
+grid of each rail, rows centred on the die's height, which gives VDD three
+rows and VSS two on the 108 um die. The wings' SRAMs (16 mW in each wing
+at 2 mW a bank) draw from the bumps over them. The drop budget stays 0.5%
+in the partition and 2.5% at the top.
+
+The core_clk trunk is the band outline's, centre buffer, arms, repeaters,
+branch buffers between partitions 0 and 1 and between 2 and 3, and the
+partition arms, with one more arm from each branch buffer to its wing's
+open top, about 135 um. That arm ends at two taps, one for the wing's flops
+(the two groups' stage 2 and stage B registers) and one for its sixteen
+SRAM clock pins. The farthest SRAM clock pin (bank 0) is about 360 um of
+trunk and tree from the core_clk pin, against about 330 um to column 0's
+SRAMs in the band outline, whose mean arrival was 373.7 ps at SS (run
+release_1_0).
+
+The SRAM clock pins must arrive about 50 ps ahead of the top's flops, which
+gives the SRAM inputs their hold margin with few buffers. The clock tree
+stage sets that lead. It adds delay buffers after each SRAM tap and then
+sizes the tap's head buffer down, one size at a time, until the mean SRAM
+clock arrival is 30 ps ahead of the mean flop arrival on placement
+estimates. In release 1.0 the routed SRAM clocks came 20 to 24 ps earlier
+than their estimates in every column, while the flops moved by -3 to
++5 ps, so 30 ps on estimates should give about 50 ps on the routed layout.
+That shift was measured on the band's taps, and a wing's SRAM tree runs
+about 70 um down its channel, so the first routed layout checks it and the
+clock stage's target follows from that run. The ECO reports the lead and
+leaves the clock tree as it is.
+
+Attempts
+^^^^^^^^
+
+Each attempt is judged at global route by its overflow, its worst paths by
+class, the corridor's use and the layout picture. We allow three:
+
+- Attempt 1: this plan, with each group's logic held to its channel and the
+  wing's open top by a region, and the middle control in the corridor's
+  middle as in the band outline.
+- Attempts 2 and 3 follow from what attempt 1's reports show. If the
+  crossbar paths miss, the group registers move to the wing's mouth; if
+  the middle is congested, the egress buffer spreads along the corridor.
+
+If none closes, the band outline stays the release, and this section gives
+each attempt's best figures and what limits it.
 
 Clocking
 --------

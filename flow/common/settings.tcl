@@ -29,3 +29,9 @@ set repair_slew_margin 0
 if {[info exists ::env(REPAIR_SLEW_MARGIN)] && $::env(REPAIR_SLEW_MARGIN) ne ""} {
   set repair_slew_margin $::env(REPAIR_SLEW_MARGIN)
 }
+set repair_design_args [list -slew_margin $repair_slew_margin]
+
+# It can also bound the wire of every net that repair_design buffers (um).
+if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
+  lappend repair_design_args -max_wire_length $::env(MAX_WIRE_LENGTH)
+}

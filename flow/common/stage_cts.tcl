@@ -33,7 +33,7 @@ set_false_path -to [get_ports -quiet tx_data*]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_design -slew_margin $repair_slew_margin
+repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

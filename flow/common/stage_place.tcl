@@ -22,7 +22,7 @@ global_placement -timing_driven -density $place_density
 # slew at SS (run final_gamboge_idx_1).
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin
+repair_design {*}$repair_design_args
 repair_timing -setup -repair_tns 100
 
 # LEGALIZATION

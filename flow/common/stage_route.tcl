@@ -43,10 +43,10 @@ source flow/common/reports.tcl
 # with GRT-0228 at the next update (run clean_build_2,
 # and again with the hold repair taken out of that session).
 proc repair_after_global_route {round} {
-  global out repair_slew_margin
+  global out repair_design_args
   global_route -start_incremental
   if {$round == 0} {
-    repair_design -slew_margin $repair_slew_margin
+    repair_design {*}$repair_design_args
   }
   repair_timing -setup -repair_tns 100 -skip_gate_cloning
   detailed_placement

@@ -30,7 +30,7 @@ export DIE_WIDTH DIE_HEIGHT CORE_UTILIZATION UTILIZATION_TOLERANCE MAX_ROUTING_L
 export PARTITION_LIB_SLOW PARTITION_LIB_FAST PARTITION_LIB_TYPICAL
 export SDC_FUNC := constraints/$(LEVEL).func.sdc
 export SDC_SHIFT := constraints/$(LEVEL).shift.sdc
-export SHIFT_HOLD_MARGIN REPAIR_SLEW_MARGIN
+export SHIFT_HOLD_MARGIN REPAIR_SLEW_MARGIN MAX_WIRE_LENGTH
 export TMPDIR := /tmp
 
 SYNTH_INPUTS = $(RTL_FILES) flow/common/synth_generic.tcl flow/common/synth.tcl flow/common/clock_gate_map.v \

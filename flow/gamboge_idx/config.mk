@@ -33,7 +33,7 @@ ifeq ($(OUTLINE),band)
 DIE_WIDTH = 432
 DIE_HEIGHT = 138.24
 else ifeq ($(OUTLINE),wings)
-DIE_WIDTH = 540
+DIE_WIDTH = 545.94
 DIE_HEIGHT = 108
 else
 $(error OUTLINE is band or wings, not $(OUTLINE))
@@ -48,6 +48,12 @@ SHIFT_HOLD_MARGIN = 20
 # placement (462 ps against the 320 ps limit in run final_gamboge_idx_3), so
 # its repair keeps 20% of slew in hand.
 REPAIR_SLEW_MARGIN = 20
+
+# Placement's buffering left single-load nets of 110 to 129 um along the
+# corridor, which came out over the slew limit once extracted, and the ECO
+# buffered them half way (11 in run release_1_0). Repair now keeps every net
+# within 80 um.
+MAX_WIRE_LENGTH = 80
 
 # A second ECO round on the routed result of the first. The first round's
 # repair saw +0.5 ps, but with its changed nets routed and extracted the

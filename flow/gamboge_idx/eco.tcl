@@ -106,8 +106,29 @@ proc eco_midway_buffers {max_loads buffer} {
   puts "eco: $count midway buffers"
 }
 
+# The wings outline sets the SRAM clock lead in the clock tree stage, and
+# the ECO only reports it.
+proc eco_sram_lead_report {} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach name {core_clk_tap0 core_clk_tap1 core_clk_tap2 core_clk_tap3 core_clk_wing_tap0 core_clk_wing_tap1} {
+    set flops [concat $flops [eco_tree_pins [[[$block findInst $name] findITerm Y] getNet] 0]]
+  }
+  set flop_mean [eco_mean_arrival $flops slow]
+  foreach wing {0 1} {
+    set srams [eco_tree_pins [[[$block findInst core_clk_sram$wing] findITerm Y] getNet] 1]
+    set mean [eco_mean_arrival $srams slow]
+    puts [format "eco: wing %d SRAM clocks at %.1f ps, %.1f ps ahead of the top's flops (%.1f, SS), clock tree left as built" \
+      $wing $mean [expr {$flop_mean - $mean}] $flop_mean]
+  }
+}
+
 proc eco_level_steps {} {
-  eco_sram_clocks $::eco_sram_lead $::eco_sram_masters
+  if {$::env(OUTLINE) eq "band"} {
+    eco_sram_clocks $::eco_sram_lead $::eco_sram_masters
+  } else {
+    eco_sram_lead_report
+  }
   eco_split_slow_nets $::eco_split_loads $::eco_split_buffer
   eco_fast_drivers
   eco_midway_buffers $::eco_split_loads $::eco_split_buffer
