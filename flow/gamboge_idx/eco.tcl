@@ -17,16 +17,10 @@ set eco_split_loads 16
 set eco_split_buffer BUFx4f_ASAP7_75t_L
 
 # SRAM CLOCKS
-# The plan hangs the SRAM clock pins about 50 ps ahead of their column's
-# flops. On the routed layout of run final_gamboge_idx_3 they came 58 to 77
-# ps ahead at SS, which costs the paths into the SRAMs setup (the read
-# enables missed by up to 57.7 ps); the paths out of the SRAMs had 233 ps of
-# slack or more. The two buffers at the head of each column's SRAM tree are
-# sized down, one step at a time, until the column's SRAM clock pins arrive
-# about eco_sram_lead ps ahead of its flops at SS on the extracted parasitics.
-set eco_sram_lead 50
-set eco_sram_masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# The clock tree stage sets the SRAM clock lead of about 50 ps ahead of the
+# flops, and the ECO only reports it on the extracted parasitics. Sizing the
+# heads of the SRAM trees here, as release 1.0 did, changed the clock tree
+# after routing.
 
 # The cells that these steps insert are kept from the repair that follows,
 # which times their new nets without wires and would take them out again.
@@ -125,7 +119,7 @@ proc eco_sram_lead_report {} {
 
 proc eco_level_steps {} {
   if {$::env(OUTLINE) eq "band"} {
-    eco_sram_clocks $::eco_sram_lead $::eco_sram_masters
+    eco_sram_lead_band
   } else {
     eco_sram_lead_report
   }
@@ -278,51 +272,17 @@ proc eco_tree_pins {net macros} {
   return $pins
 }
 
-proc eco_sram_clocks {lead masters} {
+proc eco_sram_lead_band {} {
   set block [ord::get_db_block]
   for {set p 0} {$p < 4} {incr p} {
-    set tap [$block findInst core_clk_sram$p]
-    set column [$block findInst core_clk_tap$p]
-    if {$tap eq "NULL" || $column eq "NULL"} {
-      error "eco: no SRAM or flop tap for column $p"
-    }
-    set srams [eco_tree_pins [[$tap findITerm Y] getNet] 1]
-    set flops [eco_tree_pins [[$column findITerm Y] getNet] 0]
+    set srams [eco_tree_pins [[[$block findInst core_clk_sram$p] findITerm Y] getNet] 1]
+    set flops [eco_tree_pins [[[$block findInst core_clk_tap$p] findITerm Y] getNet] 0]
     if {![llength $srams] || ![llength $flops]} {
       error "eco: column $p has [llength $srams] SRAM clock pins and [llength $flops] flops"
     }
-    set target [expr {[eco_mean_arrival $flops slow] - $lead}]
-    set before [eco_mean_arrival $srams slow]
-    set heads [list $tap]
-    foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend heads [$iterm getInst]
-      }
-    }
-    set sized {}
-    foreach head $heads {
-      set name [$head getName]
-      set from [lsearch -exact $masters [[$head getMaster] getName]]
-      if {$from < 0} {
-        continue
-      }
-      $head setDoNotTouch 0
-      foreach master [lrange $masters [expr {$from + 1}] end] {
-        set now [eco_mean_arrival $srams slow]
-        if {$now >= $target - 5} {
-          break
-        }
-        set was [[$head getMaster] getName]
-        replace_cell $name $master
-        if {[eco_mean_arrival $srams slow] > $target + 5} {
-          replace_cell $name $was
-          break
-        }
-        lappend sized "$name $master"
-      }
-    }
-    puts [format "eco: column %d SRAM clocks %.1f -> %.1f ps against %.1f (flops %.1f less %d, SS); %s" \
-      $p $before [eco_mean_arrival $srams slow] $target [expr {$target + $lead}] $lead \
-      [expr {[llength $sized] ? [join $sized {, }] : "no change"}]]
+    set flop_mean [eco_mean_arrival $flops slow]
+    set mean [eco_mean_arrival $srams slow]
+    puts [format "eco: column %d SRAM clocks at %.1f ps, %.1f ps ahead of its flops (%.1f, SS), clock tree left as built" \
+      $p $mean [expr {$flop_mean - $mean}] $flop_mean]
   }
 }

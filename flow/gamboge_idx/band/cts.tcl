@@ -200,12 +200,18 @@ for {set p 0} {$p < 4} {incr p} {
 }
 
 # REORDER SRAM CLOCKS
-# Each column's SRAM tap gets delay buffers until its SRAM clock pins arrive
-# about 50 ps ahead of the flops, which gives the SRAM inputs their hold
-# margin with few buffers. Hung on the branch net they need none: on
-# placement estimates columns 1 and 2 came about 50 ps ahead and the outer
-# columns about 30, but on the routed layout all four came 58 to 77 ps ahead
-# at SS (run final_gamboge_idx_3), which costs the SRAM inputs setup.
+# Each column's SRAM clock pins must arrive about 50 ps ahead of its flops
+# on the routed layout, which gives the SRAM inputs their hold margin with
+# few buffers. Hung on the branch net, columns 1 and 2 came about 50 ps ahead
+# on placement estimates and 71 ps once routed, which cost the read enables
+# setup, and the ECO then sized their heads down (run release_1_0). The
+# routed SRAM clocks there came 20 to 24 ps earlier than their estimates in
+# every column while the flops moved by -3 to +5 ps, so the lead is set to
+# 30 ps on estimates here: delay buffers after the SRAM tap first, then the
+# tap sized down one step at a time.
+set sram_lead 30
+set sram_masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 proc mean_pin_arrival {pins corner} {
   set sum 0.0
   foreach pin $pins {
@@ -219,20 +225,36 @@ for {set p 0} {$p < 4} {incr p} {
     continue
   }
   set pins [dict get $column_srams $p]
+  set sram_target [expr {[mean_clock_arrival_at [dict get $column_flops $p] slow] - $sram_lead}]
+  set tap [$block findInst core_clk_sram$p]
   set delays 0
-  while {[mean_pin_arrival $pins slow] < $target - 60 && $delays < 12} {
-    insert_delay [$block findInst core_clk_sram$p] core_clk_sram${p}_delay$delays
+  while {[mean_pin_arrival $pins slow] < $sram_target - 20 && $delays < 12} {
+    insert_delay $tap core_clk_sram${p}_delay$delays
     incr delays
     estimate_parasitics -placement
+  }
+  set sized {}
+  set step [lsearch -exact $sram_masters [[$tap getMaster] getName]]
+  while {$step >= 0 && $step < [llength $sram_masters] - 1 && [mean_pin_arrival $pins slow] < $sram_target} {
+    set was [[$tap getMaster] getName]
+    incr step
+    $tap swapMaster [[ord::get_db] findMaster [lindex $sram_masters $step]]
+    estimate_parasitics -placement
+    if {[mean_pin_arrival $pins slow] > $sram_target + 5} {
+      $tap swapMaster [[ord::get_db] findMaster $was]
+      estimate_parasitics -placement
+      break
+    }
+    lappend sized [lindex $sram_masters $step]
   }
   foreach pin $pins {
     lappend sram_arrivals [clock_arrival $pin slow]
   }
-  puts [format "column %d: %d SRAM clock pins, %d delay buffers, at %.1f ps against %.1f (SS)" \
-    $p [llength $pins] $delays [mean_pin_arrival $pins slow] [expr {$target - 50}]]
+  puts [format "column %d: %d SRAM clock pins, %d delay buffers, tap %s, at %.1f ps against %.1f (SS)" \
+    $p [llength $pins] $delays [[$tap getMaster] getName] [mean_pin_arrival $pins slow] $sram_target]
 }
-puts [format "SRAM clock pins at %.1f to %.1f ps against %.1f (SS)" \
-  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] [expr {$target - 50}]]
+puts [format "SRAM clock pins at %.1f to %.1f ps (SS)" \
+  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
 
 # PLACEMENT OF THE NEW BUFFERS
 # Supplies first, since global_connect passes over dont_touch cells.

@@ -42,11 +42,13 @@ set sram_clock_pins [detach_clock_pins fakeregfile_128x64 {wclk rclk}]
 # the other: an arm driver beside the centre buffer for each side, a repeater
 # half way, a branch buffer between partitions 0 and 1 (2 and 3), and beside
 # it an arm driver for each partition, whose net ends above the partition at
-# the buffer to its core_clk pin and the buffer to its column's tap, and one
-# for the wing, whose net runs through a repeater to the wing's open top.
-# There the wing's flop tap and SRAM tap stand side by side. Arms of equal
-# length with equal loads keep the four partition pins within a few ps at
-# both corners.
+# the buffer to its core_clk pin and the buffer to its column's tap. Arms of
+# equal length with equal loads keep the four partition pins within a few ps
+# at both corners. Each wing has an arm of its own from the centre net,
+# with a repeater every third of the way, to the wing's open top, where the
+# wing's flop tap and SRAM tap stand side by side. Taken from the branch
+# buffer, the wing's flops came 36 ps after the others and its SRAM clocks
+# 160 ps after their target on placement estimates (first wings trial).
 set trunk_nets {}
 set trunk_master BUFx12f_ASAP7_75t_L
 set core_clk_net [[$block findBTerm core_clk] getNet]
@@ -93,29 +95,40 @@ foreach side {west east} pair {{0 1} {2 3}} direction {-1 1} wing {0 1} {
     set partition_net [new_net core_clk_port$p]
     clock_buffer core_clk_port$p $trunk_master $x $corridor_y $partition_arm_net $partition_net
     [[$block findInst u_port$p] findITerm core_clk] connect $partition_net
+    # The column tap hangs on the branch net, a stage ahead of the
+    # partition pin, and gets delay buffers below. On the partition arm,
+    # columns 1 and 2, which hold the egress buffer and the middle control,
+    # came 28 ps late (second wings trial).
     set tap_net [new_net core_clk_tap$p]
     clock_buffer core_clk_tap$p $trunk_master [expr {$x + 2.0}] [expr {$corridor_y + 0.27}] \
-      $partition_arm_net $tap_net
+      $branch_net $tap_net
     lappend taps $tap_net
   }
 
   # Wing arm
   set x [lindex $wing_x $wing]
-  set wing_arm_net [new_net core_clk_wing_arm$wing]
-  clock_buffer core_clk_wing_arm$wing $trunk_master $branch_x [expr {$corridor_y + 0.54}] \
-    $branch_net $wing_arm_net
-  set wing_repeater_net [new_net core_clk_wing_repeat$wing]
-  clock_buffer core_clk_wing_repeat$wing $trunk_master [expr {($branch_x + $x) / 2}] \
-    [expr {$corridor_y + 0.54}] $wing_arm_net $wing_repeater_net
+  set net [new_net core_clk_wing_arm$wing]
+  clock_buffer core_clk_wing_arm$wing $trunk_master [expr {$centre_x + 4.0 * $direction}] \
+    [expr {$corridor_y + 0.54}] $centre_net $net
+  foreach third {1 2} {
+    set repeater_x [expr {$centre_x + ($x - $centre_x) * $third / 3.0}]
+    set next [new_net core_clk_wing_repeat${wing}_$third]
+    clock_buffer core_clk_wing_repeat${wing}_$third $trunk_master $repeater_x [expr {$corridor_y + 0.54}] \
+      $net $next
+    set net $next
+  }
   set wing_net [new_net core_clk_wing$wing]
-  clock_buffer core_clk_wing$wing $trunk_master $x $wing_y $wing_repeater_net $wing_net
+  clock_buffer core_clk_wing$wing $trunk_master $x $wing_y $net $wing_net
+  set wing_feed $net
   set tap_net [new_net core_clk_wing_tap$wing]
   clock_buffer core_clk_wing_tap$wing $trunk_master [expr {$x - 2.0}] [expr {$wing_y + 0.27}] \
     $wing_net $tap_net
   lappend wing_taps $tap_net
+  # The SRAM tap is fed a stage earlier than the flop tap, since its pins
+  # must come ahead of the flops and its own buffers add two stages.
   set sram_net [new_net core_clk_sram$wing]
   clock_buffer core_clk_sram$wing $trunk_master [expr {$x + 2.0}] [expr {$wing_y + 0.27}] \
-    $wing_net $sram_net
+    $wing_feed $sram_net
   lappend sram_taps $sram_net
 }
 
@@ -154,20 +167,35 @@ foreach iterm [$core_clk_net getITerms] {
     dict lappend column_flops $column $inst
   }
 }
-# Each SRAM's clock pins go to the SRAM tap of its wing.
+# SRAM CLOCK BUFFERS
+# Each SRAM's two clock pins, 25 fF each, hang on a buffer of its own in the
+# channel beside them, fed from the wing's SRAM tap. A tree built from the
+# tap put them at 502 to 627 ps at SS on placement estimates, and one buffer
+# for a channel's eight pins reached them with 276 ps of slew (first wings
+# trials).
 set wing_srams {}
+set sram_pins {}
 foreach {inst pin} $sram_clock_pins {
-  set wing [expr {[microns [lindex [$inst getLocation] 0]] < $row_x0 ? 0 : 1}]
-  [$inst findITerm $pin] connect [lindex $sram_taps $wing]
-  dict lappend wing_srams $wing "[$inst getName]/$pin"
+  dict lappend sram_pins $inst $pin
+}
+dict for {inst pins} $sram_pins {
+  set box [$inst getBBox]
+  set wing [expr {[microns [$box xMin]] < $row_x0 ? 0 : 1}]
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] ok x y
+  # The pins face the channel, east of an MY bank and west of an R0 bank.
+  set x [expr {[microns $x] + ([$inst getOrient] eq "MY" ? 3.0 : -3.0)}]
+  regexp {u_bank([0-9]+)\.} [$inst getName] -> bank
+  set net [new_net core_clk_sram_bank$bank]
+  clock_buffer core_clk_sram_bank$bank $trunk_master $x [microns $y] [lindex $sram_taps $wing] $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+    dict lappend wing_srams $wing "[$inst getName]/$pin"
+  }
 }
 detailed_placement
 
 # LEAF TREES
-# The SRAM taps get trees of their own. Driven straight from its tap, a
-# column's eight SRAM clock pins arrived at 604 to 726 ps at SS on placement
-# estimates (a trial on the placement of run final_gamboge_idx_1).
-clock_tree_synthesis -clk_nets [concat [lmap net [concat $all_taps $sram_taps] {$net getName}] reg_clk] -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets [concat [lmap net $all_taps {$net getName}] reg_clk] -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -230,7 +258,7 @@ foreach column {0 1 2 3 4 5} tap $tap_names {
 # Each wing's SRAM clock pins must arrive about 50 ps ahead of the top's
 # flops on the routed layout, which gives the SRAM inputs their hold margin
 # with few buffers. Delay buffers after the SRAM tap come first, then the
-# tap and the root of its tree are sized down one step at a time. In release
+# tap is sized down one step at a time. In release
 # 1.0 the routed SRAM clocks came 20 to 24 ps earlier than their placement
 # estimates in every column while the flops moved by -3 to +5 ps, so the
 # lead is set to 30 ps here.
@@ -255,14 +283,8 @@ foreach wing {0 1} {
     incr delays
     estimate_parasitics -placement
   }
-  set heads [list $tap]
-  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
-      lappend heads [$iterm getInst]
-    }
-  }
   set sized {}
-  foreach head $heads {
+  foreach head [list $tap] {
     set step [lsearch -exact $sram_masters [[$head getMaster] getName]]
     while {$step >= 0 && $step < [llength $sram_masters] - 1} {
       set before [mean_pin_arrival $pins slow]

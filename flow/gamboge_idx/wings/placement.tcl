@@ -10,6 +10,25 @@ dict for {port x} $phy_pins {
 }
 puts "placed [place_over_pins $buffers 0 3] port buffers under the partitions"
 
+# BLOCKAGES UNDER AND BETWEEN THE PARTITIONS
+# Placed freely, 1,309 cells (stage B flops among them) went into the strip
+# under the partitions and 2,661 into the channels between them, pulled
+# between the wings' lower banks and the middle, and their nets crossed the
+# partitions, where only M7 is open: global routing overflowed by 66,059
+# there and in the corridor (first wings trial). The strip keeps its port
+# buffers behind a soft blockage, and the channels take no cells.
+set scale [$block getDbUnitsPerMicron]
+set core_y0 [[$block getCoreArea] yMin]
+set row_y0 [[[$block findInst u_port0] getBBox] yMin]
+set row_y1 [[[$block findInst u_port0] getBBox] yMax]
+set strip_blockage [odb::dbBlockage_create $block [[[$block findInst u_port0] getBBox] xMin] $core_y0 \
+  [[[$block findInst u_port3] getBBox] xMax] $row_y0]
+$strip_blockage setSoft
+for {set p 0} {$p < 3} {incr p} {
+  odb::dbBlockage_create $block [[[$block findInst u_port$p] getBBox] xMax] $core_y0 \
+    [[[$block findInst u_port[expr {$p + 1}]] getBBox] xMin] $row_y1
+}
+
 # SLOT CONTROL AND DESCRIPTOR QUEUE
 # Both answer the tile pulses of all four partitions within the cycle, so
 # they stand in the band's middle. Placed freely they went west toward the
