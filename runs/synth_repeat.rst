@@ -84,3 +84,45 @@ fails outside 56 +/- 2%. With a 70 um die it stopped as it should::
 
 Not checked: OpenROAD's later stages were not run twice for a comparison,
 so only the synthesized netlist is shown to repeat.
+
+Partition on the repeatable netlist
+-----------------------------------
+
+The partition was then built from that netlist to its views on the fixed
+outline (``make abstract-idx_port THREADS=8`` from commit d701bfa; the
+clock, route and later stages ran a second time after a settings file of
+the flow changed under the running build, with no change for the
+partition) and signed off with ``signoff run signoff/idx_port.toml -j 3``
+(run idx_port_repeat_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release_1_0
+     - idx_port_repeat_1
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (record included)
+   * - synthesized cells, sign-off's count
+     - 22,750
+     - 22,951
+   * - die
+     - 100 x 76.68 um
+     - 100 x 76.68 um
+   * - setup at SS
+     - +9.5 ps
+     - +9.1 ps
+   * - hold
+     - +8.0 ps
+     - +6.9 ps
+   * - IR drop
+     - 0.30% VDD, 0.36% VSS
+     - 0.33% VDD, 0.29% VSS
+   * - power
+     - 32.5 mW
+     - 32.5 mW
+
+Its record check compared the run with runs/signoff.csv (21 of 21 within
+their margins). The own checks of the partition's layout were not run on
+it, since they run on both levels together.

@@ -31,9 +31,14 @@ source flow/$level/macros.tcl
 source flow/$level/pins.tcl
 
 # ROWS AND TAPS
-# Rows stop a halo short of each macro, which keeps its pin edge clear.
+# Rows stop a halo short of each macro, which keeps its pin edge clear. A
+# level may also drop row pieces narrower than row_min_width (um).
+set row_options {}
+if {[info exists row_min_width]} {
+  lappend row_options -row_min_width $row_min_width
+}
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1] {*}$row_options
 
 # PORT BUFFERS AND PLACEMENT GUIDES
 # buffer_ports passes over inputs under case analysis, so scan_en and

@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 set macro_halo {2.0 1.08}
+# The 8 um channels between partitions keep 4 um of row inside the halos,
+# which is dropped, so that no cell of the top stands between partitions.
+set row_min_width 5.0
 
 # PARTITIONS
 # A row along the south edge, R0, 8 um apart and centred on the die, over
