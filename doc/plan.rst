@@ -1146,17 +1146,37 @@ Attempts
 ^^^^^^^^
 
 Each attempt is judged at global route by its overflow, its worst paths by
-class, the corridor's use and the layout picture. We allow three:
+class, the corridor's use and the layout picture. We allow three. A first
+trial on release 1.0's partition views fixed the clock trunk to the wings
+and showed cells drawn under and between the partitions (66,059 overflow,
+run wings_trial_0), so both attempts so far keep the strip to its port
+buffers and give the channels between partitions no rows.
 
-- Attempt 1: this plan, with each group's logic held to its channel and the
-  wing's open top by a region, and the middle control in the corridor's
-  middle as in the band outline.
-- Attempts 2 and 3 follow from what attempt 1's reports show. If the
-  crossbar paths miss, the group registers move to the wing's mouth; if
-  the middle is congested, the egress buffer spreads along the corridor.
+.. list-table::
+   :header-rows: 1
 
-If none closes, the band outline stays the release, and this section gives
-each attempt's best figures and what limits it.
+   * - attempt
+     - change
+     - global route
+     - run
+   * - 1
+     - this plan, egress pins at the centre
+     - 1,152 overflow, 943 of it under the egress pins (x = 250 to 350 um)
+     - wings_attempt_1
+   * - 2
+     - egress pins over the wings' open tops
+     - not converging, stopped; the egress buffer spread along the whole
+       corridor instead of following its pins
+     - wings_attempt_2
+
+The middle of the corridor is what limits the outline, as review row W1
+expected: at the centre about 1,400 nets cross, where 25.92 um holds about
+890 long nets on M4 and M6. The third attempt is to raise the corridor to
+what the area goal allows by narrowing the wing channels to 10 um (537.19
+x 111.24 um, 59,757 um2, 4.83:1, a corridor of 29.16 um) and to spread the
+egress buffer over partitions 1 and 2 with a region, which lowers the
+middle's density without adding crossings outside it. It has not been run.
+Until it is, the band outline stays the release.
 
 Clocking
 --------

@@ -386,10 +386,51 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 31,881 (sign-off's count)
      - 5,079
+   * - idx_port_repeat_1
+     - 6f82d35
+     - repeatable synthesis and fixed outline, GDS and views, SIGNOFF PASS (29 checks)
+     - +9.1 (sign-off)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 22,951 (sign-off's count)
+     - 3,557
+   * - wings_trial_0
+     - 6f82d35
+     - wings outline on release 1.0's partition views, global route stopped with overflow
+     - +1.2 (clock stage)
+     - 0
+     - +3.8
+     - 66,059
+     - not routed
+     - 31,180 synthesized
+     - not measured
+   * - wings_attempt_1
+     - 6f82d35
+     - wings outline, egress pins at the centre, global route ended with overflow
+     - +4.7 (clock stage)
+     - 0
+     - +5.4
+     - 1,152
+     - not routed
+     - 31,180 synthesized
+     - not measured
+   * - wings_attempt_2
+     - 6f82d35
+     - egress pins over the wings, global route stopped, not converging
+     - 0.0 (clock stage)
+     - 0
+     - +5.8
+     - not reported
+     - not routed
+     - 31,180 synthesized
+     - not measured
 
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst, and runs clean_build_3_eco and
-clean_build_3_eco_full in clean_build_3.rst. Where a run kept
+clean_build_3_eco_full in clean_build_3.rst, and run idx_port_repeat_1 in
+synth_repeat.rst. Where a run kept
 report excerpts or a layout picture, they are in the folder of the same
 name.
 

@@ -23,6 +23,15 @@ passed on both levels, and `make handoff` built the hand-off views from
 it. The figures below are those of run release_1_0 unless another run is
 named. What stays open is listed under Closed and open.
 
+Since release 1.0 the flow has changed (section Toward release 1.1):
+synthesis repeats from folder to folder, both levels' outlines are fixed,
+the top's outline is a make variable (`OUTLINE=band`, the release 1.0
+outline and still the default, or `OUTLINE=wings`), the SRAM clock lead is
+set in the clock tree stage and the ECO only reports it, and the top's
+repair keeps every net within 80 um. `make signoff` at this commit has not
+been run, so release 1.0's figures are those of commit 25a618f and not of
+a rebuild at this one.
+
 ## Release 1.0
 
 | item | result |
@@ -39,6 +48,32 @@ named. What stays open is listed under Closed and open.
 The record is runs/release_1_0.rst. Earlier clean runs (clean_build_1 to
 clean_build_3) each stopped short of the release on a fault of the flow
 that was fixed before this run; their records are in runs/.
+
+## Toward release 1.1
+
+| item | state | run |
+|---|---|---|
+| one synthesized netlist per commit in any folder | closed: mapping runs in a yosys process of its own, read from the generic netlist; three folders and a second checkout gave one netlist at each level | runs/synth_repeat.rst |
+| fixed outlines | closed: the partition is 100 x 76.68 um and stops at floorplan outside 56 +/- 2% (56.5% now, a 70 um die stopped at 62.1%); the top's outlines are fixed per variant | runs/synth_repeat.rst |
+| partition on the repeatable netlist | SIGNOFF PASS, 29 checks, setup +9.1 ps, hold +6.9 ps | idx_port_repeat_1 (runs/synth_repeat.rst) |
+| SRAM clock lead in the clock tree stage | written for both outlines (30 ps on placement estimates, delay buffers and the tap sized down); the ECO reports the lead only. Not yet seen on a routed layout | runs/wings_trial_0.rst |
+| long nets bounded in repair (80 um) | written; the ECO's slew count before and after is not yet measured | none yet |
+| wings outline, 545.94 x 108 um (5.05:1, 58,962 um2) | planned in the specification and reviewed (rows W1 to W6); attempts below | runs/wings_trial_0.rst |
+| release 1.1 | not made | none |
+
+Attempts at the wings outline, each judged at global route (the
+specification, Wings outline, gives the plan and what limits it):
+
+| run | change | result |
+|---|---|---|
+| wings_trial_0 | first cut, on release 1.0's partition views | 66,059 overflow: cells under and between the partitions; fixed the clock trunk to the wings and the placement limits |
+| wings_attempt_1 | the plan, egress pins at the centre | 1,152 overflow, 943 of it under the egress pins; clock columns within 7 ps of target, SRAM clocks 30 ps ahead on estimates |
+| wings_attempt_2 | egress pins over the wings | global route did not converge and was stopped |
+
+A third attempt (a 29.16 um corridor from 10 um wing channels, the egress
+buffer spread over partitions 1 and 2) has not been run. The wings outline
+is therefore not met, and release 1.0 on the band outline stays the
+released design.
 
 ## RTL
 
@@ -122,26 +157,37 @@ Closed:
   budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt).
-- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 7.3 min
-  (commit 539d320, alone on the machine).
+- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 6.7 min
+  (commit 6d916ff, beside a global route of the wings outline).
 
 Open:
 - The long nets along the corridor are made by placement's buffering (110
   to 129 um between buffers in run clean_build_3, 11 such nets in run
-  release_1_0) and are mended in the ECO. A wire length bound in
-  placement's repair would remove them where they are made; it has not
-  been tried.
+  release_1_0) and were mended in the ECO. The top's repair now bounds
+  every net to 80 um, but no top has been routed and extracted with it,
+  so the ECO's slew count after the change is not known.
+- The SRAM clock lead is set in the clock tree stage (30 ps on placement
+  estimates, from release 1.0's 20 to 24 ps shift to the routed layout)
+  and the ECO no longer sizes the clock tree; the lead on a routed layout
+  with this change has not been measured.
+- The wings outline (about 5:1) has had two of its three attempts, both
+  with overflow at global route (above); the third has not been run, and
+  release 1.1 has not been made. The floorplan check in CI still holds the
+  partition only, and `make model` has not been run since release 1.0.
+- The partition's build folder of run idx_port_repeat_1 had its floorplan
+  and placement stamps rewritten by a start with another thread count that
+  was stopped, so `make` would rebuild it; its layout and views are those
+  signed off.
 - The stages count the thread count among their settings, so `make
   handoff` must be given the THREADS of the `make signoff` before it, or
   it rebuilds every stage.
-- Synthesis by ABC gives different netlists for the same RTL in different
-  build folders (22,620 to 22,750 cells for the partition and 31,305 to
-  31,979 for the top in sign-off's count over five builds; runs
-  clean_build_3 and release_1_0 differ though both cloned into the same
-  path, with different build folders behind the link), so a rebuild in
-  another folder reproduces a level's function and constraints but not
-  its exact layout.
-- The aspect ratio of about 5:1 is not met (3.1:1, cause above).
+- Release 1.0 itself was synthesized before the fix above, so a rebuild
+  of commit 25a618f in another folder gives another netlist (22,620 to
+  22,750 partition cells over five builds). From commit ce18375 on, one
+  commit gives one synthesized netlist; later stages were not run twice
+  for a comparison.
+- The aspect ratio of about 5:1 is not met by release 1.0 (3.1:1, cause
+  in the specification, Band outline).
 
 Known weaknesses, kept as listed:
 - The ECO's timing repair times the nets it adds or changes without wire
@@ -192,7 +238,8 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make test` | the test command that CI runs: lock, design and bench checks of both levels, the partition through global placement, `signoff run --early` on both levels, the floorplan check |
 | `make place-gamboge_idx` | the partition to GDS and its views, then the top through placement |
 | `make final-idx_port`, `make final-gamboge_idx` | the partition to GDS; the partition and then the top to GDS (routing, timing ECO, fill) |
-| `signoff run signoff/idx_port.toml -D dir=FOLDER`, `signoff run signoff/gamboge_idx.toml -D dir=FOLDER` | each level's sign-off on the build in FOLDER (defaults build/idx_port and build/gamboge_idx) |
+| `make ... OUTLINE=wings` | the top on the wings outline, in build/gamboge_idx-wings (the default `OUTLINE=band` builds in build/gamboge_idx-band) |
+| `signoff run signoff/idx_port.toml -D dir=FOLDER`, `signoff run signoff/gamboge_idx.toml -D variant=wings -D dir=FOLDER` | each level's sign-off on the build in FOLDER (defaults build/idx_port and build/gamboge_idx-band); the variant picks the top's outline and its bump positions (signoff/outline/) |
 | `make -f scripts/checks.mk clock-reports scan-shift xcheck-netlist` | the own checks on the layout netlists and parasitics that signoff writes: flat clocks, hand-off report and flat timing, scan shift, four-state check (TOP_NETLIST, TOP_SPEF_SS, TOP_SPEF_FF and TOP_ODB point them at another build) |
 | `make signoff THREADS=N SIGNOFF_CORES=M`, `make handoff THREADS=N` | every level from a clean build (`make clean` first), the partition's sign-off beside the top's build, the top's sign-off, then the own checks side by side with one log each in build/checks (SIGNOFF_FLAGS=--record writes runs/signoff.csv); the hand-off of both levels in build/handoff (GDS, LEF, SS and FF timing views, netlist, signoff's SS and FF parasitics, both SDC modes) with a MANIFEST of the commands that made each file, which stops if signoff has not written the parasitics. Give `make handoff` the THREADS of the build, since the stages count it among their settings |
 | `make -f scripts/checks.mk lane-report`, `lane-report-selftest` | receive capture slack and transmit pin skew of every lane at SS and FF, with the rx_clk insertion and skew, from signoff's parasitics into build/lane_report; the self-test shows that a missing SPEF, a lane removed from a table, an unreadable figure and a missing lane each fail |
