@@ -33,8 +33,8 @@ ifeq ($(OUTLINE),band)
 DIE_WIDTH = 432
 DIE_HEIGHT = 138.24
 else ifeq ($(OUTLINE),wings)
-DIE_WIDTH = 545.94
-DIE_HEIGHT = 108
+DIE_WIDTH = 537.192
+DIE_HEIGHT = 111.24
 else
 $(error OUTLINE is band or wings, not $(OUTLINE))
 endif

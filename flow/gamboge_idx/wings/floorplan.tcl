@@ -1,11 +1,12 @@
 # OUTLINE
 # From the south edge up: the strip of port buffers, the partitions and the
 # corridor, with the reorder SRAMs in a wing at each end of the row. The
-# corridor is 25.92 um, since the egress buffer and the middle control share
-# its middle with about 920 crossing nets.
+# corridor is 29.16 um: at 25.92 um about 1,400 nets crossed its middle
+# against about 1,390 horizontal tracks, and global route ended 1,152 over
+# (wings attempt 1). The wing channels give up 2 um each to pay for it.
 set margin 1.08
 set strip 4.32
-set corridor 25.92
+set corridor 29.16
 set width $::env(DIE_WIDTH)
 set height $::env(DIE_HEIGHT)
 set partition_height [microns [[[ord::get_db] findMaster idx_port] getHeight]]

@@ -24,7 +24,7 @@ set row_centre [expr {$partition_x0 + $row_width / 2}]
 
 # REORDER SRAMS
 # Two bank groups in each wing, each group's four banks in two tiers facing
-# one 12 um channel from both sides, so that its crossbar stage 2 and stage
+# one 10 um channel from both sides, so that its crossbar stage 2 and stage
 # B registers stand beside the pins. The SRAM's pins are on its west edge in
 # R0. West of the row, from the core edge: banks 0/8 (MY), channel, banks
 # 4/12 (R0), banks 1/9 (MY) back to back with them, channel, banks 5/13
@@ -32,7 +32,7 @@ set row_centre [expr {$partition_x0 + $row_width / 2}]
 # groups 2 and 3 in place of 1 and 0.
 set sram_width [microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
 set sram_height [microns [[[ord::get_db] findMaster fakeregfile_128x64] getHeight]]
-set sram_channel 12.0
+set sram_channel 10.0
 set core_x0 [microns [[$block getCoreArea] xMin]]
 # Tiers on the 2.16 um grid that the M4 tracks and the rows share, so that
 # the SRAMs' M4 pins lie on tracks
