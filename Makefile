@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 # The top's outline, band or wings (flow/gamboge_idx/config.mk)
-export OUTLINE ?= band
+export OUTLINE ?= wings
 TOP := $(BUILD)/gamboge_idx-$(OUTLINE)
 export FLOW_HOME ?= /opt/orfs/flow
 
