@@ -775,7 +775,7 @@ and a 76.68 um die (run final_idx_port_6). The partition is therefore 100 x
 
 The top has two outlines, chosen by the make variable ``OUTLINE``. The band
 outline of release 1.0 is 432 x 138.24 um. The wings outline below is
-545.94 x 108 um. Each builds in a folder of its own, and the top's sign-off
+537.192 x 111.24 um. Each builds in a folder of its own, and the top's sign-off
 configuration takes the outline as ``-D variant=band`` or ``wings``.
 
 Band outline (release 1.0)
@@ -841,7 +841,7 @@ corridor and SRAMs stands above the row. In the wings outline the sixteen
 reorder SRAMs stand beside the row instead, eight at each end, and the top
 is only as tall as the partition with its strip and corridor. The partition
 row, the strip, the partition pins and every path between partitions and
-the corridor stay as in the band outline, shifted east by 57.024 um.
+the corridor stay as in the band outline, shifted east by 52.704 um.
 
 Height, from the south edge up:
 
@@ -857,11 +857,11 @@ Height, from the south edge up:
    * - partition
      - 76.68
    * - corridor
-     - 25.92
+     - 29.16
    * - core margin
      - 1.08
    * - die
-     - 108.00
+     - 111.24
 
 Width, from the west edge:
 
@@ -872,24 +872,28 @@ Width, from the west edge:
      - um
    * - core margin
      - 1.08
-   * - west wing, four SRAM columns and two 12 um logic channels
-     - 57.44
+   * - west wing, four SRAM columns and two 10 um logic channels
+     - 53.44
    * - space to the row, so that the row starts on the 0.432 um grid
-     - 2.392
+     - 2.072
    * - partition row, four partitions and three 8 um channels
      - 424.00
    * - space, east wing and core margin, the west side's mirror image and
-       0.116 um over, since the die is a whole number of sites (10,110)
-     - 61.028
+       0.008 um over, since the die is a whole number of sites (9,948)
+     - 56.60
    * - die
-     - 545.94
+     - 537.192
 
-The die is 545.94 x 108 um, 58,962 um2 against the specification's goal of
-60,000 um2, and its aspect ratio is 5.05:1. The core has 392 rows. The
+The die is 537.192 x 111.24 um, 59,757 um2 against the specification's goal
+of 60,000 um2, and its aspect ratio is 4.83:1. The core has 404 rows. The
 height leaves room for a taller corridor than the band outline's 22.32 um.
-We take 25.92 um, since the egress buffer and the middle control now share
-the corridor's middle with about 920 crossing nets (see below), and 108 um
-is still within the area goal at this width.
+The first plan took 25.92 um with 12 um wing channels (545.94 x 108 um,
+58,962 um2, 5.05:1), counting about 920 nets across the corridor's middle
+(see below). Global route then found about 1,400 crossing it against about
+1,390 horizontal tracks and ended 1,152 over (attempt 1, below). The third
+attempt narrows the wing channels to 10 um and gives the 8 um saved in width
+to height: 29.16 um of corridor, about 12% more tracks at the middle, inside
+the area goal.
 
 Banks
 ^^^^^
@@ -898,7 +902,7 @@ Each wing holds two bank groups, in two tiers of SRAMs. Tier 1 stands at
 y = 2.16 um and tier 2 at y = 36.72 um, 34.56 um apart, so that both lie on
 the 2.16 um grid that the M4 tracks and the rows share. The SRAM's pins are
 on its west edge in R0 and on its east edge in MY, so each group's four
-banks face one 12 um channel from both sides, and the group's crossbar
+banks face one 10 um channel from both sides, and the group's crossbar
 stage 2 and its four stage B registers stand in that channel, beside the
 pins that they drive or read.
 
@@ -910,21 +914,21 @@ pins that they drive or read.
      - east of the channel
    * - 1, group 0
      - banks 0 (tier 1) and 8 (tier 2), x = 1.08, MY
-     - banks 4 and 12, x = 21.44, R0
+     - banks 4 and 12, x = 19.44, R0
    * - 2, group 1
-     - banks 1 and 9, x = 29.80, MY
-     - banks 5 and 13, x = 50.16, R0
+     - banks 1 and 9, x = 27.80, MY
+     - banks 5 and 13, x = 46.16, R0
    * - 3, group 2
-     - banks 2 and 10, x = 487.304, MY
-     - banks 6 and 14, x = 507.664, R0
+     - banks 2 and 10, x = 482.664, MY
+     - banks 6 and 14, x = 501.024, R0
    * - 4, group 3
-     - banks 3 and 11, x = 516.024, MY
-     - banks 7 and 15, x = 536.384, R0
+     - banks 3 and 11, x = 509.384, MY
+     - banks 7 and 15, x = 527.744, R0
 
 The two middle columns of each wing abut back to back, where neither has
 pins. Rows stop 1.08 um from a macro, so the 0.96 um strip between the
 tiers holds no cells. Above tier 2 (from y = 71.4 um up) each wing is open
-over its whole width, 35.5 um high, and the buses come in from the
+over its whole width, 38.76 um high, and the buses come in from the
 corridor over partition 0 or 3 and enter the channels from there.
 
 Paths
@@ -1029,8 +1033,8 @@ Corridor
 The horizontal layers give about 62 tracks per um (M2, M4 and M6), and with
 the global router's adjustments about 53 per um. M2 also carries most of
 the wiring of the cells placed in the corridor, so for long nets we count
-M4 and M6, about 34 tracks per um after adjustment, 890 in the corridor's
-25.92 um. Over the partitions the top has only M7, which runs north-south,
+M4 and M6, about 34 tracks per um after adjustment, 890 in the first plan's
+25.92 um corridor and about 1,000 in the 29.16 um of the third attempt. Over the partitions the top has only M7, which runs north-south,
 so the corridor is the only east-west path. In the band outline the
 middle also had the macro-free part of the band above the corridor.
 
@@ -1115,7 +1119,7 @@ The grid is the band outline's: kit rails on M1 and M2, M5 and M6 straps,
 M7 straps, M8 and M9 supply straps, and a macro grid of M5 straps over
 each SRAM that reaches its M4 rails. The bumps stand on the same 43.2 um
 grid of each rail, rows centred on the die's height, which gives VDD three
-rows and VSS two on the 108 um die. The wings' SRAMs (16 mW in each wing
+rows and VSS two on the 111.24 um die. The wings' SRAMs (16 mW in each wing
 at 2 mW a bank) draw from the bumps over them. The drop budget stays 0.5%
 in the partition and 2.5% at the top.
 
@@ -1168,15 +1172,25 @@ buffers and give the channels between partitions no rows.
      - not converging, stopped; the egress buffer spread along the whole
        corridor instead of following its pins
      - wings_attempt_2
+   * - 3
+     - attempt 1 with a 29.16 um corridor and 10 um wing channels
+     - see wings_attempt_3
+     - wings_attempt_3
 
 The middle of the corridor is what limits the outline, as review row W1
-expected: at the centre about 1,400 nets cross, where 25.92 um holds about
-890 long nets on M4 and M6. The third attempt is to raise the corridor to
-what the area goal allows by narrowing the wing channels to 10 um (537.19
-x 111.24 um, 59,757 um2, 4.83:1, a corridor of 29.16 um) and to spread the
-egress buffer over partitions 1 and 2 with a region, which lowers the
-middle's density without adding crossings outside it. It has not been run.
-Until it is, the band outline stays the release.
+expected. In attempt 1 the overflow lay over the corridor's whole height at
+the die's centre (x = 270 to 290 um) and east of the egress pins (x = 330
+to 360 um), 1 to 4 tracks an edge: about 1,400 nets cross the middle
+against about 1,390 horizontal tracks in 25.92 um, some 1% short. The third
+attempt raises the corridor to what the area goal allows by narrowing the
+wing channels to 10 um (537.192 x 111.24 um, 59,757 um2, 4.83:1, a corridor
+of 29.16 um), about 12% more tracks at every cut. A region that spreads the
+egress buffer over partitions 1 and 2 was considered and left out: the
+picture of attempt 1 already shows the buffer spread over x = 140 to 364 um,
+which is that span, the overflow is a count of crossings that a region
+does not lower, and with the strip's blockage a region made the global
+placer diverge (GPL-0305, as the wings placement script records). Until attempt 3 has
+passed, the band outline stays the release.
 
 Clocking
 --------
