@@ -11,7 +11,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 LEVELS := idx_port gamboge_idx
 STAGES := $(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
-.PHONY: all test flow-ci early check-floorplan check-floorplan-selftest model \
+.PHONY: all test flow-ci early check-floorplan check-floorplan-selftest floorplan-top-ci check-floorplan-top \
+  check-floorplan-top-selftest model \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
     cts-$(level) route-$(level) final-$(level) gds-$(level) abstract-$(level)) \
   handoff signoff clean
@@ -110,7 +111,33 @@ check-floorplan: place-idx_port
 	LEVEL=idx_port ODB=$(BUILD)/idx_port/place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan-selftest: place-idx_port
-	BUILD=$(BUILD) scripts/check_floorplan_selftest
+	scripts/check_floorplan_selftest idx_port $(BUILD)/idx_port/place.odb
+
+# The top's floorplan stage on views of the placed partition, whose pins are
+# final from its floorplan on, in folders of CI's own. The top's synthesis
+# stamp comes along with its netlist, so the stage does not synthesize again.
+CI_VIEWS := $(BUILD)/ci_views
+CI_BUILD := $(BUILD)/ci_top
+CI_TOP := $(CI_BUILD)/gamboge_idx-$(OUTLINE)
+
+$(CI_VIEWS)/idx_port.lef: $(BUILD)/idx_port/place.odb scripts/partition_views.tcl
+	mkdir -p $(CI_VIEWS)
+	CORNERS="slow typical fast" VIEWS_DIR=$(CI_VIEWS) ODB=$(BUILD)/idx_port/place.odb \
+	  $(STAGES) LEVEL=idx_port openroad SCRIPT=scripts/partition_views.tcl > $(CI_VIEWS)/views.log 2>&1 \
+	  || { rm -f $(CI_VIEWS)/idx_port*; tail -20 $(CI_VIEWS)/views.log; exit 1; }
+
+floorplan-top-ci: place-idx_port synth-gamboge_idx $(CI_VIEWS)/idx_port.lef
+	mkdir -p $(CI_TOP)
+	cp -p $(TOP)/synth.stamp $(TOP)/synth.v $(CI_TOP)/
+	$(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(CI_BUILD) THREADS=$(THREADS) LEVEL=gamboge_idx \
+	  PARTITION_LEF=$(CI_VIEWS)/idx_port.lef PARTITION_LIB_SLOW=$(CI_VIEWS)/idx_port_slow.lib \
+	  PARTITION_LIB_TYPICAL=$(CI_VIEWS)/idx_port_typical.lib PARTITION_LIB_FAST=$(CI_VIEWS)/idx_port_fast.lib floorplan
+
+check-floorplan-top: floorplan-top-ci
+	LEVEL=gamboge_idx ODB=$(CI_TOP)/floorplan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-top-selftest: floorplan-top-ci
+	scripts/check_floorplan_selftest gamboge_idx $(CI_TOP)/floorplan.odb
 
 model:
 	$(MAKE) -C model
@@ -119,4 +146,4 @@ test:
 	scripts/run_checks
 
 clean:
-	rm -rf $(BUILD)/idx_port $(TOP) $(BUILD)/views
+	rm -rf $(BUILD)/idx_port $(TOP) $(BUILD)/views $(CI_VIEWS) $(CI_BUILD)

@@ -1101,7 +1101,7 @@ Pins
        on their partitions, slot 1 ends 2 um west of the egress pins and slot
        2 starts 2 um east of them
    * - register port
-     - north, between slots 0 and 1 (about x = 151 to 167 um), 0.192 um
+     - north, between slots 0 and 1 (about x = 147 to 163 um), 0.192 um
        pitch
    * - scan
      - north, ending 2 um from the east corner, 0.192 um pitch

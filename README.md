@@ -172,8 +172,8 @@ Open:
   with this change has not been measured.
 - The wings outline (about 5:1) has had two of its three attempts, both
   with overflow at global route (above); the third has not been run, and
-  release 1.1 has not been made. The floorplan check in CI still holds the
-  partition only, and `make model` has not been run since release 1.0.
+  release 1.1 has not been made. `make model` has not been run since
+  release 1.0.
 - The partition's build folder of run idx_port_repeat_1 had its floorplan
   and placement stamps rewritten by a start with another thread count that
   was stopped, so `make` would rebuild it; its layout and views are those
@@ -235,7 +235,8 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command that CI runs: lock, design and bench checks of both levels, the partition through global placement, `signoff run --early` on both levels, the floorplan check |
+| `make test` | the test command that CI runs: lock, design and bench checks of both levels, the partition through global placement, `signoff run --early` on both levels, the floorplan checks of the partition and the top with their self-tests |
+| `make check-floorplan-top`, `check-floorplan-top-selftest` | the top's floorplan stage in build/ci_top on views written from the placed partition (build/ci_views), checked against the specification's wings outline (partition and SRAM places, channels, pin places); the self-test shows that a turned SRAM and a misplaced register pin each fail |
 | `make place-gamboge_idx` | the partition to GDS and its views, then the top through placement |
 | `make final-idx_port`, `make final-gamboge_idx` | the partition to GDS; the partition and then the top to GDS (routing, timing ECO, fill) |
 | `make ... OUTLINE=wings` | the top on the wings outline, in build/gamboge_idx-wings (the default `OUTLINE=band` builds in build/gamboge_idx-band) |
