@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 # The top's outline, band or wings (flow/gamboge_idx/config.mk)
-export OUTLINE ?= wings
+export OUTLINE ?= band
 TOP := $(BUILD)/gamboge_idx-$(OUTLINE)
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -113,12 +113,13 @@ check-floorplan: place-idx_port
 check-floorplan-selftest: place-idx_port
 	scripts/check_floorplan_selftest idx_port $(BUILD)/idx_port/place.odb
 
-# The top's floorplan stage on views of the placed partition, whose pins are
-# final from its floorplan on, in folders of CI's own. The top's synthesis
-# stamp comes along with its netlist, so the stage does not synthesize again.
+# The wings outline's floorplan stage on views of the placed partition,
+# whose pins are final from its floorplan on, in folders of CI's own. The
+# top's synthesis does not depend on the outline, so its netlist and stamp
+# come along from the default build and the stage does not synthesize again.
 CI_VIEWS := $(BUILD)/ci_views
 CI_BUILD := $(BUILD)/ci_top
-CI_TOP := $(CI_BUILD)/gamboge_idx-$(OUTLINE)
+CI_TOP := $(CI_BUILD)/gamboge_idx-wings
 
 $(CI_VIEWS)/idx_port.lef: $(BUILD)/idx_port/place.odb scripts/partition_views.tcl
 	mkdir -p $(CI_VIEWS)
@@ -129,7 +130,7 @@ $(CI_VIEWS)/idx_port.lef: $(BUILD)/idx_port/place.odb scripts/partition_views.tc
 floorplan-top-ci: place-idx_port synth-gamboge_idx $(CI_VIEWS)/idx_port.lef
 	mkdir -p $(CI_TOP)
 	cp -p $(TOP)/synth.stamp $(TOP)/synth.v $(CI_TOP)/
-	$(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(CI_BUILD) THREADS=$(THREADS) LEVEL=gamboge_idx \
+	$(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(CI_BUILD) THREADS=$(THREADS) LEVEL=gamboge_idx OUTLINE=wings \
 	  PARTITION_LEF=$(CI_VIEWS)/idx_port.lef PARTITION_LIB_SLOW=$(CI_VIEWS)/idx_port_slow.lib \
 	  PARTITION_LIB_TYPICAL=$(CI_VIEWS)/idx_port_typical.lib PARTITION_LIB_FAST=$(CI_VIEWS)/idx_port_fast.lib floorplan
 

@@ -16,7 +16,7 @@ TOP_SPEF_SS ?= $(BUILD)/signoff/gamboge_idx/parasitics/SS.spef
 TOP_SPEF_FF ?= $(BUILD)/signoff/gamboge_idx/parasitics/FF.spef
 PARTITION_SPEF_SS ?= $(BUILD)/signoff/idx_port/parasitics/SS.spef
 PARTITION_SPEF_FF ?= $(BUILD)/signoff/idx_port/parasitics/FF.spef
-TOP_ODB ?= $(BUILD)/gamboge_idx-wings/final.odb
+TOP_ODB ?= $(BUILD)/gamboge_idx-band/final.odb
 PARTITION_ODB ?= $(BUILD)/idx_port/final.odb
 PARTITIONS ?= u_port0 u_port1 u_port2 u_port3
 

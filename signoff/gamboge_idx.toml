@@ -3,9 +3,9 @@ include = ["signoff/gamboge_idx.limits.toml", "signoff/outline/$variant.toml"]
 design = "design.json"
 
 # The top's outline and build folder; the other outline is judged with
-# -D variant=band, another build with -D dir=FOLDER.
+# -D variant=wings, another build with -D dir=FOLDER.
 [vars]
-variant = "wings"
+variant = "band"
 dir = "build/gamboge_idx-$variant"
 odb = "$dir/final.odb"
 partition = "build/idx_port"

@@ -22,13 +22,12 @@ MACRO_LIB_FILES = $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_EXTRA_LIB_FILES = $(LIB_DIR)/fakeregfile_64x64.lib
 
 # Floorplan
-# The outline is a make variable. The wings outline, the default, puts the
-# reorder SRAMs beside the partition row at about 5:1 (537.192 x 111.24 um).
-# Release 1.0 stands on the band outline, with the SRAMs in a band above the
-# row (432 x 138.24 um), still built with OUTLINE=band. Each outline is
-# fixed, derived in the specification (Outline), and builds in a folder of
-# its own.
-OUTLINE ?= wings
+# The outline is a make variable. Release 1.0 stands on the band outline,
+# with the reorder SRAMs in a band above the partition row (432 x 138.24
+# um). The wings outline puts them beside the row instead, at about 5:1.
+# Each outline is fixed, derived in the specification (Outline), and builds
+# in a folder of its own.
+OUTLINE ?= band
 OUT_SUFFIX = -$(OUTLINE)
 ifeq ($(OUTLINE),band)
 DIE_WIDTH = 432
