@@ -208,8 +208,8 @@ of the wings outline, given only the requirements and the specification.
    * - W1
      - The corridor's capacity was counted at 53 tracks per um, against the band outline's own "a little over half" of 62. At 33 per um the 25.92 um corridor holds about 850 long nets, and the middle needs 926, with the register file's configuration nets (about 70) left out of the count and the wing mouth taken as 35.5 um where its nets enter the 25.92 um corridor.
      - serious
-     - The specification counts M4 and M6 for long nets (890 tracks), adds the register file's nets, and names the middle as the outline's main risk. The register port's pins move between slots 0 and 1, so that the configuration nets start near the middle.
-     - global route of the first wings attempt (overflow and the corridor's use)
+     - The specification counts M4 and M6 for long nets (890 tracks), adds the register file's nets, and names the middle as the outline's main risk. The register port's pins move between slots 0 and 1, so that the configuration nets start near the middle. The finding held: attempt 1 overflowed at the middle, and attempt 3, with a 29.16 um corridor, cleared it only by routing 133 corridor nets under the partitions. The outline is unmet.
+     - global route of wings attempts 1 and 3 (runs wings_attempt_1, wings_attempt_3)
    * - W2
      - The crossbar budget assumed 0.5 ps/um and was not checked against release 1.0, whose worst register slack (+24.5 ps) may itself be a crossbar path. The paths were also understated: about 500 um to a stage 2 register beside the tier 1 write pins, and 385 um from bank 0's stage B to lane 15.
      - serious
@@ -224,14 +224,14 @@ of the wings outline, given only the requirements and the specification.
      - The back-to-back SRAMs abut, and the 0.96 um strip between the tiers is boxed in by macros, with no halo stated.
      - minor
      - The specification states that the abutting edges carry no pins and that rows stop 1.08 um from every macro, so the strip holds no cells.
-     - floorplan check of the wings outline; sign-off placement and macros checks
+     - floorplan check of the wings outline in CI (make check-floorplan-top); sign-off's placement and macros checks were not run on this outline
    * - W5
      - The 30 ps lead on estimates was calibrated on the band's SRAM taps, and a wing's tree runs about 70 um down its channel.
      - minor
-     - The first routed wings layout checks the lead, and the clock stage's target follows from it. The ECO only reports the lead.
-     - ECO log of the first routed wings layout
+     - The first routed wings layout checks the lead, and the clock stage's target follows from it. The ECO only reports the lead. No wings layout was routed, so this stays open.
+     - not covered: no routed wings layout
    * - W6
      - The east side of the width table was called a mirror image, but takes 61.028 um against the west side's 60.912.
      - minor
-     - The table says that 0.116 um is left over because the die is a whole number of sites (10,110).
-     - floorplan record of the wings outline
+     - The table says that 0.116 um is left over because the die is a whole number of sites (10,110). On attempt 3's die it is 0.008 um (9,948 sites).
+     - floorplan check of the wings outline in CI (die and partition places)

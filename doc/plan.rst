@@ -1174,23 +1174,44 @@ buffers and give the channels between partitions no rows.
      - wings_attempt_2
    * - 3
      - attempt 1 with a 29.16 um corridor and 10 um wing channels
-     - see wings_attempt_3
+     - no overflow, but only after 133 corridor nets went round through the
+       channels between partitions and the strip under them; setup -1,265 ps
+       on the global routes against +5.6 ps after the clock stage, and the
+       repair after global route stopped (GRT-0229)
      - wings_attempt_3
 
 The middle of the corridor is what limits the outline, as review row W1
 expected. In attempt 1 the overflow lay over the corridor's whole height at
 the die's centre (x = 270 to 290 um) and east of the egress pins (x = 330
 to 360 um), 1 to 4 tracks an edge: about 1,400 nets cross the middle
-against about 1,390 horizontal tracks in 25.92 um, some 1% short. The third
-attempt raises the corridor to what the area goal allows by narrowing the
-wing channels to 10 um (537.192 x 111.24 um, 59,757 um2, 4.83:1, a corridor
-of 29.16 um), about 12% more tracks at every cut. A region that spreads the
-egress buffer over partitions 1 and 2 was considered and left out: the
-picture of attempt 1 already shows the buffer spread over x = 140 to 364 um,
-which is that span, the overflow is a count of crossings that a region
-does not lower, and with the strip's blockage a region made the global
-placer diverge (GPL-0305, as the wings placement script records). Until attempt 3 has
-passed, the band outline stays the release.
+against about 1,390 horizontal tracks in 25.92 um, some 1% short. Attempt 3
+raised the corridor to what the area goal allows by narrowing the wing
+channels to 10 um, about 12% more tracks at every cut. A region that
+spreads the egress buffer over partitions 1 and 2 was considered and left
+out: the picture of attempt 1 already shows the buffer spread over x = 140
+to 364 um, which is that span, the overflow is a count of crossings that a
+region does not lower, and with the strip's blockage a region made the
+global placer diverge (GPL-0305, as the wings placement script records).
+
+Attempt 3 still did not close. The global router cleared the middle only
+by sending 133 of the corridor's nets down the 8 um channels between
+partitions, along the strip under them and back up, about 250 um of M2 and
+M3 for a net whose pins lie within 80 um. Setup on the global routes was
+-1,265 ps, and the repair after it stopped in its second round.
+
+The wings outline is therefore unmet after three attempts, and release 1.0
+on the band outline stays the release. What limits it is the one east-west
+path. Partitions route on M1 to M6 and the top on M1 to M7, so over the
+partitions only M7 runs, north-south, and every net between the west and
+east halves of the top must pass through the corridor's middle. In the band
+outline the SRAM band above the corridor adds its own east-west tracks
+there. In the wings outline the write crossbar and the read rotator each
+span the whole row, since every port writes to groups in both wings and
+every lane reads banks in both. At 60,000 um2 the corridor cannot grow past
+about 29 um at this width, which is what attempt 3 used. An outline of
+about 5:1 needs either fewer nets across the middle (for example, the
+banks of one lane group in one wing, which changes the crossbar and rotator
+RTL and the bank map) or more height than the area goal allows.
 
 Clocking
 --------

@@ -426,6 +426,17 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 31,180 synthesized
      - not measured
+   * - wings_attempt_3
+     - 6f82d35
+     - global route without overflow by 133 detours under the partitions;
+       repair after it stopped (GRT-0229)
+     - -1,265.2 (global route)
+     - -285,655
+     - +6.7 (clock stage)
+     - 0
+     - not routed
+     - 40,611
+     - 5,705
 
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst, and runs clean_build_3_eco and

@@ -26,10 +26,11 @@ named. What stays open is listed under Closed and open.
 Since release 1.0 the flow has changed (section Toward release 1.1):
 synthesis repeats from folder to folder, both levels' outlines are fixed,
 the top's outline is a make variable (`OUTLINE=band`, the release 1.0
-outline and still the default, or `OUTLINE=wings`), the SRAM clock lead is
-set in the clock tree stage and the ECO only reports it, and the top's
-repair keeps every net within 80 um. `make signoff` at this commit has not
-been run, so release 1.0's figures are those of commit 25a618f and not of
+outline and the default, or `OUTLINE=wings`), the SRAM clock lead is set in
+the clock tree stage and the ECO only reports it, and the top's repair
+keeps every net within 80 um. The wings outline of about 5:1 failed its
+three attempts at global route, so release 1.1 was not made and release 1.0
+stays the released design. Its figures are those of commit 25a618f, not of
 a rebuild at this one.
 
 ## Release 1.0
@@ -57,9 +58,10 @@ that was fixed before this run; their records are in runs/.
 | fixed outlines | closed: the partition is 100 x 76.68 um and stops at floorplan outside 56 +/- 2% (56.5% now, a 70 um die stopped at 62.1%); the top's outlines are fixed per variant | runs/synth_repeat.rst |
 | partition on the repeatable netlist | SIGNOFF PASS, 29 checks, setup +9.1 ps, hold +6.9 ps | idx_port_repeat_1 (runs/synth_repeat.rst) |
 | SRAM clock lead in the clock tree stage | written for both outlines (30 ps on placement estimates, delay buffers and the tap sized down); the ECO reports the lead only. Not yet seen on a routed layout | runs/wings_trial_0.rst |
-| long nets bounded in repair (80 um) | written; the ECO's slew count before and after is not yet measured | none yet |
-| wings outline, 545.94 x 108 um (5.05:1, 58,962 um2) | planned in the specification and reviewed (rows W1 to W6); attempts below | runs/wings_trial_0.rst |
-| release 1.1 | not made | none |
+| long nets bounded in repair (80 um) | written; the ECO's slew count after the change is not yet measured, since no top has been routed with it | none yet |
+| wings outline, 537.192 x 111.24 um (4.83:1, 59,757 um2) | planned in the specification and reviewed (rows W1 to W6); unmet after three attempts, below | runs/wings_attempt_3.rst |
+| floorplan check of the wings outline in CI | closed: the top's floorplan stage on views of the placed partition, checked against the specification's die, partition and SRAM places and orientations, channels and pin places; the self-test refuses a turned SRAM and a misplaced register pin | `make check-floorplan-top` |
+| release 1.1 | not made, since the outline failed | none |
 
 Attempts at the wings outline, each judged at global route (the
 specification, Wings outline, gives the plan and what limits it):
@@ -67,12 +69,15 @@ specification, Wings outline, gives the plan and what limits it):
 | run | change | result |
 |---|---|---|
 | wings_trial_0 | first cut, on release 1.0's partition views | 66,059 overflow: cells under and between the partitions; fixed the clock trunk to the wings and the placement limits |
-| wings_attempt_1 | the plan, egress pins at the centre | 1,152 overflow, 943 of it under the egress pins; clock columns within 7 ps of target, SRAM clocks 30 ps ahead on estimates |
+| wings_attempt_1 | the plan, 545.94 x 108 um, egress pins at the centre | 1,152 overflow, 943 of it under the egress pins; clock columns within 7 ps of target, SRAM clocks 30 ps ahead on estimates |
 | wings_attempt_2 | egress pins over the wings | global route did not converge and was stopped |
+| wings_attempt_3 | 29.16 um corridor from 10 um wing channels, 537.192 x 111.24 um | no overflow, but only after 133 corridor nets went round under the partitions; setup -1,265 ps on the global routes against +5.6 ps after the clock stage; the repair after global route stopped (GRT-0229) |
 
-A third attempt (a 29.16 um corridor from 10 um wing channels, the egress
-buffer spread over partitions 1 and 2) has not been run. The wings outline
-is therefore not met, and release 1.0 on the band outline stays the
+The corridor's middle is the only east-west path, since over the
+partitions the top has only M7, which runs north-south, and both the write
+crossbar and the read rotator span the whole row in this outline. At the
+area goal the corridor cannot grow past attempt 3's 29.16 um. The wings
+outline is therefore unmet, and release 1.0 on the band outline stays the
 released design.
 
 ## RTL
@@ -121,7 +126,7 @@ stated.
 | top die area | at most 60,000 um2 | 59,720 um2 (432 x 138.24 um) | release_1_0 |
 | channels between partitions | at most 10 um | 8 um | release_1_0 |
 | size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,750 synthesized; top 31,881 synthesized; placed 23,729 a partition and 37,801 at the top, 132,717 in all (a third over the estimate, see the specification's Sizes) | release_1_0 |
-| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: the partition and the band of corridor and SRAMs above it need about 135 um of height at any width, so 5:1 would take about 690 um and 95,000 um2, see the specification's Outline) | release_1_0 |
+| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: the partition and the band of corridor and SRAMs above it need about 135 um of height at any width, see the specification's Band outline; the wings outline of 4.83 to 5.05:1 failed its three attempts at global route, see Toward release 1.1) | release_1_0, wings_attempt_1 to wings_attempt_3 |
 | top power | reported | 274.9 mW at sign-off's corner on the workload, each partition at 32.5 mW | release_1_0 |
 
 ## Closed and open
@@ -157,8 +162,8 @@ Closed:
   budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt).
-- CI from a clean clone with an empty HOME: 9 passed, 0 failed, 6.7 min
-  (commit 6d916ff, beside a global route of the wings outline).
+- CI from a clean clone with an empty HOME: see the end of this list for
+  the latest run.
 
 Open:
 - The long nets along the corridor are made by placement's buffering (110
@@ -170,24 +175,23 @@ Open:
   estimates, from release 1.0's 20 to 24 ps shift to the routed layout)
   and the ECO no longer sizes the clock tree; the lead on a routed layout
   with this change has not been measured.
-- The wings outline (about 5:1) has had two of its three attempts, both
-  with overflow at global route (above); the third has not been run, and
-  release 1.1 has not been made. `make model` has not been run since
-  release 1.0.
-- The partition's build folder of run idx_port_repeat_1 had its floorplan
-  and placement stamps rewritten by a start with another thread count that
-  was stopped, so `make` would rebuild it; its layout and views are those
-  signed off.
+- The outline of about 5:1 is not met. Release 1.0 is 3.1:1 (cause in
+  the specification, Band outline), and the wings outline failed its three
+  attempts at global route (runs wings_attempt_1 to wings_attempt_3; cause
+  in the specification, Wings outline, Attempts), and release 1.1 was not
+  made. `make model` has not been run since release 1.0.
+- On the wings outline no layout was routed, so the SRAM clock lead on
+  routed wires and review row W5 stay open for it.
 - The stages count the thread count among their settings, so `make
   handoff` must be given the THREADS of the `make signoff` before it, or
   it rebuilds every stage.
 - Release 1.0 itself was synthesized before the fix above, so a rebuild
   of commit 25a618f in another folder gives another netlist (22,620 to
   22,750 partition cells over five builds). From commit ce18375 on, one
-  commit gives one synthesized netlist; later stages were not run twice
-  for a comparison.
-- The aspect ratio of about 5:1 is not met by release 1.0 (3.1:1, cause
-  in the specification, Band outline).
+  commit gives one synthesized netlist. The partition was built to
+  sign-off twice from it (runs idx_port_repeat_1 and wings_attempt_3, 8 and
+  12 threads), with the same sign-off figures to the last digit; the top
+  was not built twice.
 
 Known weaknesses, kept as listed:
 - The ECO's timing repair times the nets it adds or changes without wire
