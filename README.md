@@ -162,8 +162,9 @@ Closed:
   budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt).
-- CI from a clean clone with an empty HOME: see the end of this list for
-  the latest run.
+- CI from a clean clone with an empty HOME: 12 passed, 0 failed, 7.6 min
+  (commit 8485fd2, beside a `make signoff` of the partition), the wings
+  floorplan check and its self-test among them.
 
 Open:
 - The long nets along the corridor are made by placement's buffering (110
