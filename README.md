@@ -162,6 +162,9 @@ Closed:
   budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt).
+- `make model` at commit 8485fd2: the four protocol models pass
+  (link_reset 3,195,598 states, link_both 3,998,173, link_deep 9,176,956,
+  tx_pipeline 8,046), 5.9 min.
 - CI from a clean clone with an empty HOME: 12 passed, 0 failed, 7.6 min
   (commit 8485fd2, beside a `make signoff` of the partition), the wings
   floorplan check and its self-test among them.
@@ -180,7 +183,7 @@ Open:
   the specification, Band outline), and the wings outline failed its three
   attempts at global route (runs wings_attempt_1 to wings_attempt_3; cause
   in the specification, Wings outline, Attempts), and release 1.1 was not
-  made. `make model` has not been run since release 1.0.
+  made.
 - On the wings outline no layout was routed, so the SRAM clock lead on
   routed wires and review row W5 stay open for it.
 - The stages count the thread count among their settings, so `make
