@@ -437,6 +437,16 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 40,611
      - 5,705
+   * - rebuild_band_1
+     - 6f82d35
+     - GDS, extracted; top SIGNOFF PASS
+     - +15.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 31,160 synthesized
+     - 5,457
 
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst, and runs clean_build_3_eco and

@@ -30,8 +30,13 @@ outline and the default, or `OUTLINE=wings`), the SRAM clock lead is set in
 the clock tree stage and the ECO only reports it, and the top's repair
 keeps every net within 80 um. The wings outline of about 5:1 failed its
 three attempts at global route, so release 1.1 was not made and release 1.0
-stays the released design. Its figures are those of commit 25a618f, not of
-a rebuild at this one.
+stays the released design. Its figures are those of commit 25a618f. A
+`make signoff` of the band outline at commit 8485fd2 (run rebuild_band_1, a
+rebuild and not a release) gave SIGNOFF PASS at both levels on the current
+flow: top setup +15.6 ps, hold +5.6 ps, IR 2.16%, with no midway buffer
+and one SLVT swap left to the ECO (11 and 23 in release 1.0) and the SRAM
+clocks 40 to 57 ps ahead of their flops after routing, with the clock tree
+left as built. Its own checks had not ended when this was written.
 
 ## Release 1.0
 
@@ -57,8 +62,8 @@ that was fixed before this run; their records are in runs/.
 | one synthesized netlist per commit in any folder | closed: mapping runs in a yosys process of its own, read from the generic netlist; three folders and a second checkout gave one netlist at each level | runs/synth_repeat.rst |
 | fixed outlines | closed: the partition is 100 x 76.68 um and stops at floorplan outside 56 +/- 2% (56.5% now, a 70 um die stopped at 62.1%); the top's outlines are fixed per variant | runs/synth_repeat.rst |
 | partition on the repeatable netlist | SIGNOFF PASS, 29 checks, setup +9.1 ps, hold +6.9 ps | idx_port_repeat_1 (runs/synth_repeat.rst) |
-| SRAM clock lead in the clock tree stage | written for both outlines (30 ps on placement estimates, delay buffers and the tap sized down); the ECO reports the lead only. Not yet seen on a routed layout | runs/wings_trial_0.rst |
-| long nets bounded in repair (80 um) | written; the ECO's slew count after the change is not yet measured, since no top has been routed with it | none yet |
+| SRAM clock lead in the clock tree stage | closed on the band outline: 30 ps on placement estimates became 40.0 to 56.8 ps ahead of the columns' flops after routing, and the ECO left the clock tree as built | runs/rebuild_band_1.rst |
+| long nets bounded in repair (80 um) | closed on the band outline: the ECO added no midway buffer and swapped one driver to SLVT (11 and 23 in release 1.0); its 52 misses before were on two wide select nets, split by location | runs/rebuild_band_1.rst |
 | wings outline, 537.192 x 111.24 um (4.83:1, 59,757 um2) | planned in the specification and reviewed (rows W1 to W6); unmet after three attempts, below | runs/wings_attempt_3.rst |
 | floorplan check of the wings outline in CI | closed: the top's floorplan stage on views of the placed partition, checked against the specification's die, partition and SRAM places and orientations, channels and pin places; the self-test refuses a turned SRAM and a misplaced register pin | `make check-floorplan-top` |
 | release 1.1 | not made, since the outline failed | none |
@@ -170,15 +175,6 @@ Closed:
   floorplan check and its self-test among them.
 
 Open:
-- The long nets along the corridor are made by placement's buffering (110
-  to 129 um between buffers in run clean_build_3, 11 such nets in run
-  release_1_0) and were mended in the ECO. The top's repair now bounds
-  every net to 80 um, but no top has been routed and extracted with it,
-  so the ECO's slew count after the change is not known.
-- The SRAM clock lead is set in the clock tree stage (30 ps on placement
-  estimates, from release 1.0's 20 to 24 ps shift to the routed layout)
-  and the ECO no longer sizes the clock tree; the lead on a routed layout
-  with this change has not been measured.
 - The outline of about 5:1 is not met. Release 1.0 is 3.1:1 (cause in
   the specification, Band outline), and the wings outline failed its three
   attempts at global route (runs wings_attempt_1 to wings_attempt_3; cause
@@ -193,9 +189,11 @@ Open:
   of commit 25a618f in another folder gives another netlist (22,620 to
   22,750 partition cells over five builds). From commit ce18375 on, one
   commit gives one synthesized netlist. The partition was built to
-  sign-off twice from it (runs idx_port_repeat_1 and wings_attempt_3, 8 and
-  12 threads), with the same sign-off figures to the last digit; the top
-  was not built twice.
+  sign-off three times from it (runs idx_port_repeat_1, wings_attempt_3
+  and rebuild_band_1, at 8, 12 and 12 threads), with the same sign-off
+  figures to the last digit. The top synthesized to one netlist in three
+  folders, but its layout was built once on each outline, so the repeat
+  of its later stages is not shown.
 
 Known weaknesses, kept as listed:
 - The ECO's timing repair times the nets it adds or changes without wire
