@@ -101,7 +101,27 @@ single-load net: its misses were two wide select nets, split by location,
 and one flop's output. The SRAM clocks came out 40 to 57 ps ahead of their
 columns' flops on the routed layout, and the ECO only reported that.
 
-Not yet known when this record was written: the own checks of this run
-(flat timing, clocks, lane report, scan shift, four-state check). This run
-was not followed by ``signoff run --release`` or ``make handoff``, since it
-is not a release.
+The own checks then ran side by side on sign-off's netlists and
+parasitics and all passed, and ``make signoff`` ended with SIGNOFF PASS at
+21:18, 4 h 12 min after the clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result
+   * - flat timing, func
+     - setup +15.9 ps, hold +10.4 ps at SS; setup +36.0 ps, hold +5.6 ps at FF
+   * - flat timing, shift
+     - hold +36.5 ps at SS, +5.6 ps at FF
+   * - clock reports (core_clk, rx_clk, hand-off) at SS and FF
+     - CLOCK REPORTS PASS, 12 reports
+   * - lane report
+     - LANE REPORT PASS, 5 reports
+   * - scan shift
+     - PASS at both levels
+   * - four-state check on the netlist
+     - XCHECK PASS
+
+This run was not followed by ``signoff run --release`` or ``make
+handoff``, since it is not a release.
