@@ -11,16 +11,6 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
-# TOP ROUTING BAND
-# A routing blockage over the whole width keeps the partition's signal and
-# clock wiring out of the band. The M6 supply straps inside it stay.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-lassign $top_band band_low band_high
-odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $top_band_layer] \
-  0 [expr {round(($band_low - $top_band_guard) * $dbu)}] \
-  [expr {round($width * $dbu)}] [expr {round(min($band_high + $top_band_guard, $height) * $dbu)}]
-
 # UTILIZATION
 set cell_area 0.0
 set macro_area 0.0

@@ -73,3 +73,12 @@ foreach via [$block getVias] {
   incr landings
 }
 puts "SRAM rail landings mended: $landings via masters"
+
+# TOP ROUTING BAND
+# A routing blockage over the whole width keeps the partition's signal and
+# clock wiring out of the band. It is made after the grid, since pdngen
+# leaves out the straps that a blockage covers.
+lassign $top_band band_low band_high
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $top_band_layer] \
+  0 [expr {round(($band_low - $top_band_guard) * $dbu)}] \
+  [expr {round($::env(DIE_WIDTH) * $dbu)}] [expr {round(min($band_high + $top_band_guard, $::env(DIE_HEIGHT)) * $dbu)}]
