@@ -1146,6 +1146,163 @@ about 70 um down its channel, so the first routed layout checks it and the
 clock stage's target follows from that run. The ECO reports the lead and
 leaves the clock tree as it is.
 
+M6 track band over the partitions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Attempts 1 to 3 took the partition's abstract closed on M1 to M6, so the
+top had only M7 over the partitions and every east-west net had to cross
+the corridor's middle. The requirements give the partitions M1 to M6 and
+the top M1 to M7, and nothing stops the top from using M6 tracks that a
+partition leaves free for it. Each partition therefore leaves a band of M6
+tracks across its whole width to the top, and the top's east-west nets can
+pass over the partition row there as well as through the corridor.
+
+Crossings at each cut were counted from attempt 3's global route guides
+(``scripts/cut_crossings.py``, every net with a horizontal guide across the
+cut):
+
+.. list-table:: Nets crossing each cut in attempt 3 (run wings_attempt_3)
+   :header-rows: 1
+
+   * - cut
+     - x (um)
+     - in the corridor
+     - under the corridor (channels, strip)
+     - total
+   * - west wing's mouth
+     - 56.0
+     - 605
+     - 159
+     - 696
+   * - partition 0
+     - 106.6
+     - 868
+     - 2
+     - 870
+   * - channel 0 to 1
+     - 160.6
+     - 1,020
+     - 34
+     - 1,053
+   * - partition 1
+     - 214.6
+     - 1,181
+     - 66
+     - 1,215
+   * - middle (channel 1 to 2)
+     - 268.6
+     - 1,089
+     - 159
+     - 1,239
+   * - partition 2
+     - 322.6
+     - 1,195
+     - 90
+     - 1,246
+   * - channel 2 to 3
+     - 376.6
+     - 755
+     - 1
+     - 756
+   * - partition 3
+     - 430.6
+     - 814
+     - 1
+     - 815
+   * - east wing's mouth
+     - 481.2
+     - 618
+     - 81
+     - 671
+
+The corridor carried at most 1,195 nets at a cut (partition 2), and only
+1,089 at the middle, where the egress buffer's cells take much of M2. We
+size the band so that the corridor's count in attempt 3 plus the band's
+free tracks is at least 20% over every cut's total:
+
+- The band runs from y = 43.2 to 75.6 um in partition coordinates (47.52 to
+  79.92 um at the top), 32.4 um, which is 506 M6 tracks at the 0.064 um
+  pitch.
+- It holds six of the partition's M6 supply strap pairs (VSS and VDD, 0.672
+  um with their spacing, on the 5.4 um pitch), about 12 tracks each, so 434
+  tracks stay free.
+- The top's own M6 straps in the channels between partitions are put on the
+  partition's strap pitch and offset, so the same 434 tracks run on through
+  the channels.
+- At the middle the corridor and band give 1,089 + 434 = 1,523 tracks
+  against 1,239 nets, 23% over, and at partition 2 1,195 + 434 = 1,629
+  against 1,246, 31% over. The middle is the worst cut, and it meets the
+  20% margin.
+
+M6 alone is enough, so M4 stays the partition's. Attempt 1's outline, with
+a 25.92 um corridor, would give about 968 + 434 = 1,402 tracks at the
+middle, 13% over, so attempt 4 takes attempt 3's outline (537.192 x 111.24
+um, 29.16 um corridor), whose bump points are already in place.
+
+The band costs the partition little. Its signed-off layout used 2.37% of
+M6 on global routes (2,947 of 124,570) and routed 1,849 um of signal wire
+on M6, of which 169 um lies between y = 43.2 and 75.6 um (run
+rebuild_band_1). The band takes 43% of the M6 tracks in the partition's
+core height, and that wiring moves to the other 57% or to M4 and M5.
+
+In the partition flow a routing blockage on M6 covers the band and a
+0.128 um guard (two tracks) on each side, over the partition's full width.
+It is made in the floorplan stage after the grid, since pdngen leaves out
+the straps under a blockage. The abstract is written with every used layer closed, as
+before, and its M6 obstruction is then cut at the band. Inside the band the
+top sees only the partition's M6 supply pins. M1 to M5 stay closed, so the
+top can reach the band only through V6 from M7.
+
+The top's nets reach the band on M7 from the corridor, down over the
+partition and back up, or along the channels between partitions. A net
+that takes the band's lowest track adds two drops of 33.5 um to its length,
+and one that takes its highest adds about 2 um. No buffer can stand over a
+partition, so the driver in the corridor carries the whole detour. M6 and
+M7 have about a third of the resistance per um of the placement estimate's
+wire, so the detour costs capacitance more than delay. At SS with 5% OCV
+(estimate, ``scripts/band_net_estimate.tcl``, one net with the kit's layer
+RC):
+
+.. list-table:: One net driven from the corridor, 80 um of horizontal span
+   :header-rows: 1
+
+   * - route
+     - wire and pins
+     - BUFx2 output slew, delay
+     - BUFx4 output slew, delay
+   * - placement estimate, 80 um
+     - 14.4 fF
+     - 119.9 ps, 79.7 ps
+     - 57.3 ps, 73.7 ps
+   * - corridor, 80 um of M6
+     - 14.6 fF
+     - 117.8 ps, 85.9 ps
+     - 55.2 ps, 78.5 ps
+   * - band's lowest track, 80 um of M6 and 67 um of M7
+     - 24.4 fF
+     - 198.0 ps, 111.2 ps
+     - 85.1 ps, 84.4 ps
+   * - band's lowest track, 150 um of M6, eight loads
+     - 40.3 fF
+     - 329.4 ps, 145.7 ps
+     - 174.7 ps, 93.5 ps
+
+Only a BUFx2 that drives 150 um of band with eight loads passes the slew
+limit of 320 ps. The repair after global route times the band's wire from
+the guides and sizes such a driver up, and the 80 um bound on the
+placement estimate keeps most nets that take the band far shorter.
+
+At the band's edge a top wire keeps the deck's spacing to the abstract's
+obstruction, and the partition's wiring is at least the 0.128 um guard
+further away, so the two never meet at less than the minimum spacing.
+Inside the band the straps are pins of another net to the top's router,
+which keeps spacing and line-end rules to them as to any shape. Sign-off's
+DRC and LVS of the top run on the merged GDS, in which the partition has no
+shape in the band other than its straps and their vias, so a top wire there
+can short nothing that the abstract does not show. A check in CI holds the
+band: no partition wire in it, the blockage in place and the abstract open
+there (``make check-band``).
+
 Attempts
 ^^^^^^^^
 
