@@ -38,6 +38,10 @@ def main():
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--cut", action="append", required=True, help="name=x in um")
     parser.add_argument("--region", action="append", required=True, help="name=y_low:y_high in um")
+    parser.add_argument("--pins", help="net pin boxes, for the count of corridor nets routed below it")
+    parser.add_argument("--corridor", type=float, help="corridor's lower edge in um")
+    parser.add_argument("--below", type=float, help="guides of corridor nets under this y (um) count as detours")
+    parser.add_argument("--strip", type=float, help="top of the strip under the partitions in um")
     args = parser.parse_args()
 
     nets = read_guides(args.guides)
@@ -72,6 +76,37 @@ def main():
         layers = ",".join(f"{layer}:{count}" for layer, count in sorted(by_layer.items()))
         print(f"{cut_name} {x / args.dbu:.3f} " + " ".join(str(by_region[name]) for name, _, _ in regions)
               + f" {total} {layers}")
+    if args.pins:
+        detours(nets, args)
+
+
+def detours(nets, args):
+    corridor = round(args.corridor * args.dbu)
+    below = round(args.below * args.dbu)
+    strip = round(args.strip * args.dbu)
+    corridor_nets = set()
+    with open(args.pins) as pins:
+        for line in pins:
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit(f"cut_crossings: unparsed pin line: {line.strip()}")
+            if int(fields[2]) >= corridor:
+                corridor_nets.add(fields[0])
+    if not corridor_nets:
+        sys.exit("cut_crossings: no net with every pin in the corridor")
+    detoured = 0
+    in_strip = 0
+    low_guides = 0
+    for name in corridor_nets:
+        rects = nets.get(name, [])
+        low = [r for r in rects if r[3] <= below]
+        if low:
+            detoured += 1
+            low_guides += len(low)
+            if any(r[3] <= strip for r in low):
+                in_strip += 1
+    print(f"corridor nets {len(corridor_nets)}, routed below y = {args.below} um: {detoured} "
+          f"({low_guides} guides), into the strip: {in_strip}")
 
 
 if __name__ == "__main__":
