@@ -35,3 +35,10 @@ set repair_design_args [list -slew_margin $repair_slew_margin]
 if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
   lappend repair_design_args -max_wire_length $::env(MAX_WIRE_LENGTH)
 }
+
+# A level may also cap the loads of every net (repair_max_fanout in its
+# setup.tcl). repair_design then splits a wider net into groups of nearby
+# loads, each behind a buffer of its own.
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}

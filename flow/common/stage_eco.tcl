@@ -127,15 +127,16 @@ if {$rerouting} {
   if {$electrical_before > 0} {
     repair_design
   }
-  # A net whose global route reaches only some of its pins stops the moves
-  # that rebuffer (RSZ-0074 on a FIFO storage net of the partition), while
-  # sizing and threshold swaps need no route tree.
+  # Setup is repaired by sizing and threshold swaps alone. Once every net
+  # has its wire, repair_timing builds the tree of a net it would rebuffer
+  # from the global router's routes, and the router of this session holds
+  # none, since the incremental route loads no guides from the database. The
+  # first such net then stops the repair with RSZ-0074 ("found route to 1
+  # pins"), as in the top's second round of run rebuild_band_1.
   # A round with a margin repairs up to it also where it starts without a
   # miss, because flat timing read 4.5 ps less than the partition views on a
-  # path out of u_port0 (run clean_build_1). No gate cloning inside an
-  # incremental global route (see stage_route.tcl, GRT-0228).
-  if {$setup_before < $setup_margin && [catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning} message]} {
-    puts "eco: setup repair stopped ($message), sizing only"
+  # path out of u_port0 (run clean_build_1).
+  if {$setup_before < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }

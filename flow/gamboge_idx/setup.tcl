@@ -5,6 +5,14 @@ source flow/common/load.tcl
 set place_density 0.60
 set tx_clock_cells {}
 
+# Placement's repair splits a wide net only where its estimate misses the
+# slew limit. It left the read rotator's column select with 61 and 74 loads
+# behind single buffers, which came out at 333 and 343 ps against the 320 ps
+# limit once extracted (run rebuild_band_1). On that layout every net of 9
+# to 32 loads stayed under 256 ps extracted (the limit less the slew
+# margin), while 17 wider ones went over, so every net is held to 32 loads.
+set repair_max_fanout 32
+
 # The partitions' reset pins go to their own reset synchronizers, which the
 # partition's run times; its views carry no arc for them.
 set asynchronous_block_pins {u_port*/core_rst_n u_port*/rx_rst_n}
