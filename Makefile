@@ -12,7 +12,9 @@ LEVELS := idx_port gamboge_idx
 STAGES := $(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all test flow-ci early check-floorplan check-floorplan-selftest floorplan-top-ci check-floorplan-top \
-  check-floorplan-top-selftest model \
+  check-floorplan-top-selftest check-band check-band-selftest model \
+  $(foreach outline,band wings,floorplan-top-ci-$(outline) check-floorplan-top-$(outline) \
+    check-floorplan-top-selftest-$(outline)) \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
     cts-$(level) route-$(level) final-$(level) gds-$(level) abstract-$(level)) \
   handoff signoff clean
@@ -64,7 +66,7 @@ handoff: final-gamboge_idx $(addprefix abstract-,$(LEVELS))
 # by side, one log each in $(BUILD)/checks. Each runs even when another
 # fails; the target fails if any did. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS := scan-shift clock-reports lane-report xcheck-netlist
+SIGNOFF_CHECKS := scan-shift clock-reports lane-report xcheck-netlist partition-band
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 4
 PARTITION_SIGNOFF_CORES ?= 3
@@ -113,32 +115,48 @@ check-floorplan: place-idx_port
 check-floorplan-selftest: place-idx_port
 	scripts/check_floorplan_selftest idx_port $(BUILD)/idx_port/place.odb
 
-# The wings outline's floorplan stage on views of the placed partition,
-# whose pins are final from its floorplan on, in folders of CI's own. The
-# top's synthesis does not depend on the outline, so its netlist and stamp
-# come along from the default build and the stage does not synthesize again.
+# The top's floorplan stage for each outline, on views of the placed
+# partition, whose pins are final from its floorplan on, in folders of CI's
+# own. The top's synthesis does not depend on the outline, so its netlist
+# and stamp come along from the default build and the stage does not
+# synthesize again. Each outline is checked against its own plan.
 CI_VIEWS := $(BUILD)/ci_views
 CI_BUILD := $(BUILD)/ci_top
-CI_TOP := $(CI_BUILD)/gamboge_idx-wings
+CI_OUTLINES := band wings
 
-$(CI_VIEWS)/idx_port.lef: $(BUILD)/idx_port/place.odb scripts/partition_views.tcl
+$(CI_VIEWS)/idx_port.lef: $(BUILD)/idx_port/place.odb scripts/partition_views.tcl flow/common/procs.tcl \
+  flow/idx_port/setup.tcl
 	mkdir -p $(CI_VIEWS)
 	CORNERS="slow typical fast" VIEWS_DIR=$(CI_VIEWS) ODB=$(BUILD)/idx_port/place.odb \
 	  $(STAGES) LEVEL=idx_port openroad SCRIPT=scripts/partition_views.tcl > $(CI_VIEWS)/views.log 2>&1 \
 	  || { rm -f $(CI_VIEWS)/idx_port*; tail -20 $(CI_VIEWS)/views.log; exit 1; }
 
-floorplan-top-ci: place-idx_port synth-gamboge_idx $(CI_VIEWS)/idx_port.lef
-	mkdir -p $(CI_TOP)
-	cp -p $(TOP)/synth.stamp $(TOP)/synth.v $(CI_TOP)/
-	$(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(CI_BUILD) THREADS=$(THREADS) LEVEL=gamboge_idx OUTLINE=wings \
+floorplan-top-ci: $(addprefix floorplan-top-ci-,$(CI_OUTLINES))
+check-floorplan-top: $(addprefix check-floorplan-top-,$(CI_OUTLINES))
+check-floorplan-top-selftest: $(addprefix check-floorplan-top-selftest-,$(CI_OUTLINES))
+
+$(addprefix floorplan-top-ci-,$(CI_OUTLINES)): floorplan-top-ci-%: place-idx_port synth-gamboge_idx $(CI_VIEWS)/idx_port.lef
+	mkdir -p $(CI_BUILD)/gamboge_idx-$*
+	cp -p $(TOP)/synth.stamp $(TOP)/synth.v $(CI_BUILD)/gamboge_idx-$*/
+	$(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(CI_BUILD) THREADS=$(THREADS) LEVEL=gamboge_idx OUTLINE=$* \
 	  PARTITION_LEF=$(CI_VIEWS)/idx_port.lef PARTITION_LIB_SLOW=$(CI_VIEWS)/idx_port_slow.lib \
 	  PARTITION_LIB_TYPICAL=$(CI_VIEWS)/idx_port_typical.lib PARTITION_LIB_FAST=$(CI_VIEWS)/idx_port_fast.lib floorplan
 
-check-floorplan-top: floorplan-top-ci
-	LEVEL=gamboge_idx ODB=$(CI_TOP)/floorplan.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+$(addprefix check-floorplan-top-,$(CI_OUTLINES)): check-floorplan-top-%: floorplan-top-ci-%
+	LEVEL=gamboge_idx OUTLINE=$* ODB=$(CI_BUILD)/gamboge_idx-$*/floorplan.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan-top-selftest: floorplan-top-ci
-	scripts/check_floorplan_selftest gamboge_idx $(CI_TOP)/floorplan.odb
+$(addprefix check-floorplan-top-selftest-,$(CI_OUTLINES)): check-floorplan-top-selftest-%: floorplan-top-ci-%
+	OUTLINE=$* scripts/check_floorplan_selftest gamboge_idx $(CI_BUILD)/gamboge_idx-$*/floorplan.odb
+
+# The partition's top routing band, on its placed database and CI's views.
+# Signoff runs the same check on the routed partition (scripts/checks.mk).
+check-band: place-idx_port $(CI_VIEWS)/idx_port.lef
+	LEVEL=idx_port ODB=$(BUILD)/idx_port/place.odb LEF=$(CI_VIEWS)/idx_port.lef \
+	  openroad -no_init -no_splash -exit scripts/check_band.tcl
+
+check-band-selftest: place-idx_port $(CI_VIEWS)/idx_port.lef
+	scripts/check_band_selftest $(BUILD)/idx_port/place.odb $(CI_VIEWS)/idx_port.lef $(BUILD)/band_selftest
 
 model:
 	$(MAKE) -C model
@@ -147,4 +165,4 @@ test:
 	scripts/run_checks
 
 clean:
-	rm -rf $(BUILD)/idx_port $(TOP) $(BUILD)/views $(CI_VIEWS) $(CI_BUILD)
+	rm -rf $(BUILD)/idx_port $(TOP) $(BUILD)/views $(CI_VIEWS) $(CI_BUILD) $(BUILD)/band_selftest

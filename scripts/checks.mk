@@ -5,7 +5,7 @@ BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: xcheck-rtl xcheck-netlist xcheck-selftest scan-shift scan-selftest \
-  clock-reports clocks-selftest lane-report lane-report-selftest
+  clock-reports clocks-selftest lane-report lane-report-selftest partition-band
 
 # INPUTS
 # Layout netlists and parasitics are those that signoff writes for each level.
@@ -18,6 +18,7 @@ PARTITION_SPEF_SS ?= $(BUILD)/signoff/idx_port/parasitics/SS.spef
 PARTITION_SPEF_FF ?= $(BUILD)/signoff/idx_port/parasitics/FF.spef
 TOP_ODB ?= $(BUILD)/gamboge_idx-band/final.odb
 PARTITION_ODB ?= $(BUILD)/idx_port/final.odb
+PARTITION_LEF ?= $(BUILD)/idx_port/idx_port.lef
 PARTITIONS ?= u_port0 u_port1 u_port2 u_port3
 
 # X AFTER RESET
@@ -119,3 +120,10 @@ $(CLOCKS_TOP)/6_final.odb: $(CLOCKS_PORT)/clocks_port.lef \
 
 clocks-selftest: $(CLOCKS_TOP)/6_final.odb
 	scripts/clocks/selftest $(CLOCKS_TEST)
+
+# TOP ROUTING BAND
+# The routed partition and its abstract. The database must hold wires, so
+# that an unrouted one does not pass for clean.
+partition-band:
+	LEVEL=idx_port ODB=$(PARTITION_ODB) LEF=$(PARTITION_LEF) ROUTED=1 \
+	  openroad -no_init -no_splash -exit scripts/check_band.tcl

@@ -18,6 +18,9 @@ estimate_parasitics -placement
 # views carry placement estimates and ideal clocks, and are good for the
 # top's floorplan only, which does not time.
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
+if {[info exists top_band]} {
+  open_top_band $views/$design.lef $top_band_layer {*}$top_band
+}
 foreach corner $corners {
   write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 }

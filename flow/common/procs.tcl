@@ -131,3 +131,51 @@ proc block_pin_x {inst pin} {
   set center [expr {([$box xMin] + [$box xMax]) / 2}]
   return [microns [expr {[lindex [$inst getOrigin] 0] + $center}]]
 }
+
+# The bloated abstract closes every layer that the partition uses. Each
+# obstruction on the band's layer is cut at the band (low to high, um), so
+# that the top can route there between the supply pins, which the abstract
+# keeps.
+proc open_top_band {lef layer low high} {
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set output {}
+  set in_obstructions 0
+  set in_layer 0
+  set opened 0
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    set keyword [lindex $fields 0]
+    if {$keyword eq "OBS"} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && $keyword eq "END"} {
+      set in_obstructions 0
+      set in_layer 0
+    } elseif {$in_obstructions && $keyword eq "LAYER"} {
+      set in_layer [expr {[lindex $fields 1] eq $layer}]
+    } elseif {$in_layer && $keyword eq "RECT"} {
+      if {[llength $fields] != 6 || [lindex $fields end] ne ";"} {
+        error "open_top_band: unparsed line in $lef: $line"
+      }
+      lassign [lrange $fields 1 4] x1 y1 x2 y2
+      set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+      if {$y1 < $low} {
+        lappend output "${indent}RECT  $x1 $y1 $x2 [expr {min($y2, $low)}] ;"
+      }
+      if {$y2 > $high} {
+        lappend output "${indent}RECT  $x1 [expr {max($y1, $high)}] $x2 $y2 ;"
+      }
+      incr opened
+      continue
+    }
+    lappend output $line
+  }
+  if {$opened == 0} {
+    error "open_top_band: no $layer obstruction in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  puts "top routing band: $opened $layer obstructions opened from $low to $high um"
+}

@@ -192,6 +192,7 @@ $(OUT)/final.gds: $(OUT)/final.odb
 # own LEF and timing views.
 $(OUT)/abstract.stamp: $(OUT)/final.odb FORCE
 	@$(STAMP) $@ $(OUT)/final.odb $(OUT)/final.spef $(SDC_FUNC) flow/common/stage_abstract.tcl flow/common/load.tcl \
+	  flow/common/procs.tcl flow/$(LEVEL)/setup.tcl \
 	  flow/common/clock_output_arc.py flow/common/input_slew_limit.py $(PARTITION_VIEWS) $(wildcard flow/$(LEVEL)/views.mk) \
 	  -- "$(CLOCK_OUTPUTS)" "$(INPUT_SLEW_LIMIT_PS)"
 

@@ -10,10 +10,10 @@ set asynchronous_block_pins {}
 
 # TOP ROUTING BAND
 # M6 tracks across the partition that are left to the top's east-west nets,
-# in partition coordinates (um), with the six strap pairs inside them. The
+# in partition coordinates (um), with six strap pairs inside them. The
 # partition's own M6 wiring stays a guard further out, so that a top wire
-# at the band's edge meets no partition wire (specification, Band over the
-# partitions).
+# at the band's edge meets no partition wire (specification, M6 track band
+# over the partitions).
 set top_band_layer M6
 set top_band {43.2 75.6}
 set top_band_guard 0.128
