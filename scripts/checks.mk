@@ -5,7 +5,7 @@ BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: xcheck-rtl xcheck-netlist xcheck-selftest scan-shift scan-selftest \
-  clock-reports clocks-selftest lane-report lane-report-selftest partition-band
+  clock-reports clocks-selftest lane-report lane-report-selftest partition-band spare-cells spare-cells-selftest
 
 # INPUTS
 # Layout netlists and parasitics are those that signoff writes for each level.
@@ -127,3 +127,41 @@ clocks-selftest: $(CLOCKS_TOP)/6_final.odb
 partition-band:
 	LEVEL=idx_port ODB=$(PARTITION_ODB) LEF=$(PARTITION_LEF) ROUTED=1 \
 	  openroad -no_init -no_splash -exit scripts/check_band.tcl
+
+# SPARE CELLS
+# Both levels' final DEFs, each counted by type and by quarter of the core.
+# Both levels are counted before the target fails.
+SPARE_TYPES ?= nand2 nor2 inv buf aoi21 oai21 ao22 xor2 dffhqn tielo
+TOP_DEF ?= $(TOP_ODB:.odb=.def)
+PARTITION_DEF ?= $(PARTITION_ODB:.odb=.def)
+
+spare-cells:
+	scripts/check_spare_cells.py idx_port $(PARTITION_DEF) $(SPARE_TYPES); partition=$$?; \
+	scripts/check_spare_cells.py gamboge_idx $(TOP_DEF) $(SPARE_TYPES) && [ $$partition = 0 ]
+
+# The good DEF of tests/cases/spare_cells must pass, and each DEF that
+# cases.txt lists must fail with its message, as must a DEF that is missing.
+SPARE_CASES := tests/cases/spare_cells
+SPARE_SELFTEST := $(BUILD)/spare_cells_selftest
+
+spare-cells-selftest:
+	@rm -rf $(SPARE_SELFTEST)
+	@mkdir -p $(SPARE_SELFTEST)
+	@scripts/check_spare_cells.py idx_port $(SPARE_CASES)/good.def $(SPARE_TYPES) > $(SPARE_SELFTEST)/good.log 2>&1 \
+	  || { echo "SPARE CELLS SELFTEST FAIL: the good DEF fails, see $(SPARE_SELFTEST)/good.log"; exit 1; }
+	@echo "good DEF passes: $$(tail -1 $(SPARE_SELFTEST)/good.log)"
+	@while read -r name expected; do \
+	  if scripts/check_spare_cells.py idx_port $(SPARE_CASES)/$$name.def $(SPARE_TYPES) \
+	      > $(SPARE_SELFTEST)/$$name.log 2>&1; then \
+	    echo "SPARE CELLS SELFTEST FAIL: $$name passed"; exit 1; \
+	  fi; \
+	  grep -q "^SPARE CELLS FAIL: .*$$expected" $(SPARE_SELFTEST)/$$name.log \
+	    || { echo "SPARE CELLS SELFTEST FAIL: $$name, see $(SPARE_SELFTEST)/$$name.log"; exit 1; }; \
+	  echo "$$name fails: $$(grep '^SPARE CELLS FAIL' $(SPARE_SELFTEST)/$$name.log)"; \
+	done < $(SPARE_CASES)/cases.txt
+	@if scripts/check_spare_cells.py idx_port $(SPARE_CASES)/missing.def $(SPARE_TYPES) \
+	    > $(SPARE_SELFTEST)/missing.log 2>&1; then \
+	  echo "SPARE CELLS SELFTEST FAIL: the missing DEF passed"; exit 1; \
+	fi
+	@echo "missing DEF fails: $$(cat $(SPARE_SELFTEST)/missing.log)"
+	@echo "SPARE CELLS SELFTEST PASS"

@@ -15,6 +15,7 @@ set_false_path -to [get_ports -quiet tx_data*]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+source flow/common/spare_cells.tcl
 
 # REPAIR
 # test_mode is left free for repair, as scan_en is from the clock stage on:

@@ -37,7 +37,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/common/synth_generic.tcl flow/common/synth.tcl 
   flow/common/scan_map.v flow/common/platform.mk flow/$(LEVEL)/config.mk
 FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) flow/common/stage_floorplan.tcl \
   flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(PLACEMENT_SCRIPTS) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
-PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) flow/common/stage_place.tcl flow/common/checks.tcl flow/common/reports.tcl \
+PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) flow/common/stage_place.tcl flow/common/spare_cells.tcl flow/common/checks.tcl flow/common/reports.tcl \
   flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl $(PLACEMENT_SCRIPTS) flow/$(LEVEL)/config.mk $(PARTITION_VIEWS)
 COMMON_INPUTS = $(SDC_FUNC) flow/common/load.tcl flow/common/settings.tcl flow/common/procs.tcl \
   flow/common/clock_procs.tcl flow/common/reports.tcl flow/common/clock_reports.tcl \

@@ -25,3 +25,15 @@ set asynchronous_block_pins {u_port*/core_rst_n u_port*/rx_rst_n}
 # the same fault as GRT-0228 from gate cloning, which the rounds now leave
 # out.
 set route_repair_rounds 2
+
+# SPARE CELLS
+# Groups for metal-only ECOs, placed after global placement by
+# flow/common/spare_cells.tcl. Rows within 5 um of the partitions' north
+# edge get none, since the core_clk trunk, the partition pins' buffers and
+# the east-west buses cross the corridor there.
+set spare_groups 45
+set spare_mix {NAND2x1 NOR2x1 INVx1 BUFx2 AOI21x1 OAI21x1 AO22x1 XOR2x1 DFFHQNx1}
+set spare_clock core_clk
+set spare_clearance {2.0 1.08} ;# um from each partition and SRAM, x and y
+set spare_reserved_rows 3 ;# port buffers under the partitions
+set spare_north_clearance {idx_port 5.0}

@@ -17,3 +17,14 @@ set asynchronous_block_pins {}
 set top_band_layer M6
 set top_band {43.2 75.6}
 set top_band_guard 0.128
+
+# SPARE CELLS
+# Groups for metal-only ECOs, placed after global placement by
+# flow/common/spare_cells.tcl. The kit has no 2:1 mux, so AO22x1 with the
+# group's inverter on the select stands in for one.
+set spare_groups 30
+set spare_mix {NAND2x1 NOR2x1 INVx1 BUFx2 AOI21x1 OAI21x1 AO22x1 XOR2x1 DFFHQNx1}
+set spare_clock core_clk
+set spare_clearance {2.0 1.08} ;# um from each SRAM, x and y
+set spare_reserved_rows 8 ;# capture and launch rows
+set spare_north_clearance {}

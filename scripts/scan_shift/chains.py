@@ -12,6 +12,7 @@ import sys
 SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 # Only cdc_sync names a register stage1 (the reset synchronizer's is stage1_n).
 SYNC_FIRST_STAGE = re.compile(os.environ.get("SYNC_FIRST_STAGE", r"(^|\.)stage1(\[\d+\])?(\$\S*)?$"))
+SPARE_FLOP = re.compile(r"(^|\.)spare_\d+_[a-z0-9]+$")
 PATTERN_CYCLES = 128
 PERIOD_NS = 10
 
@@ -199,14 +200,18 @@ def trace(json_path, top, out):
 
     # FLOPS ON NO CHAIN
     # Flops with an asynchronous reset or set have no scan version in the kit
-    # (the reset synchronizers), so they are listed and allowed.
+    # (the reset synchronizers), so they are listed and allowed. So are the
+    # plain spare flops, which wait for an ECO with D tied low and QN open.
     unchained = []
     excluded = []
+    spares = []
     for name, cell in sorted(netlist.cells.items()):
         if not is_flop(cell["type"]) or name in on_chain:
             continue
         connections = cell["connections"]
-        if "SI" not in connections and ({"RESETN", "SETN", "RESET", "SET"} & connections.keys()):
+        if "SI" not in connections and SPARE_FLOP.search(name):
+            spares.append(name)
+        elif "SI" not in connections and ({"RESETN", "SETN", "RESET", "SET"} & connections.keys()):
             excluded.append(name)
         else:
             unchained.append(name)
@@ -220,7 +225,7 @@ def trace(json_path, top, out):
                        if port["direction"] == "input" and re.search(r"clk", name)})
     write_testbench(netlist, top, clocks, chains, out)
 
-    result = {"top": top, "chains": chains, "errors": errors, "excluded": excluded,
+    result = {"top": top, "chains": chains, "errors": errors, "excluded": excluded, "spares": spares,
               "flops": sum(1 for cell in netlist.cells.values() if is_flop(cell["type"]))}
     with open(os.path.join(out, "chains.json"), "w") as handle:
         json.dump(result, handle, indent=1)
@@ -343,7 +348,7 @@ def compare(out):
               f"{'ok' if good else 'FAIL'}")
     on_chains = sum(chain["flops"] for chain in result["chains"])
     print(f"flops {result['flops']}, on chains {on_chains}, "
-          f"left out for an asynchronous reset {len(result['excluded'])}")
+          f"left out for an asynchronous reset {len(result['excluded'])}, spare {len(result.get('spares', []))}")
     for error in errors:
         print(f"scan_shift: {error}")
     if errors:
