@@ -9,7 +9,9 @@ come from the first reading of the plan, rows R12 to R16 from a second reading,
 and rows P1 onwards from the project's own work. Rows C1 to C8 come from a
 reading of the implemented design and its runs, and rows R17 to R24 from a
 reading of the plan as revised for them. Rows W1 to W6 come from a reading
-of the wings outline, given only the requirements and the specification.
+of the wings outline, given only the requirements and the specification,
+and rows B1 to B4 from a reading of the M6 track band over the partitions,
+with the same inputs and the routed partitions with and without the band.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +237,23 @@ of the wings outline, given only the requirements and the specification.
      - minor
      - The table says that 0.116 um is left over because the die is a whole number of sites (10,110). On attempt 3's die it is 0.008 um (9,948 sites).
      - floorplan check of the wings outline in CI (die and partition places)
+   * - B1
+     - Neither level's extraction sees the top's wires in the band over the partition's M4 and M5 wiring: the partition is extracted with the band empty, and the top sees it as its abstract. With grounded M6 wires on all 425 free tracks, the routed partition of run wings_attempt_4 read setup -0.8 ps at SS against +2.5 ps with the band empty (2.19% more net capacitance, 1,196 nets over 10% more), and the partition without the band +5.5 against +9.1 ps.
+     - serious
+     - The partition's timing ECO and the extraction behind its timing views run with the band filled by grounded M6 wires, which the written databases never keep, and an own check times the final partition that way at SS and FF.
+     - own check ``partition-band-timing`` in ``make signoff``, seen to fail on the partition of run wings_attempt_4
+   * - B2
+     - The band and the top's new M6 strap offset are in both outlines, so the band outline's release build gets a different partition (M6 cut by 43%, setup +2.5 against +9.1 ps) and top grid, and its top may route over the partitions on M6, none of which run rebuild_band_1 covers.
+     - serious
+     - The specification says that both outlines take the band. The release is built and signed off again on whichever outline it stands on.
+     - release 1.1's ``make signoff``
+   * - B3
+     - The band was said to leave 434 free tracks. The deck keeps a wire 0.072 um from a shape 0.033 um wide or more, so a strap pair takes about 13.3 tracks, and 425 stay free on the top's grid (gaps of 20, 71, 71, 71, 72, 71 and 49 tracks). The middle cut is then 22% over, not 23%.
+     - minor
+     - Figures corrected in the specification. The 20% margin still holds.
+     - wings_attempt_4 (band use at each cut)
+   * - B4
+     - The slew table gave the driver's output, but the limit applies at every pin. A BUFx2 driving 150 um of band reads 328.5 ps at a single load, over the 320 ps limit, where the table said only the eight-load case missed.
+     - minor
+     - The table gives slew and arrival at the load pin, and the text says that a BUFx2 on 150 um of band misses with any load and a BUFx4 meets the limit.
+     - repair after global route in wings_attempt_4 (slew misses on the global routes)

@@ -1224,19 +1224,20 @@ free tracks is at least 20% over every cut's total:
   79.92 um at the top), 32.4 um, which is 506 M6 tracks at the 0.064 um
   pitch.
 - It holds six of the partition's M6 supply strap pairs (VSS and VDD, 0.672
-  um with their spacing, on the 5.4 um pitch), about 12 tracks each, so 434
-  tracks stay free.
+  um with their spacing, on the 5.4 um pitch). The deck keeps a wire 0.072
+  um from a shape 0.033 um wide or more, so a pair takes about 13 tracks,
+  and 425 tracks of the top's M6 grid stay free.
 - The top's own M6 straps in the channels between partitions are put on the
-  partition's strap pitch and offset, so the same 434 tracks run on through
+  partition's strap pitch and offset, so the same 425 tracks run on through
   the channels.
-- At the middle the corridor and band give 1,089 + 434 = 1,523 tracks
-  against 1,239 nets, 23% over, and at partition 2 1,195 + 434 = 1,629
-  against 1,246, 31% over. The middle is the worst cut, and it meets the
+- At the middle the corridor and band give 1,089 + 425 = 1,514 tracks
+  against 1,239 nets, 22% over, and at partition 2 1,195 + 425 = 1,620
+  against 1,246, 30% over. The middle is the worst cut, and it meets the
   20% margin.
 
 M6 alone is enough, so M4 stays the partition's. Attempt 1's outline, with
-a 25.92 um corridor, would give about 968 + 434 = 1,402 tracks at the
-middle, 13% over, so attempt 4 takes attempt 3's outline (537.192 x 111.24
+a 25.92 um corridor, would give about 968 + 425 = 1,393 tracks at the
+middle, 12% over, so attempt 4 takes attempt 3's outline (537.192 x 111.24
 um, 29.16 um corridor), whose bump points are already in place.
 
 The band costs the partition little. Its signed-off layout used 2.37% of
@@ -1244,6 +1245,20 @@ M6 on global routes (2,947 of 124,570) and routed 1,849 um of signal wire
 on M6, of which 169 um lies between y = 43.2 and 75.6 um (run
 rebuild_band_1). The band takes 43% of the M6 tracks in the partition's
 core height, and that wiring moves to the other 57% or to M4 and M5.
+
+The partition is the same in both outlines, so the band outline's top has
+the band too, and its M6 straps take the new offset. Whichever outline the
+release stands on is therefore built and signed off again with the band.
+
+The top's wires in the band couple onto the partition's M4 and M5 wiring
+under it, which neither level's extraction would see, since the partition
+is extracted with the band empty and the top sees it as its abstract. With
+grounded M6 wires on all 425 free tracks the routed partition of run
+wings_attempt_4 lost 3.3 ps of setup at SS (+2.5 to -0.8 ps), and the
+partition without the band 3.6 ps. The partition's timing ECO and the
+extraction that its timing views are made from therefore run with the band
+filled by grounded M6 wires, the worst case the top can make, and an own
+check times the final partition the same way at SS and FF.
 
 In the partition flow a routing blockage on M6 covers the band and a
 0.128 um guard (two tracks) on each side, over the partition's full width.
@@ -1263,34 +1278,44 @@ wire, so the detour costs capacitance more than delay. At SS with 5% OCV
 (estimate, ``scripts/band_net_estimate.tcl``, one net with the kit's layer
 RC):
 
-.. list-table:: One net driven from the corridor, 80 um of horizontal span
+.. list-table:: One net driven from the corridor, 80 um of horizontal span, slew and arrival at the load pin
    :header-rows: 1
 
    * - route
      - wire and pins
-     - BUFx2 output slew, delay
-     - BUFx4 output slew, delay
+     - BUFx2 driver
+     - BUFx4 driver
    * - placement estimate, 80 um
      - 14.4 fF
-     - 119.9 ps, 79.7 ps
-     - 57.3 ps, 73.7 ps
+     - 131.0 ps, 99.9 ps
+     - 77.9 ps, 92.5 ps
    * - corridor, 80 um of M6
      - 14.6 fF
-     - 117.8 ps, 85.9 ps
-     - 55.2 ps, 78.5 ps
+     - 119.7 ps, 94.6 ps
+     - 59.4 ps, 87.0 ps
    * - band's lowest track, 80 um of M6 and 67 um of M7
      - 24.4 fF
-     - 198.0 ps, 111.2 ps
-     - 85.1 ps, 84.4 ps
-   * - band's lowest track, 150 um of M6, eight loads
+     - 207.6 ps, 135.9 ps
+     - 105.9 ps, 107.4 ps
+   * - the same, eight loads
+     - 28.0 fF
+     - 240.6 ps, 150.8 ps
+     - 147.1 ps, 116.7 ps
+   * - band's lowest track, 150 um of M6
+     - 36.8 fF
+     - 328.5 ps, 190.0 ps
+     - 208.7 ps, 141.6 ps
+   * - the same, eight loads
      - 40.3 fF
-     - 329.4 ps, 145.7 ps
-     - 174.7 ps, 93.5 ps
+     - 365.7 ps, 205.9 ps
+     - 236.0 ps, 152.2 ps
 
-Only a BUFx2 that drives 150 um of band with eight loads passes the slew
-limit of 320 ps. The repair after global route times the band's wire from
-the guides and sizes such a driver up, and the 80 um bound on the
-placement estimate keeps most nets that take the band far shorter.
+A BUFx2 that drives 150 um of band misses the slew limit of 320 ps at its
+loads, with one load or eight, and a BUFx4 meets it. The band's lowest
+track costs a BUFx2 about 36 ps at its load over the estimate, and a BUFx4
+about 15 ps. The repair after global route times the band's wire from the
+guides and sizes such a driver up, and the 80 um bound on the placement
+estimate keeps most nets that take the band far shorter.
 
 At the band's edge a top wire keeps the deck's spacing to the abstract's
 obstruction, and the partition's wiring is at least the 0.128 um guard
