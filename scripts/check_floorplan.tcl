@@ -180,14 +180,18 @@ result layers [expr {$top_layer eq $expected_layer && ![llength $high]}] \
   "signals up to $top_layer (specification $expected_layer)[expr {[llength $high] ? ", above it: [lrange $high 0 4]" : ""}]"
 
 # SCAN
-# Every flop but the reset synchronizers' is a scan flop.
+# Every flop but the reset synchronizers' and the spare flops is a scan
+# flop. A spare flop has its inputs tied and no output.
 set plain {}
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
     incr flops
-    if {![string match SDFH* $master] && ![string match {*reset*.stage*} [$inst getName]]} {
+    if {[regexp {^spare_[0-9]+_dffhqn$} [$inst getName]] && [string match DFFHQN* $master]} {
+      incr spare_flops
+    } elseif {![string match SDFH* $master] && ![string match {*reset*.stage*} [$inst getName]]} {
       lappend plain "[$inst getName] $master"
     }
   }
@@ -204,7 +208,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 result scan [expr {![llength $plain]}] \
-  "[expr {$flops - [llength $plain]}] of $flops flops scan or reset synchronizer[expr {[llength $plain] ? ", plain: [lrange $plain 0 4]" : ""}]; [expr {$stitched ? "$stitched scan inputs stitched" : "chains not stitched yet"}]"
+  "[expr {$flops - [llength $plain] - $spare_flops}] of $flops flops scan or reset synchronizer, $spare_flops spare[expr {[llength $plain] ? ", plain: [lrange $plain 0 4]" : ""}]; [expr {$stitched ? "$stitched scan inputs stitched" : "chains not stitched yet"}]"
 
 # TOP OUTLINES
 # The top against the specification's figures for its outline (Pins and
