@@ -1361,6 +1361,13 @@ buffers and give the channels between partitions no rows.
        on the global routes against +5.6 ps after the clock stage, and the
        repair after global route stopped (GRT-0229)
      - wings_attempt_3
+   * - 4
+     - attempt 3 with the M6 track band over the partitions
+     - 86 overflow, all in the 1.08 um strip between the band and the
+       corridor over partitions 1 and 2, where only M7 crosses; the band
+       carried 8 to 52 nets at a cut, and 163 corridor nets went round under
+       the partitions; setup -994.1 ps on the global routes
+     - wings_attempt_4
 
 The middle of the corridor is what limits the outline, as review row W1
 expected. In attempt 1 the overflow lay over the corridor's whole height at

@@ -447,6 +447,17 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 31,160 synthesized
      - 5,457
+   * - wings_attempt_4
+     - 6f82d35
+     - partition with the M6 band SIGNOFF PASS; top global route with 86
+       overflow and 163 detours under the partitions
+     - -994.1 (global route); partition +2.5
+     - not reported
+     - -2.1 setup after the clock stage; partition hold +5.6
+     - 86
+     - not routed
+     - 37,134 placed
+     - not measured
 
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst, and runs clean_build_3_eco and
