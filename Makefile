@@ -66,7 +66,7 @@ handoff: final-gamboge_idx $(addprefix abstract-,$(LEVELS))
 # by side, one log each in $(BUILD)/checks. Each runs even when another
 # fails; the target fails if any did. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv.
-SIGNOFF_CHECKS := scan-shift clock-reports lane-report xcheck-netlist partition-band spare-cells
+SIGNOFF_CHECKS := scan-shift clock-reports lane-report xcheck-netlist partition-band spare-cells band-timing
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 4
 PARTITION_SIGNOFF_CORES ?= 3

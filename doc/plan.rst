@@ -1260,6 +1260,18 @@ extraction that its timing views are made from therefore run with the band
 filled by grounded M6 wires, the worst case the top can make, and an own
 check times the final partition the same way at SS and FF.
 
+The fill goes on just before each of those extractions (the ECO's, before
+and after repair, and the final one) and comes off right after it, and the
+final stage adds it only once the database, DEF and netlist are written, so
+it never reaches a layout or netlist (``fill_top_band`` in
+``flow/common/procs.tcl``). A track of the top's M6 grid, which lies at
+y = 0.048 + 0.064 k um in partition coordinates, is filled where its wire
+keeps the deck's spacing to the straps and to the abstract's obstruction at
+each edge of the band. The own check is ``band-timing`` in
+``scripts/checks.mk``, part of ``make signoff``. It fails on any negative
+slack, and its self-test, ``band-timing-selftest``, needs the routed
+partition too.
+
 In the partition flow a routing blockage on M6 covers the band and a
 0.128 um guard (two tracks) on each side, over the partition's full width.
 It is made in the floorplan stage after the grid, since pdngen leaves out

@@ -165,3 +165,44 @@ spare-cells-selftest:
 	fi
 	@echo "missing DEF fails: $$(cat $(SPARE_SELFTEST)/missing.log)"
 	@echo "SPARE CELLS SELFTEST PASS"
+
+# PARTITION UNDER THE TOP'S BAND
+# The routed partition in the func mode at SS and FF, setup and hold, with
+# every free top track of its band filled by a grounded M6 wire. It runs in
+# a session with the level's libraries and settings, as a flow stage does.
+.PHONY: band-timing band-timing-selftest
+BAND_TIMING ?= $(BUILD)/band_timing
+BAND_TIMING_THREADS ?= 4
+
+band-timing:
+	ODB=$(PARTITION_ODB) BAND_TIMING_DIR=$(BAND_TIMING) $(MAKE) --no-print-directory -f flow/common/stages.mk \
+	  BUILD=$(BUILD) THREADS=$(BAND_TIMING_THREADS) LEVEL=idx_port openroad SCRIPT=scripts/band_timing.tcl
+
+# A database that does not exist must stop the check, and so must the
+# routed partition under the constraints of tests/cases/band_timing_late.tcl,
+# at SS setup. The partition must pass without them, or the late case
+# proves nothing.
+BAND_TIMING_SELFTEST := $(BUILD)/band_timing_selftest
+
+band-timing-selftest:
+	@rm -rf $(BAND_TIMING_SELFTEST)
+	@mkdir -p $(BAND_TIMING_SELFTEST)
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk band-timing BAND_TIMING=$(BAND_TIMING_SELFTEST)/missing \
+	    PARTITION_ODB=$(BAND_TIMING_SELFTEST)/missing.odb > $(BAND_TIMING_SELFTEST)/missing.log 2>&1; then \
+	  echo "BAND TIMING SELFTEST FAIL: the missing database passed"; exit 1; \
+	fi
+	@grep -q "^BAND TIMING FAIL: missing input '$(BAND_TIMING_SELFTEST)/missing.odb'" $(BAND_TIMING_SELFTEST)/missing.log \
+	  || { echo "BAND TIMING SELFTEST FAIL: missing database, see $(BAND_TIMING_SELFTEST)/missing.log"; exit 1; }
+	@echo "missing database fails: $$(grep '^BAND TIMING FAIL' $(BAND_TIMING_SELFTEST)/missing.log)"
+	@$(MAKE) --no-print-directory -f scripts/checks.mk band-timing BAND_TIMING=$(BAND_TIMING_SELFTEST)/clean \
+	    > $(BAND_TIMING_SELFTEST)/clean.log 2>&1 \
+	  || { echo "BAND TIMING SELFTEST FAIL: the partition fails on its own, see $(BAND_TIMING_SELFTEST)/clean.log"; exit 1; }
+	@echo "partition passes: $$(grep -E '^(SS|FF) ' $(BAND_TIMING_SELFTEST)/clean.log | tr -s ' ' | paste -sd ',')"
+	@if BAND_TIMING_EXTRA=tests/cases/band_timing_late.tcl $(MAKE) --no-print-directory -f scripts/checks.mk band-timing \
+	    BAND_TIMING=$(BAND_TIMING_SELFTEST)/late > $(BAND_TIMING_SELFTEST)/late.log 2>&1; then \
+	  echo "BAND TIMING SELFTEST FAIL: the late constraints passed"; exit 1; \
+	fi
+	@grep -q '^BAND TIMING FAIL: .*SS setup -' $(BAND_TIMING_SELFTEST)/late.log \
+	  || { echo "BAND TIMING SELFTEST FAIL: late constraints, see $(BAND_TIMING_SELFTEST)/late.log"; exit 1; }
+	@echo "late constraints fail: $$(grep '^BAND TIMING FAIL' $(BAND_TIMING_SELFTEST)/late.log)"
+	@echo "BAND TIMING SELFTEST PASS"

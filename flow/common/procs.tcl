@@ -179,3 +179,77 @@ proc open_top_band {lef layer low high} {
   close $file
   puts "top routing band: $opened $layer obstructions opened from $low to $high um"
 }
+
+# The top's wires in the band, as grounded M6 wires on every track of the
+# top's grid there that keeps the deck's spacing to the supply straps and to
+# the band's edges, which the abstract's obstructions make. The top's grid is
+# the level's own (the same make_tracks) moved by the level's height in the
+# top (partition_y, um). Returns the new wire of the ground net, which
+# clear_top_band removes again.
+proc fill_top_band {layer_name low high partition_y} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set die [$block getDieArea]
+  set width [$layer getWidth]
+  set half [expr {$width / 2}]
+  set length [expr {[$die xMax] - [$die xMin]}]
+  set band_low [dbu $low]
+  set band_high [dbu $high]
+
+  # Keep-outs of a track's centre, one per neighbour
+  set blocked {}
+  foreach {bottom top thickness} [list [$die yMin] $band_low $band_low $band_high [$die yMax] [$die dy]] {
+    set spacing [$layer getSpacing $thickness $length]
+    lappend blocked [list [expr {$bottom - $spacing - $half}] [expr {$top + $spacing + $half}]]
+  }
+  set ground ""
+  set straps 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    if {$ground eq "" && [$net getSigType] eq "GROUND"} {
+      set ground $net
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer || [$box yMax] <= $band_low || [$box yMin] >= $band_high} {
+          continue
+        }
+        set spacing [$layer getSpacing [$box getDY] [$box getDX]]
+        lappend blocked [list [expr {[$box yMin] - $spacing - $half}] [expr {[$box yMax] + $spacing + $half}]]
+        incr straps
+      }
+    }
+  }
+  if {$ground eq ""} {
+    error "fill_top_band: no ground net"
+  }
+
+  # Tracks of the top's grid
+  set grid [[$block findTrackGrid $layer] getGridY]
+  set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set first [expr {([lindex $grid 0] - [dbu $partition_y]) % $pitch}]
+  set fill [odb::dbSWire_create $ground ROUTED]
+  set tracks 0
+  for {set y [expr {$first + ($band_low - $first) / $pitch * $pitch}]} {$y <= $band_high} {incr y $pitch} {
+    set free 1
+    foreach keepout $blocked {
+      if {$y > [lindex $keepout 0] && $y < [lindex $keepout 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      odb::dbSBox_create $fill $layer [$die xMin] [expr {$y - $half}] [$die xMax] [expr {$y + $half}] STRIPE
+      incr tracks
+    }
+  }
+  puts [format "top band fill: %d %s wires on %s between %.3f and %.3f um, %d straps" \
+    $tracks $layer_name [$ground getName] $low $high $straps]
+  return $fill
+}
+
+proc clear_top_band {fill} {
+  odb::dbSWire_destroy $fill
+}

@@ -24,10 +24,21 @@ if {$rerouting} {
 } else {
   read_db $out/route.odb
 }
+# A level with a top routing band is extracted with the band filled by
+# grounded wires on the top's tracks, the worst case that the top can route
+# over it. The partition with the band filled read -0.8 ps of setup slack at
+# SS where the empty band read +2.5 ps (run wings_attempt_4). The fill is
+# taken out again at once and never reaches a written database.
 proc extract_to {spef} {
+  if {[info exists ::top_band]} {
+    set fill [fill_top_band $::top_band_layer {*}$::top_band $::top_band_partition_y]
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
+  if {[info exists fill]} {
+    clear_top_band $fill
+  }
 }
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
   extract_to $out/eco_in.spef

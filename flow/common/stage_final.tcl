@@ -51,10 +51,19 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, read for both corners.
+# ASAP7 has one set of extraction rules, read for both corners. The
+# abstract's timing views come from these parasitics, so a level with a top
+# routing band is extracted with it filled, as in the timing ECO. The fill
+# is added only after the database, DEF and netlist are written.
+if {[info exists top_band]} {
+  set fill [fill_top_band $top_band_layer {*}$top_band $top_band_partition_y]
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $out/final.spef
+if {[info exists fill]} {
+  clear_top_band $fill
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $out/final.spef
 }

@@ -17,6 +17,9 @@ set asynchronous_block_pins {}
 set top_band_layer M6
 set top_band {43.2 75.6}
 set top_band_guard 0.128
+# The partition stands 4.32 um above the top's die edge, which puts the
+# top's M6 tracks at y = 0.048 + 0.064 k um here (fill_top_band).
+set top_band_partition_y 4.32
 
 # SPARE CELLS
 # Groups for metal-only ECOs, placed after global placement by
