@@ -458,6 +458,18 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 37,134 placed
      - not measured
+   * - wings_attempt_5
+     - 6f82d35
+     - top global route with no overflow and no detour under the
+       partitions, on attempt 4's partition views with the band open to the
+       north edge
+     - -189.6 (global route)
+     - -18,878 (global route)
+     - -2.1 setup after the clock stage
+     - 0
+     - not routed
+     - 37,134 placed
+     - not measured
 
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst, and runs clean_build_3_eco and

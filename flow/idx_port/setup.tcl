@@ -15,7 +15,7 @@ set asynchronous_block_pins {}
 # at the band's edge meets no partition wire (specification, M6 track band
 # over the partitions).
 set top_band_layer M6
-set top_band {43.2 75.6}
+set top_band {43.2 76.68}
 set top_band_guard 0.128
 # The partition stands 4.32 um above the top's die edge, which puts the
 # top's M6 tracks at y = 0.048 + 0.064 k um here (fill_top_band).
