@@ -1235,6 +1235,13 @@ free tracks is at least 20% over every cut's total:
   against 1,246, 30% over. The middle is the worst cut, and it meets the
   20% margin.
 
+After attempt 4 the band was taken up to the partition's north edge (y =
+76.68 um, 81.0 um at the top), because the closed strip of 1.08 um that
+was left between it and the corridor, crossed by M7 alone, let almost no
+net into the band (Attempts). The band is now 33.48 um, and its top tracks
+run on into the corridor's, which adds about 17 free tracks to the count
+above.
+
 M6 alone is enough, so M4 stays the partition's. Attempt 1's outline, with
 a 25.92 um corridor, would give about 968 + 425 = 1,393 tracks at the
 middle, 12% over, so attempt 4 takes attempt 3's outline (537.192 x 111.24
@@ -1380,6 +1387,12 @@ buffers and give the channels between partitions no rows.
        carried 8 to 52 nets at a cut, and 163 corridor nets went round under
        the partitions; setup -994.1 ps on the global routes
      - wings_attempt_4
+   * - 5
+     - attempt 4 with the band up to the partition's north edge
+     - no overflow and no corridor net under the partitions; the band
+       carried 118 nets at the middle; setup -189.6 ps on the global routes,
+       on the drain's row address to the banks at the row's ends
+     - wings_attempt_5
 
 The middle of the corridor is what limits the outline, as review row W1
 expected. In attempt 1 the overflow lay over the corridor's whole height at
@@ -1400,19 +1413,30 @@ partitions, along the strip under them and back up, about 250 um of M2 and
 M3 for a net whose pins lie within 80 um. Setup on the global routes was
 -1,265 ps, and the repair after it stopped in its second round.
 
-The wings outline is therefore unmet after three attempts, and release 1.0
-on the band outline stays the release. What limits it is the one east-west
-path. Partitions route on M1 to M6 and the top on M1 to M7, so over the
-partitions only M7 runs, north-south, and every net between the west and
-east halves of the top must pass through the corridor's middle. In the band
-outline the SRAM band above the corridor adds its own east-west tracks
-there. In the wings outline the write crossbar and the read rotator each
-span the whole row, since every port writes to groups in both wings and
-every lane reads banks in both. At 60,000 um2 the corridor cannot grow past
-about 29 um at this width, which is what attempt 3 used. An outline of
-about 5:1 needs either fewer nets across the middle (for example, the
-banks of one lane group in one wing, which changes the crossbar and rotator
-RTL and the bank map) or more height than the area goal allows.
+After three attempts the one east-west path was what limited the outline.
+Over the partitions the top had only M7, which runs north-south, so every
+net between the west and east halves of the top had to pass through the
+corridor's middle, and in the wings outline the write crossbar and the read
+rotator each span the whole row. At 60,000 um2 the corridor cannot grow
+past about 29 um at this width.
+
+Attempts 4 and 5 gave the top M6 tracks over the partitions instead (M6
+track band over the partitions). In attempt 4 a closed strip of 1.08 um
+was left between the band and the corridor, M7 alone crossed it, and the
+band stayed nearly empty. Attempt 5 took the band up to the partition's
+north edge. Its global route had no overflow and sent no corridor net
+under the partitions, and the global routes' setup was -189.6 ps against
+-1,265 ps in attempt 3, on the drain's row address to the banks at the
+row's ends.
+The repair after global route then took setup from -213.7 ps to -97.0 ps,
+with one endpoint left (``scan_out[3]``, a scan output of partition 0),
+and the incremental global route after it stopped the stage with GRT-0229
+(an edge usage of 65,534), the fault that also stopped attempt 3 and run
+clean_build_2. Detailed routing was therefore not started. The outline is
+unmet after five attempts for now: what limits it is no longer the east-west
+capacity but the incremental router's fault and the scan output's timing,
+and until a routed wings layout signs off the band outline stays the
+default and release 1.0 the release.
 
 Clocking
 --------
@@ -1518,6 +1542,185 @@ As built there are ten chains, 22,552 flops in all (runs
 final_gamboge_idx_5 and release_1_0): the top's core_clk chain of 5,475 flops and reg_clk
 chain of 85, and in each partition a core_clk chain of 2,367 and an rx_clk
 chain of 1,881. The 38 reset synchronizer flops are on no chain.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later logic fix can be made in the
+metal layers alone. The cells come in groups. A group is one cell of each
+type below and one tie cell, side by side in a single row (4.32 um of one
+0.27 um row). The tie cell holds every spare input low. The flow inserts the
+groups just after global placement, so that timing repair and detailed
+placement see them as ordinary cells. The code is in
+``flow/common/spare_cells.tcl``, and the count and mix of each level are in
+``flow/<level>/setup.tcl``.
+
+Cell types
+~~~~~~~~~~
+
+Every cell is of the level's first threshold voltage (LVT), and none is on
+the flow's dont-use list. The kit has no 2:1 multiplexer, so AO22x1 stands in
+for one, with the group's inverter on the select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type in the name
+     - Cell
+     - Connections while unused
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_L
+     - A, B low
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_L
+     - A, B low
+   * - ``inv``
+     - INVx1_ASAP7_75t_L
+     - A low, so Y is a constant 1 for the group
+   * - ``buf``
+     - BUFx2_ASAP7_75t_L
+     - A low
+   * - ``aoi21``
+     - AOI21x1_ASAP7_75t_L
+     - A1, A2, B low
+   * - ``oai21``
+     - OAI21x1_ASAP7_75t_L
+     - A1, A2, B low
+   * - ``ao22``
+     - AO22x1_ASAP7_75t_L
+     - A1, A2, B1, B2 low (mux: A2 = S', A1 = D0, B2 = S, B1 = D1)
+   * - ``xor2``
+     - XOR2x1_ASAP7_75t_L
+     - A, B low
+   * - ``dffhqn``
+     - DFFHQNx1_ASAP7_75t_L
+     - CLK on ``core_clk``, D low, QN open
+   * - ``tielo``
+     - TIELOx1_ASAP7_75t_L
+     - L drives net ``spare_<group>_low``
+
+Every output is left without a net. The gates, the tie cells and the tie
+nets are dont_touch, so that repair neither sizes nor buffers them. The
+flops are not, because a dont_touch flop stops the clock tree builder
+(ODB-0370). Each spare flop is a sink of the ``core_clk`` tree like any
+other register. The spare flops are plain flops and stand on no scan chain.
+The scan shift check lists them apart from the reset synchronizers.
+
+Names
+~~~~~
+
+Every cell is named ``spare_<group>_<type>``, with the group numbered from 0
+and the type as in the table above (``spare_12_xor2``, for example). The
+names are at the top of each level's hierarchy. At the top a partition's
+spare is reached through its instance (``u_port2/spare_7_nand2``).
+
+Counts and places
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells with ties
+     - Placed cells
+     - Share
+     - Grid pitch
+   * - ``idx_port``
+     - 30
+     - 300
+     - 23,201
+     - 1.29%
+     - 12.2 um
+   * - ``gamboge_idx`` (band)
+     - 45
+     - 450
+     - 35,342
+     - 1.27%
+     - 15.7 um
+
+The groups stand on a regular grid over the rows that hold logic. The grid
+is found from the level's core area and its macros, never from fixed
+coordinates. The pitch starts at the square root of the core area over the
+group count, and shrinks in steps of 2% until enough grid points admit a
+group. The groups then take evenly spaced points of that grid. A point
+admits a group when the whole group lies in one row piece and clear of
+these:
+
+- every macro, by 2.0 um in x and 1.08 um in y (the macro halo);
+- every placement region (at the top, the middle control box);
+- the bottom rows of the core, 8 in the partition (the capture and launch
+  rows) and 3 at the top (the port buffers under the partitions);
+- at the top, the 5 um of rows above the partitions' north edge.
+
+The last rule keeps the spares out of the part of the corridor where the
+``core_clk`` trunk, the partition pin buffers and the east-west buses run.
+We chose a strip over every partition, in place of a keep-out of the middle
+third of the die found from cell density, because the strip follows from the
+partitions' places alone, so the same setting applies to the wings outline.
+Note that the wings outline has not yet been built with spares. On the band
+outline the corridor's middle third holds 6 groups, all on the grid line
+13.5 um above the partitions, clear of the trunk and of the crossing buses
+below it.
+
+The quarters below split the core at its centre lines, as the spare cell
+check counts them (cells with ties, from the placed databases). A group that
+crosses a centre line is counted cell by cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - South-west
+     - South-east
+     - North-west
+     - North-east
+   * - ``idx_port``
+     - 88
+     - 22
+     - 104
+     - 86
+   * - ``gamboge_idx`` (band)
+     - 0
+     - 0
+     - 226
+     - 224
+
+In the partition the south-east quarter holds the replay SRAMs, and its
+groups stand below and above them. At the top the south half is the
+partition row, so every group is in the corridor (23 groups) or in the
+channels between the reorder SRAMs (22 groups).
+
+Using a spare in an ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO takes the nearest free spare of the type that it needs. A spare is
+free while its output has no net and all its inputs are on its group's
+``spare_<group>_low`` net. The ECO finds the candidates by name
+(``spare_*_<type>``), and takes the one whose location is nearest to the
+cells that the fix connects. It then does the following:
+
+- clears dont_touch on the spare;
+- disconnects the inputs that the fix uses from the tie net and connects
+  them to their logic nets; an input that must be held at 1 goes to the
+  output of a free spare inverter, and one held at 0 stays on the tie net;
+- connects the output to the net that the fix drives;
+- for a flop, disconnects D from the tie net; CLK is already on the tree.
+
+The cells keep their names and places, so only the metal and via layers
+change. The used spare keeps its name too, so that a later check can count
+it.
+
+Check
+~~~~~
+
+``make -f scripts/checks.mk spare-cells`` counts the spares in each level's
+final DEF, by type and by quarter of the core, and ``make signoff`` runs it
+among the own checks. It fails when a level has no spare, when one of the
+ten types has none, or when the DEF is missing or holds a component line
+that it cannot read. The self-test (``spare-cells-selftest``, part of
+``make test``) shows each of these failing on the small DEFs in
+``tests/cases/spare_cells``.
 
 Margins
 -------

@@ -28,17 +28,16 @@ synthesis repeats from folder to folder, both levels' outlines are fixed,
 the top's outline is a make variable (`OUTLINE=band`, the release 1.0
 outline and the default, or `OUTLINE=wings`), the SRAM clock lead is set in
 the clock tree stage and the ECO only reports it, and the top's repair
-keeps every net within 80 um. The wings outline of about 5:1 failed its
-three attempts at global route, so release 1.1 was not made and release 1.0
-stays the released design. Its figures are those of commit 25a618f. A
-`make signoff` of the band outline at commit 8485fd2 (run rebuild_band_1, a
-rebuild and not a release) gave SIGNOFF PASS at both levels on the current
-flow: top setup +15.6 ps, hold +5.6 ps, IR 2.16%, with no midway buffer
-and one SLVT swap left to the ECO (11 and 23 in release 1.0) and the SRAM
-clocks 40 to 57 ps ahead of their flops after routing, with the clock tree
-left as built. Every own check passed on that layout (flat timing: func
-setup +15.9 ps and hold +10.4 ps at SS, hold +5.6 ps at FF), and the run
-took 4 h 12 min.
+keeps every net within 80 um and 32 loads. The partition now leaves a band
+of M6 tracks across its width to the top, is timed with that band filled
+by grounded wires, and both levels hold spare cells. With the band, the
+wings outline of about 5:1 (attempt 5) passed global route with no
+overflow and no detour, but it has not been routed, and release 1.1 has
+not been made, so release 1.0 stays the released design and its figures
+are those of commit 25a618f. A `make signoff` of the band outline at
+commit 8485fd2 (run rebuild_band_1, a rebuild and not a release, without
+the band, spare cells and later changes) gave SIGNOFF PASS at both levels:
+top setup +15.6 ps, hold +5.6 ps, IR 2.16%.
 
 ## Release 1.0
 
@@ -66,26 +65,25 @@ that was fixed before this run; their records are in runs/.
 | partition on the repeatable netlist | SIGNOFF PASS, 29 checks, setup +9.1 ps, hold +6.9 ps | idx_port_repeat_1 (runs/synth_repeat.rst) |
 | SRAM clock lead in the clock tree stage | closed on the band outline: 30 ps on placement estimates became 40.0 to 56.8 ps ahead of the columns' flops after routing, and the ECO left the clock tree as built | runs/rebuild_band_1.rst |
 | long nets bounded in repair (80 um) | closed on the band outline: the ECO added no midway buffer and swapped one driver to SLVT (11 and 23 in release 1.0); its 52 misses before were on two wide select nets, split by location | runs/rebuild_band_1.rst |
-| wings outline, 537.192 x 111.24 um (4.83:1, 59,757 um2) | planned in the specification and reviewed (rows W1 to W6); unmet after three attempts, below | runs/wings_attempt_3.rst |
-| floorplan check of the wings outline in CI | closed: the top's floorplan stage on views of the placed partition, checked against the specification's die, partition and SRAM places and orientations, channels and pin places; the self-test refuses a turned SRAM and a misplaced register pin | `make check-floorplan-top` |
-| release 1.1 | not made, since the outline failed | none |
+| wings outline, 537.192 x 111.24 um (4.83:1, 59,757 um2) | planned in the specification and reviewed (rows W1 to W6); attempts 1 to 4 failed at global route, attempt 5 passed it, below; not routed | runs/wings_attempt_5.rst |
+| M6 track band over the partitions | planned and reviewed (rows B1 to B4); the partition with the band (43.2 to 75.6 um) signed off, setup +2.5 ps, IR 0.32%, congestion as before; the band now reaches the north edge (76.68 um), and a partition with it has not been built | runs/wings_attempt_4.rst |
+| partition timed with the band filled | closed in the flow: the ECO and the views' extraction add grounded wires on the 425 free tracks; the own check `band-timing` failed the partition of attempt 4 (SS setup -0.8 ps) and passed a partition rebuilt with the fill (+3.7 ps) | runs/wings_attempt_4.rst |
+| structural repair before the ECO | in the flow, not yet in a routed top: every net held to 32 loads (nets over 32 loads at placement 364 to 3, the clock nets), and the ECO repairs setup by sizing alone, which removes the RSZ-0074 stop (the routers of a fresh session hold no routes); shown at placement and on rebuild_band_1's ECO database | this commit's history (36ebb4b) |
+| spare cells | in the flow: 30 groups of nine cells (1.2%) in the partition, 45 at the top; own check `spare-cells` with a self-test; the partition with spares was built through routing, not with the band's fix | none yet |
+| floorplan checks in CI | closed: both outlines' top floorplans (die, partitions, SRAMs, channels, pin places and layer, M6 straps in the channels on the partition's pins) and the partition's band (blockage, no wiring, abstract open), each with a self-test | `make test` |
+| release 1.1 | not made: it needs one `make signoff` of the final commit (about 4 h) and a second build to show the top repeating | none |
 
 Attempts at the wings outline, each judged at global route (the
-specification, Wings outline, gives the plan and what limits it):
+specification, Wings outline, Attempts, gives the plan and what limits it):
 
 | run | change | result |
 |---|---|---|
 | wings_trial_0 | first cut, on release 1.0's partition views | 66,059 overflow: cells under and between the partitions; fixed the clock trunk to the wings and the placement limits |
-| wings_attempt_1 | the plan, 545.94 x 108 um, egress pins at the centre | 1,152 overflow, 943 of it under the egress pins; clock columns within 7 ps of target, SRAM clocks 30 ps ahead on estimates |
+| wings_attempt_1 | the plan, 545.94 x 108 um, egress pins at the centre | 1,152 overflow, 943 of it under the egress pins |
 | wings_attempt_2 | egress pins over the wings | global route did not converge and was stopped |
-| wings_attempt_3 | 29.16 um corridor from 10 um wing channels, 537.192 x 111.24 um | no overflow, but only after 133 corridor nets went round under the partitions; setup -1,265 ps on the global routes against +5.6 ps after the clock stage; the repair after global route stopped (GRT-0229) |
-
-The corridor's middle is the only east-west path, since over the
-partitions the top has only M7, which runs north-south, and both the write
-crossbar and the read rotator span the whole row in this outline. At the
-area goal the corridor cannot grow past attempt 3's 29.16 um. The wings
-outline is therefore unmet, and release 1.0 on the band outline stays the
-released design.
+| wings_attempt_3 | 29.16 um corridor from 10 um wing channels, 537.192 x 111.24 um | no overflow, but only after 133 corridor nets went round under the partitions; setup -1,265 ps on the global routes; the repair after global route stopped (GRT-0229) |
+| wings_attempt_4 | attempt 3 with the M6 band over the partitions (43.2 to 75.6 um) | 86 overflow, all in the closed strip between the band and the corridor; the band nearly empty, 163 detours; setup -994 ps on the global routes |
+| wings_attempt_5 | the band up to the partition's north edge | no overflow, no detour, 118 nets in the band at the middle; setup -189.6 ps on the global routes, on the drain's row address to the far banks; the repair after it reached -97.0 ps (one scan output left) and its incremental global route stopped on GRT-0229, so detailed routing was not started |
 
 ## RTL
 
@@ -133,7 +131,7 @@ stated.
 | top die area | at most 60,000 um2 | 59,720 um2 (432 x 138.24 um) | release_1_0 |
 | channels between partitions | at most 10 um | 8 um | release_1_0 |
 | size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,750 synthesized; top 31,881 synthesized; placed 23,729 a partition and 37,801 at the top, 132,717 in all (a third over the estimate, see the specification's Sizes) | release_1_0 |
-| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: the partition and the band of corridor and SRAMs above it need about 135 um of height at any width, see the specification's Band outline; the wings outline of 4.83 to 5.05:1 failed its three attempts at global route, see Toward release 1.1) | release_1_0, wings_attempt_1 to wings_attempt_3 |
+| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: the partition and the band of corridor and SRAMs above it need about 135 um of height at any width, see the specification's Band outline; the wings outline of 4.83:1 passed global route in its fifth attempt but is not routed, see Toward release 1.1) | release_1_0, wings_attempt_1 to wings_attempt_5 |
 | top power | reported | 274.9 mW at sign-off's corner on the workload, each partition at 32.5 mW | release_1_0 |
 
 ## Closed and open
@@ -177,13 +175,25 @@ Closed:
   floorplan check and its self-test among them.
 
 Open:
+- Release 1.1 is not made. It needs one `make signoff` from a clean
+  checkout of its commit (about 4 h), `signoff run --release` on both
+  levels, `make handoff`, `make model`, and a second build in another
+  folder at the same thread count to show that the top's later stages
+  repeat.
 - The outline of about 5:1 is not met. Release 1.0 is 3.1:1 (cause in
-  the specification, Band outline), and the wings outline failed its three
-  attempts at global route (runs wings_attempt_1 to wings_attempt_3; cause
-  in the specification, Wings outline, Attempts), and release 1.1 was not
-  made.
+  the specification, Band outline). On the wings outline attempt 5 passed
+  global route (runs wings_attempt_1 to wings_attempt_5), but it was
+  judged on attempt 4's partition views with the band opened to the north
+  edge, and its repair, detailed routing, ECO and sign-off have not run, so
+  the band outline stays the default.
 - On the wings outline no layout was routed, so the SRAM clock lead on
   routed wires and review row W5 stay open for it.
+- The partition with the band up to its north edge, the spare cells and the
+  fill together have not been built: the partition was signed off with the
+  shorter band and no spares (wings_attempt_4), built with spares but
+  without the band's fix, and built with the fill but without spares. The
+  new own checks `band-timing`, `partition-band` and `spare-cells` have run
+  on those builds and their self-tests, not yet in a `make signoff`.
 - The stages count the thread count among their settings, so `make
   handoff` must be given the THREADS of the `make signoff` before it, or
   it rebuilds every stage.
