@@ -170,9 +170,11 @@ Closed:
 - `make model` at commit 8485fd2: the four protocol models pass
   (link_reset 3,195,598 states, link_both 3,998,173, link_deep 9,176,956,
   tx_pipeline 8,046), 5.9 min.
-- CI from a clean clone with an empty HOME: 12 passed, 0 failed, 7.6 min
-  (commit 8485fd2, beside a `make signoff` of the partition), the wings
-  floorplan check and its self-test among them.
+- CI from a clean clone with an empty HOME: 18 passed, 0 failed, 9.8 min
+  (commit 5905b8c, beside the route stage of run wings_attempt_5), with
+  both outlines' floorplan checks, the band check and the spare-cell
+  self-test among them. Later commits change only documents and run
+  records.
 
 Open:
 - Release 1.1 is not made. It needs one `make signoff` from a clean
