@@ -205,6 +205,24 @@ could resume with tile numbers recorded before the far die's reset, from
 words still in flight during its own retrain, or across a corrupted TRAIN
 word, and the two ends would resume at different tiles.
 
+A side that stops sending SEE_LOCK while its link is down, on a CRC error, a
+received TRAIN code or a loss of lock, may already have brought the far side
+up with its last SEE_LOCK words. The far side then sends flits of a session
+that this side's next LOCKED or TRAIN code word will end, and the pattern
+words that it sent before it came up may still be on their way. For 64 core
+cycles from such a withdrawal, and for 63 cycles after a core reset, the side
+therefore records nothing of the far side, so it sends no SEE_LOCK and cannot
+come up. The guard must be longer than the round trip from a word leaving
+this side to a far word sent after that word's arrival reaching this side's
+link logic, which is about 22 cycles between two of these units (lanes,
+capture and crossing FIFO each way). Every far word recorded after the guard
+was then sent after the far side had received this side's first word since
+the withdrawal, so a far session started on the withdrawn SEE_LOCK has ended
+and none of its flits can bring the link up. A far session that survives
+because each LOCKED code word was corrupted on the way still ends, since this
+side keeps sending LOCKED until it records a far pattern word, and the far
+side sends none while it is up.
+
 A core reset keeps lane lock, so after it the side sends LOCKED at once
 rather than retraining. What keeps the far die's older pattern words from
 being recorded then is the core reset of the crossing FIFO, which drops every

@@ -31,6 +31,8 @@ module link_control (
   logic [11:0] far_tx;
   logic [11:0] far_rx;
   logic [3:0]  error_run;
+  logic        see_lock_sent;   // SEE_LOCK sent in the last cycle, link down
+  logic [5:0]  guard_count;
 
   logic        is_code;
   logic        is_tx;
@@ -40,6 +42,8 @@ module link_control (
   logic        far_ready;
   logic        going_up;
   logic        going_down;
+  logic        withdraw;
+  logic        guard;
 
   // Later of two tile numbers, by the sign of their difference.
   function automatic logic [11:0] later(input logic [11:0] a, input logic [11:0] b);
@@ -90,12 +94,36 @@ module link_control (
     end
   end
 
+  // WITHDRAWAL GUARD
+  // A side that stops sending SEE_LOCK while down (CRC error, far TRAIN code,
+  // lost lock) may have brought the far side up on its last SEE_LOCK words.
+  // For 64 cycles from then, and from a core reset, it records nothing of the
+  // far side: longer than the round trip, so every far word recorded after it
+  // was sent after the far side received this side's first word since the
+  // withdrawal, and no flit of a far session that this side's LOCKED or TRAIN
+  // code ends can bring the link up.
+  assign withdraw = see_lock_sent & ~link_up & (link_code != CODE_SEE_LOCK);
+  assign guard    = withdraw | (guard_count != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      see_lock_sent <= 1'b0;
+      guard_count   <= 6'd63;
+    end else begin
+      see_lock_sent <= ~link_up & (link_code == CODE_SEE_LOCK);
+      if (withdraw)
+        guard_count <= 6'd63;
+      else if (guard_count != 6'd0)
+        guard_count <= guard_count - 6'd1;
+    end
+  end
+
   // FAR SIDE STATE
   // Collected afresh after each link drop and while this side sends TRAIN. A
   // CRC error while down clears it too, since the lost word may have been a
-  // far TRAIN code.
+  // far TRAIN code, and so does the withdrawal guard.
   always_ff @(posedge clk) begin
-    if (!reset_n || link_up || sending_train || word_error) begin
+    if (!reset_n || link_up || sending_train || word_error || guard) begin
       far_code_seen <= 1'b0;
       far_tx_seen   <= 1'b0;
       far_rx_seen   <= 1'b0;
