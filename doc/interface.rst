@@ -127,7 +127,8 @@ gives flit t of port p's part of that tile, which holds tile elements
 ``16t + 4p`` to ``16t + 4p + 3`` in coefficient order. ``sp_in_ready`` is low
 while any port cannot take a flit, during the programmed gap after each tile
 (register ``TX_GAP``), and during a core reset. It may be low while
-``sp_in_valid`` is low and may change without a valid beat.
+``sp_in_valid`` is low and may change without a valid beat. The scratchpad may
+change or withdraw a beat that has not been taken.
 
 Egress
 ~~~~~~
@@ -155,8 +156,9 @@ Registers
 ---------
 
 Addresses are word addresses. Reads of an unlisted address return 0, and
-writes to it are ignored. Reset values apply after a core reset. The register
-port reset does not change any register.
+writes to it are ignored. Bits outside the listed fields read 0 and ignore
+writes. Reset values apply after a core reset. The register port reset does
+not change any register.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +208,7 @@ port reset does not change any register.
      - ``REPLAY_TIMEOUT``
      - RW
      - 256
-     - [11:0] core cycles without acknowledgement progress before a port replays. 0 disables the time-out.
+     - [11:0] replay time-out T in core cycles. A port's time-out count is 0 in the cycle after an acknowledgement progress, a replay start or a first flit into an empty window. While flits stay unacknowledged, the port replays T + 2 cycles after the last of these events, and so every T + 2 cycles while nothing is acknowledged. 0 turns the time-out off and is meant for test only, because a lost NAK or a corrupted first flit of a replay is then never recovered, and the link waits until it goes down.
    * - 0x030 + p
      - ``PORT_STATUS{p}``
      - RO, W
@@ -216,12 +218,12 @@ port reset does not change any register.
      - ``TILE_STATUS``
      - RO, W
      - 0
-     - [15:0] tiles drained. [31:16] tiles drained with lost flits. Both wrap. Any write clears both.
+     - [15:0] tiles drained. [31:16] tiles drained with lost flits. A tile counts when the drain reads its last beat from the tile slot, which can be up to four beats before the scratchpad takes that beat from ``sp_out``. Both wrap. Any write clears both.
    * - 0x041
      - ``SLOT_STATUS``
      - RO
      - 0
-     - [1:0] state of slot 0, [3:2] of slot 1 (0 free, 1 filling, 2 readable, 3 draining). [19:8] number of the next tile to drain, modulo 4,096.
+     - [1:0] state of slot 0, [3:2] of slot 1 (0 free, 1 filling, 2 readable, 3 draining). A slot shows 3 from the first read that the drain issues to it after it has become readable. The slot of a tile with g mod 4,096 = 1 shows 1 while the tile fills, even while the drain reads it. [19:8] number of the next tile to drain, modulo 4,096.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,7 +439,7 @@ Resets
      - effect of this reset alone
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - Clears every core register, the descriptor queue, both tile slots (their data are lost) and the retry state of every port. Every port sends the TRAIN pattern from the first cycle of the reset, so every link goes down at both ends. The crossing FIFOs are emptied on both sides, and lane lock and deskew settings are kept. ``sp_in_ready``, ``sp_out_valid`` and ``csr_ack`` are low from the first core clock edge of the reset until it ends.
+     - Clears every core register, the descriptor queue, both tile slots (their data are lost) and the retry state of every port. Every port sends the TRAIN pattern from the first cycle of the reset, so every link goes down at both ends. A reset that meets a running core starts the pattern at the marker. At power-up the first pattern word can be any of the four, with undefined tile numbers, and every tile number sent from the second cycle of the reset is 0. The crossing FIFOs are emptied on both sides, and lane lock and deskew settings are kept. ``sp_in_ready``, ``sp_out_valid`` and ``csr_ack`` are low from the first core clock edge of the reset until it ends.
    * - ``rx_rst_n{p}``
      - 16 ``rx_clk{p}`` cycles
      - Clears port p's lane capture, deskew and lock, and empties its crossing FIFO on both sides. Port p's link goes down, its partial receive tile is aborted, and it sends TRAIN until its lanes lock again. Other ports go on.

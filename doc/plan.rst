@@ -199,8 +199,11 @@ LOCKED or SEE_LOCK, and pattern words received while it sends TRAIN are
 ignored. A received TRAIN code, or a CRC error while the link is down, clears
 the recorded code and tile numbers, so a side sending SEE_LOCK falls back to
 LOCKED. That takes the far side down again if it has already come up. After a
-drop or a core reset the pattern starts with the marker, and at least one
-TRAIN code word is sent before the code changes. Without these rules a side
+drop, or a core reset that meets a running core, the pattern starts with the
+marker, and at least one TRAIN code word is sent before the code changes. At
+power-up the pattern can start at any of its four words, and its tile numbers
+are undefined until the second cycle of the reset (see the interface note,
+Resets). Without these rules a side
 could resume with tile numbers recorded before the far die's reset, from
 words still in flight during its own retrain, or across a corrupted TRAIN
 word, and the two ends would resume at different tiles.
@@ -259,7 +262,10 @@ side's and the receive side's numbers, comparing modulo 4,096 by the sign of
 the difference. The transmitter drops the rest of a tile it was sending and
 every tile numbered below R, and sends from the tile start of tile R on. The
 receiver skips each tile numbered below R, which counts that port's share of
-the tile as written and lost, and then starts tile R normally.
+the tile as written and lost, and then starts tile R normally. Its first skip
+can come in the cycle in which the link comes up, and the transmitter still
+sends a pattern word in the next cycle, so the last pattern word before the
+first flit may carry a receive number already advanced towards R.
 
 This keeps every later tile aligned on all four ports. A tile that lost flits
 is still drained whole, so the egress stream keeps its 128-beat framing, and the
@@ -331,8 +337,9 @@ S and the replay pointer. At most 63 flits are unacknowledged.
   acknowledgement is ignored.
 - A NAK first takes its acknowledgement as above, then starts a replay from O.
 - A replay also starts when flits are unacknowledged and the time-out count
-  exceeds ``REPLAY_TIMEOUT``. The count restarts at each acknowledgement
-  progress and at each replay start.
+  exceeds ``REPLAY_TIMEOUT``. The count is 0 in the cycle after each
+  acknowledgement progress, each replay start and each first flit into an
+  empty window, and rises by one a cycle from there.
 - A replay resends O to S - 1 in order from the replay buffer, then new flits
   follow. A NAK or time-out during a replay restarts it from O.
 - A replay is in progress from the NAK or time-out until its last flit has
@@ -457,10 +464,11 @@ read row b - a - 1 (rows modulo 128). Each bank is read once per beat.
 The SRAMs do not promise read data from a word that is written in the same
 cycle, even under a mask, and rows 2m and 2m+1 share every word. The drain
 therefore reads a row only when both rows of its word pair are complete, after
-which no write reaches that word until the slot is free. A row pair of a tile
-with g = 1 is complete when every port has written at least 2m + 2 flits. For
-any other g the drain waits until the tile is readable, since its rows complete
-only near the end of the fill.
+which no write reaches that word until the slot is free. A tile with
+g mod 4,096 = 1 places like g = 1, and its row pair m is complete when every
+port has written at least 2m + 2 flits. For a tile with any other g mod 4,096
+the drain waits until the tile is readable, since the rows of most such tiles
+complete only near the end of the fill.
 
 The drain's pipeline has three steps, one cycle each. The read is issued to
 the sixteen banks. Stage B registers each bank's read data after selecting
