@@ -16,6 +16,7 @@ module far_die #(
   localparam int RX_LATENCY     = 3;     // least cycles from our sample to the far core
   localparam int RETRAIN_CYCLES = 6;
   localparam int CRC_RUN_LIMIT  = 16;
+  localparam int GUARD_CYCLES   = 64;    // nothing of the design recorded after a withdrawal
 
   typedef struct {
     logic [159:0] word;
@@ -55,6 +56,11 @@ module far_die #(
   bit  in_reset;
   int  word_epoch;
   bit  train_due;              // no design code word seen since its link went down
+  int  down_steps;             // steps since the pattern restarted at the marker
+  int  guard_left;
+  bit  up_on_see_lock;         // up on the design's SEE_LOCK code, no design flit yet
+  bit  ended_by_code;          // down on a design code word, no SEE_LOCK code sent since
+  realtime ended_time;
 
   // RECEIVE RETRY
   int  expect_seq;
@@ -136,6 +142,11 @@ module far_die #(
     pattern_phase = 0;
     in_reset = 0;
     train_due = 0;
+    down_steps = 0;
+    guard_left = GUARD_CYCLES - 1;
+    up_on_see_lock = 0;
+    ended_by_code = 0;
+    ended_time = 0.0;
     rx_tile = 0;
     src_tile = 0;
     src_flit = 0;
@@ -293,6 +304,7 @@ module far_die #(
   function automatic void record_drop(input int tile);
     int key;
     key = record_key(PORT, tile);
+    far_status[PORT].tiles_dropped++;
     if (tile_records.exists(key))
       tile_records[key].dropped = 1'b1;
   endfunction
@@ -317,8 +329,10 @@ module far_die #(
     if (link_up) begin
       far_status[PORT].down_count++;
       pattern_phase = 0;
+      down_steps = 0;
     end
     link_up = 0;
+    up_on_see_lock = 0;
     clear_retry();
     if (retrain) begin
       locked = 0;
@@ -332,7 +346,9 @@ module far_die #(
     int resume_tx;
     int resume_rx;
     link_up = 1;
+    ended_by_code = 0;
     far_status[PORT].up_count++;
+    far_status[PORT].up_step = down_steps;
     if (far_knobs[PORT].up_resets > 0) begin
       far_knobs[PORT].up_resets--;
       reset_delay = 1 + rand_below(4);
@@ -347,6 +363,7 @@ module far_die #(
       src_tile = resume_tx;
       src_flit = 0;
     end
+    far_status[PORT].dut_tiles_skipped += (resume_rx - rx_tile) & 4095;
     rx_tile = resume_rx;
     rx_open = 0;
     far_status[PORT].resume_tx = resume_tx;
@@ -532,6 +549,7 @@ module far_die #(
     int          outstanding;
     header = word[143:128];
     crc_run = 0;
+    up_on_see_lock = 0;
 
     // ack_valid is set by the first flit taken since link-up and stays set until the link
     // drops. The flit launched in the cycle after the drop carries it cleared, so a fall is
@@ -650,6 +668,9 @@ module far_die #(
       return;
     end
 
+    if (guard_left > 0)
+      return;
+
     // A SEE_LOCK word that completes our own conditions does not also bring the link up.
     see_lock_before = (current_code() == CODE_SEE_LOCK);
     case (kind)
@@ -673,10 +694,21 @@ module far_die #(
     if (see_lock_before) begin
       if (kind == WORD_CODE && value == CODE_SEE_LOCK) begin
         go_up();
+        up_on_see_lock = 1;
       end else if (kind == WORD_FLIT) begin
         go_up();
         receive_flit(word);
       end
+    end
+
+    // Our last SEE_LOCK words may have brought the design up, and its flits may follow
+    // them. Lanes lose lock only on a retrain from up, so only a CRC error or a TRAIN code
+    // withdraws SEE_LOCK here.
+    if (see_lock_before && !link_up && current_code() != CODE_SEE_LOCK) begin
+      far_status[PORT].withdrawals++;
+      guard_left = GUARD_CYCLES;
+      if (verbose)
+        note($sformatf("%s: far die withdraws SEE_LOCK on a word of kind %s", port_text(), kind.name()));
     end
   endfunction
 
@@ -685,8 +717,13 @@ module far_die #(
     case (kind)
       WORD_FLIT: receive_flit(word);
       WORD_CODE: begin
-        if (value == CODE_TRAIN || value == CODE_LOCKED)
+        if (value == CODE_TRAIN || value == CODE_LOCKED) begin
+          if (up_on_see_lock)
+            far_status[PORT].dut_fallbacks++;
+          ended_by_code = 1;
+          ended_time = $realtime;
           go_down(1);
+        end
       end
       WORD_MARKER, WORD_TX_TILE, WORD_RX_TILE: ;
       default: begin
@@ -726,6 +763,12 @@ module far_die #(
     track_design(kind, value);
     if (kind != WORD_FLIT && kind != WORD_ERROR)
       ack_valid_fell = 0;
+
+    // Only our flits or SEE_LOCK codes bring the design up, and we have sent none since
+    // its code word took our link down, so these flits answer the session it ended.
+    if (kind == WORD_FLIT && ended_by_code && !link_up)
+      fail($sformatf("%s: design came up on the far session that its own code word ended at %0.3f ns, before any far SEE_LOCK code since",
+                     port_text(), ended_time));
     if (in_reset || reset_left > 0)
       return;
     if (link_up)
@@ -760,6 +803,7 @@ module far_die #(
       lanes = flip_bit(lanes, 10'b00_0000_1000);
     end else if ((pattern_phase & 3) == 1 && code == CODE_SEE_LOCK) begin
       see_lock_codes_sent++;
+      ended_by_code = 0;
     end
 
     // TRAIN codes and transmit tile words of a reset, up to the first tile word after it
@@ -771,6 +815,19 @@ module far_die #(
     end
     if ((pattern_phase & 3) == 0 && chance(10000 * far_knobs[PORT].marker_error_percent))
       lanes = flip_bit(lanes, '1);
+
+    // one word of the down period, from a set step on
+    if (far_knobs[PORT].pattern_error && down_steps >= far_knobs[PORT].pattern_error_step &&
+        (!far_knobs[PORT].pattern_error_train || (pattern_phase & 3) == 1)) begin
+      if (far_knobs[PORT].pattern_error_train)
+        lanes = all_lanes(pattern_word(1, CODE_TRAIN, my_tx_tile(), rx_tile));
+      else
+        lanes = flip_bit(lanes, '1);
+      far_knobs[PORT].pattern_error = 0;
+      if (verbose)
+        note($sformatf("%s: pattern word %0d steps after the drop corrupted, TRAIN code %0d", port_text(),
+                       down_steps, far_knobs[PORT].pattern_error_train));
+    end
   endfunction
 
   function automatic void make_flit(output logic [159:0] word);
@@ -982,8 +1039,10 @@ module far_die #(
       if (!in_reset) begin
         go_down(0);
         pattern_phase = 0;
+        down_steps = 0;
       end
       in_reset = 1;
+      guard_left = GUARD_CYCLES;
       clear_retry();
       src_tile = 0;
       src_flit = 0;
@@ -1023,6 +1082,9 @@ module far_die #(
     if (verbose && (far_status[PORT].code_sent != current_code()))
       note($sformatf("%s: far die sends code %0d", port_text(), current_code()));
     pattern_phase = (pattern_phase + 1) & 3;
+    down_steps++;
+    if (guard_left > 0)
+      guard_left--;
     if (retrain_wait > 0)
       retrain_wait--;
     if (rx_hold_left > 0)

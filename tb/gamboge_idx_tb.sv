@@ -621,9 +621,9 @@ module gamboge_idx_tb;
     note($sformatf("%0d tiles checked, %0d positions compared, %0d skipped as lost, %0d ingress gaps",
                    tiles_checked, positions_checked, positions_skipped, gaps_checked));
     for (int p = 0; p < 4; p++)
-      note($sformatf("port %0d: %0d flits checked, %0d errors sent, %0d NAKs sent, %0d link downs",
+      note($sformatf("port %0d: %0d flits checked, %0d errors sent, %0d NAKs sent, %0d link downs, %0d far SEE_LOCK withdrawals",
                      p, far_status[p].flits_checked, far_status[p].injected_errors,
-                     far_status[p].naks_sent, far_status[p].down_count));
+                     far_status[p].naks_sent, far_status[p].down_count, far_status[p].withdrawals));
     if (tiles_checked == 0 || positions_checked == 0)
       fail("no egress data was checked");
     if (!failed)
@@ -1896,6 +1896,89 @@ module gamboge_idx_tb;
       fail($sformatf("port %0d: no far core reset with a late receive tile word came with the design down", port));
   endtask
 
+  // The far die comes up on the design's SEE_LOCK while one of its own pattern words, sent
+  // about 10 cycles before, reaches the design as a CRC error or, with train set, as a TRAIN
+  // code on every lane. The design falls back to LOCKED and so ends the far session while
+  // the far die's later pattern words and first flits are still on the way, and it must not
+  // come up on them. The drop comes on idle traffic and only far die words are corrupted,
+  // so the only tiles lost are those the far die has open at its drops, and a design tile
+  // that the far die skips was started in a session that the far die never had.
+  task automatic fallback_round(input int port, input bit armed, input int step, input bit train,
+                                output bit hit);
+    logic [31:0] value;
+    int          counted;
+    int          low;
+    int          high;
+    int          dropped;
+    int          skipped;
+    int          fallbacks;
+    int          downs;
+    int          waited;
+    string       kind;
+    kind = train ? "a TRAIN code" : "a CRC error";
+    stay_up(0);
+    reg_read(ADDR_TILE_STATUS, value);
+    counted = int'(value[31:16]);
+    low = lost_low;
+    high = lost_high;
+    dropped = far_status[port].tiles_dropped;
+    skipped = far_status[port].dut_tiles_skipped;
+    fallbacks = far_status[port].dut_fallbacks;
+    far_knobs[port].pattern_error = armed;
+    far_knobs[port].pattern_error_step = step;
+    far_knobs[port].pattern_error_train = train;
+
+    downs = far_status[port].down_count;
+    far_knobs[port].corrupt_words = 20;
+    waited = 0;
+    while (far_status[port].down_count == downs) begin
+      @(negedge core_clk);
+      if (++waited > 2000)
+        fail($sformatf("port %0d stayed up through 20 corrupted words", port));
+    end
+    far_knobs[port].corrupt_words = 0;
+    send_tiles(1);
+    wait_links_up(4000);
+    wait_traffic_done(20000);
+    if (far_knobs[port].pattern_error)
+      fail($sformatf("port %0d: no pattern word was corrupted from step %0d", port, step));
+
+    hit = far_status[port].dut_fallbacks != fallbacks;
+    dropped = far_status[port].tiles_dropped - dropped;
+    reg_read(ADDR_TILE_STATUS, value);
+    counted = int'(value[31:16]) - counted;
+    if (verbose || hit)
+      note($sformatf("port %0d: %s from step %0d, %0d withdrawals by the design after the far die came up, %0d tiles lost",
+                     port, kind, step, far_status[port].dut_fallbacks - fallbacks, counted));
+    if (lost_low - low != dropped || lost_high - high != dropped || counted != dropped)
+      fail($sformatf("port %0d: %0d to %0d tiles lost (TILE_STATUS %0d) after a SEE_LOCK fallback, %0d expected, the far die's tiles open at its drops",
+                     port, lost_low - low, lost_high - high, counted, dropped));
+    if (far_status[port].dut_tiles_skipped != skipped)
+      fail($sformatf("port %0d: the far die skipped %0d of the design's tiles after a SEE_LOCK fallback, none expected",
+                     port, far_status[port].dut_tiles_skipped - skipped));
+  endtask
+
+  // A bring-up without an error gives the far die's up step after the drop, and the error
+  // is swept over the words sent 14 to 4 steps before it.
+  task automatic see_lock_fallback(input int port, input bit train);
+    int    reference;
+    int    hits;
+    bit    hit;
+    string kind;
+    kind = train ? "a TRAIN code" : "a CRC error";
+    fallback_round(port, 0, 0, train, hit);
+    reference = far_status[port].up_step;
+    hits = 0;
+    for (int offset = -14; offset <= -4; offset++) begin
+      fallback_round(port, 1, reference + offset, train, hit);
+      hits += hit;
+    end
+    note($sformatf("port %0d: far die up %0d steps after the drop, %0d of 11 rounds with the design withdrawing SEE_LOCK on %s after it",
+                   port, reference, hits, kind));
+    if (hits == 0)
+      fail($sformatf("port %0d: the design never withdrew its SEE_LOCK after the far die came up on it", port));
+  endtask
+
   task automatic test_link_drop();
     bit          lost_words [4];
     logic [31:0] value;
@@ -1932,6 +2015,8 @@ module gamboge_idx_tb;
     far_reset_on_see_lock(1, 0, 0);
     far_reset_on_see_lock(2, 1, 0);
     far_reset_on_see_lock(3, 0, 12);
+    see_lock_fallback(0, 0);
+    see_lock_fallback(2, 1);
 
     // bring-up with lost SEE_LOCK words, repeated until every port has lost one
     for (int p = 0; p < 4; p++) begin

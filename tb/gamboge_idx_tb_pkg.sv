@@ -64,6 +64,9 @@ package gamboge_idx_tb_pkg;
     bit              tiles_after_code;   // count tile words only after a LOCKED or SEE_LOCK code
     int              late_rx_tile;   // periods after those resets before the receive tile word is sent again
     bit              blank;          // lanes held low, as by a PHY whose clock is not yet stable
+    bit              pattern_error;  // corrupt one pattern word of the next down period
+    int              pattern_error_step;   // the first word at or after this step of it
+    bit              pattern_error_train;  // the first code word, read as TRAIN on every lane
 
     // protocol errors of a faulty far die
     int              cut_tile;       // this tile ends early with the next tile's start
@@ -122,6 +125,11 @@ package gamboge_idx_tb_pkg;
     int      resend_follower;       // next data flit after that replay
     int      resend_idles;          // idle flits between the two
     realtime marker_time;           // latest step that sent the marker
+    int      up_step;               // steps from the latest drop to the latest link-up
+    int      dut_fallbacks;         // link-ups on the design's SEE_LOCK that its next code word ended
+    int      dut_tiles_skipped;     // design tiles skipped here by the resume rule
+    int      withdrawals;           // SEE_LOCK given up while down, each starting the guard
+    int      tiles_dropped;         // own tiles left unfinished by a drop
 
     // protocol errors of a faulty far die
     int      cut_seq;               // sequence number of the tile start sent inside a tile
