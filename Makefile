@@ -12,7 +12,7 @@ LEVELS := idx_port gamboge_idx
 STAGES := $(MAKE) --no-print-directory -f flow/common/stages.mk BUILD=$(BUILD) THREADS=$(THREADS)
 
 .PHONY: all test flow-ci early check-floorplan check-floorplan-selftest floorplan-top-ci check-floorplan-top \
-  check-floorplan-top-selftest check-band check-band-selftest model \
+  check-floorplan-top-selftest check-band check-band-selftest check-handoff-sdc-selftest check-handoff-sdc-top model \
   $(foreach outline,band wings,floorplan-top-ci-$(outline) check-floorplan-top-$(outline) \
     check-floorplan-top-selftest-$(outline)) \
   $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
@@ -55,9 +55,10 @@ floorplan-gamboge_idx place-gamboge_idx: abstract-idx_port
 
 # HAND-OFF
 # Layout, views, netlist, signoff's parasitics and constraints of each level,
-# with a manifest of the commands that made them
+# with a manifest of the commands that made them. The constraints are written
+# from each level's final database in sessions with the level's settings.
 handoff: final-gamboge_idx $(addprefix abstract-,$(LEVELS))
-	scripts/handoff $(BUILD) $(BUILD)/handoff idx_port=$(BUILD)/idx_port gamboge_idx=$(TOP)
+	STAGES="$(STAGES)" scripts/handoff $(BUILD) $(BUILD)/handoff idx_port=$(BUILD)/idx_port gamboge_idx=$(TOP)
 
 # SIGN-OFF
 # Every level from a clean build to GDS, then signoff at each level and the
@@ -158,6 +159,26 @@ check-band: place-idx_port $(CI_VIEWS)/idx_port.lef
 check-band-selftest: place-idx_port $(CI_VIEWS)/idx_port.lef
 	scripts/check_band_selftest $(BUILD)/idx_port/place.odb $(CI_VIEWS)/idx_port.lef $(BUILD)/band_selftest
 
+# The hand-off constraints as make handoff writes and checks them, from the
+# placed partition and the top's band floorplan on CI's views, without
+# parasitics. The self-test shows that bad SDCs fail the check.
+HANDOFF_SDC_TEST := $(BUILD)/handoff_sdc_test
+
+check-handoff-sdc-selftest: place-idx_port
+	rm -rf $(HANDOFF_SDC_TEST)/idx_port
+	NETLIST_OUT=$(HANDOFF_SDC_TEST)/idx_port/idx_port.v scripts/handoff_sdc/write $(HANDOFF_SDC_TEST)/idx_port idx_port \
+	  $(BUILD)/idx_port/place.odb "" "" $(STAGES) LEVEL=idx_port openroad
+	THREADS=$(THREADS) scripts/handoff_sdc/selftest $(HANDOFF_SDC_TEST)/idx_port
+
+check-handoff-sdc-top: floorplan-top-ci-band
+	rm -rf $(HANDOFF_SDC_TEST)/gamboge_idx
+	mkdir -p $(HANDOFF_SDC_TEST)/gamboge_idx
+	cp $(CI_VIEWS)/idx_port_slow.lib $(CI_VIEWS)/idx_port_fast.lib $(HANDOFF_SDC_TEST)/gamboge_idx/
+	NETLIST_OUT=$(HANDOFF_SDC_TEST)/gamboge_idx/gamboge_idx.v scripts/handoff_sdc/write $(HANDOFF_SDC_TEST)/gamboge_idx \
+	  gamboge_idx $(CI_BUILD)/gamboge_idx-band/floorplan.odb "" "" $(STAGES) LEVEL=gamboge_idx OUTLINE=band \
+	  PARTITION_LIB_SLOW=$(CI_VIEWS)/idx_port_slow.lib PARTITION_LIB_FAST=$(CI_VIEWS)/idx_port_fast.lib openroad
+	scripts/handoff_sdc/check $(HANDOFF_SDC_TEST)/gamboge_idx $(HANDOFF_SDC_TEST)/gamboge_idx/figures gamboge_idx
+
 model:
 	$(MAKE) -C model
 
@@ -165,4 +186,4 @@ test:
 	scripts/run_checks
 
 clean:
-	rm -rf $(BUILD)/idx_port $(TOP) $(BUILD)/views $(CI_VIEWS) $(CI_BUILD) $(BUILD)/band_selftest
+	rm -rf $(BUILD)/idx_port $(TOP) $(BUILD)/views $(CI_VIEWS) $(CI_BUILD) $(BUILD)/band_selftest $(HANDOFF_SDC_TEST)

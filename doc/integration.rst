@@ -286,15 +286,14 @@ LEVEL.lef                           abstract                                    
 LEVEL_slow.lib, LEVEL_fast.lib      timing model at SS and FF                       ``make abstract-LEVEL``
 LEVEL.v                             layout netlist                                  ``make final-LEVEL``
 LEVEL.slow.spef, LEVEL.fast.spef    sign-off's extraction at SS and FF              ``signoff run signoff/LEVEL.toml``
-LEVEL.func.sdc, LEVEL.shift.sdc     constraints of each mode                        written by hand
+LEVEL.MODE.slow.sdc, .fast.sdc      constraints of the func and shift modes         ``make handoff``
 ==================================  ==============================================  ==================================
 
 The timing models are written from the final database with propagated
 clocks, one corner per OpenROAD run. They carry each ``tx_clk`` pin as a
 combinational arc from ``core_clk`` and a 320 ps slew limit on every input
 pin, and they are written without driving cells, because the tool would add a
-clock port's driver to every arc. The SDCs take their port budgets from the
-sign-off tool's SDC procedures, which must be loaded to read them.
+clock port's driver to every arc.
 
 Sign-off writes one extraction for both corners, since one set of RC rules
 serves SS and FF, so the two SPEF files of a level are the same.
@@ -305,3 +304,46 @@ layouts of runs final_gamboge_idx_5 and final_idx_port_6, where every lane
 passes at both corners. In run release_1_0 the lane report ran inside
 ``make signoff`` and passed, and ``make handoff THREADS=12`` then ran end
 to end on that build in 3.4 minutes, building only the top's abstract views.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are plain SDC, one file for each mode (``func`` or
+``shift``) and corner. ``make handoff`` reads the flow's constraints of a mode
+on the level's final database with sign-off's parasitics of the corner, in a
+session of its own as sign-off does, and writes them with ``write_sdc``.
+Every value and object in them is fixed, and they source no file and call no
+procedure of the sign-off tool. Each port budget counts from the register
+whose clock arrival is nearest the mean of its clock at that corner
+(``-reference_pin``), which can be another register at SS than at FF, so each
+corner has its own file.
+
+A file is read alone in an OpenSTA session for its corner, after the kit's
+Liberty of that corner (every threshold voltage and the SRAM views), the
+level's netlist and its SPEF, and at the top ``idx_port_slow.lib`` or
+``idx_port_fast.lib``. For the partition at SS:
+
+.. code-block:: tcl
+
+   read_liberty ...
+   read_verilog idx_port.v
+   link_design idx_port
+   read_spef idx_port.slow.spef
+   read_sdc idx_port.func.slow.sdc
+
+The file makes every clock propagated. Sign-off also enables recovery,
+removal and clock gating checks (``sta_recovery_removal_checks_enabled``,
+``sta_gated_clock_checks_enabled``). OpenSTA passes no rising edge through a
+clock gate whose enable is tied high, so in the partition's netlist the
+enable of ``u_tx_clock_gate`` must be taken as unknown (``set_logic_dc``)
+before the transmit lanes are timed.
+
+The shift mode holds ``scan_en`` and ``test_mode`` high and every clock at
+10 ns, gives every port a fifth of that period against its own clock and
+leaves ``rx_data`` untimed (section Scan).
+
+``make handoff`` stops unless each file, read alone in this way, times the
+delivered netlist as the flow's constraints do: the clocks, the endpoints
+that ``check_setup`` finds unconstrained, the arrivals at every input and
+cell output and the worst setup and hold slack at every endpoint must agree
+within 0.01 ps.

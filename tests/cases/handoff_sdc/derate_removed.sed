@@ -1,0 +1,1 @@
+/-late 1\.1000 \[get_lib_cells/d

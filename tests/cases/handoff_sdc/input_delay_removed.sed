@@ -1,0 +1,1 @@
+/-max .*get_ports {port_id\[0\]}/d

@@ -1,0 +1,1 @@
+s/get_ports {port_id\[0\]}/get_ports {port_id_0}/g

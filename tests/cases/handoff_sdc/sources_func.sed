@@ -1,0 +1,1 @@
+1i source constraints/idx_port.func.sdc

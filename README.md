@@ -255,15 +255,16 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test THREADS=N` | the test command that CI runs: lock, design and bench checks of both levels, the spare cell check's self-test, the partition through global placement, `signoff run --early` on both levels, the floorplan checks of the partition and of the top on both outlines, the partition's routing band check, each with its self-test; every tool run takes at most N threads (default 6) and each step prints its time |
+| `make test THREADS=N` | the test command that CI runs: lock, design and bench checks of both levels, the spare cell check's self-test, the partition through global placement, `signoff run --early` on both levels, the floorplan checks of the partition and of the top on both outlines, the partition's routing band check, each with its self-test, the hand-off SDC self-test; every tool run takes at most N threads (default 6) and each step prints its time |
 | `make check-floorplan-top`, `check-floorplan-top-selftest` | the top's floorplan stage for each outline in build/ci_top on views written from the placed partition (build/ci_views), checked against the specification's band and wings outlines (die, partition and SRAM places, channels, pin places and layer, M6 straps in the channels against the partition's M6 supply pins); `-band` or `-wings` after either target takes one outline; the self-test shows that a turned SRAM, a moved strap and a misplaced column pin (band) or register pin (wings) each fail |
+| `make check-handoff-sdc-selftest`, `check-handoff-sdc-top` | the hand-off SDCs as `make handoff` writes and checks them (scripts/handoff_sdc), from the placed partition and from the top's band floorplan on CI's views, without parasitics; the self-test shows that the flow's own constraints copied alone, a renamed port, and a removed or changed input delay, case analysis, SRAM derate, max delay or propagated clock each fail. The top's target (about 7 min at 3 threads) is not part of `make test` |
 | `make check-band`, `check-band-selftest` | the partition's band of M6 tracks for the top (flow/idx_port/setup.tcl) on its placed database and CI's views: the M6 blockage over the band and its guard, no signal or clock wiring on M6 there, the abstract open over the band and closed elsewhere, with VDD and VSS M6 pins in the band; the self-test shows that a closed abstract, a removed blockage, an M6 wire and an M6 via in the band each fail |
 | `make place-gamboge_idx` | the partition to GDS and its views, then the top through placement |
 | `make final-idx_port`, `make final-gamboge_idx` | the partition to GDS; the partition and then the top to GDS (routing, timing ECO, fill) |
 | `make ... OUTLINE=wings` | the top on the wings outline, in build/gamboge_idx-wings (the default `OUTLINE=band` builds in build/gamboge_idx-band) |
 | `signoff run signoff/idx_port.toml -D dir=FOLDER`, `signoff run signoff/gamboge_idx.toml -D variant=wings -D dir=FOLDER` | each level's sign-off on the build in FOLDER (defaults build/idx_port and build/gamboge_idx-band); the variant picks the top's outline and its bump positions (signoff/outline/) |
 | `make -f scripts/checks.mk clock-reports scan-shift xcheck-netlist` | the own checks on the layout netlists and parasitics that signoff writes: flat clocks, hand-off report and flat timing, scan shift, four-state check (TOP_NETLIST, TOP_SPEF_SS, TOP_SPEF_FF and TOP_ODB point them at another build) |
-| `make signoff THREADS=N SIGNOFF_CORES=M`, `make handoff THREADS=N` | every level from a clean build (`make clean` first), the partition's sign-off beside the top's build, the top's sign-off, then the own checks side by side with one log each in build/checks (among them the band check on the routed partition and its abstract, `make -f scripts/checks.mk partition-band`) (SIGNOFF_FLAGS=--record writes runs/signoff.csv); the hand-off of both levels in build/handoff (GDS, LEF, SS and FF timing views, netlist, signoff's SS and FF parasitics, both SDC modes) with a MANIFEST of the commands that made each file, which stops if signoff has not written the parasitics. Give `make handoff` the THREADS of the build, since the stages count it among their settings |
+| `make signoff THREADS=N SIGNOFF_CORES=M`, `make handoff THREADS=N` | every level from a clean build (`make clean` first), the partition's sign-off beside the top's build, the top's sign-off, then the own checks side by side with one log each in build/checks (among them the band check on the routed partition and its abstract, `make -f scripts/checks.mk partition-band`) (SIGNOFF_FLAGS=--record writes runs/signoff.csv); the hand-off of both levels in build/handoff (GDS, LEF, SS and FF timing views, netlist, signoff's SS and FF parasitics, and each SDC mode at SS and FF as plain SDC written from the final database) with a MANIFEST of the commands that made each file, which stops if signoff has not written the parasitics or if an SDC, read alone on the delivered netlist, does not time it as the flow's constraints do. Give `make handoff` the THREADS of the build, since the stages count it among their settings |
 | `make -f scripts/checks.mk lane-report`, `lane-report-selftest` | receive capture slack and transmit pin skew of every lane at SS and FF, with the rx_clk insertion and skew, from signoff's parasitics into build/lane_report; the self-test shows that a missing SPEF, a lane removed from a table, an unreadable figure and a missing lane each fail |
 | `make -f scripts/checks.mk spare-cells`, `spare-cells-selftest` | the spare cells in each level's final DEF (PARTITION_ODB and TOP_ODB name the databases beside them) by type and by quarter of the core; it fails on a level with none or without one of the types. The self-test shows that a DEF without spares, one without XOR2 spares, an unreadable component and a missing DEF each fail |
 | `make model` | the Murphi models of the link protocol (outside CI, about six minutes) |
