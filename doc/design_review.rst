@@ -127,6 +127,11 @@ with the same inputs and the routed partitions with and without the band.
      - serious
      - A replay lasts until its last flit has left the SRAM output, and new flits wait for it.
      - Murphi cycle model of the transmit pipeline; bench run ``test=link_errors`` with a NAK in the cycle of flit 0 after a retrain
+   * - P6
+     - A side that fell back from SEE_LOCK while down (a CRC error or a far TRAIN code) recorded the far pattern words that were still on their way, sent before the far side came up on its last SEE_LOCK, returned to SEE_LOCK and came up on the far side's flits. Its own LOCKED word had ended that far session, so its acknowledgements reached the far side's next session and the far side skipped a tile that had not been lost.
+     - serious
+     - A withdrawal of SEE_LOCK while down, and a core reset, start a 64-cycle guard in which nothing of the far side is recorded, longer than the round trip to the far die and back.
+     - bench run ``test=link_drop`` (fails before the guard); Murphi message model runs link_withdraw and link_deep_reset, with the counterexample runs cex_error_no_guard, cex_train_no_guard and cex_reset_no_guard
    * - C1
      - The top was 562 x 145.8 um (81,950 um2) with about 68 um of empty die beside the partition row and a 27 um corridor, because the read rotator took the 1,024 raw read bits across the columns. The band's cells sat near 20% utilization and every east-west wire was longer than needed.
      - serious

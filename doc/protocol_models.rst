@@ -3,10 +3,10 @@ Protocol models
 
 We check the die-to-die link protocol with two Murphi models, run by rumur.
 The message model follows one link in both directions between dies A and B:
-bring-up with the training pattern, go-back-N retry with the acknowledgement
-piggybacked on every flit, tile resume, core resets and corrupted words. The
-cycle model follows the transmit pipeline of one port clock by clock, with the
-replay pointers and the replay buffer SRAM. Both take their rules from the
+bring-up with the training pattern and its guard, go-back-N retry with the
+acknowledgement piggybacked on every flit, tile resume, core resets and
+corrupted words. The cycle model follows the transmit pipeline of one port
+clock by clock, with the replay pointers and the replay buffer SRAM. Both take their rules from the
 specification ("Link bring-up", "Tile resume after a link drop", "Retry,
 receive side", "Retry, transmit side") and the interface note ("PHY lanes").
 
@@ -40,6 +40,30 @@ the receiver's state (searching, locked and down, up) and the word kind. The
 lanes lock after two markers with only pattern words between them, and a
 retrain drops the lock.
 
+A side withdraws when its code changes from SEE_LOCK to LOCKED or TRAIN while
+its link is down, which in the model follows a CRC error or a received TRAIN
+code. A withdrawal and a core reset start the guard of "Link bring-up". The
+model has no clock, so the guard is expressed by its timing assumption, with
+two ghost bits on every word:
+
+- ``guarded``, set when the word is sent during the sender's guard;
+- ``echo``, set when the sender has by then heard a guarded word of the
+  receiver.
+
+A side hears a word when the word reaches its die, whether it is then taken,
+corrupted or dropped from the FIFO by a core reset. A guard may end at any
+moment after the far side has heard it and every word still on the way to
+this side carries ``echo``. Every far word that arrives after that was sent
+after the far die had received a word sent since the withdrawal, which is the
+assumption, and the fixed 64 cycles of the design are one of the endings the
+model allows. Both bits are cleared whenever a guard starts or ends. An
+unbounded withdrawal count would leave the older words behind in the same way,
+so the encoding has no modulus that could alias.
+
+A guarded side is always down. Its receive step still runs the lane search and
+the CRC-error step, then returns before anything is recorded, so its code
+stays LOCKED or TRAIN and neither a SEE_LOCK word nor a flit can bring it up.
+
 The checks are:
 
 - Every flit taken is the next flit of the tile stream (tile start with the
@@ -48,6 +72,9 @@ The checks are:
 - A flit taken from the sender's current link-up epoch is in the sender's
   window, carries the data of its replay entry, and is taken once.
 - No flit is released by an acknowledgement unless the far receiver took it.
+- Every acknowledgement received in a good flit lies in the transmit window of
+  the receiving side or at O - 1. The far die errors of the specification are
+  not modelled, so any other value is an error.
 - At most ``WINDOW`` flits are unacknowledged.
 - When both ends are up and idle, each transmit tile number equals the far
   receive tile number.
@@ -98,28 +125,47 @@ the difference can go either way.
      - time
    * - link_reset
      - message model, sequence modulo 4, window 3, data from A to B and acknowledgements both ways, one word in flight each way, two core resets
-     - 3,195,598
-     - 58 s
+     - 3,768,178
+     - 89 s
    * - link_both
      - message model, sequence modulo 3, window 2, data both ways, no core reset, no corrupted word while a side is down
      - 3,998,173
-     - 81 s
+     - 84 s
    * - link_deep
      - message model, sequence modulo 3, window 2, data from A to B, two words in flight each way (one survives a reset), one core reset
-     - 9,176,956
-     - 209 s
+     - 10,112,852
+     - 282 s
+   * - link_withdraw
+     - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way, no core reset, one corrupted word while a side is down
+     - 2,186,954
+     - 56 s
+   * - link_deep_reset
+     - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way (one survives a reset), one core reset, no corrupted word while a side is down
+     - 4,982,638
+     - 142 s
    * - tx_pipeline
      - cycle model, sequence modulo 8, window 7
      - 8,046
-     - 1 s
+     - 0 s
 
-Times are with two threads. About two thirds of link_deep's time is the
-liveness proof, which rumur runs on one thread. Data in both directions
-together with core resets (sequence modulo 3) reached 32 million states
-without finishing, so it is split into link_both and the two reset runs.
-link_both allows no corrupted word while a side is down because every such
-error now restarts the bring-up (rule change 3), which alone takes it past 27
-million states.
+In the message runs corrupted words are unlimited unless the table says
+otherwise. Times are those of one ``make model`` with four threads, beside a
+detailed route on twelve. About two thirds of each message run's time is the
+liveness proof, which rumur runs on one thread. link_deep is within 20 s of
+the five-minute limit, so a slower machine can stop it there.
+
+The withdrawal traces below take three words in flight. With two words in
+flight each way, window 2, one core reset and corrupted words while down, the
+checks pass with the guard turned off as well. At three words the two causes
+of a withdrawal are split between link_withdraw and link_deep_reset, since
+one core reset together with one corrupted word while down reaches 13.9
+million states and the liveness proof does not finish.
+
+Data in both directions is checked in link_both only. Together with core
+resets (sequence modulo 3) it reached 32 million states without finishing,
+and with corrupted words while a side is down more than 27 million. With two
+words in flight and one corrupted word while down it explores 60 million
+states in five minutes with 8 million still queued.
 
 Findings
 --------
@@ -131,16 +177,15 @@ corrupted idle flit from B read as ack 0 releases it), and restarting the
 retry state on a core reset without a drop misaligns the tiles. Both rules
 are in the specification and hold in the model.
 
-The bring-up rules as written failed in three ways, all through state kept
-across a core reset. In each case the checks then fail on a tile taken out of
-order or on the tile numbers of an idle link.
+Without rule changes 2 and 3 the bring-up fails in three ways, all through
+state kept across a core reset. In each case the checks fail on a tile taken
+out of order or on the tile numbers of an idle link.
 
 Pattern words taken during the retrain
-   B is reset while A's last pattern words (code SEE_LOCK, transmit tile 0)
-   are still arriving. B's lanes stay locked until the retrain takes effect,
-   so B records them. A sends tile 0, sees B's TRAIN and drops with transmit
-   tile number 1. B relocks, already holds a full set of far values, sends
-   SEE_LOCK at once and resumes at tile 0, while A resumes at tile 1.
+   A is reset. After its guard its retrain is still pending and its lanes are
+   still locked, so it records B's receive tile number 1. B is then reset, and
+   B's TRAIN code passes while A searches for the lanes. A relocks, records
+   B's SEE_LOCK and resumes at tile 1, while B expects tile 0.
 
 Far values kept across the far reset
    A holds B's receive tile number 1. B is reset and its numbers return to 0.
@@ -152,16 +197,50 @@ Far values kept across a corrupted TRAIN
    its new transmit tile word reach B corrupted. B resumes at tile 1 and skips
    tile 0, which A sends.
 
-A fourth trace comes from timing that the specification leaves open. If the
-reset side may skip the TRAIN code altogether, A goes up, sends flit 0 and is
-reset before B has read it. A's retrain finishes before any TRAIN code leaves
-and A relocks on B's pattern, reaching SEE_LOCK. B, still sending SEE_LOCK,
-goes up on A's flit 0 from before the reset and takes it. A goes up on B's
-next flit and sends its new flit 0, and B's acknowledgement 0 releases it
-although B never took it. In the design the retrain hold (a synchronizer each
-way) is longer than the two cycles the pattern needs to send its first code
-word, so this cannot happen as long as the pattern starts with the marker
-(rule change 1).
+Rule change 3 only works if the far side sees the TRAIN code. If the reset
+side may skip it altogether, B holds A's transmit tile number 1 when A is
+reset, and A's retrain takes effect before any TRAIN code leaves. B keeps the
+old number, and when both ends reach SEE_LOCK B skips tile 0, which A sends.
+The pattern after a drop or a core reset therefore carries at least one TRAIN
+code word (rule change 1).
+
+Without the guard a side can go up on a flit of a far session that it has
+already ended, and its acknowledgements then reach the far side's next
+session. The acknowledgement check finds this in three forms, each with three
+words in flight.
+
+Withdrawal on a CRC error
+   Both ends send SEE_LOCK. A's marker reaches B corrupted, so B falls back to
+   LOCKED while A's SEE_LOCK and tile number words are still on their way to
+   B. A goes up on B's earlier SEE_LOCK and sends flit 0, and B's LOCKED takes
+   A down again. B records A's three pattern words, all sent before A went up,
+   returns to SEE_LOCK and goes up on flit 0, which it takes. A relocks on B's
+   pattern and goes up on B's next flit, whose acknowledgement 0 lies outside
+   A's empty window.
+
+Withdrawal on a received TRAIN
+   B is reset while A sends SEE_LOCK, and B's TRAIN makes A fall back to
+   LOCKED. B has by then recorded A's SEE_LOCK pattern, goes up on it and
+   sends an idle flit before A's LOCKED takes it down. A records B's pattern
+   words from before B went up and goes up on that idle flit, in a session
+   that B has ended. The same then happens the other way round. B's TRAIN
+   takes A down, B goes up on A's flit 0 of the ended session and takes it,
+   and its acknowledgement 0 reaches A outside the window.
+
+Core reset
+   A goes up, sends flit 0 and is reset before B has read it, so A's marker
+   and TRAIN word wait behind flit 0. A relocks on B's pattern, which B still
+   sends as SEE_LOCK, and reaches SEE_LOCK itself. B goes up on flit 0 from
+   before the reset and takes it, and B's acknowledgement 0 brings A up
+   outside its empty window.
+
+Without the acknowledgement check the other checks find the same sessions,
+as tile numbers that disagree on the idle link or, when A has already sent its
+new flit 0 as B's next acknowledgement 0 arrives, as a flit released that B
+never took. With the guard a side records nothing until the far die has
+received one of its words sent since the withdrawal or the reset. By then the
+far session that the withdrawn SEE_LOCK or the reset left behind has ended,
+and none of its words can bring the side up.
 
 The cycle model found one gap. If "replay in progress" ends when the last
 replay read is issued, a NAK arrives in the cycle that sends flit 0, the read
@@ -178,11 +257,12 @@ resent, but resending them costs extra NAKs at the receiver.
 Rule changes
 ------------
 
-These rules are checked in the model and need to go into the specification.
-The first four belong in "Link bring-up", the rest in the retry sections.
+These rules are checked in the model and are part of the specification.
+Rules 1 to 4 and 14 are in "Link bring-up", the rest in the retry sections.
 
-1. After a drop or a core reset the pattern starts with the marker, and at
-   least one code word with TRAIN is sent before the code changes.
+1. After a drop, or a core reset that meets a running core, the pattern
+   starts with the marker, and at least one code word with TRAIN is sent
+   before the code changes.
 2. A side records the far code and tile numbers only while it sends LOCKED or
    SEE_LOCK. Pattern words received while it sends TRAIN are ignored.
 3. A received TRAIN, or a CRC error while the link is down, clears the
@@ -211,12 +291,14 @@ The first four belong in "Link bring-up", the rest in the retry sections.
 13. Tiles still to be skipped when the link drops are forgotten, and the next
     bring-up computes R again. This is safe because the far transmit number is
     at least the old R.
+14. A side that stops sending SEE_LOCK while its link is down, and a side
+    after a core reset, records nothing of the far side for a guard longer
+    than the round trip to the far die and back (64 core cycles).
 
-A further point is not checked by the models but needs a sentence. After a
-core reset on one die its tile numbers restart at 0 while the far die's keep
-counting, so the resume rule may skip or drop up to 2,047 tiles. The
-specification should say whether software restarts the transfers on both dies
-after a core reset.
+A further point is not checked by the models. After a core reset on one die
+its tile numbers restart at 0 while the far die's keep counting, so the resume
+rule may skip or drop up to 2,047 tiles. The specification therefore treats a
+core reset as a restart of the exchange ("Tile resume after a link drop").
 
 Testbench tests
 ---------------
@@ -225,9 +307,15 @@ Each trace above should become a bench test, in addition to the runs named
 for R1, R3 and R13 in the design review:
 
 - a far core reset within a few cycles of link-up, with the first flit still
-  in flight (fourth trace);
-- a core reset of the design while the far die's SEE_LOCK pattern is still
-  arriving (pattern words taken during the retrain);
+  in flight (core reset);
+- a CRC error on a far pattern word while the design sends SEE_LOCK, with the
+  far SEE_LOCK and tile number words and the far die's first flit right
+  behind it (withdrawal on a CRC error);
+- a far core reset while the design sends SEE_LOCK (withdrawal on a received
+  TRAIN);
+- a far core reset while the design is retraining after a drop, with the far
+  die's receive tile number already recorded (pattern words taken during the
+  retrain);
 - a far core reset while the link is down and both sides have exchanged tile
   numbers (far values kept across the far reset);
 - the same with bit errors on the TRAIN code word and the tile number word
@@ -242,21 +330,34 @@ comes up and that no tile is delivered twice or out of order.
 What the models leave out
 -------------------------
 
-- Sizes: 2 flits per tile instead of 128, sequence numbers modulo 3 or 4
+- Sizes: 2 flits per tile instead of 128, sequence numbers modulo 2 to 4
   (message model) and 8 (cycle model) instead of 64, tile numbers modulo 3
-  instead of 4,096.
+  instead of 4,096, and at most three words in flight each way.
 - The drop after 16 consecutive CRC errors, lock loss through ``rx_rst_n``,
   and words lost by a crossing FIFO overflow. A corrupted word only becomes a
-  CRC error, never another valid pattern word.
+  CRC error, never another valid pattern word. A withdrawal therefore follows
+  only a CRC error or a received TRAIN code, never a loss of lock.
 - Bit and word alignment of the lanes. Lock is two markers with only pattern
   words between them.
-- Rates. Either side of the message model may send or stay silent at will, so
-  the PHY's one word per cycle enters only through rule change 1. The
-  time-out count is replaced by a time-out that may expire whenever flits are
-  unacknowledged.
+- Timing. Either side of the message model may send or stay silent at will,
+  so the PHY's one word per cycle enters only through rule change 1 and the
+  guard's timing assumption. The lane, capture and FIFO latencies are not
+  modelled, and whether 64 cycles exceed the round trip is taken from the
+  specification, not checked. The time-out count is replaced by a time-out
+  that may expire whenever flits are unacknowledged.
+- A core reset retrains the lanes in the model. The design keeps lock and
+  relies on the reset of the crossing FIFO, which the model covers only
+  through the stricter retrain.
+- Far die errors. Both dies keep the protocol, so an acknowledgement outside
+  the window, a tile start taken inside an open tile and a flit taken outside
+  a tile are failures of the model, not cases that it answers.
 - The descriptor queue, the slot states and the rule on a change of g. They
   appear only as tile starts that the receiver may refuse at any time.
 - In the cycle model the receive side, the header and the CRC. Its inputs are
   any acknowledgement between O - 1 and S - 1, any NAK and any time-out.
-- link_both has no core reset and no corrupted word while a side is down. The
-  reset runs carry data in one direction only, with acknowledgements in both.
+- Data in both directions is checked only with one word in flight each way,
+  without core resets and without corrupted words while a side is down. Every
+  other message run carries data from A to B, with acknowledgements both ways.
+- No run with three words in flight has a window above 1, and no run
+  with three words in flight has both a core reset and a corrupted word while
+  a side is down.

@@ -1,13 +1,13 @@
 SHELL := /bin/bash
 BUILD := ../build/model
-THREADS := 2
+THREADS := 4
 TIME_LIMIT := 300
 MEMORY_LIMIT_KB := 8000000
 CFLAGS := -O2 -mcx16
 
 # RUNS
 # Each run is a model with some of its constants overridden (NAME=VALUE).
-CHECKS := link_reset link_both link_deep tx_pipeline
+CHECKS := link_reset link_both link_deep link_withdraw link_deep_reset tx_pipeline
 
 link_reset.model := retry_link
 link_reset.set :=
@@ -18,6 +18,12 @@ link_both.set := DATA_FROM_B=true RESETS=0 SEQ_MOD=3 WINDOW=2 BOUND_DOWN_ERRORS=
 link_deep.model := retry_link
 link_deep.set := CHAN_DEPTH=2 RESETS=1 SEQ_MOD=3 WINDOW=2
 
+link_withdraw.model := retry_link
+link_withdraw.set := CHAN_DEPTH=3 RESETS=0 SEQ_MOD=2 WINDOW=1 BOUND_DOWN_ERRORS=true DOWN_ERRORS=1
+
+link_deep_reset.model := retry_link
+link_deep_reset.set := CHAN_DEPTH=3 RESETS=1 SEQ_MOD=2 WINDOW=1 BOUND_DOWN_ERRORS=true DOWN_ERRORS=0
+
 tx_pipeline.model := tx_pipeline
 tx_pipeline.set :=
 
@@ -25,8 +31,10 @@ tx_pipeline.set :=
 # Each must fail with one of the given messages, so the models keep finding
 # them. With two threads the first error found can differ from run to run.
 MISALIGNED := settled link agrees on tiles|tile taken out of order|flit taken from another tile
+STALE_ACK := acknowledgement outside the window|flit released that the far receiver did not take
 COUNTEREXAMPLES := cex_header_crc cex_reset_no_drop cex_silent_reset cex_pattern_in_train \
-                   cex_train_kept cex_error_kept cex_new_during_read
+                   cex_train_kept cex_error_kept cex_error_no_guard cex_train_no_guard \
+                   cex_reset_no_guard cex_new_during_read
 
 cex_header_crc.model := retry_link
 cex_header_crc.set := HEADER_NEEDS_CRC=false
@@ -38,7 +46,7 @@ cex_reset_no_drop.expect := $(MISALIGNED)
 
 cex_silent_reset.model := retry_link
 cex_silent_reset.set := TRAIN_FIRST=false
-cex_silent_reset.expect := flit released that the far receiver did not take
+cex_silent_reset.expect := flit released that the far receiver did not take|$(MISALIGNED)
 
 cex_pattern_in_train.model := retry_link
 cex_pattern_in_train.set := IGNORE_WHILE_TRAIN=false
@@ -51,6 +59,18 @@ cex_train_kept.expect := $(MISALIGNED)
 cex_error_kept.model := retry_link
 cex_error_kept.set := FORGET_ON_ERROR=false
 cex_error_kept.expect := $(MISALIGNED)
+
+cex_error_no_guard.model := retry_link
+cex_error_no_guard.set := $(link_withdraw.set) WITHDRAW_GUARD=false
+cex_error_no_guard.expect := $(STALE_ACK)|$(MISALIGNED)
+
+cex_train_no_guard.model := retry_link
+cex_train_no_guard.set := $(link_deep_reset.set) WITHDRAW_GUARD=false
+cex_train_no_guard.expect := $(STALE_ACK)|$(MISALIGNED)
+
+cex_reset_no_guard.model := retry_link
+cex_reset_no_guard.set := $(link_deep_reset.set) RESET_GUARD=false
+cex_reset_no_guard.expect := $(STALE_ACK)|$(MISALIGNED)
 
 cex_new_during_read.model := tx_pipeline
 cex_new_during_read.set := NEW_WAITS_FOR_READ=false

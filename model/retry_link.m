@@ -12,14 +12,17 @@ const
 
 -- RULE VARIANTS
 -- The first two are rules of the specification, turned off only to show that
--- the checks find design review findings R1 and R3. The last four are the
--- bring-up rules that the message model needed (Protocol models, rule changes).
+-- the checks find design review findings R1 and R3. The next four are the
+-- bring-up rules that the message model needed (Protocol models, rule changes),
+-- and the last two are the guard of Link bring-up.
   HEADER_NEEDS_CRC: true;     -- false believes the acknowledgement of a corrupted flit
   RESET_DROPS_LINK: true;     -- false restarts the retry state on a core reset without a drop
   TRAIN_FIRST: true;          -- a TRAIN code word leaves before the code changes
   IGNORE_WHILE_TRAIN: true;   -- pattern words are recorded only while sending LOCKED or SEE_LOCK
   FORGET_ON_TRAIN: true;      -- a received TRAIN forgets the far code and tile numbers
   FORGET_ON_ERROR: true;      -- so does a CRC error while the link is down
+  WITHDRAW_GUARD: true;       -- after a withdrawal nothing of the far side is recorded for a round trip
+  RESET_GUARD: true;          -- nor after a core reset
 
 type
   die_t: 0..1;
@@ -42,6 +45,8 @@ type
     ack_seq: seq_t;
     nak: boolean;
     fresh: boolean;     -- sent since the sender's link last went down
+    guarded: boolean;   -- sent during the sender's guard
+    echo: boolean;      -- the sender had by then heard a guarded word of the receiver
   end;
 
   chan_t: record
@@ -67,6 +72,8 @@ type
     far_tx: tile_t;
     far_rx_valid: boolean;
     far_rx: tile_t;
+    guard: boolean;
+    heard: boolean;     -- a word sent during the far guard has reached this die
 
     oldest: seq_t;
     next: seq_t;
@@ -129,6 +136,12 @@ begin
 end;
 
 -- CHANNELS
+procedure stamp(d: die_t; var w: word_t);
+begin
+  w.guarded := side[d].guard;
+  w.echo := side[d].heard;
+end;
+
 procedure push(d: die_t; w: word_t);
 begin
   assert chan[d].count < CHAN_DEPTH "channel overflow";
@@ -160,6 +173,49 @@ begin
       endif;
     endif;
   endfor;
+end;
+
+-- GUARD
+-- The guard stands for the 64-cycle count and its timing assumption. It may
+-- end once every word still to reach d was sent after the far die had received
+-- a word that d sent during the guard. The ghost bits are cleared whenever a
+-- guard starts or ends, as an unbounded withdrawal count would leave the older
+-- words behind, so no old word can pass for a new one.
+procedure clear_echoes(d: die_t);
+var o: die_t;
+begin
+  o := other(d);
+  side[o].heard := false;
+  for i := 0 to CHAN_DEPTH - 1 do
+    if i < chan[o].count then
+      chan[o].words[i].guarded := false;
+    endif;
+    if i < chan[d].count then
+      chan[d].words[i].echo := false;
+    endif;
+  endfor;
+end;
+
+procedure start_guard(d: die_t);
+begin
+  side[d].guard := true;
+  clear_echoes(d);
+end;
+
+function round_trip_done(d: die_t): boolean;
+begin
+  if !side[other(d)].heard then return false; endif;
+  for i := 0 to CHAN_DEPTH - 1 do
+    if i < chan[d].count then
+      if !chan[d].words[i].echo then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+procedure hear(d: die_t; w: word_t);
+begin
+  if w.guarded then side[d].heard := true; endif;
 end;
 
 -- LINK STATE
@@ -257,6 +313,7 @@ begin
   w.nak := side[d].nak_pending;
   side[d].nak_pending := false;
   w.fresh := true;
+  stamp(d, w);
 end;
 
 -- RECEIVE SIDE
@@ -296,6 +353,8 @@ end;
 procedure retry_receive(d: die_t; w: word_t; refuse: boolean);
 begin
   if w.ack_valid then
+    assert in_window(d, w.ack_seq) | w.ack_seq = (side[d].oldest + SEQ_MOD - 1) % SEQ_MOD
+      "acknowledgement outside the window";
     take_ack(d, w.ack_seq);
   endif;
   if w.nak then
@@ -358,8 +417,8 @@ begin
     return;
   endif;
 
-  -- link down
-  if IGNORE_WHILE_TRAIN & link_code(d) = TRAIN then
+  -- link down, nothing recorded during the guard
+  if side[d].guard | (IGNORE_WHILE_TRAIN & link_code(d) = TRAIN) then
     return;
   endif;
   switch w.kind
@@ -386,6 +445,18 @@ begin
   endswitch;
 end;
 
+-- A side that stops sending SEE_LOCK while down starts its guard.
+procedure arrive(d: die_t; w: word_t; bad: boolean; refuse: boolean);
+var see_lock: boolean;
+begin
+  hear(d, w);
+  see_lock := !side[d].up & link_code(d) = SEE_LOCK;
+  receive(d, w, bad, refuse);
+  if WITHDRAW_GUARD & see_lock & !side[d].up & link_code(d) != SEE_LOCK then
+    start_guard(d);
+  endif;
+end;
+
 -- RULES
 ruleset d: die_t do
 
@@ -409,6 +480,7 @@ ruleset d: die_t do
       w.kind := RX_TILE;
       w.number := side[d].rx_tile;
     endswitch;
+    stamp(d, w);
     push(other(d), w);
     side[d].phase := (side[d].phase + 1) % 4;
   endrule;
@@ -495,7 +567,7 @@ ruleset d: die_t do
     begin
       w := chan[d].words[0];
       pop(d);
-      receive(d, w, false, refuse);
+      arrive(d, w, false, refuse);
     endrule;
   endruleset;
 
@@ -514,9 +586,17 @@ ruleset d: die_t do
       if !HEADER_NEEDS_CRC & side[d].up & w.kind = FLIT then
         take_ack(d, garbage);
       endif;
-      receive(d, w, true, false);
+      arrive(d, w, true, false);
     endrule;
   endruleset;
+
+  rule "guard ends"
+    side[d].guard & round_trip_done(d)
+  ==>
+  begin
+    side[d].guard := false;
+    clear_echoes(d);
+  endrule;
 
   rule "skip tile"
     side[d].up & side[d].skip > 0 & !side[d].open
@@ -541,11 +621,14 @@ ruleset d: die_t do
     side[d].tx_tile := 0;
     side[d].mid_tile := false;
     side[d].rx_tile := 0;
+    if RESET_GUARD then start_guard(d); endif;
 
     -- the receive FIFO empties, words still on the wire arrive later
+    -- The dropped words have reached this die, so they count as heard.
     keep := chan[d].count;
     if keep > WIRE_DEPTH then keep := WIRE_DEPTH; endif;
     while chan[d].count > keep do
+      hear(d, chan[d].words[0]);
       pop(d);
     endwhile;
   endrule;
@@ -564,6 +647,8 @@ begin
     side[d].markers := 0;
     side[d].phase := 0;
     clear_far(d);
+    side[d].guard := false;
+    side[d].heard := false;
     clear_retry(d);
     side[d].tx_tile := 0;
     side[d].mid_tile := false;

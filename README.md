@@ -267,7 +267,7 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make signoff THREADS=N SIGNOFF_CORES=M`, `make handoff THREADS=N` | every level from a clean build (`make clean` first), the partition's sign-off beside the top's build, the top's sign-off, then the own checks side by side with one log each in build/checks (among them the band check on the routed partition and its abstract, `make -f scripts/checks.mk partition-band`) (SIGNOFF_FLAGS=--record writes runs/signoff.csv); the hand-off of both levels in build/handoff (GDS, LEF, SS and FF timing views, netlist, signoff's SS and FF parasitics, and each SDC mode at SS and FF as plain SDC written from the final database) with a MANIFEST of the commands that made each file, which stops if signoff has not written the parasitics or if an SDC, read alone on the delivered netlist, does not time it as the flow's constraints do. Give `make handoff` the THREADS of the build, since the stages count it among their settings |
 | `make -f scripts/checks.mk lane-report`, `lane-report-selftest` | receive capture slack and transmit pin skew of every lane at SS and FF, with the rx_clk insertion and skew, from signoff's parasitics into build/lane_report; the self-test shows that a missing SPEF, a lane removed from a table, an unreadable figure and a missing lane each fail |
 | `make -f scripts/checks.mk spare-cells`, `spare-cells-selftest` | the spare cells in each level's final DEF (PARTITION_ODB and TOP_ODB name the databases beside them) by type and by quarter of the core; it fails on a level with none or without one of the types. The self-test shows that a DEF without spares, one without XOR2 spares, an unreadable component and a missing DEF each fail |
-| `make model` | the Murphi models of the link protocol (outside CI, about six minutes) |
+| `make model` | the Murphi models of the link protocol (outside CI, about 12 minutes at four threads) |
 | `make -f scripts/checks.mk xcheck-rtl` | four-state check that no control output is unknown after reset |
 
 The documents are in doc/: the specification (plan.rst), the interface note,
