@@ -12,6 +12,10 @@ reading of the plan as revised for them. Rows W1 to W6 come from a reading
 of the wings outline, given only the requirements and the specification,
 and rows B1 to B4 from a reading of the M6 track band over the partitions,
 with the same inputs and the routed partitions with and without the band.
+Rows G1 to G3 come from a reading of the bring-up guard (row P6), with the
+same inputs and the RTL, whose cases were run in a simulation of two
+partitions wired back to back with added lane delay, skew, resets and bit
+errors.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +266,18 @@ with the same inputs and the routed partitions with and without the band.
      - minor
      - The table gives slew and arrival at the load pin, and the text says that a BUFx2 on 150 um of band misses with any load and a BUFx4 meets the limit.
      - repair after global route in wings_attempt_4 (slew misses on the global routes)
+   * - G1
+     - A drop from up starts no guard, and the lane retrain after it is shorter than the round trip once delay is added between the dies. With 12 cycles added each way, a 46-bit skew and one side's ``rx_rst_n`` held for 16 cycles from its link-up, the other side came up on flits of a far session that its own TRAIN had ended, twice, and the link settled at 337.5 ns instead of about 256 ns. The same tiles were lost as without the fault, and no acknowledgement crossed sessions. It needs the two one-way latencies to sum to about 35 cycles or more, and did not show without added delay.
+     - minor
+     - The interface note bounds the PHY and package delay to 4 cycles each way, which keeps the sum near 27 cycles. Loading the guard on every drop as well (``going_down``) removed the case in the same simulation with 11 to 20 cycles added, but it changes the RTL and needs a new layout, so it is not in this design.
+     - open: not in the bench, whose far die has no added delay
+   * - G2
+     - A burst of bit errors on one lane during the lock search can lock that lane one bit late (0xFFFE followed by 0x2003 shows 17 ones). Every later word is then a CRC error, and while the link is down a CRC error only clears the recorded far values, so the lanes never retrain and the link stays down until ``rx_rst_n``. Bursts of 10, 12 and 14 cycles on bit 0 of lane 0 stuck 1, 3 and 6 of 25 start times, and 8 cycles or fewer none.
+     - serious
+     - Not fixed. A retrain after 16 consecutive CRC errors while down and locked, as while up, would end the case, but it changes the RTL and needs a new layout.
+     - open: not in the bench
+   * - G3
+     - The guard's paragraph said that nothing of the far side is recorded, while the tile number registers still load during the guard, and it argued from the far side's receipt of any word since the withdrawal, where only the far side's pattern words matter. It gave no bound on the delay between the dies.
+     - minor
+     - The paragraph says that no far code or tile number is marked as received, argues from the far pattern words, and names the 4-cycle bound of the interface note. The round trip is about 22 cycles, 41 cycles inside the guard, and the fault returned only at 67 cycles of summed one-way latency.
+     - bench run ``test=link_drop``; Murphi runs link_withdraw and link_deep_reset

@@ -214,17 +214,20 @@ up with its last SEE_LOCK words. The far side then sends flits of a session
 that this side's next LOCKED or TRAIN code word will end, and the pattern
 words that it sent before it came up may still be on their way. For 64 core
 cycles from such a withdrawal, and for 63 cycles after a core reset, the side
-therefore records nothing of the far side, so it sends no SEE_LOCK and cannot
-come up. The guard must be longer than the round trip from a word leaving
-this side to a far word sent after that word's arrival reaching this side's
-link logic, which is about 22 cycles between two of these units (lanes,
-capture and crossing FIFO each way). Every far word recorded after the guard
-was then sent after the far side had received this side's first word since
-the withdrawal, so a far session started on the withdrawn SEE_LOCK has ended
-and none of its flits can bring the link up. A far session that survives
+therefore marks none of the far code and tile numbers as received, so it sends
+no SEE_LOCK and cannot come up. The guard must be longer than the round trip
+from a word leaving this side to a far word sent after that word's arrival
+reaching this side's link logic. Between two of these units it is about 22
+cycles (lanes, capture and crossing FIFO each way), with the PHY and package
+adding at most 4 cycles each way (interface note, PHY lanes).
+
+Every far pattern word recorded after the guard was then sent after the far
+side had received a word that this side sent since the withdrawal. A far side
+that was up by then sends no pattern word until its session has ended, and
+one that was still down can no longer come up on the withdrawn SEE_LOCK, so no
+flit of such a session can bring the link up. A far session that survives
 because each LOCKED code word was corrupted on the way still ends, since this
-side keeps sending LOCKED until it records a far pattern word, and the far
-side sends none while it is up.
+side keeps sending LOCKED until it records a far pattern word.
 
 A core reset keeps lane lock, so after it the side sends LOCKED at once
 rather than retraining. What keeps the far die's older pattern words from
