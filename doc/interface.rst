@@ -335,9 +335,11 @@ are found at exactly one bit position in a lane. No pattern word has a valid
 CRC when read as a flit (none of the 8,196 values has one), so a receiver tells
 flits from pattern words by the CRC alone.
 
-The PHY and package between two dies may add at most 4 core cycles to each
+The PHY and package between two dies may add at most 16 core cycles to each
 direction of a link, over the lanes' own skew. The bring-up guard of the
-specification (Link bring-up) rests on this bound.
+specification (Link bring-up) is derived for this delay: 64 core cycles cover
+the round trip between two of these units with 16 cycles added each way, with
+8 cycles to spare.
 
 Receive timing at the pins is center aligned, with every lane valid from 260 ps
 before to 260 ps after each rising edge of ``rx_clk{p}``. Transmit lanes change

@@ -107,7 +107,8 @@ adds to the largest spread, 31 + 15 = 46.
 
 After ``rx_rst_n`` is released, and after each retrain request from the core
 side, the receiver searches for the marker word of the training pattern. It
-finds each lane's bit phase from the 16 ones of the marker, then aligns the
+finds each lane's bit phase from the 16 ones of the marker (where bit errors
+make a longer run of ones, from the earliest 16 of them), then aligns the
 lanes by word so that all ten show the marker in the same cycle and the ten
 delays span at most 31 bit times. The span rule matters because the pattern
 repeats every 64 bits, so for a spread of 17 bits or more a second alignment,
@@ -118,6 +119,14 @@ locked once the aligned marker has been seen on all ten lanes in two
 consecutive pattern periods. With a clean pattern, lock follows within 64
 rx_clk cycles of the start of the search. Delays stay constant while locked.
 Lock is lost only by rx_rst_n or a retrain request.
+
+Bit errors in the markers during the search can lock a lane at a wrong bit
+phase or word delay: a marker with its first bit inverted, followed by a code
+word, shows 16 ones that end one bit late, and two such periods pass the
+check. Every word read after such a lock is a CRC error, so the core side
+requests a retrain after 16 consecutive CRC errors while the link is down, as
+it does while the link is up (Link bring-up), and the next search on the clean
+pattern finds the right phase.
 
 Crossing FIFO
 ~~~~~~~~~~~~~
@@ -179,7 +188,9 @@ Each port's link is down after a core reset, after a far core reset, after its
 lanes lose lock and after 16 consecutive CRC errors. While it is down the
 transmitter sends the training pattern, whose link code is:
 
-- TRAIN while this side's lanes are not locked, or a retrain is pending;
+- TRAIN while this side's lanes are not locked, or a retrain is pending
+  (after a link drop, or after 16 consecutive CRC errors while the link is
+  down and the lanes are locked);
 - LOCKED once they are, until the far side's code LOCKED or SEE_LOCK and both
   of its tile numbers have been received since the link went down;
 - SEE_LOCK after that.
@@ -208,26 +219,51 @@ could resume with tile numbers recorded before the far die's reset, from
 words still in flight during its own retrain, or across a corrupted TRAIN
 word, and the two ends would resume at different tiles.
 
-A side that stops sending SEE_LOCK while its link is down, on a CRC error, a
-received TRAIN code or a loss of lock, may already have brought the far side
-up with its last SEE_LOCK words. The far side then sends flits of a session
-that this side's next LOCKED or TRAIN code word will end, and the pattern
-words that it sent before it came up may still be on their way. For 64 core
-cycles from such a withdrawal, and for 63 cycles after a core reset, the side
-therefore marks none of the far code and tile numbers as received, so it sends
-no SEE_LOCK and cannot come up. The guard must be longer than the round trip
-from a word leaving this side to a far word sent after that word's arrival
-reaching this side's link logic. Between two of these units it is about 22
-cycles (lanes, capture and crossing FIFO each way), with the PHY and package
-adding at most 4 cycles each way (interface note, PHY lanes).
+A side that ends a link session may have far pattern words still on their
+way that the far side sent before it came up on this side's last SEE_LOCK
+words. A side ends a session when its link goes down (a received TRAIN or
+LOCKED code, 16 consecutive CRC errors, a loss of lock), and when it stops
+sending SEE_LOCK while its link is down (a CRC error, a received TRAIN code, a
+loss of lock, a retrain request), since its last SEE_LOCK words may already
+have brought the far side up. The far side then sends flits of a session that
+this side's next LOCKED or TRAIN code word ends. For 64 core cycles from the
+end of a session, and for 63 cycles after a core reset, the side therefore
+marks none of the far code and tile numbers as received, so it sends no
+SEE_LOCK and cannot come up.
+
+The guard must be longer than the round trip from the end of a session to the
+arrival at this side's link logic of a far pattern word that the far side sent
+after it received this side's first word since then. Between two of these
+units that round trip is:
+
+- up to 2 cycles until the first code word after the end leaves the link
+  logic (the pattern restarts with the marker after a drop);
+- about 22 cycles through both units' transmit and receive paths (lanes,
+  capture and crossing FIFO each way);
+- the PHY and package delay, which the interface note (PHY lanes) allows to
+  be up to 16 cycles each way, 32 in all.
+
+That is 56 cycles at most, 8 inside the guard. A far die of another design
+keeps the protocol with this guard when its own transmit and receive paths
+add no more than these units' own, or when the PHY and package delay is
+shorter by what they add.
 
 Every far pattern word recorded after the guard was then sent after the far
-side had received a word that this side sent since the withdrawal. A far side
-that was up by then sends no pattern word until its session has ended, and
-one that was still down can no longer come up on the withdrawn SEE_LOCK, so no
-flit of such a session can bring the link up. A far session that survives
-because each LOCKED code word was corrupted on the way still ends, since this
-side keeps sending LOCKED until it records a far pattern word.
+side had received a word that this side sent since the end of the session. A
+far side that was up by then sends no pattern word until its session has
+ended, and one that was still down can no longer come up on the ended
+SEE_LOCK, so no flit of such a session can bring the link up. A far session
+that survives because each LOCKED code word was corrupted on the way still
+ends, since this side keeps sending LOCKED until it records a far pattern
+word.
+
+While the link is down and the lanes are locked, 16 consecutive CRC errors
+request a retrain of the lanes, as they take the link down while it is up. A
+clean far die sends only valid pattern words and good flits, so such a run
+means that the lanes locked at a wrong bit phase or delay (Lane capture and
+deskew). A flit or a valid pattern word restarts the count, so occasional bit
+errors while a link trains cause no retrain. A retrain while this side sends
+SEE_LOCK ends a session like any withdrawal, and starts the guard.
 
 A core reset keeps lane lock, so after it the side sends LOCKED at once
 rather than retraining. What keeps the far die's older pattern words from

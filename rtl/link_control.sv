@@ -42,6 +42,7 @@ module link_control (
   logic        far_ready;
   logic        going_up;
   logic        going_down;
+  logic        error_limit;     // 16th CRC error in a row
   logic        withdraw;
   logic        guard;
 
@@ -64,9 +65,9 @@ module link_control (
   // LINK STATE
   assign going_up   = ~link_up & ~sending_train & far_ready &
                       (word_flit | (is_code & (code_in == CODE_SEE_LOCK)));
-  assign going_down = link_up &
-                      (~locked | (is_code & (code_in != CODE_SEE_LOCK)) |
-                       (word_error & (error_run == 4'd15)));
+  assign error_limit = word_error & (error_run == 4'd15);
+  assign going_down  = link_up &
+                       (~locked | (is_code & (code_in != CODE_SEE_LOCK)) | error_limit);
   assign link_live  = (link_up & ~going_down) | going_up;
 
   always_ff @(posedge clk) begin
@@ -79,13 +80,15 @@ module link_control (
       last_code       <= 2'd0;
     end else begin
       link_up         <= link_live;
-      // Held until the lock status has fallen.
-      retrain_request <= (retrain_request | going_down) & locked;
+      // Held until the lock status has fallen. While down, 16 CRC errors in
+      // a row mean that the lanes locked at a wrong bit phase or delay.
+      retrain_request <= (retrain_request | going_down | (~link_up & error_limit)) & locked;
       event_link_down <= going_down;
       event_crc_error <= word_error;
       if (is_code)
         last_code <= code_in;
-      if (!link_live)
+      // Counted while up and while down with the lanes locked.
+      if (going_down || (!link_up && sending_train))
         error_run <= 4'd0;
       else if (word_error)
         error_run <= error_run + 4'd1;
@@ -94,14 +97,15 @@ module link_control (
     end
   end
 
-  // WITHDRAWAL GUARD
-  // A side that stops sending SEE_LOCK while down (CRC error, far TRAIN code,
-  // lost lock) may have brought the far side up on its last SEE_LOCK words.
-  // For 64 cycles from then, and from a core reset, it records nothing of the
-  // far side: longer than the round trip, so every far word recorded after it
-  // was sent after the far side received this side's first word since the
-  // withdrawal, and no flit of a far session that this side's LOCKED or TRAIN
-  // code ends can bring the link up.
+  // SESSION GUARD
+  // A side that ends a session, by a link drop or by ceasing to send SEE_LOCK
+  // while down (CRC error, far TRAIN code, lost lock, retrain), may have far
+  // pattern words of before the far side came up still on their way. For 64
+  // cycles from then, and from a core reset, it marks no far code or tile
+  // number as received: longer than the round trip, so every far pattern
+  // word recorded after it was sent after the far side received this side's
+  // first word since the end, and no flit of a far session that this side's
+  // LOCKED or TRAIN code ends can bring the link up.
   assign withdraw = see_lock_sent & ~link_up & (link_code != CODE_SEE_LOCK);
   assign guard    = withdraw | (guard_count != 6'd0);
 
@@ -111,7 +115,7 @@ module link_control (
       guard_count   <= 6'd63;
     end else begin
       see_lock_sent <= ~link_up & (link_code == CODE_SEE_LOCK);
-      if (withdraw)
+      if (withdraw || going_down)
         guard_count <= 6'd63;
       else if (guard_count != 6'd0)
         guard_count <= guard_count - 6'd1;
@@ -121,7 +125,7 @@ module link_control (
   // FAR SIDE STATE
   // Collected afresh after each link drop and while this side sends TRAIN. A
   // CRC error while down clears it too, since the lost word may have been a
-  // far TRAIN code, and so does the withdrawal guard.
+  // far TRAIN code, and so does the session guard.
   always_ff @(posedge clk) begin
     if (!reset_n || link_up || sending_train || word_error || guard) begin
       far_code_seen <= 1'b0;

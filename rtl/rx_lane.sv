@@ -33,11 +33,13 @@ module rx_lane (
 
   assign marker_seen = |marker_ends;
 
+  // A run of more than 16 ones (bit errors) shows in several windows; the
+  // earliest one is taken, never a mix of their positions.
   always_comb begin
     marker_phase = 4'd0;
-    for (int m = 0; m < 16; m++)
+    for (int m = 15; m >= 0; m--)
       if (marker_ends[m])
-        marker_phase = marker_phase | 4'(m);
+        marker_phase = 4'(m);
   end
 
   // BIT AND WORD ALIGNMENT
