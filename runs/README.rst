@@ -470,6 +470,26 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - not routed
      - 37,134 placed
      - not measured
+   * - guard_build_1, idx_port
+     - c02caa8
+     - GDS, extracted; SIGNOFF PASS
+     - +20.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 22,999 synthesized
+     - 3,596.9
+   * - guard_build_1, gamboge_idx
+     - c02caa8
+     - GDS, extracted; SIGNOFF PASS, own checks and hand-off pass
+     - +18.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 31,160 synthesized
+     - 5,575.3
 
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst, and runs clean_build_3_eco and
@@ -479,5 +499,5 @@ report excerpts or a layout picture, they are in the folder of the same
 name.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
-both levels in the ``make signoff`` of run release_1_0.
+both levels in the sign-off of run guard_build_1.
 The sign-off check ``record`` compares later runs with them.
