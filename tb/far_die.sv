@@ -16,7 +16,7 @@ module far_die #(
   localparam int RX_LATENCY     = 3;     // least cycles from our sample to the far core
   localparam int RETRAIN_CYCLES = 6;
   localparam int CRC_RUN_LIMIT  = 16;
-  localparam int GUARD_CYCLES   = 64;    // nothing of the design recorded after a withdrawal
+  localparam int GUARD_CYCLES   = 64;    // nothing of the design recorded after a session ends
 
   typedef struct {
     logic [159:0] word;
@@ -330,6 +330,7 @@ module far_die #(
       far_status[PORT].down_count++;
       pattern_phase = 0;
       down_steps = 0;
+      guard_left = GUARD_CYCLES;
     end
     link_up = 0;
     up_on_see_lock = 0;

@@ -2019,6 +2019,9 @@ module gamboge_idx_tb;
     see_lock_fallback(2, 1);
 
     // bring-up with lost SEE_LOCK words, repeated until every port has lost one
+    // The receive resets outlast both sides' session guards, so that the far die
+    // records the design's LOCKED code and sends SEE_LOCK codes before the design
+    // can come up.
     for (int p = 0; p < 4; p++) begin
       far_knobs[p].lose_see_lock = 1 + (p % 2);
       lost_words[p] = 0;
@@ -2026,7 +2029,7 @@ module gamboge_idx_tb;
     for (int round = 0; round < 8; round++) begin
       for (int p = 0; p < 4; p++)
         set_rx_reset(p, 0);
-      cycles(20);
+      cycles(80);
       for (int p = 0; p < 4; p++) begin
         #((0.3 + 0.5 * round) * period_ns);
         set_rx_reset(p, 1);
