@@ -269,15 +269,15 @@ errors.
    * - G1
      - A drop from up starts no guard, and the lane retrain after it is shorter than the round trip once delay is added between the dies. With 12 cycles added each way, a 46-bit skew and one side's ``rx_rst_n`` held for 16 cycles from its link-up, the other side came up on flits of a far session that its own TRAIN had ended, twice, and the link settled at 337.5 ns instead of about 256 ns. The same tiles were lost as without the fault, and no acknowledgement crossed sessions. It needs the two one-way latencies to sum to about 35 cycles or more, and did not show without added delay.
      - minor
-     - The interface note bounds the PHY and package delay to 4 cycles each way, which keeps the sum near 27 cycles. Loading the guard on every drop as well (``going_down``) removed the case in the same simulation with 11 to 20 cycles added, but it changes the RTL and needs a new layout, so it is not in this design.
-     - open: not in the bench, whose far die has no added delay
+     - Every end of a session starts the 64-cycle guard, a drop from up (``going_down``) as well as a withdrawal of SEE_LOCK and a core reset. The specification derives the guard for 16 cycles of PHY and package delay each way, which the interface note allows: a round trip of at most 56 cycles between two of these units.
+     - Murphi message model run link_drop_guard, with the counterexample run cex_drop_no_guard (acknowledgement outside the window with only the drop guard turned off); bench run ``test=skew`` with 16 cycles added each way and ``rx_rst_n`` held 16 cycles from 0 to 16 cycles after link-up. The bench case passes before the fix as well: its far die comes up about 14 cycles after a drop and its own receive path is 3 to 4 cycles, so the design never relocks on far pattern words of an ended session, and no added delay up to 48 cycles reproduced the case
    * - G2
      - A burst of bit errors on one lane during the lock search can lock that lane one bit late (0xFFFE followed by 0x2003 shows 17 ones). Every later word is then a CRC error, and while the link is down a CRC error only clears the recorded far values, so the lanes never retrain and the link stays down until ``rx_rst_n``. Bursts of 10, 12 and 14 cycles on bit 0 of lane 0 stuck 1, 3 and 6 of 25 start times, and 8 cycles or fewer none.
      - serious
-     - Not fixed. A retrain after 16 consecutive CRC errors while down and locked, as while up, would end the case, but it changes the RTL and needs a new layout.
-     - open: not in the bench
+     - 16 consecutive CRC errors while the link is down and the lanes are locked request a retrain, as while up, and a run of more than 16 ones gives the earliest window's phase, not a mix of the windows' positions. A flit or a valid pattern word restarts the count, so occasional errors while a link trains cause no retrain.
+     - bench run ``test=skew``: bursts of 12 to 16 words on bit 0 or bit 15 of one lane from the first steps of the search, 41 rounds, link up and later tiles delivered (fails before the fix with the link down 300 cycles after the burst); Murphi message model run link_down_retrain
    * - G3
      - The guard's paragraph said that nothing of the far side is recorded, while the tile number registers still load during the guard, and it argued from the far side's receipt of any word since the withdrawal, where only the far side's pattern words matter. It gave no bound on the delay between the dies.
      - minor
-     - The paragraph says that no far code or tile number is marked as received, argues from the far pattern words, and names the 4-cycle bound of the interface note. The round trip is about 22 cycles, 41 cycles inside the guard, and the fault returned only at 67 cycles of summed one-way latency.
+     - The paragraph says that no far code or tile number is marked as received and argues from the far pattern words. The delay that the guard is derived for is now in the interface note (row G1).
      - bench run ``test=link_drop``; Murphi runs link_withdraw and link_deep_reset

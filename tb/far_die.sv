@@ -126,6 +126,9 @@ module far_die #(
   logic [15:0] lane_prev2 [10];
   logic [15:0] lane_prev3 [10];
 
+  // ADDED DELAY TO THE DESIGN, newest first
+  logic [159:0] line_out [$];
+
   initial begin
     far_status[PORT] = '{default: 0};
     far_status[PORT].resend_seq = -1;
@@ -285,7 +288,7 @@ module far_die #(
     if (clean) begin
       record.sent[entry.flit] = 1'b1;
       if (entry.flit == TILE_FLITS - 1) begin
-        record.last_capture = $realtime + (0.5 + real'((15 + max_skew()) / 16)) * period_ns;
+        record.last_capture = $realtime + (0.5 + real'((15 + max_skew()) / 16) + far_knobs[PORT].delay_out) * period_ns;
         record.sends_of_last++;
       end
     end
@@ -411,7 +414,11 @@ module far_die #(
   // RECEIVE
   // The design's transmitter takes no flit while its link is down, so no ingress beat may be
   // taken then. Ten cycles at each end cover the scheduler pipeline and our own latency.
-  function automatic void check_ingress_stall(input realtime down, input realtime up);
+  function automatic void check_ingress_stall(input realtime seen_down, input realtime seen_up);
+    realtime down;
+    realtime up;
+    down = seen_down - far_knobs[PORT].delay_in * period_ns;
+    up = seen_up - far_knobs[PORT].delay_in * period_ns;
     foreach (ingress_times[i])
       if (ingress_times[i] > down + 10.0 * period_ns && ingress_times[i] < up - 10.0 * period_ns)
         fail($sformatf("%s: ingress beat taken at %0.3f ns while the link was down from %0.3f to %0.3f ns",
@@ -1060,7 +1067,8 @@ module far_die #(
       far_knobs[PORT].start_delay = 0;
     end
 
-    while (samples.size() > 0 && samples[0].stamp <= $realtime - rx_latency * period_ns) begin
+    while (samples.size() > 0 &&
+           samples[0].stamp <= $realtime - (rx_latency + far_knobs[PORT].delay_in) * period_ns) begin
       sample = samples.pop_front();
       word_epoch = sample.epoch;
       word_launch = sample.stamp - 0.25 * period_ns;
@@ -1095,8 +1103,23 @@ module far_die #(
     if (gap_left > 0)
       gap_left--;
 
+    // one lane bit inverted in a run of words
+    if (far_knobs[PORT].flip_words > 0) begin
+      if (far_knobs[PORT].flip_start > 0) begin
+        far_knobs[PORT].flip_start--;
+      end else begin
+        word[16 * far_knobs[PORT].flip_lane + far_knobs[PORT].flip_bit] ^= 1'b1;
+        far_knobs[PORT].flip_words--;
+        far_status[PORT].last_flip_time = $realtime;
+      end
+    end
+
     // The skew history runs on under a blank, so the words after it are unchanged.
     word = apply_skew(word);
+    line_out.push_front(word);
+    if (line_out.size() > 64)
+      void'(line_out.pop_back());
+    word = (far_knobs[PORT].delay_out < line_out.size()) ? line_out[far_knobs[PORT].delay_out] : '0;
     rx_data <= far_knobs[PORT].blank ? '0 : word;
 
     far_status[PORT].link_up = link_up;

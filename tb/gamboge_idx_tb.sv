@@ -1250,6 +1250,263 @@ module gamboge_idx_tb;
     check_turnaround(first, tile_target, 4);
   endtask
 
+  // Tiles lost since the counts were taken must be exactly those that the far die had open at
+  // its drops. The far die may skip a design tile only if the design was sending it at a drop.
+  task automatic check_drop_losses(input int port, input int counted, input int low, input int high,
+                                   input int dropped, input int skipped, input int design_downs,
+                                   input string what);
+    logic [31:0] value;
+    dropped = far_status[port].tiles_dropped - dropped;
+    skipped = far_status[port].dut_tiles_skipped - skipped;
+    design_downs = far_status[port].dut_down_events - design_downs;
+    reg_read(ADDR_TILE_STATUS, value);
+    counted = int'(value[31:16]) - counted;
+    if (lost_low - low != dropped || lost_high - high != dropped || counted != dropped)
+      fail($sformatf("port %0d: %0d to %0d tiles lost (TILE_STATUS %0d) %s, %0d expected, the far die's tiles open at its drops",
+                     port, lost_low - low, lost_high - high, counted, what, dropped));
+    if (skipped > design_downs)
+      fail($sformatf("port %0d: the far die skipped %0d of the design's tiles %s, with %0d design drops",
+                     port, skipped, what, design_downs));
+  endtask
+
+  // TEST: LANE LOCK AFTER AN ERROR BURST
+  // The link is up with a tile on its way when rx_rst_n is held for 20 cycles. The far die
+  // then sends one lane bit inverted for a run of words from a set step after the release,
+  // so that the search can take a marker whose 16 ones end a bit late (bit 0) or early (bit
+  // 15). The CRC errors after such a lock must retrain the lanes. The bound covers a lock at
+  // the end of the burst, 16 CRC errors, the retrain handshake, a search of up to 64 cycles,
+  // the far die's guard of 64 cycles if it withdrew SEE_LOCK, and both round trips.
+  localparam int BURST_UP_LIMIT = 300;
+
+  task automatic burst_lock_round(input int port, input int lane, input int bit_index,
+                                  input int start, input int length, output int up_cycles,
+                                  output bit wrong_lock);
+    logic [31:0] value;
+    int          counted;
+    int          low;
+    int          high;
+    int          dropped;
+    int          skipped;
+    int          design_downs;
+    int          waited;
+    realtime     burst_end;
+    string       what;
+    what = $sformatf("after a burst of %0d words on bit %0d of lane %0d from step %0d", length, bit_index,
+                     lane, start);
+    stay_up(0);
+    reg_read(ADDR_TILE_STATUS, value);
+    counted = int'(value[31:16]);
+    low = lost_low;
+    high = lost_high;
+    dropped = far_status[port].tiles_dropped;
+    skipped = far_status[port].dut_tiles_skipped;
+    design_downs = far_status[port].dut_down_events;
+
+    clear_port_counters(port);
+    send_tiles(1);
+    wait_source_at(port, 40, 4000);
+    set_rx_reset(port, 0);
+    #(20 * period_ns);
+    set_rx_reset(port, 1);
+    far_knobs[port].flip_lane = lane;
+    far_knobs[port].flip_bit = bit_index;
+    far_knobs[port].flip_start = start;
+    far_knobs[port].flip_words = length;
+    while (far_knobs[port].flip_words > 0)
+      @(negedge core_clk);
+    burst_end = far_status[port].last_flip_time;
+
+    waited = 0;
+    while (!link_up(port)) begin
+      @(negedge core_clk);
+      if (++waited > BURST_UP_LIMIT) begin
+        reg_read(ADDR_PORT_STATUS + port, value);
+        fail($sformatf("port %0d: link still down %0d cycles %s, PORT_STATUS%0d %h", port,
+                       BURST_UP_LIMIT, what, port, value));
+      end
+    end
+    up_cycles = int'(($realtime - burst_end) / period_ns);
+    wait_traffic_done(20000);
+    check_drop_losses(port, counted, low, high, dropped, skipped, design_downs, what);
+
+    // A lock at a wrong bit phase adds a run of 16 CRC errors to those of the burst itself.
+    reg_read(ADDR_PORT_STATUS + port, value);
+    wrong_lock = (int'(value[31:24]) > length);
+    if (verbose)
+      note($sformatf("port %0d: link up %0d cycles %s, %0d CRC errors", port, up_cycles, what, value[31:24]));
+  endtask
+
+  // Each case is a port, lane, bit, first step and length.
+  task automatic lane_burst_lock();
+    int    cases [$];
+    int    worst;
+    int    up_cycles;
+    int    relocks;
+    bit    hit;
+    string text;
+    for (int start = 0; start < 25; start++)
+      cases = {cases, 0, 0, 0, start, 14};
+    for (int start = 0; start < 8; start++)
+      cases = {cases, 3, 7, 0, 2 * start, 12};
+    for (int start = 0; start < 8; start++)
+      cases = {cases, 1, 4, 15, 2 * start, 16};
+    if ($value$plusargs("burst=%s", text)) begin
+      cases = '{0, 0, 0, 0, 0};
+      void'($sscanf(text, "%d,%d,%d,%d,%d", cases[0], cases[1], cases[2], cases[3], cases[4]));
+    end
+    worst = 0;
+    relocks = 0;
+    for (int i = 0; i + 4 < cases.size(); i += 5) begin
+      burst_lock_round(cases[i], cases[i + 1], cases[i + 2], cases[i + 3], cases[i + 4], up_cycles, hit);
+      relocks += hit;
+      if (up_cycles > worst)
+        worst = up_cycles;
+    end
+    note($sformatf("%0d lane bursts in the lock search, %0d locks at a wrong phase retrained, link up at most %0d cycles after a burst ended",
+                   cases.size() / 5, relocks, worst));
+    if (relocks == 0 && cases.size() > 5)
+      fail("no lane burst led to a lock at a wrong phase");
+  endtask
+
+  // TEST: DROP FROM UP WITH THE LARGEST PHY DELAY
+  // The far die's own latency is small: it takes a design word 3.25 to 4.25 cycles after the
+  // launching edge (sampled a quarter cycle after it, used at its next step 3 cycles later),
+  // and its words reach the design's capture flops half a cycle after its step, plus the lane
+  // skew. The PHY and package may add 16 cycles to each way, over a lane spread of 31 bits.
+  // The far die itself fails on an acknowledgement outside its window and on a design flit
+  // of the session that a design code word ended.
+  // The far die holds back its share of a tile until the design's link is down, so that its
+  // flits and the design's acknowledgements cross the drop that follows within a few cycles.
+  // The design's own share is sent before, because its ports take ingress flits while down.
+  task automatic delayed_drop_round(input int port, input int offset, output bit ended);
+    logic [31:0] value;
+    int          counted;
+    int          low;
+    int          high;
+    int          dropped;
+    int          skipped;
+    int          design_downs;
+    int          far_downs;
+    int          downs;
+    int          word_value;
+    int          waited;
+    string       what;
+    what = $sformatf("after rx_rst_n%0d from %0d cycles after link-up, %0d and %0d cycles added", port,
+                     offset, far_knobs[port].delay_in, far_knobs[port].delay_out);
+    stay_up(0);
+    reg_read(ADDR_TILE_STATUS, value);
+    counted = int'(value[31:16]);
+    low = lost_low;
+    high = lost_high;
+    dropped = far_status[port].tiles_dropped;
+    skipped = far_status[port].dut_tiles_skipped;
+    design_downs = far_status[port].dut_down_events;
+
+    far_knobs[port].pause = 1;
+    send_tiles(1);
+    waited = 0;
+    while (ingress_beats < ingress_tile_target * TILE_FLITS) begin
+      @(negedge core_clk);
+      if (++waited > 4000)
+        fail("ingress of the far die's waiting tile did not finish");
+    end
+    cycles(60);
+    set_rx_reset(port, 0);
+    #(20 * period_ns);
+    far_knobs[port].pause = 0;
+    set_rx_reset(port, 1);
+    waited = 0;
+    do begin
+      @(posedge tx_clk[port]);
+      #(0.25 * period_ns);
+      if (++waited > 4000)
+        fail($sformatf("port %0d: no flit at the pins after rx_rst_n%0d", port, port));
+    end while (classify(tx_data[port], word_value) != WORD_FLIT);
+    repeat (offset)
+      @(posedge core_clk);
+    far_downs = far_status[port].down_count;
+    downs = far_status[port].dut_down_events;
+    rx_reset(port, 16);
+    wait_drop_seen(port, downs);
+    wait_links_up(4000);
+    ended = (far_status[port].down_count != far_downs);
+    if (verbose)
+      note($sformatf("port %0d: up again %s, far session ended %0d", port, what, ended));
+    wait_traffic_done(20000);
+    check_drop_losses(port, counted, low, high, dropped, skipped, design_downs, what);
+  endtask
+
+  // With added delay the far die sees a drop of the design well after the reset, so a wait
+  // for the link starts only once the far die has seen the pattern after the design's flits.
+  task automatic wait_drop_seen(input int port, input int downs);
+    int waited;
+    waited = 0;
+    while (far_status[port].dut_down_events == downs) begin
+      @(negedge core_clk);
+      if (++waited > 400)
+        fail($sformatf("port %0d: the far die never saw the design's link go down", port));
+    end
+  endtask
+
+  task automatic set_added_delay(input int port, input int delay_in, input int delay_out,
+                                 input int spread);
+    int downs;
+    stay_up(0);
+    downs = far_status[port].dut_down_events;
+    set_rx_reset(port, 0);
+    far_knobs[port].delay_in = delay_in;
+    far_knobs[port].delay_out = delay_out;
+    for (int lane = 0; lane < 10; lane++)
+      far_knobs[port].skew[lane] = lane[0] ? 6'(spread) : 6'd0;
+    #(20 * period_ns);
+    set_rx_reset(port, 1);
+    wait_drop_seen(port, downs);
+    wait_links_up(4000);
+  endtask
+
+  // Each case is a port, the cycles from the design's first flit to its rx reset, and the
+  // cycles added towards the far die and back.
+  task automatic delayed_drop();
+    int    cases [$];
+    int    ended;
+    bit    hit;
+    string text;
+    for (int offset = 0; offset <= 16; offset++)
+      cases = {cases, 2, offset, 16, 16};
+    for (int offset = 0; offset <= 16; offset += 4)
+      cases = {cases, 1, offset, 16, 0};
+    if ($value$plusargs("drop=%s", text)) begin
+      cases = '{0, 0, 0, 0};
+      void'($sscanf(text, "%d,%d,%d,%d", cases[0], cases[1], cases[2], cases[3]));
+    end
+    ended = 0;
+    for (int i = 0; i + 3 < cases.size(); i += 4) begin
+      set_added_delay(cases[i], cases[i + 2], cases[i + 3], 31);
+      delayed_drop_round(cases[i], cases[i + 1], hit);
+      ended += hit;
+      set_added_delay(cases[i], 0, 0, 0);
+    end
+    note($sformatf("%0d rx resets after link-up with added delay, %0d of them with the far die up when the design's TRAIN came",
+                   cases.size() / 4, ended));
+    if (ended == 0)
+      fail("no rx reset after link-up came while the far die was up");
+  endtask
+
+  // Parts of the skew run alone, for short runs
+  task automatic test_skew_part(input string part);
+    q_min = 32'hFFFF_FFF1;
+    plan_transpose(2);
+    power_up();
+    stay_up(1);
+    start_feeder(0);
+    send_tiles(2);
+    wait_traffic_done(10000);
+    if (part == "lane_burst")
+      lane_burst_lock();
+    else
+      delayed_drop();
+  endtask
+
   task automatic test_skew();
     logic [31:0] value;
     realtime release_time [4];
@@ -1305,6 +1562,9 @@ module gamboge_idx_tb;
 
     // aligned lanes after a retrain
     retrain_aligned();
+
+    lane_burst_lock();
+    delayed_drop();
   endtask
 
   // TEST: RESETS ALONE, TOGETHER, AT THEIR MINIMUM LENGTHS
@@ -2301,6 +2561,8 @@ module gamboge_idx_tb;
       "drain":       test_drain();
       "link_drop":   test_link_drop();
       "far_errors":  test_far_errors();
+      "lane_burst":  test_skew_part(test_name);
+      "delayed_drop": test_skew_part(test_name);
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run(0);

@@ -67,6 +67,12 @@ package gamboge_idx_tb_pkg;
     bit              pattern_error;  // corrupt one pattern word of the next down period
     int              pattern_error_step;   // the first word at or after this step of it
     bit              pattern_error_train;  // the first code word, read as TRAIN on every lane
+    int              flip_words;     // words sent with one bit of one lane inverted
+    int              flip_start;     // steps before the first of them
+    int              flip_lane;
+    int              flip_bit;
+    int              delay_in;       // cycles added between the design's pins and our link logic
+    int              delay_out;      // cycles added between our link logic and the design's pins
 
     // protocol errors of a faulty far die
     int              cut_tile;       // this tile ends early with the next tile's start
@@ -130,6 +136,7 @@ package gamboge_idx_tb_pkg;
     int      dut_tiles_skipped;     // design tiles skipped here by the resume rule
     int      withdrawals;           // SEE_LOCK given up while down, each starting the guard
     int      tiles_dropped;         // own tiles left unfinished by a drop
+    realtime last_flip_time;        // step that sent the last word with an inverted bit
 
     // protocol errors of a faulty far die
     int      cut_seq;               // sequence number of the tile start sent inside a tile
