@@ -33,17 +33,25 @@ the following at any time:
 - expire the replay time-out while flits are unacknowledged;
 - reset the core of either die, which sends the pattern at once, brings that
   side down and empties its receive FIFO except for the words still on the
-  wire.
+  wire;
+- drop the link of a side that is up, which stands for a loss of lock or the
+  16th CRC error in a row (at most ``DROPS`` times);
+- request a retrain of a side that is down with its lanes locked, as it reads
+  a corrupted word (at most ``RETRAINS`` times).
 
 A lost NAK is a corrupted flit that carried it. Every receive is a case over
 the receiver's state (searching, locked and down, up) and the word kind. The
 lanes lock after two markers with only pattern words between them, and a
 retrain drops the lock.
 
-A side withdraws when its code changes from SEE_LOCK to LOCKED or TRAIN while
-its link is down, which in the model follows a CRC error or a received TRAIN
-code. A withdrawal and a core reset start the guard of "Link bring-up". The
-model has no clock, so the guard is expressed by its timing assumption, with
+A side ends a session when its link goes down, and when it withdraws, which
+means that its code changes from SEE_LOCK to LOCKED or TRAIN while its link is
+down. In the model a withdrawal follows a CRC error, a received TRAIN code or
+a retrain request. Every end of a session and every core reset start the guard
+of "Link bring-up". A drop from up with words in flight differs from the
+other ends because the far side may still be down. It can come up on this
+side's last SEE_LOCK words while its own older pattern words are on their way
+here. The model has no clock, so the guard is expressed by its timing assumption, with
 two ghost bits on every word:
 
 - ``guarded``, set when the word is sent during the sender's guard;
@@ -59,6 +67,12 @@ assumption, and the fixed 64 cycles of the design are one of the endings the
 model allows. Both bits are cleared whenever a guard starts or ends. An
 unbounded withdrawal count would leave the older words behind in the same way,
 so the encoding has no modulus that could alias.
+
+Every drop, whatever its cause, takes the path of a drop on a received code.
+The retry state is cleared, the pattern restarts at the marker and the lanes
+are retrained once a TRAIN code word has left. A retrain while down keeps the
+pattern phase and also waits for a TRAIN code word before the lanes search
+again.
 
 A guarded side is always down. Its receive step still runs the lane search and
 the CRC-error step, then returns before anything is recorded, so its code
@@ -125,34 +139,49 @@ the difference can go either way.
      - time
    * - link_reset
      - message model, sequence modulo 4, window 3, data from A to B and acknowledgements both ways, one word in flight each way, two core resets
-     - 3,768,178
-     - 89 s
+     - 4,126,049
+     - 119 s
    * - link_both
      - message model, sequence modulo 3, window 2, data both ways, no core reset, no corrupted word while a side is down
      - 3,998,173
-     - 84 s
+     - 89 s
    * - link_deep
      - message model, sequence modulo 3, window 2, data from A to B, two words in flight each way (one survives a reset), one core reset
-     - 10,112,852
-     - 282 s
+     - 10,912,606
+     - 318 s
    * - link_withdraw
      - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way, no core reset, one corrupted word while a side is down
-     - 2,186,954
-     - 56 s
+     - 2,302,922
+     - 59 s
    * - link_deep_reset
      - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way (one survives a reset), one core reset, no corrupted word while a side is down
-     - 4,982,638
-     - 142 s
+     - 5,753,537
+     - 176 s
+   * - link_drop_guard
+     - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way, no core reset, no corrupted word while a side is down, one link drop from up
+     - 6,888,638
+     - 231 s
+   * - link_down_retrain
+     - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way, no core reset, one corrupted word while a side is down, one retrain while down
+     - 4,534,436
+     - 134 s
    * - tx_pipeline
      - cycle model, sequence modulo 8, window 7
      - 8,046
      - 0 s
 
 In the message runs corrupted words are unlimited unless the table says
-otherwise. Times are those of one ``make model`` with four threads, beside a
-detailed route on twelve. About two thirds of each message run's time is the
-liveness proof, which rumur runs on one thread. link_deep is within 20 s of
-the five-minute limit, so a slower machine can stop it there.
+otherwise. The figures are from one ``make model`` with four threads on these
+models (RTL at commit 977a942), beside a layout run at ten threads. About
+two thirds of each message run's time is the liveness proof, which rumur runs
+on one thread. With the guard at every drop link_deep has 8% more states than
+before and took 318 s, so each run's time limit is 900 s, three times the
+longest run.
+
+The drop traces also take three words in flight each way. With two, and one
+link drop, the checks pass with the drop guard turned off (772,936 states).
+The drop and the retrain while down are split between link_drop_guard and
+link_down_retrain to keep each run inside the limit.
 
 The withdrawal traces below take three words in flight. With two words in
 flight each way, window 2, one core reset and corrupted words while down, the
@@ -206,7 +235,7 @@ code word (rule change 1).
 
 Without the guard a side can go up on a flit of a far session that it has
 already ended, and its acknowledgements then reach the far side's next
-session. The acknowledgement check finds this in three forms, each with three
+session. The acknowledgement check finds this in four forms, each with three
 words in flight.
 
 Withdrawal on a CRC error
@@ -227,12 +256,25 @@ Withdrawal on a received TRAIN
    takes A down, B goes up on A's flit 0 of the ended session and takes it,
    and its acknowledgement 0 reaches A outside the window.
 
+Link drop from up
+   A goes up on B's SEE_LOCK and sends flit 0, then loses lock and sends its
+   marker and TRAIN code, while B's pattern words from before B came up are
+   still on their way to A. B comes up on A's older SEE_LOCK words and takes
+   flit 0. A relocks on B's older pattern, records B's code and tile numbers
+   and goes up on B's next idle flit, in the session that A's TRAIN ends. Its
+   acknowledgement 0 lies outside A's empty window.
+
 Core reset
    A goes up, sends flit 0 and is reset before B has read it, so A's marker
    and TRAIN word wait behind flit 0. A relocks on B's pattern, which B still
    sends as SEE_LOCK, and reaches SEE_LOCK itself. B goes up on flit 0 from
    before the reset and takes it, and B's acknowledgement 0 brings A up
    outside its empty window.
+
+With the guard at every drop, the traces of a withdrawal on a CRC error and
+on a received TRAIN no longer fail with only the withdrawal guard turned off,
+since each of them passes through a drop from up. Their counterexample runs
+therefore turn off the drop guard as well.
 
 Without the acknowledgement check the other checks find the same sessions,
 as tile numbers that disagree on the idle link or, when A has already sent its
@@ -291,9 +333,11 @@ Rules 1 to 4 and 14 are in "Link bring-up", the rest in the retry sections.
 13. Tiles still to be skipped when the link drops are forgotten, and the next
     bring-up computes R again. This is safe because the far transmit number is
     at least the old R.
-14. A side that stops sending SEE_LOCK while its link is down, and a side
-    after a core reset, records nothing of the far side for a guard longer
-    than the round trip to the far die and back (64 core cycles).
+14. A side that ends a session, by a drop of its link or by ceasing to send
+    SEE_LOCK while its link is down, and a side after a core reset, records
+    nothing of the far side for a guard longer than the round trip to the far
+    die and back (64 core cycles). A retrain request while down is one way of
+    ceasing to send SEE_LOCK.
 
 A further point is not checked by the models. After a core reset on one die
 its tile numbers restart at 0 while the far die's keep counting, so the resume
@@ -333,10 +377,14 @@ What the models leave out
 - Sizes: 2 flits per tile instead of 128, sequence numbers modulo 2 to 4
   (message model) and 8 (cycle model) instead of 64, tile numbers modulo 3
   instead of 4,096, and at most three words in flight each way.
-- The drop after 16 consecutive CRC errors, lock loss through ``rx_rst_n``,
-  and words lost by a crossing FIFO overflow. A corrupted word only becomes a
-  CRC error, never another valid pattern word. A withdrawal therefore follows
-  only a CRC error or a received TRAIN code, never a loss of lock.
+- The count of 16 CRC errors. A drop from up and a retrain while down are
+  nondeterministic events, each bounded to one per run, and no run has both.
+  A retrain is only requested as a corrupted word is read.
+- A loss of lock while the link is down, the emptied crossing FIFO after
+  ``rx_rst_n``, and words lost by a crossing FIFO overflow. A lock loss while
+  up keeps the lanes locked until a TRAIN code word has left, as on any other
+  drop, so words received in that time are ignored rather than searched. A
+  corrupted word only becomes a CRC error, never another valid pattern word.
 - Bit and word alignment of the lanes. Lock is two markers with only pattern
   words between them.
 - Timing. Either side of the message model may send or stay silent at will,
@@ -359,5 +407,5 @@ What the models leave out
   without core resets and without corrupted words while a side is down. Every
   other message run carries data from A to B, with acknowledgements both ways.
 - No run with three words in flight has a window above 1, and no run
-  with three words in flight has both a core reset and a corrupted word while
-  a side is down.
+  with three words in flight combines two of a core reset, a corrupted word
+  while a side is down and a link drop from up.

@@ -1,13 +1,14 @@
 SHELL := /bin/bash
 BUILD := ../build/model
 THREADS := 4
-TIME_LIMIT := 300
+TIME_LIMIT := 900
 MEMORY_LIMIT_KB := 8000000
 CFLAGS := -O2 -mcx16
 
 # RUNS
 # Each run is a model with some of its constants overridden (NAME=VALUE).
-CHECKS := link_reset link_both link_deep link_withdraw link_deep_reset tx_pipeline
+CHECKS := link_reset link_both link_deep link_withdraw link_deep_reset link_drop_guard \
+          link_down_retrain tx_pipeline
 
 link_reset.model := retry_link
 link_reset.set :=
@@ -24,6 +25,12 @@ link_withdraw.set := CHAN_DEPTH=3 RESETS=0 SEQ_MOD=2 WINDOW=1 BOUND_DOWN_ERRORS=
 link_deep_reset.model := retry_link
 link_deep_reset.set := CHAN_DEPTH=3 RESETS=1 SEQ_MOD=2 WINDOW=1 BOUND_DOWN_ERRORS=true DOWN_ERRORS=0
 
+link_drop_guard.model := retry_link
+link_drop_guard.set := CHAN_DEPTH=3 RESETS=0 SEQ_MOD=2 WINDOW=1 BOUND_DOWN_ERRORS=true DOWN_ERRORS=0 DROPS=1
+
+link_down_retrain.model := retry_link
+link_down_retrain.set := CHAN_DEPTH=3 RESETS=0 SEQ_MOD=2 WINDOW=1 BOUND_DOWN_ERRORS=true DOWN_ERRORS=1 RETRAINS=1
+
 tx_pipeline.model := tx_pipeline
 tx_pipeline.set :=
 
@@ -34,7 +41,7 @@ MISALIGNED := settled link agrees on tiles|tile taken out of order|flit taken fr
 STALE_ACK := acknowledgement outside the window|flit released that the far receiver did not take
 COUNTEREXAMPLES := cex_header_crc cex_reset_no_drop cex_silent_reset cex_pattern_in_train \
                    cex_train_kept cex_error_kept cex_error_no_guard cex_train_no_guard \
-                   cex_reset_no_guard cex_new_during_read
+                   cex_reset_no_guard cex_drop_no_guard cex_new_during_read
 
 cex_header_crc.model := retry_link
 cex_header_crc.set := HEADER_NEEDS_CRC=false
@@ -61,16 +68,20 @@ cex_error_kept.set := FORGET_ON_ERROR=false
 cex_error_kept.expect := $(MISALIGNED)
 
 cex_error_no_guard.model := retry_link
-cex_error_no_guard.set := $(link_withdraw.set) WITHDRAW_GUARD=false
+cex_error_no_guard.set := $(link_withdraw.set) WITHDRAW_GUARD=false DROP_GUARD=false
 cex_error_no_guard.expect := $(STALE_ACK)|$(MISALIGNED)
 
 cex_train_no_guard.model := retry_link
-cex_train_no_guard.set := $(link_deep_reset.set) WITHDRAW_GUARD=false
+cex_train_no_guard.set := $(link_deep_reset.set) WITHDRAW_GUARD=false DROP_GUARD=false
 cex_train_no_guard.expect := $(STALE_ACK)|$(MISALIGNED)
 
 cex_reset_no_guard.model := retry_link
 cex_reset_no_guard.set := $(link_deep_reset.set) RESET_GUARD=false
 cex_reset_no_guard.expect := $(STALE_ACK)|$(MISALIGNED)
+
+cex_drop_no_guard.model := retry_link
+cex_drop_no_guard.set := $(link_drop_guard.set) DROP_GUARD=false
+cex_drop_no_guard.expect := $(STALE_ACK)|$(MISALIGNED)
 
 cex_new_during_read.model := tx_pipeline
 cex_new_during_read.set := NEW_WAITS_FOR_READ=false

@@ -9,12 +9,14 @@ const
   DATA_FROM_B: false;         -- false leaves B sending only idle flits
   BOUND_DOWN_ERRORS: false;
   DOWN_ERRORS: 1;             -- corrupted words received while down, when bounded
+  DROPS: 0;                   -- link drops from up by a loss of lock or 16 CRC errors
+  RETRAINS: 0;                -- retrains while down and locked, after a CRC error
 
 -- RULE VARIANTS
 -- The first two are rules of the specification, turned off only to show that
 -- the checks find design review findings R1 and R3. The next four are the
 -- bring-up rules that the message model needed (Protocol models, rule changes),
--- and the last two are the guard of Link bring-up.
+-- and the last three are the guard of Link bring-up.
   HEADER_NEEDS_CRC: true;     -- false believes the acknowledgement of a corrupted flit
   RESET_DROPS_LINK: true;     -- false restarts the retry state on a core reset without a drop
   TRAIN_FIRST: true;          -- a TRAIN code word leaves before the code changes
@@ -23,6 +25,7 @@ const
   FORGET_ON_ERROR: true;      -- so does a CRC error while the link is down
   WITHDRAW_GUARD: true;       -- after a withdrawal nothing of the far side is recorded for a round trip
   RESET_GUARD: true;          -- nor after a core reset
+  DROP_GUARD: true;           -- nor after a link drop from up
 
 type
   die_t: 0..1;
@@ -96,6 +99,8 @@ var
   side: array[die_t] of side_t;
   chan: array[die_t] of chan_t;   -- chan[d] carries words into die d
   resets_left: 0..RESETS;
+  drops_left: 0..DROPS;
+  retrains_left: 0..RETRAINS;
   down_errors_left: 0..DOWN_ERRORS;
 
 -- PROCEDURES
@@ -271,6 +276,12 @@ begin
   clear_far(d);
 end;
 
+procedure drop(d: die_t);
+begin
+  go_down(d);
+  if DROP_GUARD then start_guard(d); endif;
+end;
+
 -- TRANSMIT SIDE
 procedure start_replay(d: die_t);
 begin
@@ -410,7 +421,7 @@ begin
     switch w.kind
     case MARKER, TX_TILE, RX_TILE:
     case CODE:
-      if w.code != SEE_LOCK then go_down(d); endif;
+      if w.code != SEE_LOCK then drop(d); endif;
     case FLIT:
       retry_receive(d, w, refuse);
     endswitch;
@@ -446,12 +457,16 @@ begin
 end;
 
 -- A side that stops sending SEE_LOCK while down starts its guard.
-procedure arrive(d: die_t; w: word_t; bad: boolean; refuse: boolean);
+procedure arrive(d: die_t; w: word_t; bad: boolean; refuse: boolean; retrain: boolean);
 var see_lock: boolean;
 begin
   hear(d, w);
   see_lock := !side[d].up & link_code(d) = SEE_LOCK;
   receive(d, w, bad, refuse);
+  if retrain then
+    side[d].retrain := true;
+    side[d].train_sent := false;
+  endif;
   if WITHDRAW_GUARD & see_lock & !side[d].up & link_code(d) != SEE_LOCK then
     start_guard(d);
   endif;
@@ -567,14 +582,17 @@ ruleset d: die_t do
     begin
       w := chan[d].words[0];
       pop(d);
-      arrive(d, w, false, refuse);
+      arrive(d, w, false, refuse, false);
     endrule;
   endruleset;
 
-  ruleset garbage: seq_t do
+  -- The 16th CRC error in a row while down with the lanes locked requests a
+  -- retrain. The model allows it on any corrupted word, within RETRAINS.
+  ruleset garbage: seq_t; retrain: boolean do
     rule "receive corrupted word"
       chan[d].count > 0 & (HEADER_NEEDS_CRC -> garbage = 0)
       & !(BOUND_DOWN_ERRORS & !side[d].up & down_errors_left = 0)
+      & (retrain -> (retrains_left > 0 & !side[d].up & side[d].locked & !side[d].retrain))
     ==>
     var w: word_t;
     begin
@@ -583,12 +601,25 @@ ruleset d: die_t do
       if BOUND_DOWN_ERRORS & !side[d].up then
         down_errors_left := down_errors_left - 1;
       endif;
+      if retrain then
+        retrains_left := retrains_left - 1;
+      endif;
       if !HEADER_NEEDS_CRC & side[d].up & w.kind = FLIT then
         take_ack(d, garbage);
       endif;
-      arrive(d, w, true, false);
+      arrive(d, w, true, false, retrain);
     endrule;
   endruleset;
+
+  -- A loss of lock, or the 16th CRC error in a row, while the link is up. The
+  -- lanes are retrained after the TRAIN code has left, as on any other drop.
+  rule "link drop"
+    drops_left > 0 & side[d].up
+  ==>
+  begin
+    drops_left := drops_left - 1;
+    drop(d);
+  endrule;
 
   rule "guard ends"
     side[d].guard & round_trip_done(d)
@@ -657,6 +688,8 @@ begin
     chan[d].count := 0;
   endfor;
   resets_left := RESETS;
+  drops_left := DROPS;
+  retrains_left := RETRAINS;
   down_errors_left := DOWN_ERRORS;
 end;
 
