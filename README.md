@@ -12,32 +12,39 @@ The design has two levels: the port partition `idx_port`, hardened once and
 placed four times, and the top `gamboge_idx` with the write crossbar, the
 reorder buffer, the read rotator, the link scheduler and the register port.
 
-![Routed top gamboge_idx of run release_1_0: the four partitions along the south edge, the corridor above them and the sixteen reorder SRAMs along the north edge](runs/release_1_0/final.png)
+![Routed top gamboge_idx of run guard_build_2: the four partitions along the south edge, the corridor above them and the sixteen reorder SRAMs along the north edge](runs/guard_build_2/final.png)
 
-**Status: release 1.0, made from commit 25a618f (run release_1_0).** One
-`make signoff` from a clean clone with an empty build folder built both
-levels to GDS, the timing ECO included, and gave SIGNOFF PASS at the
-partition `idx_port` (28 checks) and at the top `gamboge_idx` (29 checks),
-and every own check passed on that layout. `signoff run --release` then
-passed on both levels, and `make handoff` built the hand-off views from
-it. The figures below are those of run release_1_0 unless another run is
-named. What stays open is listed under Closed and open.
+**Status: both levels signed off at commit 6a5dba7 (partition at b644a09) (run
+guard_build_2), with the layout built from commit 977a942; not a release.**
+One `make final-gamboge_idx THREADS=10` from a clean clone with an empty
+build folder built both levels to GDS, the timing ECO included. Sign-off gave
+SIGNOFF PASS at the partition `idx_port` (27 checks) and at the top
+`gamboge_idx` (28 checks), every own check passed on that layout, and
+`make handoff THREADS=10` ran on that build (its result is in
+runs/guard_build_2.rst). The later commits change only the
+bench, the models and documents, none of the flow's stage inputs. This layout
+holds the bring-up guard at every end of a link session, the retrain after 16
+CRC errors while down, and the partition's M6 band up to its north edge with
+spare cells and fill. The figures below are those of run guard_build_2 unless
+another run is named. `signoff run --release` was not run and no second build
+repeats this one, so release 1.0 (commit 25a618f) stays the last release.
+What stays open is listed under Closed and open.
 
 Since release 1.0 the flow has changed (section Toward release 1.1):
 synthesis repeats from folder to folder, both levels' outlines are fixed,
 the top's outline is a make variable (`OUTLINE=band`, the release 1.0
 outline and the default, or `OUTLINE=wings`), the SRAM clock lead is set in
 the clock tree stage and the ECO only reports it, and the top's repair
-keeps every net within 80 um and 32 loads. The partition now leaves a band
-of M6 tracks across its width to the top, is timed with that band filled
-by grounded wires, and both levels hold spare cells. With the band, the
-wings outline of about 5:1 (attempt 5) passed global route with no
-overflow and no detour, but it has not been routed, and release 1.1 has
-not been made, so release 1.0 stays the released design and its figures
-are those of commit 25a618f. A `make signoff` of the band outline at
-commit 8485fd2 (run rebuild_band_1, a rebuild and not a release, without
-the band, spare cells and later changes) gave SIGNOFF PASS at both levels:
-top setup +15.6 ps, hold +5.6 ps, IR 2.16%.
+keeps every net within 80 um and 32 loads. The partition leaves a band of M6
+tracks across its width to the top, is timed with that band filled by
+grounded wires, and both levels hold spare cells. With the band, the wings
+outline of about 5:1 (attempt 5) passed global route with no overflow and
+no detour, but it has not been routed.
+
+No ECO or metal-change script or patch for an earlier layout exists: the ECO
+is the flow's own scripted stage (flow/common/stage_eco.tcl), which every
+build runs on its routed database, so nothing outside the build is needed for
+this layout.
 
 ## Release 1.0
 
@@ -66,12 +73,12 @@ that was fixed before this run; their records are in runs/.
 | SRAM clock lead in the clock tree stage | closed on the band outline: 30 ps on placement estimates became 40.0 to 56.8 ps ahead of the columns' flops after routing, and the ECO left the clock tree as built | runs/rebuild_band_1.rst |
 | long nets bounded in repair (80 um) | closed on the band outline: the ECO added no midway buffer and swapped one driver to SLVT (11 and 23 in release 1.0); its 52 misses before were on two wide select nets, split by location | runs/rebuild_band_1.rst |
 | wings outline, 537.192 x 111.24 um (4.83:1, 59,757 um2) | planned in the specification and reviewed (rows W1 to W6); attempts 1 to 4 failed at global route, attempt 5 passed it, below; not routed | runs/wings_attempt_5.rst |
-| M6 track band over the partitions | planned and reviewed (rows B1 to B4); the partition with the band (43.2 to 75.6 um) signed off, setup +2.5 ps, IR 0.32%, congestion as before; the band now reaches the north edge (76.68 um), and a partition with it has not been built | runs/wings_attempt_4.rst |
+| M6 track band over the partitions | closed on the band outline: planned and reviewed (rows B1 to B4); the partition with the band up to its north edge (43.2 to 76.68 um), spare cells and fill signed off in runs guard_build_1 and guard_build_2, and the own checks `partition-band` and `band-timing` passed on both | runs/guard_build_1.rst, runs/guard_build_2.rst |
 | partition timed with the band filled | closed in the flow: the ECO and the views' extraction add grounded wires on the 425 free tracks; the own check `band-timing` failed the partition of attempt 4 (SS setup -0.8 ps) and passed a partition rebuilt with the fill (+3.7 ps) | runs/wings_attempt_4.rst |
-| structural repair before the ECO | in the flow, not yet in a routed top: every net held to 32 loads (nets over 32 loads at placement 364 to 3, the clock nets), and the ECO repairs setup by sizing alone, which removes the RSZ-0074 stop (the routers of a fresh session hold no routes); shown at placement and on rebuild_band_1's ECO database | this commit's history (36ebb4b) |
-| spare cells | in the flow: 30 groups of nine cells (1.2%) in the partition, 45 at the top; own check `spare-cells` with a self-test; the partition with spares was built through routing, not with the band's fix | none yet |
+| structural repair before the ECO | closed: every net held to 32 loads (nets over 32 loads at placement 364 to 3, the clock nets), and the ECO repairs setup by sizing alone, which removes the RSZ-0074 stop; routed and signed off in runs guard_build_1 and guard_build_2 | runs/guard_build_2.rst |
+| spare cells | closed: 30 groups of ten cells in the partition (1.2%), 45 at the top (1.1%), signed off in runs guard_build_1 and guard_build_2; own check `spare-cells` with a self-test | runs/guard_build_2.rst |
 | floorplan checks in CI | closed: both outlines' top floorplans (die, partitions, SRAMs, channels, pin places and layer, M6 straps in the channels on the partition's pins) and the partition's band (blockage, no wiring, abstract open), each with a self-test | `make test` |
-| release 1.1 | not made: it needs one `make signoff` of the final commit (about 4 h) and a second build to show the top repeating | none |
+| release 1.1 | not made: it needs `signoff run --release` on a `make signoff` of its commit (about 4 h) and a second build to show the top repeating; runs guard_build_1 and guard_build_2 were single builds without `--release` | none |
 
 Attempts at the wings outline, each judged at global route (the
 specification, Wings outline, Attempts, gives the plan and what limits it):
@@ -96,43 +103,43 @@ to C8 and R17 to R24) or a failing test.
 | 553c39e | crossing FIFO of 6 entries on a mod-12 Gray code; configuration and slot-control inputs registered at the partition boundary; stage B of the read rotator holds each bank's selected half by its bank; egress buffer of four beats | review rows C1, C2, C3, C6 |
 | 1790b86 | the banks read the current rows in every cycle of a tile, so the drain's issue decision reaches no read enable | -187.9 ps into the read enables at global route (route_gamboge_idx_trial_3) |
 | 6f82d35 | sp_out_data from a head register; stage A selects from per-column registers; low_banks decoded beside the banks | -94.7 ps on sp_out_data after repair at global route (route_gamboge_idx_trial_4) |
+| c02caa8 | a 64-cycle guard after a withdrawal of SEE_LOCK while down and after a core reset, in which no far code or tile number is recorded | review row P6: a port came up on flits of a far session that its own LOCKED word had ended (bench `test=link_drop`) |
+| 977a942 | the guard also starts at every link drop; 16 consecutive CRC errors while down with the lanes locked request a retrain; a run of more than 16 ones gives the earliest marker window's phase | review rows G1 and G2: no guard after a drop from up; a lane locked one bit off after an error burst kept the link down until `rx_rst_n` (bench `test=skew`) |
 
-Figures of the flow's synthesis at SS in run release_1_0, every flop a scan flop:
+Figures of the flow's synthesis at SS in run guard_build_2, every flop a scan flop:
 
-| level | RTL | cells | cell area | SRAMs | die |
-|---|---|---|---|---|---|
-| idx_port | 553c39e | 22,750 in sign-off's count | 3,379 um2 | 3 x 64x64, 702 um2 | 100 x 76.68 um at 56% starting utilization |
-| gamboge_idx | 6f82d35 | 31,881 in sign-off's count | 4,457 um2 | 16 x 128x64, 4,494 um2 | 432 x 138.24 um |
+| level | RTL | cells | SRAMs | die |
+|---|---|---|---|---|
+| idx_port | 977a942 | 22,963 in sign-off's count | 3 x 64x64, 702 um2 | 100 x 76.68 um at 56% starting utilization |
+| gamboge_idx | 977a942 | 31,160 in sign-off's count | 16 x 128x64, 4,494 um2 | 432 x 138.24 um |
 
 ## Targets
 
-Every figure is from run release_1_0, built by `make signoff` from a
-clean clone of commit 25a618f (RTL of commit 6f82d35). Times at SS unless
-stated.
+Every figure is from run guard_build_2: `make final-gamboge_idx THREADS=10`
+from a clean clone of commit 977a942, signed off with `--record` at the
+commits named in the status. Times at SS unless stated. The release 1.0
+figures are in runs/release_1_0.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS | slack >= 0 in func and shift | idx_port +9.5 ps; top +17.4 ps on the tx_data output budgets and +24.5 ps on register paths | release_1_0 |
-| hold at SS and FF | slack >= 0 in func and shift | idx_port +8.0 ps; top +4.6 ps (FF, sp_in_data inputs) | release_1_0 |
-| flat timing (own check, both netlists, each level's parasitics) | slack >= 0 in func and shift at SS and FF | func: setup +9.5 ps, hold +12.8 ps at SS; setup +37.5 ps, hold +4.0 ps at FF; shift: hold +23.7 ps at SS, +4.0 ps at FF | release_1_0 |
-| tile interval (transpose) | 128 cycles | 128 | bench `test=workload` in sign-off, release_1_0 |
-| turnaround | at most 15 core cycles | 15 | bench `test=workload` in sign-off, release_1_0 |
-| Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` in sign-off, release_1_0 |
-| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat: insertion 449.1 ps, skew 61.3 ps across the hierarchy and 21.0 ps in each partition at SS; 291.2, 55.4 and 16.5 ps at FF | release_1_0 |
-| rx_clk insertion, skew | 250 ps; 15 ps in a lane, 40 ps in a port | flat, from the top pin: at most 121.6 ps, 2.0 ps in a lane, 4.9 ps across a port at SS; 68.4, 2.2 and 5.5 ps at FF | release_1_0 |
-| receive window at the pins | 260 ps each side of the rx_clk edge | capture setup 221.2 to 224.5 ps and hold 197.3 to 201.0 ps a lane at SS; 231.0 to 234.6 and 211.5 to 215.6 ps at FF | release_1_0 (lane report) |
-| transmit lanes against tx_clk | within +/-80 ps at SS and FF | every bit -17.3 to -1.0 ps from its clock at SS, -12.7 to -5.0 ps at FF | release_1_0 (lane report) |
-| SLVT share | at most 32% | 0.3% of the 132,717 placed cells of all five levels (top 0.5%, partition 0.2%) | release_1_0 |
-| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.30% (VDD), 0.36% (VSS); top 2.01% (VDD), 2.15% (VSS) | release_1_0 |
-| slew | 320 ps on every pin | met at both levels, SS and FF (worst 301.2 ps in the partition, 316.1 ps at the top) | release_1_0 |
-| DRC, LVS | clean | clean at both levels | release_1_0 |
-| partition starting utilization | 56% | 56% (100 x 76.68 um) | release_1_0 |
-| partition die area | at most 8,200 um2 | 7,668 um2 | release_1_0 |
-| top die area | at most 60,000 um2 | 59,720 um2 (432 x 138.24 um) | release_1_0 |
-| channels between partitions | at most 10 um | 8 um | release_1_0 |
-| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,750 synthesized; top 31,881 synthesized; placed 23,729 a partition and 37,801 at the top, 132,717 in all (a third over the estimate, see the specification's Sizes) | release_1_0 |
-| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: the partition and the band of corridor and SRAMs above it need about 135 um of height at any width, see the specification's Band outline; the wings outline of 4.83:1 passed global route in its fifth attempt but is not routed, see Toward release 1.1) | release_1_0, wings_attempt_1 to wings_attempt_5 |
-| top power | reported | 274.9 mW at sign-off's corner on the workload, each partition at 32.5 mW | release_1_0 |
+| setup at SS | slack >= 0 in func and shift | idx_port +10.9 ps; top +18.7 ps | guard_build_2 |
+| hold at SS and FF | slack >= 0 in func and shift | idx_port +8.7 ps (FF); top +5.2 ps (FF) | guard_build_2 |
+| flat timing (own check, both netlists, each level's parasitics) | slack >= 0 in func and shift at SS and FF | func: setup +10.9 ps, hold +7.5 ps at SS; setup +37.3 ps, hold +5.2 ps at FF; shift: hold +41.6 ps at SS, +5.2 ps at FF | guard_build_2 |
+| tile interval (transpose) | 128 cycles | 128 | bench `test=workload` in sign-off, guard_build_2 |
+| turnaround | at most 15 core cycles | 15 | bench `test=workload` in sign-off, guard_build_2 |
+| Galois-scatter tile interval | reported | 154 (TX_GAP 16) | bench `test=galois` in sign-off, guard_build_2 |
+| core_clk insertion, skew | 600 ps; 100 ps across the hierarchy, 80 ps in a partition | flat at SS: insertion 448.1 ps, skew 51.1 ps across the hierarchy and 34.3 ps in each partition | guard_build_2 |
+| rx_clk, receive window, transmit skew | 250 ps insertion; 260 ps each side of the rx_clk edge; +/-80 ps | lane report PASS at SS and FF on every lane | guard_build_2 (lane report) |
+| SLVT share | at most 32% | 0.2% of 138,321 cells of all five levels | guard_build_2 |
+| static IR drop | 0.5% in the partition, 2.5% at the top | idx_port 0.34% (VDD), 0.36% (VSS); top 2.03% (VDD), 2.17% (VSS) | guard_build_2 |
+| slew | 320 ps on every pin | met at both levels, SS and FF (worst 312.9 ps in the partition, 301.0 ps at the top) | guard_build_2 |
+| DRC, LVS | clean | clean at both levels | guard_build_2 |
+| partition die area | at most 8,200 um2 | 7,668 um2 | guard_build_2 |
+| top die area | at most 60,000 um2 | 59,720 um2 (432 x 138.24 um) | guard_build_2 |
+| channels between partitions | at most 10 um | 8 um | guard_build_2 |
+| size | about 20,000 cells a partition, 18,000 at the top; about 98,000 placed in all | partition 22,963 synthesized, 24,367 placed; top 31,160 synthesized, 40,853 placed | guard_build_2 |
+| outline | about 5:1 | 432 x 138.24 um, 3.1:1 (unmet: cause in the specification's Band outline; the wings outline passed global route in attempt 5 but is not routed) | guard_build_2, wings_attempt_1 to wings_attempt_5 |
+| top power | reported | 277.1 mW at sign-off's corner on the workload, each partition at 32.7 mW | guard_build_2 |
 
 ## Closed and open
 
@@ -176,7 +183,21 @@ Closed:
   self-test among them. Later commits change only documents and run
   records.
 
+- Bring-up: the guard at every end of a link session and the retrain after
+  16 consecutive CRC errors while down (review rows G1 and G2), laid out,
+  signed off and handed off in run guard_build_2; the hand-off constraints
+  are plain SDC written from the final database and each loads alone
+  (`make handoff`, HANDOFF SDC check).
+- `make model` at commit 6a5dba7: all eight runs pass (link_deep 318 s),
+  and `make -C model counterexamples` finds all eleven.
+- CI from a clean clone with an empty HOME: 19 passed, 0 failed, 12.7 min
+  (commit 6a5dba7, beside the layout run). Later commits change only
+  documents and run records.
+
 Open:
+- The bench's case for the guard at a drop (16 cycles added each way,
+  `test=skew`) passes before the fix as well; the model's counterexample
+  cex_drop_no_guard is the test that fails without it (review row G1).
 - Release 1.1 is not made. It needs one `make signoff` from a clean
   checkout of its commit (about 4 h), `signoff run --release` on both
   levels, `make handoff`, `make model`, and a second build in another
@@ -190,12 +211,6 @@ Open:
   the band outline stays the default.
 - On the wings outline no layout was routed, so the SRAM clock lead on
   routed wires and review row W5 stay open for it.
-- The partition with the band up to its north edge, the spare cells and the
-  fill together have not been built: the partition was signed off with the
-  shorter band and no spares (wings_attempt_4), built with spares but
-  without the band's fix, and built with the fill but without spares. The
-  new own checks `band-timing`, `partition-band` and `spare-cells` have run
-  on those builds and their self-tests, not yet in a `make signoff`.
 - The stages count the thread count among their settings, so `make
   handoff` must be given the THREADS of the `make signoff` before it, or
   it rebuilds every stage.
@@ -218,6 +233,13 @@ Known weaknesses, kept as listed:
   buffers and the detailed placer then crashed (signal 11); the ECO keeps
   the plain limit and swaps slow drivers to SLVT instead (run
   final_gamboge_idx_5).
+- Two new mutants of `link_control.sv` survive at the partition in run
+  guard_build_2 (27 of 30 and 18 of 20 caught): the error count's clear at a
+  drop and while sending TRAIN stuck at 0 (line 91), and `is_code` stuck at
+  0 in the far receive tile flag (line 134). No bench check kills them yet.
+  At the top, 28 of 30 and 19 of 20 were caught (survivors
+  `write_crossbar_group.sv` line 34, `rx_deskew.sv` line 101 and
+  `rx_check.sv` line 54, below).
 - The clock-gate enable and the third replay SRAM's write enable survive as
   mutants at the partition (28 of 30 and 19 of 20 caught in run
   release_1_0, whose three survivors are these two and the next): the enable is tied high, and extra writes
@@ -267,7 +289,7 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make signoff THREADS=N SIGNOFF_CORES=M`, `make handoff THREADS=N` | every level from a clean build (`make clean` first), the partition's sign-off beside the top's build, the top's sign-off, then the own checks side by side with one log each in build/checks (among them the band check on the routed partition and its abstract, `make -f scripts/checks.mk partition-band`) (SIGNOFF_FLAGS=--record writes runs/signoff.csv); the hand-off of both levels in build/handoff (GDS, LEF, SS and FF timing views, netlist, signoff's SS and FF parasitics, and each SDC mode at SS and FF as plain SDC written from the final database) with a MANIFEST of the commands that made each file, which stops if signoff has not written the parasitics or if an SDC, read alone on the delivered netlist, does not time it as the flow's constraints do. Give `make handoff` the THREADS of the build, since the stages count it among their settings |
 | `make -f scripts/checks.mk lane-report`, `lane-report-selftest` | receive capture slack and transmit pin skew of every lane at SS and FF, with the rx_clk insertion and skew, from signoff's parasitics into build/lane_report; the self-test shows that a missing SPEF, a lane removed from a table, an unreadable figure and a missing lane each fail |
 | `make -f scripts/checks.mk spare-cells`, `spare-cells-selftest` | the spare cells in each level's final DEF (PARTITION_ODB and TOP_ODB name the databases beside them) by type and by quarter of the core; it fails on a level with none or without one of the types. The self-test shows that a DEF without spares, one without XOR2 spares, an unreadable component and a missing DEF each fail |
-| `make model` | the Murphi models of the link protocol (outside CI, about 12 minutes at four threads) |
+| `make model` | the Murphi models of the link protocol (outside CI, about 20 minutes at four threads) |
 | `make -f scripts/checks.mk xcheck-rtl` | four-state check that no control output is unknown after reset |
 
 The documents are in doc/: the specification (plan.rst), the interface note,
