@@ -9,7 +9,9 @@ and connect the block. Ports and registers are defined in the interface note.
 
 The figures below are those of run release_1_0, the release 1.0 layout of
 both levels from one ``make signoff`` on a clean checkout, unless another
-run is named.
+run is named. The current hand-off comes from run guard_build_2, whose
+layout keeps the same outline, pins and floorplan. Its timing, clock, IR and
+power figures are in the README's targets table and in the run's record.
 
 Outline
 -------
