@@ -86,8 +86,8 @@ picture.
      - 276.9 mW
      - 277.1 mW
 
-``make handoff THREADS=10`` was still checking the hand-off SDCs when this
-record was first written; its result follows below once it ended.
+``make handoff THREADS=10`` then ran on this build in 13 minutes and ended
+with ``HANDOFF SDC PASS: 8 files``.
 
 
 Not run or open

@@ -20,8 +20,9 @@ One `make final-gamboge_idx THREADS=10` from a clean clone with an empty
 build folder built both levels to GDS, the timing ECO included. Sign-off gave
 SIGNOFF PASS at the partition `idx_port` (27 checks) and at the top
 `gamboge_idx` (28 checks), every own check passed on that layout, and
-`make handoff THREADS=10` ran on that build (its result is in
-runs/guard_build_2.rst). The later commits change only the
+`make handoff THREADS=10` built the hand-off from that build in 13 minutes,
+each mode's constraints as plain SDC that load alone (HANDOFF SDC PASS, 8
+files). The later commits change only the
 bench, the models and documents, none of the flow's stage inputs. This layout
 holds the bring-up guard at every end of a link session, the retrain after 16
 CRC errors while down, and the partition's M6 band up to its north edge with
