@@ -442,6 +442,8 @@ module far_die #(
       end
       far_status[PORT].dut_sending_flits = 0;
       if (kind == WORD_CODE) begin
+        if (!train_due && value == CODE_TRAIN && far_status[PORT].dut_code != CODE_TRAIN)
+          far_status[PORT].dut_retrains++;
         if (train_due && value != CODE_TRAIN)
           fail($sformatf("%s: code %0d is the first code after the link went down, TRAIN expected",
                          port_text(), value));
@@ -454,8 +456,11 @@ module far_die #(
         end
         if (value != CODE_TRAIN && far_status[PORT].dut_code == CODE_TRAIN)
           far_status[PORT].dut_lock_seen_time = $realtime;
-        if (value != CODE_SEE_LOCK && word_launch > hold_start && word_launch < hold_end)
+        if (value != CODE_SEE_LOCK && word_launch > hold_start && word_launch < hold_end) begin
+          if (!hold_armed)
+            far_status[PORT].holds_armed++;
           hold_armed = 1;
+        end
         if (value == CODE_SEE_LOCK && hold_armed && word_launch < hold_end)
           fail($sformatf("%s: design sent SEE_LOCK at %0.3f ns after the far reset's TRAIN, before the far receive tile word sent from %0.3f ns",
                          port_text(), word_launch, hold_end));
@@ -632,6 +637,13 @@ module far_die #(
     deliver(header[14], word[127:0]);
   endfunction
 
+  function automatic void hold_rx_tile(input int length);
+    rx_hold_left = length + 4 * far_knobs[PORT].late_rx_tile;
+    hold_start = $realtime;
+    hold_end = $realtime + real'(rx_hold_left) * period_ns;
+    hold_armed = 0;
+  endfunction
+
   function automatic void receive_down(input word_kind_t kind, input int value,
                                        input logic [159:0] word);
     bit see_lock_before;
@@ -663,10 +675,7 @@ module far_die #(
       // design holds only the far receive number recorded before the reset. Once the design
       // has answered the reset's TRAIN code, it must send LOCKED until the word returns.
       if (far_knobs[PORT].late_rx_tile > 0) begin
-        rx_hold_left = length + 4 * far_knobs[PORT].late_rx_tile;
-        hold_start = $realtime;
-        hold_end = $realtime + real'(rx_hold_left) * period_ns;
-        hold_armed = 0;
+        hold_rx_tile(length);
         if (see_lock_codes_sent == 0)
           far_status[PORT].late_rx_resets_down++;
       end
@@ -796,10 +805,23 @@ module far_die #(
   function automatic void make_pattern(output logic [159:0] lanes);
     logic [15:0] word;
     int          code;
+    int          length;
     code = current_code();
     if ((pattern_phase & 3) == 3 && rx_hold_left > 0) begin
       word = pattern_word(2, code, my_tx_tile(), rx_tile);
       far_status[PORT].rx_tile_words_held++;
+    end else if ((pattern_phase & 3) == 2 && code != CODE_TRAIN && far_knobs[PORT].lost_tx_reset) begin
+      // The design reads the code and then the receive tile word, as when its crossing FIFO
+      // refuses the transmit tile word. The reset restarts the pattern before the next slot.
+      word = pattern_word(3, code, my_tx_tile(), rx_tile);
+      far_knobs[PORT].lost_tx_reset = 0;
+      far_status[PORT].lost_tx_resets_done++;
+      length = 16 + rand_below(8);
+      start_own_reset(length);
+      hold_rx_tile(length);
+      if (verbose)
+        note($sformatf("%s: far core reset after a LOCKED code and receive tile word without the transmit tile word",
+                       port_text()));
     end else begin
       word = pattern_word(pattern_phase, code, my_tx_tile(), rx_tile);
     end
@@ -1107,6 +1129,10 @@ module far_die #(
     if (far_knobs[PORT].flip_words > 0) begin
       if (far_knobs[PORT].flip_start > 0) begin
         far_knobs[PORT].flip_start--;
+      end else if (far_knobs[PORT].lock_markers > 0 && far_status[PORT].marker_time == $realtime) begin
+        far_knobs[PORT].lock_markers--;
+        if (far_knobs[PORT].lock_markers == 0)
+          far_knobs[PORT].flip_words = far_knobs[PORT].lock_tail;
       end else begin
         word[16 * far_knobs[PORT].flip_lane + far_knobs[PORT].flip_bit] ^= 1'b1;
         far_knobs[PORT].flip_words--;

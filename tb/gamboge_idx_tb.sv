@@ -935,6 +935,71 @@ module gamboge_idx_tb;
     end
   endtask
 
+  // CRC ERRORS ACROSS A RELOCK
+  // One lane bit is inverted in every far word from a few cycles before rx_rst_n, so the
+  // design counts some CRC errors while up and reads no valid word before its lanes lock
+  // again. The far die then sends exactly the three clean markers that the search locks on
+  // and inverts the next words. Only errors while down and locked count towards a retrain,
+  // so the design must retrain after 16 of them and not after 15. A CRC count equal to
+  // those words shows that the lock came at the last clean marker.
+  task automatic relock_errors(input int port, input int errors);
+    logic [31:0] value;
+    realtime     flipped;
+    int          up_errors;
+    int          retrains;
+    int          waited;
+    bit          retrained;
+    stay_up(0);
+    clear_port_counters(port);
+    retrains = far_status[port].dut_retrains;
+    flipped = far_status[port].last_flip_time;
+    far_knobs[port].flip_lane = 4;
+    far_knobs[port].flip_bit = 7;
+    far_knobs[port].flip_start = 0;
+    far_knobs[port].flip_words = 100000;
+    while (far_status[port].last_flip_time == flipped)
+      @(negedge core_clk);
+    cycles(14);
+    set_rx_reset(port, 0);
+    cycles(20);
+
+    // errors while up, with the drop by the reset alone
+    reg_read(ADDR_PORT_STATUS + port, value);
+    up_errors = int'(value[31:24]);
+    if (up_errors == 0 || up_errors > 15 || value[15:8] != 8'd1 || value[0])
+      fail($sformatf("port %0d: PORT_STATUS%0d is %h after rx_rst_n in a run of CRC errors, 1 to 15 errors and one drop expected",
+                     port, port, value));
+    reg_write(ADDR_PORT_STATUS + port, 32'h0);
+    set_port_baseline(port);
+    set_rx_reset(port, 1);
+    cycles(10);
+
+    // lock on the clean markers, then errors only
+    far_knobs[port].lock_tail = errors;
+    far_knobs[port].lock_markers = 3;
+    waited = 0;
+    while (far_knobs[port].lock_markers > 0 || far_knobs[port].flip_words > 0) begin
+      @(negedge core_clk);
+      if (++waited > 400)
+        fail($sformatf("port %0d: the far die did not finish its clean markers and %0d inverted words", port,
+                       errors));
+    end
+    cycles(60);
+    retrained = (far_status[port].dut_retrains != retrains);
+    note($sformatf("port %0d: %0d CRC errors while up, rx_rst_n, then %0d after the relock, retrain %0d",
+                   port, up_errors, errors, retrained));
+    if (retrained && errors < 16)
+      fail($sformatf("port %0d retrained after %0d CRC errors in a row while down and locked, %0d more counted while up before the drop",
+                     port, errors, up_errors));
+    if (!retrained && errors >= 16)
+      fail($sformatf("port %0d did not retrain after %0d CRC errors in a row while down and locked", port, errors));
+    reg_read(ADDR_PORT_STATUS + port, value);
+    if (int'(value[31:24]) != errors)
+      fail($sformatf("port %0d: %0d CRC errors counted after the relock, %0d words were inverted after the lock marker",
+                     port, value[31:24], errors));
+    wait_links_up(4000);
+  endtask
+
   task automatic test_link_errors();
     logic [31:0] value;
     realtime write_start;
@@ -1123,6 +1188,8 @@ module gamboge_idx_tb;
     for (int p = 0; p < 4; p++)
       clear_port_counters(p);
     fifo_overflow();
+    relock_errors(1, 15);
+    relock_errors(1, 16);
 
     // every link retrained, then transposes at full rate
     stay_up(0);
@@ -2156,6 +2223,37 @@ module gamboge_idx_tb;
       fail($sformatf("port %0d: no far core reset with a late receive tile word came with the design down", port));
   endtask
 
+  // A far core reset long enough for the design's session guard to end, then the far die's
+  // first LOCKED code and receive tile word reach the design without the transmit tile word,
+  // and a second far core reset follows at once. The second reset's TRAIN code clears the
+  // receive tile number recorded before it, and the new one is sent late_rx periods after
+  // the reset. The design must send LOCKED until that word has come.
+  task automatic lost_tile_word_reset(input int port, input int late_rx);
+    int done;
+    int armed;
+    int waited;
+    stay_up(0);
+    done = far_status[port].lost_tx_resets_done;
+    armed = far_status[port].holds_armed;
+    far_knobs[port].late_rx_tile = late_rx;
+    far_knobs[port].lost_tx_reset = 1;
+    far_knobs[port].core_reset = 1;
+    cycles(100);
+    far_knobs[port].core_reset = 0;
+    waited = 0;
+    while (far_status[port].lost_tx_resets_done == done) begin
+      @(negedge core_clk);
+      if (++waited > 400)
+        fail($sformatf("port %0d: no LOCKED period without its transmit tile word after the far core reset", port));
+    end
+    wait_links_up(4000);
+    far_knobs[port].late_rx_tile = 0;
+    note($sformatf("port %0d: far core reset after a LOCKED code and receive tile word without the transmit tile word, %0d held receive tile words answered with LOCKED",
+                   port, far_status[port].holds_armed - armed));
+    if (far_status[port].holds_armed == armed)
+      fail($sformatf("port %0d: the design sent no LOCKED code while the far receive tile word was held", port));
+  endtask
+
   // The far die comes up on the design's SEE_LOCK while one of its own pattern words, sent
   // about 10 cycles before, reaches the design as a CRC error or, with train set, as a TRAIN
   // code on every lane. The design falls back to LOCKED and so ends the far session while
@@ -2275,6 +2373,7 @@ module gamboge_idx_tb;
     far_reset_on_see_lock(1, 0, 0);
     far_reset_on_see_lock(2, 1, 0);
     far_reset_on_see_lock(3, 0, 12);
+    lost_tile_word_reset(1, 12);
     see_lock_fallback(0, 0);
     see_lock_fallback(2, 1);
 

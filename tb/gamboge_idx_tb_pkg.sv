@@ -71,6 +71,9 @@ package gamboge_idx_tb_pkg;
     int              flip_start;     // steps before the first of them
     int              flip_lane;
     int              flip_bit;
+    int              lock_markers;   // markers of a flip run sent clean, so that the design's lanes can lock
+    int              lock_tail;      // words of the run still inverted after the last of them
+    bit              lost_tx_reset;  // next LOCKED period without its transmit tile word, then a core reset
     int              delay_in;       // cycles added between the design's pins and our link logic
     int              delay_out;      // cycles added between our link logic and the design's pins
 
@@ -137,6 +140,9 @@ package gamboge_idx_tb_pkg;
     int      withdrawals;           // SEE_LOCK given up while down, each starting the guard
     int      tiles_dropped;         // own tiles left unfinished by a drop
     realtime last_flip_time;        // step that sent the last word with an inverted bit
+    int      dut_retrains;          // design TRAIN codes after LOCKED or SEE_LOCK, with no flit between
+    int      lost_tx_resets_done;
+    int      holds_armed;           // held receive tile words that the design answered with LOCKED
 
     // protocol errors of a faulty far die
     int      cut_seq;               // sequence number of the tile start sent inside a tile
