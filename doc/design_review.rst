@@ -270,7 +270,7 @@ errors.
      - A drop from up starts no guard, and the lane retrain after it is shorter than the round trip once delay is added between the dies. With 12 cycles added each way, a 46-bit skew and one side's ``rx_rst_n`` held for 16 cycles from its link-up, the other side came up on flits of a far session that its own TRAIN had ended, twice, and the link settled at 337.5 ns instead of about 256 ns. The same tiles were lost as without the fault, and no acknowledgement crossed sessions. It needs the two one-way latencies to sum to about 35 cycles or more, and did not show without added delay.
      - minor
      - Every end of a session starts the 64-cycle guard, a drop from up (``going_down``) as well as a withdrawal of SEE_LOCK and a core reset. The specification derives the guard for 16 cycles of PHY and package delay each way, which the interface note allows: a round trip of at most 56 cycles between two of these units.
-     - Murphi message model run link_drop_guard, with the counterexample run cex_drop_no_guard (acknowledgement outside the window with only the drop guard turned off); bench run ``test=skew`` with 16 cycles added each way and ``rx_rst_n`` held 16 cycles from 0 to 16 cycles after link-up. The bench case passes before the fix as well: its far die comes up about 14 cycles after a drop and its own receive path is 3 to 4 cycles, so the design never relocks on far pattern words of an ended session, and no added delay up to 48 cycles reproduced the case
+     - Murphi message model run link_drop_guard, with the counterexample run cex_drop_no_guard (acknowledgement outside the window with only the drop guard turned off); bench run ``test=skew`` with ``rx_rst_n`` held 16 cycles from 0 to 16 cycles after link-up. With 16 cycles added each way alone it passes before the fix as well, because that far die relocks about 14 cycles after a drop, so its pattern words of an ended session are gone before the design has relocked, and no added delay up to 48 cycles reproduced the case. The run then repeats the resets in 36 rounds with a slower far die, whose receive path is 1 to 5 cycles longer and whose lock takes 56 to 63 cycles after a drop, with 16 cycles added towards it and 16, 8 or 0 back. Its last pattern words before link-up then reach the design's pins up to 20 cycles after ``rx_rst_n``. Before the fix the design comes up on the ended far session in 8 of the 36 rounds when each is run alone, and the run stops at the first with ``port 2: design came up on the far session that its own code word ended at 1185.108 ns, before any far SEE_LOCK code since``. The far die starts its own guard at its drop, so the case needs its lock to end close to that guard. With the search started 51 or fewer cycles after the drop (lock at most 58 cycles after it), none of 2,448 rounds on port 2 at eight search starts showed it, while the same run sees the design's own lock 19 to 27 cycles after ``rx_rst_n``
    * - G2
      - A burst of bit errors on one lane during the lock search can lock that lane one bit late (0xFFFE followed by 0x2003 shows 17 ones). Every later word is then a CRC error, and while the link is down a CRC error only clears the recorded far values, so the lanes never retrain and the link stays down until ``rx_rst_n``. Bursts of 10, 12 and 14 cycles on bit 0 of lane 0 stuck 1, 3 and 6 of 25 start times, and 8 cycles or fewer none.
      - serious

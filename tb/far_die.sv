@@ -340,7 +340,7 @@ module far_die #(
     clear_retry();
     if (retrain) begin
       locked = 0;
-      retrain_wait = RETRAIN_CYCLES;
+      retrain_wait = (far_knobs[PORT].search_delay > 0) ? far_knobs[PORT].search_delay : RETRAIN_CYCLES;
       marker_seen = 0;
       since_marker = 0;
     end
@@ -353,6 +353,7 @@ module far_die #(
     ended_by_code = 0;
     far_status[PORT].up_count++;
     far_status[PORT].up_step = down_steps;
+    far_status[PORT].up_time = $realtime;
     if (far_knobs[PORT].up_resets > 0) begin
       far_knobs[PORT].up_resets--;
       reset_delay = 1 + rand_below(4);
@@ -417,8 +418,8 @@ module far_die #(
   function automatic void check_ingress_stall(input realtime seen_down, input realtime seen_up);
     realtime down;
     realtime up;
-    down = seen_down - far_knobs[PORT].delay_in * period_ns;
-    up = seen_up - far_knobs[PORT].delay_in * period_ns;
+    down = seen_down - (far_knobs[PORT].delay_in + far_knobs[PORT].receive_delay) * period_ns;
+    up = seen_up - (far_knobs[PORT].delay_in + far_knobs[PORT].receive_delay) * period_ns;
     foreach (ingress_times[i])
       if (ingress_times[i] > down + 10.0 * period_ns && ingress_times[i] < up - 10.0 * period_ns)
         fail($sformatf("%s: ingress beat taken at %0.3f ns while the link was down from %0.3f to %0.3f ns",
@@ -1050,6 +1051,7 @@ module far_die #(
   function automatic void step();
     logic [159:0] word;
     sample_t      sample;
+    int           latency;
 
     if (reset_delay > 0) begin
       reset_delay--;
@@ -1089,8 +1091,8 @@ module far_die #(
       far_knobs[PORT].start_delay = 0;
     end
 
-    while (samples.size() > 0 &&
-           samples[0].stamp <= $realtime - (rx_latency + far_knobs[PORT].delay_in) * period_ns) begin
+    latency = rx_latency + far_knobs[PORT].receive_delay + far_knobs[PORT].delay_in;
+    while (samples.size() > 0 && samples[0].stamp <= $realtime - latency * period_ns) begin
       sample = samples.pop_front();
       word_epoch = sample.epoch;
       word_launch = sample.stamp - 0.25 * period_ns;

@@ -1445,6 +1445,8 @@ module gamboge_idx_tb;
   // The far die holds back its share of a tile until the design's link is down, so that its
   // flits and the design's acknowledgements cross the drop that follows within a few cycles.
   // The design's own share is sent before, because its ports take ingress flits while down.
+  real late_pattern;   // cycles from the end of rx_rst_n to the far die's last pattern word before its link-up
+
   task automatic delayed_drop_round(input int port, input int offset, output bit ended);
     logic [31:0] value;
     int          counted;
@@ -1457,6 +1459,7 @@ module gamboge_idx_tb;
     int          downs;
     int          word_value;
     int          waited;
+    realtime     released;
     string       what;
     what = $sformatf("after rx_rst_n%0d from %0d cycles after link-up, %0d and %0d cycles added", port,
                      offset, far_knobs[port].delay_in, far_knobs[port].delay_out);
@@ -1494,7 +1497,15 @@ module gamboge_idx_tb;
     far_downs = far_status[port].down_count;
     downs = far_status[port].dut_down_events;
     rx_reset(port, 16);
+    released = $realtime;
     wait_drop_seen(port, downs);
+
+    // The far die is still in the session that the design's TRAIN code ends, and its last
+    // pattern word was launched in the step before its link-up.
+    late_pattern = (far_status[port].up_time - released) / period_ns + far_knobs[port].delay_out - 0.5;
+    if (verbose)
+      note($sformatf("port %0d: far pattern words of before its link-up at the pins until %0.1f cycles after rx_rst_n%0d",
+                     port, late_pattern, port));
     wait_links_up(4000);
     ended = (far_status[port].down_count != far_downs);
     if (verbose)
@@ -1516,13 +1527,15 @@ module gamboge_idx_tb;
   endtask
 
   task automatic set_added_delay(input int port, input int delay_in, input int delay_out,
-                                 input int spread);
+                                 input int spread, input int receive = 0, input int search = 0);
     int downs;
     stay_up(0);
     downs = far_status[port].dut_down_events;
     set_rx_reset(port, 0);
     far_knobs[port].delay_in = delay_in;
     far_knobs[port].delay_out = delay_out;
+    far_knobs[port].receive_delay = receive;
+    far_knobs[port].search_delay = search;
     for (int lane = 0; lane < 10; lane++)
       far_knobs[port].skew[lane] = lane[0] ? 6'(spread) : 6'd0;
     #(20 * period_ns);
@@ -1559,6 +1572,63 @@ module gamboge_idx_tb;
       fail("no rx reset after link-up came while the far die was up");
   endtask
 
+  // TEST: DROP FROM UP WITH A SLOW FAR DIE
+  // The far die's own paths add about 4 cycles one way (3.25 to take a design word, half a
+  // cycle to send), where the design's add about 11, and it relocks about 14 cycles after a
+  // drop. Here it takes 1 to 5 more cycles to receive and 56 to 63 cycles to relock, inside
+  // the 64 that bound a search. A lock that late ends about when the far die's own guard
+  // does, so it sends SEE_LOCK at once and keeps sending pattern words until the design's
+  // SEE_LOCK has crossed both ways. Those words still reach the design after an rx reset
+  // that follows its link-up, and a design that starts no guard at the drop relocks on them
+  // and comes up on flits of a far session that its own TRAIN code ends.
+  // Each case is a port, the cycles from the design's first flit to its rx reset, the cycles
+  // added back towards the design, the far die's added receive cycles and search delay, and
+  // the lane spread. The far die always gets 16 cycles added towards it.
+  // A design that relocks at once after rx_rst_n can record far pattern words that reach its
+  // pins 14 or more cycles after the end of the reset.
+  localparam int EXPOSED_CYCLES = 14;
+
+  task automatic slow_far_drop();
+    int    cases [$];
+    int    spreads [3] = '{31, 15, 0};
+    int    ended;
+    int    exposed;
+    real   latest;
+    bit    hit;
+    string text;
+    for (int offset = 0; offset <= 16; offset++)
+      cases = {cases, 2, offset, 16, 1 + 2 * (offset % 3), 56 - 2 * (offset % 2), spreads[offset % 3]};
+    for (int offset = 0; offset <= 16; offset += 2)
+      cases = {cases, 1, offset, 16, 4, 52, spreads[(offset / 2) % 3]};
+    for (int offset = 0; offset <= 16; offset += 4)
+      cases = {cases, 3, offset, 8, 5, 56, 31};
+    for (int offset = 0; offset <= 16; offset += 4)
+      cases = {cases, 0, offset, 0, 3, 56, 15};
+    if ($value$plusargs("slow=%s", text)) begin
+      cases = '{0, 0, 0, 0, 0, 0};
+      void'($sscanf(text, "%d,%d,%d,%d,%d,%d", cases[0], cases[1], cases[2], cases[3], cases[4], cases[5]));
+    end
+    ended = 0;
+    exposed = 0;
+    latest = -100.0;
+    for (int i = 0; i + 5 < cases.size(); i += 6) begin
+      set_added_delay(cases[i], 16, cases[i + 2], cases[i + 5], cases[i + 3], cases[i + 4]);
+      delayed_drop_round(cases[i], cases[i + 1], hit);
+      set_added_delay(cases[i], 0, 0, 0);
+      if (hit) begin
+        ended++;
+        if (late_pattern >= EXPOSED_CYCLES)
+          exposed++;
+        if (late_pattern > latest)
+          latest = late_pattern;
+      end
+    end
+    note($sformatf("%0d rx resets after link-up with a slow far die, %0d of them with the far die up when the design's TRAIN came, %0d of those with its earlier pattern words at the pins %0d or more cycles after rx_rst_n (at most %0.1f)",
+                   cases.size() / 6, ended, exposed, EXPOSED_CYCLES, latest));
+    if (exposed == 0 && cases.size() > 6)
+      fail("no rx reset after link-up left far pattern words of an ended session for the design's lock search");
+  endtask
+
   // Parts of the skew run alone, for short runs
   task automatic test_skew_part(input string part);
     q_min = 32'hFFFF_FFF1;
@@ -1570,6 +1640,8 @@ module gamboge_idx_tb;
     wait_traffic_done(10000);
     if (part == "lane_burst")
       lane_burst_lock();
+    else if (part == "slow_far_drop")
+      slow_far_drop();
     else
       delayed_drop();
   endtask
@@ -1632,6 +1704,7 @@ module gamboge_idx_tb;
 
     lane_burst_lock();
     delayed_drop();
+    slow_far_drop();
   endtask
 
   // TEST: RESETS ALONE, TOGETHER, AT THEIR MINIMUM LENGTHS
@@ -2662,6 +2735,7 @@ module gamboge_idx_tb;
       "far_errors":  test_far_errors();
       "lane_burst":  test_skew_part(test_name);
       "delayed_drop": test_skew_part(test_name);
+      "slow_far_drop": test_skew_part(test_name);
       default:       fail({"unknown test ", test_name});
     endcase
     finish_run(0);

@@ -76,6 +76,8 @@ package gamboge_idx_tb_pkg;
     bit              lost_tx_reset;  // next LOCKED period without its transmit tile word, then a core reset
     int              delay_in;       // cycles added between the design's pins and our link logic
     int              delay_out;      // cycles added between our link logic and the design's pins
+    int              receive_delay;  // cycles of our own receive path over the least
+    int              search_delay;   // cycles from a retrain to the start of our lock search, 0 for the default
 
     // protocol errors of a faulty far die
     int              cut_tile;       // this tile ends early with the next tile's start
@@ -135,6 +137,7 @@ package gamboge_idx_tb_pkg;
     int      resend_idles;          // idle flits between the two
     realtime marker_time;           // latest step that sent the marker
     int      up_step;               // steps from the latest drop to the latest link-up
+    realtime up_time;               // step of the latest link-up
     int      dut_fallbacks;         // link-ups on the design's SEE_LOCK that its next code word ended
     int      dut_tiles_skipped;     // design tiles skipped here by the resume rule
     int      withdrawals;           // SEE_LOCK given up while down, each starting the guard
