@@ -510,6 +510,26 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 0
      - 31,160 synthesized
      - 5,577.4
+   * - bench_signoff_1, idx_port
+     - 977a942 (bench of 1570a69)
+     - sign-off of the guard_build_2 layout; SIGNOFF PASS
+     - +10.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 22,963 synthesized
+     - 3,585.7
+   * - bench_signoff_1, gamboge_idx
+     - 977a942 (bench of 1570a69)
+     - sign-off of the guard_build_2 layout; SIGNOFF FAIL on levels only (run beside the partition's)
+     - +18.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 31,160 synthesized
+     - 5,577.4
 
 The record of each run is the .rst file of its name. Run clean_build_1_eco
 is recorded in clean_build_1.rst, and runs clean_build_3_eco and
@@ -519,5 +539,5 @@ report excerpts or a layout picture, they are in the folder of the same
 name.
 
 runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
-both levels in the sign-off of run guard_build_2.
+both levels in the sign-off of run bench_signoff_1.
 The sign-off check ``record`` compares later runs with them.

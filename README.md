@@ -14,21 +14,25 @@ reorder buffer, the read rotator, the link scheduler and the register port.
 
 ![Routed top gamboge_idx of run guard_build_2: the four partitions along the south edge, the corridor above them and the sixteen reorder SRAMs along the north edge](runs/guard_build_2/final.png)
 
-**Status: both levels signed off at commit 6a5dba7 (partition at b644a09) (run
-guard_build_2), with the layout built from commit 977a942; not a release.**
+**Status: the partition signed off at commit 1570a69 (run bench_signoff_1), on
+the layout of run guard_build_2, built from commit 977a942; not a release.**
 One `make final-gamboge_idx THREADS=10` from a clean clone with an empty
-build folder built both levels to GDS, the timing ECO included. Sign-off gave
-SIGNOFF PASS at the partition `idx_port` (27 checks) and at the top
-`gamboge_idx` (28 checks), every own check passed on that layout, and
+build folder built both levels to GDS, the timing ECO included, and
 `make handoff THREADS=10` built the hand-off from that build in 13 minutes,
 each mode's constraints as plain SDC that load alone (HANDOFF SDC PASS, 8
-files). The later commits change only the
-bench, the models and documents, none of the flow's stage inputs. This layout
-holds the bring-up guard at every end of a link session, the retrain after 16
-CRC errors while down, and the partition's M6 band up to its north edge with
-spare cells and fill. The figures below are those of run guard_build_2 unless
-another run is named. `signoff run --release` was not run and no second build
-repeats this one, so release 1.0 (commit 25a618f) stays the last release.
+files). Every own check passed on that layout. Run bench_signoff_1 signed
+off the same build again with the bench of commit 1570a69: SIGNOFF PASS at
+the partition `idx_port` (27 checks). The top's run beside it failed only
+its levels check, since the partition's run had not yet judged its GDS, and
+the top's figures and SIGNOFF PASS stand from run guard_build_2 until it is
+run again. The commits after 977a942 change only the bench, the
+models and documents, none of the flow's stage inputs. This layout holds the
+bring-up guard at every end of a link session, the retrain after 16 CRC
+errors while down, and the partition's M6 band up to its north edge with
+spare cells and fill. The figures below are those of run guard_build_2
+unless another run is named. `signoff run --release` was not run and no
+second build repeats this one, so release 1.0 (commit 25a618f) stays the
+last release.
 What stays open is listed under Closed and open.
 
 Since release 1.0 the flow has changed (section Toward release 1.1):
@@ -191,14 +195,19 @@ Closed:
   (`make handoff`, HANDOFF SDC check).
 - `make model` at commit 6a5dba7: all eight runs pass (link_deep 318 s),
   and `make -C model counterexamples` finds all eleven.
+- Bench tests for the bring-up mends, each seen to fail on the RTL it
+  guards against (run bench_signoff_1): the drop guard in `test=skew` with
+  a slower far die (fails on the RTL before the guard with the design up
+  on a far session that its own TRAIN ended, review row G1), and 15 or 16
+  CRC errors after a relock in `test=link_errors` and a far core reset after
+  a LOCKED period without its transmit tile word in `test=link_drop`, which
+  kill the two mutants of `link_control.sv` that survived run
+  guard_build_2 (lines 91 and 134).
 - CI from a clean clone with an empty HOME: 19 passed, 0 failed, 12.7 min
   (commit 6a5dba7, beside the layout run). Later commits change only
-  documents and run records.
+  the bench, documents and run records.
 
 Open:
-- The bench's case for the guard at a drop (16 cycles added each way,
-  `test=skew`) passes before the fix as well; the model's counterexample
-  cex_drop_no_guard is the test that fails without it (review row G1).
 - Release 1.1 is not made. It needs one `make signoff` from a clean
   checkout of its commit (about 4 h), `signoff run --release` on both
   levels, `make handoff`, `make model`, and a second build in another
@@ -234,16 +243,12 @@ Known weaknesses, kept as listed:
   buffers and the detailed placer then crashed (signal 11); the ECO keeps
   the plain limit and swaps slow drivers to SLVT instead (run
   final_gamboge_idx_5).
-- Two new mutants of `link_control.sv` survive at the partition in run
-  guard_build_2 (27 of 30 and 18 of 20 caught): the error count's clear at a
-  drop and while sending TRAIN stuck at 0 (line 91), and `is_code` stuck at
-  0 in the far receive tile flag (line 134). No bench check kills them yet.
-  At the top, 28 of 30 and 19 of 20 were caught (survivors
+- At the top, 28 of 30 and 19 of 20 mutants were caught in run bench_signoff_1 (first top run) (survivors
   `write_crossbar_group.sv` line 34, `rx_deskew.sv` line 101 and
   `rx_check.sv` line 54, below).
 - The clock-gate enable and the third replay SRAM's write enable survive as
-  mutants at the partition (28 of 30 and 19 of 20 caught in run
-  release_1_0, whose three survivors are these two and the next): the enable is tied high, and extra writes
+  mutants at the partition (28 of 30 and 19 of 20 caught in run bench_signoff_1, as
+  in release_1_0, whose three survivors are these two and the next): the enable is tied high, and extra writes
   reach only the entry that the next new flit rewrites before any replay
   reads it.
 - The retry guard's reset value (`rx_retry.sv` line 125, bit 0 inverted):
