@@ -522,7 +522,7 @@ Area is the standard-cell area in um2, SRAMs and partitions aside.
      - 3,585.7
    * - bench_signoff_1, gamboge_idx
      - 977a942 (bench of 1570a69)
-     - sign-off of the guard_build_2 layout; SIGNOFF FAIL on levels only (run beside the partition's)
+     - sign-off of the guard_build_2 layout; SIGNOFF PASS
      - +18.7
      - 0
      - +5.2

@@ -64,11 +64,11 @@ partition had passed.
    * - idx_port
      - SIGNOFF PASS, 27 checks: setup +10.9 ps, hold +8.7 ps (FF), 32.72 mW, 22,963 cells synthesized, line and branch coverage 100.0%, mutants 28 of 30 and 19 of 20 (survivors ``clock_gate.sv`` line 11, ``replay_ram.sv`` line 19, ``rx_retry.sv`` line 125)
    * - gamboge_idx
-     - first run: 27 checks passed, levels failed; setup +18.7 ps, hold +5.2 ps; the second run had not ended at this commit
+     - SIGNOFF PASS, 28 checks (second run, 17 minutes): setup +18.7 ps, hold +5.2 ps (FF), 277.1 mW with each partition at 32.72 mW, 31,160 cells synthesized, line and branch coverage 99.7%, mutants 28 of 30 and 19 of 20 (survivors ``write_crossbar_group.sv`` line 34, ``rx_deskew.sv`` line 101 and ``rx_check.sv`` line 54)
 
-The partition's figures equal those of run guard_build_2 to the last digit,
+Both levels' figures equal those of run guard_build_2 to the last digit,
 as the layout is the same (summary lines in
-bench_signoff_1/). Its mutant score rose from 27 of 30 and 18 of 20.
+bench_signoff_1/), and runs/signoff.csv came out unchanged. Its mutant score rose from 27 of 30 and 18 of 20.
 A run of the partition's mutants alone at commit 15bf6b6 (``--only
 mutants``) had already shown the two survivors of run guard_build_2 killed.
 

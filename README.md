@@ -14,7 +14,7 @@ reorder buffer, the read rotator, the link scheduler and the register port.
 
 ![Routed top gamboge_idx of run guard_build_2: the four partitions along the south edge, the corridor above them and the sixteen reorder SRAMs along the north edge](runs/guard_build_2/final.png)
 
-**Status: the partition signed off at commit 1570a69 (run bench_signoff_1), on
+**Status: both levels signed off at commit 1570a69 (run bench_signoff_1), on
 the layout of run guard_build_2, built from commit 977a942; not a release.**
 One `make final-gamboge_idx THREADS=10` from a clean clone with an empty
 build folder built both levels to GDS, the timing ECO included, and
@@ -22,10 +22,8 @@ build folder built both levels to GDS, the timing ECO included, and
 each mode's constraints as plain SDC that load alone (HANDOFF SDC PASS, 8
 files). Every own check passed on that layout. Run bench_signoff_1 signed
 off the same build again with the bench of commit 1570a69: SIGNOFF PASS at
-the partition `idx_port` (27 checks). The top's run beside it failed only
-its levels check, since the partition's run had not yet judged its GDS, and
-the top's figures and SIGNOFF PASS stand from run guard_build_2 until it is
-run again. The commits after 977a942 change only the bench, the
+the partition `idx_port` (27 checks) and at the top `gamboge_idx`
+(28 checks). The commits after 977a942 change only the bench, the
 models and documents, none of the flow's stage inputs. This layout holds the
 bring-up guard at every end of a link session, the retrain after 16 CRC
 errors while down, and the partition's M6 band up to its north edge with
@@ -243,7 +241,7 @@ Known weaknesses, kept as listed:
   buffers and the detailed placer then crashed (signal 11); the ECO keeps
   the plain limit and swaps slow drivers to SLVT instead (run
   final_gamboge_idx_5).
-- At the top, 28 of 30 and 19 of 20 mutants were caught in run bench_signoff_1 (first top run) (survivors
+- At the top, 28 of 30 and 19 of 20 mutants were caught in run bench_signoff_1 (survivors
   `write_crossbar_group.sv` line 34, `rx_deskew.sv` line 101 and
   `rx_check.sv` line 54, below).
 - The clock-gate enable and the third replay SRAM's write enable survive as
