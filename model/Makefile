@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 BUILD := ../build/model
 THREADS := 4
-TIME_LIMIT := 900
+TIME_LIMIT := 300
 MEMORY_LIMIT_KB := 8000000
 CFLAGS := -O2 -mcx16
 

@@ -173,7 +173,7 @@ begin
   o := other(d);
   for i := 0 to CHAN_DEPTH - 1 do
     if i < chan[o].count then
-      if chan[o].words[i].kind = FLIT then
+      if chan[o].words[i].kind = FLIT & chan[o].words[i].data_valid then
         chan[o].words[i].fresh := false;
       endif;
     endif;
@@ -257,6 +257,7 @@ begin
   side[d].retrain := true;
   side[d].train_sent := false;
   side[d].phase := 0;
+  side[d].mid_tile := false;
   clear_far(d);
   clear_retry(d);
   mark_stale(d);
@@ -487,7 +488,7 @@ ruleset d: die_t do
     case 1:
       w.kind := CODE;
       w.code := link_code(d);
-      if w.code = TRAIN then side[d].train_sent := true; endif;
+      if w.code = TRAIN & side[d].retrain then side[d].train_sent := true; endif;
     case 2:
       w.kind := TX_TILE;
       w.number := side[d].tx_tile;
@@ -553,6 +554,7 @@ ruleset d: die_t do
     undefine w;
     header(d, w);
     w.data_valid := false;
+    undefine w.fresh;
     push(other(d), w);
   endrule;
 
