@@ -78,6 +78,12 @@ A guarded side is always down. Its receive step still runs the lane search and
 the CRC-error step, then returns before anything is recorded, so its code
 stays LOCKED or TRAIN and neither a SEE_LOCK word nor a flit can bring it up.
 
+A field that no rule reads in the current state is left undefined, so that
+states which differ only there count once. Besides the fields of a word that
+its kind does not use and the replay entries outside the window, this covers
+``fresh`` on an idle flit, ``mid_tile`` while the link is down (bring-up
+clears it) and ``train_sent`` while no retrain waits.
+
 The checks are:
 
 - Every flit taken is the next flit of the tile stream (tile start with the
@@ -139,62 +145,82 @@ the difference can go either way.
      - time
    * - link_reset
      - message model, sequence modulo 4, window 3, data from A to B and acknowledgements both ways, one word in flight each way, two core resets
-     - 4,126,049
-     - 119 s
+     - 1,083,681
+     - 29 s
    * - link_both
      - message model, sequence modulo 3, window 2, data both ways, no core reset, no corrupted word while a side is down
-     - 3,998,173
-     - 89 s
+     - 1,332,999
+     - 32 s
    * - link_deep
      - message model, sequence modulo 3, window 2, data from A to B, two words in flight each way (one survives a reset), one core reset
-     - 10,912,606
-     - 318 s
+     - 2,822,307
+     - 92 s
    * - link_withdraw
      - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way, no core reset, one corrupted word while a side is down
-     - 2,302,922
-     - 59 s
+     - 660,481
+     - 17 s
    * - link_deep_reset
      - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way (one survives a reset), one core reset, no corrupted word while a side is down
-     - 5,753,537
-     - 176 s
+     - 1,795,787
+     - 51 s
    * - link_drop_guard
      - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way, no core reset, no corrupted word while a side is down, one link drop from up
-     - 6,888,638
-     - 231 s
+     - 2,133,164
+     - 64 s
    * - link_down_retrain
      - message model, sequence modulo 2, window 1, data from A to B, three words in flight each way, no core reset, one corrupted word while a side is down, one retrain while down
-     - 4,534,436
-     - 134 s
+     - 1,354,426
+     - 36 s
    * - tx_pipeline
      - cycle model, sequence modulo 8, window 7
      - 8,046
-     - 0 s
+     - 1 s
 
 In the message runs corrupted words are unlimited unless the table says
-otherwise. The figures are from one ``make model`` with four threads on these
-models (RTL at commit 977a942), beside a layout run at ten threads. About
-two thirds of each message run's time is the liveness proof, which rumur runs
-on one thread. With the guard at every drop link_deep has 8% more states than
-before and took 318 s, so each run's time limit is 900 s, three times the
-longest run.
+otherwise. The figures are from one ``make model`` at commit e35d0b3 with
+four threads on an otherwise idle machine, 6.7 minutes for all eight runs.
+About four fifths of each message run's time is the liveness proof, which
+rumur runs on one thread. The longest run, link_deep, takes 92 s of its
+300 s limit.
 
 The drop traces also take three words in flight each way. With two, and one
-link drop, the checks pass with the drop guard turned off (772,936 states).
-The drop and the retrain while down are split between link_drop_guard and
-link_down_retrain to keep each run inside the limit.
+link drop, the checks pass with the drop guard turned off. The withdrawal
+traces below take three words in flight as well. With two words in flight
+each way, window 2, one core reset and corrupted words while down, the checks
+pass with the withdrawal and drop guards turned off.
 
-The withdrawal traces below take three words in flight. With two words in
-flight each way, window 2, one core reset and corrupted words while down, the
-checks pass with the guard turned off as well. At three words the two causes
-of a withdrawal are split between link_withdraw and link_deep_reset, since
-one core reset together with one corrupted word while down reaches 13.9
-million states and the liveness proof does not finish.
+Other sizes and rule variants were run with the same Makefile and the
+constants overridden, three at a time at four threads each and a 300 s limit.
+None of them is among the runs of ``make model``. Two of the larger ones pass
+within the limit and three do not finish.
 
-Data in both directions is checked in link_both only. Together with core
-resets (sequence modulo 3) it reached 32 million states without finishing,
-and with corrupted words while a side is down more than 27 million. With two
-words in flight and one corrupted word while down it explores 60 million
-states in five minutes with 8 million still queued.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - result
+   * - link_deep_reset with DOWN_ERRORS=1 (a core reset and a corrupted word while down, three words in flight)
+     - 4,722,791
+     - pass in 148 s
+   * - link_down_retrain with DROPS=1 (a link drop and a retrain while down, three words in flight)
+     - 10,187,990
+     - liveness proof not finished in 300 s
+   * - link_both with RESETS=1
+     - 8,515,583
+     - pass in 212 s
+   * - link_both with BOUND_DOWN_ERRORS=false
+     - 14,155,914
+     - liveness proof not finished in 300 s
+   * - link_both with CHAN_DEPTH=2 DOWN_ERRORS=1
+     - 44,700,000 explored
+     - search not finished, 907,927 states queued at 298 s
+   * - link_drop_guard with CHAN_DEPTH=2 DROP_GUARD=false
+     - 230,808
+     - pass in 5 s
+   * - link_deep with WITHDRAW_GUARD=false DROP_GUARD=false
+     - 3,260,345
+     - pass in 102 s
 
 Findings
 --------
@@ -408,4 +434,5 @@ What the models leave out
   other message run carries data from A to B, with acknowledgements both ways.
 - No run with three words in flight has a window above 1, and no run
   with three words in flight combines two of a core reset, a corrupted word
-  while a side is down and a link drop from up.
+  while a side is down and a link drop from up. The table of other runs
+  above gives the two such combinations that were tried.

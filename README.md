@@ -177,9 +177,6 @@ Closed:
   budgets come from the arrivals measured at the top.
 - Detailed routing writes a report each iteration and the flow prints the
   three densest 10 um squares of each (route_drc_iterations.txt).
-- `make model` at commit 8485fd2: the four protocol models pass
-  (link_reset 3,195,598 states, link_both 3,998,173, link_deep 9,176,956,
-  tx_pipeline 8,046), 5.9 min.
 - CI from a clean clone with an empty HOME: 18 passed, 0 failed, 9.8 min
   (commit 5905b8c, beside the route stage of run wings_attempt_5), with
   both outlines' floorplan checks, the band check and the spare-cell
@@ -191,8 +188,11 @@ Closed:
   signed off and handed off in run guard_build_2; the hand-off constraints
   are plain SDC written from the final database and each loads alone
   (`make handoff`, HANDOFF SDC check).
-- `make model` at commit 6a5dba7: all eight runs pass (link_deep 318 s),
-  and `make -C model counterexamples` finds all eleven.
+- `make model` at commit e35d0b3: all eight runs pass within the
+  five-minute limit of each run, 6.7 min in all at four threads (the
+  longest, link_deep, 2,822,307 states in 92 s), and `make -C model
+  counterexamples` finds all eleven. What the runs leave out is listed in
+  the protocol models note, with larger runs that were tried beside them.
 - Bench tests for the bring-up mends, each seen to fail on the RTL it
   guards against (run bench_signoff_1): the drop guard in `test=skew` with
   a slower far die (fails on the RTL before the guard with the design up
@@ -293,7 +293,7 @@ KLayout and the ORFS ASAP7 platform at `$FLOW_HOME`.
 | `make signoff THREADS=N SIGNOFF_CORES=M`, `make handoff THREADS=N` | every level from a clean build (`make clean` first), the partition's sign-off beside the top's build, the top's sign-off, then the own checks side by side with one log each in build/checks (among them the band check on the routed partition and its abstract, `make -f scripts/checks.mk partition-band`) (SIGNOFF_FLAGS=--record writes runs/signoff.csv); the hand-off of both levels in build/handoff (GDS, LEF, SS and FF timing views, netlist, signoff's SS and FF parasitics, and each SDC mode at SS and FF as plain SDC written from the final database) with a MANIFEST of the commands that made each file, which stops if signoff has not written the parasitics or if an SDC, read alone on the delivered netlist, does not time it as the flow's constraints do. Give `make handoff` the THREADS of the build, since the stages count it among their settings |
 | `make -f scripts/checks.mk lane-report`, `lane-report-selftest` | receive capture slack and transmit pin skew of every lane at SS and FF, with the rx_clk insertion and skew, from signoff's parasitics into build/lane_report; the self-test shows that a missing SPEF, a lane removed from a table, an unreadable figure and a missing lane each fail |
 | `make -f scripts/checks.mk spare-cells`, `spare-cells-selftest` | the spare cells in each level's final DEF (PARTITION_ODB and TOP_ODB name the databases beside them) by type and by quarter of the core; it fails on a level with none or without one of the types. The self-test shows that a DEF without spares, one without XOR2 spares, an unreadable component and a missing DEF each fail |
-| `make model` | the Murphi models of the link protocol (outside CI, about 20 minutes at four threads) |
+| `make model` | the Murphi models of the link protocol (outside CI, about 7 minutes at four threads) |
 | `make -f scripts/checks.mk xcheck-rtl` | four-state check that no control output is unknown after reset |
 
 The documents are in doc/: the specification (plan.rst), the interface note,
