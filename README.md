@@ -201,9 +201,9 @@ Closed:
   a LOCKED period without its transmit tile word in `test=link_drop`, which
   kill the two mutants of `link_control.sv` that survived run
   guard_build_2 (lines 91 and 134).
-- CI from a clean clone with an empty HOME: 19 passed, 0 failed, 12.7 min
-  (commit 6a5dba7, beside the layout run). Later commits change only
-  the bench, documents and run records.
+- CI from a clean clone with an empty HOME: 19 passed, 0 failed, 11.3 min
+  (commit 086959d, on an otherwise idle machine). Later commits change
+  only the README.
 
 Open:
 - Release 1.1 is not made. It needs one `make signoff` from a clean
